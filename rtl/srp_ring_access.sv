@@ -1,0 +1,75 @@
+// Core side of a ring node's crossing
+//
+// A synchronized request starts one register access: the fields are captured, reg_valid is
+// high for one cycle, and the read data is captured with the acknowledge. The acknowledge stays
+// high until the request falls, and a core reset does not clear it early, because the ring side
+// may be sampling access_rdata at that moment.
+module srp_ring_access (
+  input  logic        clk,
+  input  logic        rst_n,
+
+  input  logic        request,
+  input  logic        request_write,
+  input  logic [8:0]  request_addr,
+  input  logic [15:0] request_wdata,
+  output logic        acknowledge,
+  output logic [15:0] access_rdata,
+
+  output logic        reg_valid,
+  output logic        reg_write,
+  output logic [8:0]  reg_addr,
+  output logic [15:0] reg_wdata,
+  input  logic [15:0] reg_rdata
+);
+
+  logic request_seen;
+  logic start;
+
+  // Request synchronizer
+  // It has no reset, so the acknowledge can follow the request through a core reset.
+  srp_sync u_request_sync (
+    .clk      (clk),
+    .rst_n    (1'b1),
+    .async_in (request),
+    .sync_out (request_seen)
+  );
+
+  assign start = rst_n & request_seen & ~acknowledge & ~reg_valid;
+
+  // Access pulse
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reg_valid <= 1'b0;
+    end else begin
+      reg_valid <= start;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (start) begin
+      reg_write <= request_write;
+      reg_addr  <= request_addr;
+      reg_wdata <= request_wdata;
+    end
+  end
+
+  // Acknowledge
+  // An access whose pulse meets the first cycle of a core reset is not acknowledged, so it is
+  // performed again after the reset.
+  always_ff @(posedge clk) begin
+    acknowledge <= (reg_valid & rst_n) | (acknowledge & request_seen);
+  end
+
+  always_ff @(posedge clk) begin
+    if (reg_valid) begin
+      access_rdata <= reg_rdata;
+    end
+  end
+
+  // Read data stability
+  read_data_stable : assert property (
+    @(posedge clk)
+    acknowledge |=> !acknowledge || $stable(access_rdata)
+  );
+
+endmodule
