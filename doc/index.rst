@@ -1,0 +1,10 @@
+Oudh-SRP
+========
+
+.. toctree::
+   :maxdepth: 2
+
+   specification
+   interface
+   integration
+   design_review
