@@ -76,7 +76,8 @@ module srp_part_llr_buffer #(
 
   // port slice
   srp_skid #(
-    .WIDTH (WIDTH + 1)
+    .WIDTH (WIDTH + 1),
+    .FLAGS (1)
   ) u_llr_slice (
     .clk       (clk),
     .rst_n     (rst_n),

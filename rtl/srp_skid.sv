@@ -1,6 +1,7 @@
 // Two-entry skid register with a registered ready
 module srp_skid #(
-  parameter int WIDTH = 32
+  parameter int WIDTH = 32,
+  parameter int FLAGS = 0
 ) (
   input  logic             clk,
   input  logic             rst_n,
@@ -49,12 +50,32 @@ module srp_skid #(
   // data
   always_ff @(posedge clk) begin
     if (main_free && skid_valid) begin
-      out_data <= skid_data;
+      out_data[WIDTH-FLAGS-1:0] <= skid_data[WIDTH-FLAGS-1:0];
     end else if (main_free && in_fire) begin
-      out_data <= in_data;
+      out_data[WIDTH-FLAGS-1:0] <= in_data[WIDTH-FLAGS-1:0];
     end
     if (!main_free && in_fire) begin
-      skid_data <= in_data;
+      skid_data[WIDTH-FLAGS-1:0] <= in_data[WIDTH-FLAGS-1:0];
+    end
+  end
+
+  // The top FLAGS bits (a last marker, say) are reset, so that no control output is unknown
+  // before the first transfer. The rest of the data has no reset.
+  if (FLAGS > 0) begin : g_flags
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        out_data[WIDTH-1:WIDTH-FLAGS]  <= '0;
+        skid_data[WIDTH-1:WIDTH-FLAGS] <= '0;
+      end else begin
+        if (main_free && skid_valid) begin
+          out_data[WIDTH-1:WIDTH-FLAGS] <= skid_data[WIDTH-1:WIDTH-FLAGS];
+        end else if (main_free && in_fire) begin
+          out_data[WIDTH-1:WIDTH-FLAGS] <= in_data[WIDTH-1:WIDTH-FLAGS];
+        end
+        if (!main_free && in_fire) begin
+          skid_data[WIDTH-1:WIDTH-FLAGS] <= in_data[WIDTH-1:WIDTH-FLAGS];
+        end
+      end
     end
   end
 
