@@ -3,7 +3,8 @@
 // A synchronized request starts one register access: the fields are captured, reg_valid is
 // high for one cycle, and the read data is captured with the acknowledge. The acknowledge stays
 // high until the request falls, and a core reset does not clear it early, because the ring side
-// may be sampling access_rdata at that moment.
+// may be sampling access_rdata at that moment. An access cut by a core reset is made again
+// after it.
 module srp_ring_access (
   input  logic        clk,
   input  logic        rst_n,
@@ -24,6 +25,7 @@ module srp_ring_access (
 
   logic request_seen;
   logic start;
+  logic access_pulse;
 
   // Request synchronizer
   // It has no reset, so the acknowledge can follow the request through a core reset.
@@ -34,16 +36,20 @@ module srp_ring_access (
     .sync_out (request_seen)
   );
 
-  assign start = rst_n & request_seen & ~acknowledge & ~reg_valid;
+  assign start = rst_n & request_seen & ~acknowledge & ~access_pulse;
 
   // Access pulse
+  // The pulse is masked in the first cycle of a core reset too, so reg_valid is never high
+  // while rst_n is low. That access is not acknowledged and is made again after the reset.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      reg_valid <= 1'b0;
+      access_pulse <= 1'b0;
     end else begin
-      reg_valid <= start;
+      access_pulse <= start;
     end
   end
+
+  assign reg_valid = access_pulse & rst_n;
 
   always_ff @(posedge clk) begin
     if (start) begin
@@ -54,10 +60,8 @@ module srp_ring_access (
   end
 
   // Acknowledge
-  // An access whose pulse meets the first cycle of a core reset is not acknowledged, so it is
-  // performed again after the reset.
   always_ff @(posedge clk) begin
-    acknowledge <= (reg_valid & rst_n) | (acknowledge & request_seen);
+    acknowledge <= reg_valid | (acknowledge & request_seen);
   end
 
   always_ff @(posedge clk) begin
