@@ -1,0 +1,79 @@
+// Ring node 0 and the scheduler's registers
+module srp_top_regs (
+  input  logic             clk,
+  input  logic             rst_n,
+  input  logic             ring_clk,
+  input  logic             ring_rst_n,
+  input  logic [15:0]      ring_in,
+  output logic [15:0]      ring_out,
+
+  input  logic [3:0][15:0] stray_weights,
+  input  logic [3:0][15:0] fill_drops,
+  output logic [15:0]      stop_threshold,
+  output logic [15:0]      nbr_threshold,
+  output logic [3:0]       pass_limit_next
+);
+
+  logic        reg_valid;
+  logic        reg_write;
+  logic [8:0]  reg_addr;
+  logic [15:0] reg_wdata;
+  logic [15:0] reg_rdata;
+  logic        write;
+  logic [3:0]  pass_limit;
+  logic [3:0]  pass_limit_d;
+
+  srp_ring_node u_ring_node (
+    .ring_clk   (ring_clk),
+    .ring_rst_n (ring_rst_n),
+    .node_id    (3'd0),
+    .ring_in    (ring_in),
+    .ring_out   (ring_out),
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .reg_valid  (reg_valid),
+    .reg_write  (reg_write),
+    .reg_addr   (reg_addr),
+    .reg_wdata  (reg_wdata),
+    .reg_rdata  (reg_rdata)
+  );
+
+  assign write = reg_valid & reg_write;
+
+  // configuration, no reset
+  always_ff @(posedge clk) begin
+    if (write && reg_addr == 9'h000) begin
+      stop_threshold <= reg_wdata;
+    end
+    if (write && reg_addr == 9'h001) begin
+      nbr_threshold <= reg_wdata;
+    end
+    pass_limit <= pass_limit_d;
+  end
+
+  assign pass_limit_d = (write && reg_addr == 9'h002) ? reg_wdata[3:0] : pass_limit;
+
+  // Limits above 8 act as 8. The scheduler gets the value of the next cycle, so a write counts
+  // from the very next decision.
+  assign pass_limit_next = pass_limit_d > 4'd8 ? 4'd8 : pass_limit_d;
+
+  // read back
+  always_comb begin
+    reg_rdata = 16'd0;
+    case (reg_addr)
+      9'h000: reg_rdata = stop_threshold;
+      9'h001: reg_rdata = nbr_threshold;
+      9'h002: reg_rdata = {12'd0, pass_limit};
+      9'h004: reg_rdata = stray_weights[0];
+      9'h005: reg_rdata = stray_weights[1];
+      9'h006: reg_rdata = stray_weights[2];
+      9'h007: reg_rdata = stray_weights[3];
+      9'h008: reg_rdata = fill_drops[0];
+      9'h009: reg_rdata = fill_drops[1];
+      9'h00A: reg_rdata = fill_drops[2];
+      9'h00B: reg_rdata = fill_drops[3];
+      default: reg_rdata = 16'd0;
+    endcase
+  end
+
+endmodule
