@@ -413,6 +413,9 @@ Host rules
   then writes ``TABLE_COMMIT``. The host reads ``TABLE_COMMIT`` back as 0 before
   it writes the table again.
 - Frames may be sent back to back or separated by any number of idle words.
+  While a read is outstanding, the host leaves a gap of at least two idle words
+  after every eight frames at most, because an answer can only take the place
+  of two consecutive idle words.
 
 Because of the first rule a later write can never be overtaken by the resend
 of an earlier one.
@@ -428,7 +431,10 @@ for the first 16 ring cycles after ``ring_rst_n`` rises. Frames sent after that
 are handled as above. A ring reset drops frames and answers in flight. It
 leaves every register and the core running. A crossing that was in the middle
 of an access finishes it, so an access can at worst be performed twice. Writes
-are idempotent, so that does no harm.
+are idempotent, so that does no harm. One case is lost: a frame taken by a
+partition whose core is still in reset is dropped if the ring is reset before
+that core reset ends. After a ring reset the host therefore writes again every
+register of a partition that was in core reset at the time.
 
 Registers
 ---------
@@ -529,7 +535,8 @@ the same edge.
      - Keeps
    * - core (``rst_n``)
      - lanes, LLR pipeline, output and skid buffers, class FIFO, pass state,
-       scheduler state, slot states, counters, the core side of each crossing
+       scheduler state, slot states, counters; the core side of a crossing
+       makes no access during the reset and makes a pending one after it
      - configuration registers, tables, the ring and its nodes
    * - ring (``ring_rst_n``)
      - frames and answers in flight, the ring side of each crossing
