@@ -74,7 +74,7 @@ module srp_top_sched (
   logic [1:0]       spine_op;
   logic [1:0][2:0]  spine_pass;
   logic [1:0]       slice_ready;
-  logic [1:0][4:0]  slice_out;
+  logic [4:0]       even_out;
   logic [1:0]       cmd_sent;
   logic             done_seen;
   logic             zero_reached;
@@ -229,29 +229,41 @@ module srp_top_sched (
   end
 
   // command slices, west edge
-  for (genvar c = 0; c < 2; c++) begin : g_cmd
+  srp_skid #(
+    .WIDTH (5),
+    .FLAGS (2)
+  ) u_even_skid (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .in_valid  (spine_valid[0]),
+    .in_ready  (slice_ready[0]),
+    .in_data   ({spine_op, spine_pass[0]}),
+    .out_valid (cmd_valid[0]),
+    .out_ready (cmd_ready[0]),
+    .out_data  (even_out)
+  );
 
-    srp_skid #(
-      .WIDTH (5),
-      .FLAGS (2)
-    ) u_cmd_skid (
-      .clk       (clk),
-      .rst_n     (rst_n),
-      .in_valid  (spine_valid[c]),
-      .in_ready  (slice_ready[c]),
-      .in_data   ({c == 0 ? spine_op : OpSoft, spine_pass[c]}),
-      .out_valid (cmd_valid[c]),
-      .out_ready (cmd_ready[c]),
-      .out_data  (slice_out[c])
-    );
+  assign cmd_op[0]   = even_out[4:3];
+  assign cmd_pass[0] = even_out[2:0];
 
-    assign cmd_op[c]   = slice_out[c][4:3];
-    assign cmd_pass[c] = slice_out[c][2:0];
+  // The odd channel only ever gets soft pass commands, so its slice carries the pass alone.
+  srp_skid #(
+    .WIDTH (3)
+  ) u_odd_skid (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .in_valid  (spine_valid[1]),
+    .in_ready  (slice_ready[1]),
+    .in_data   (spine_pass[1]),
+    .out_valid (cmd_valid[1]),
+    .out_ready (cmd_ready[1]),
+    .out_data  (cmd_pass[1])
+  );
 
-    always_ff @(posedge clk) begin
-      cmd_sent[c] <= rst_n & cmd_valid[c] & cmd_ready[c];
-    end
+  assign cmd_op[1] = OpSoft;
 
+  always_ff @(posedge clk) begin
+    cmd_sent <= {2{rst_n}} & cmd_valid & cmd_ready;
   end
 
   // pass start and pass done, beside the partition
