@@ -1,0 +1,108 @@
+# srp_top, functional mode (ps, fF)
+
+# clocks
+create_clock -name clk -period 1111 [get_ports clk]
+create_clock -name ring_clk -period 10000 [get_ports ring_clk]
+set_clock_uncertainty -setup 33 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
+
+# scan off
+if {![info exists ::env(SCAN_EN_FREE)]} {
+  # Sign-off holds scan_en low. The layout flow exports SCAN_EN_FREE and leaves scan_en free,
+  # so that hold repair also sees the shift paths.
+  set_case_analysis 0 [get_ports scan_en]
+}
+
+# on-chip variation
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+
+# The bank macros have a typical view only, so they take twice the usual derate.
+set_timing_derate -cell_delay -early 0.90 [get_lib_cells */fakeram_256x128]
+set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeram_256x128]
+
+# outside drivers and loads
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+set_load 5 [all_outputs]
+
+# Budgets count from the mean clock arrival at the registers once the tree is built.
+source /opt/signoff/sdc.tcl
+set core [at_mean_arrival clk]
+set ring [at_mean_arrival ring_clk]
+
+# west edge: channel streams and sense commands
+set west_in [get_ports {ch*_data* ch*_valid cmd*_ready}]
+set west_out [get_ports {ch*_ready cmd*_valid cmd*_op* cmd*_pass*}]
+set_input_delay {*}$core -max 444 $west_in
+set_input_delay {*}$core -min 0 $west_in
+set_output_delay {*}$core -max 444 $west_out
+set_output_delay {*}$core -min 0 $west_out
+
+# east edge: LLR ports
+set_input_delay {*}$core -max 500 [get_ports llr*_ready]
+set_input_delay {*}$core -min 0 [get_ports llr*_ready]
+set llr_out [get_ports {llr*_data* llr*_valid llr*_last}]
+set_output_delay {*}$core -max 500 $llr_out
+set_output_delay {*}$core -min 0 $llr_out
+
+# east edge: syndrome weights and decisions
+set syn_in [get_ports {syn*_valid syn*_weight*}]
+set syn_out [get_ports {syn*_ready dec*_valid dec*_code*}]
+set_input_delay {*}$core -max 722 $syn_in
+set_input_delay {*}$core -min 0 $syn_in
+set_output_delay {*}$core -max 722 $syn_out
+set_output_delay {*}$core -min 0 $syn_out
+
+# north edge: fill port
+set fill_in [get_ports {fill_valid fill_addr* fill_data* fill_last}]
+set_input_delay {*}$core -max 556 $fill_in
+set_input_delay {*}$core -min 0 $fill_in
+set_output_delay {*}$core -max 556 [get_ports fill_ready]
+set_output_delay {*}$core -min 0 [get_ports fill_ready]
+
+# north edge: register ring
+set_input_delay {*}$ring -max 4000 [get_ports ring_in*]
+set_input_delay {*}$ring -min 0 [get_ports ring_in*]
+set_output_delay {*}$ring -max 4000 [get_ports ring_out*]
+set_output_delay {*}$ring -min 0 [get_ports ring_out*]
+
+# scan ports, 40% of the period
+# Chain 3 of every level shifts on ring_clk.
+set ring_scan_in [get_ports {scan_in[3] scan_in[7] scan_in[11] scan_in[15] scan_in[19]}]
+set ring_scan_out [get_ports {scan_out[3] scan_out[7] scan_out[11] scan_out[15] scan_out[19]}]
+set core_scan_in [get_ports {scan_en scan_in[0] scan_in[1] scan_in[2] scan_in[4] scan_in[5]
+  scan_in[6] scan_in[8] scan_in[9] scan_in[10] scan_in[12] scan_in[13] scan_in[14] scan_in[16]
+  scan_in[17] scan_in[18]}]
+set core_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[4] scan_out[5]
+  scan_out[6] scan_out[8] scan_out[9] scan_out[10] scan_out[12] scan_out[13] scan_out[14]
+  scan_out[16] scan_out[17] scan_out[18]}]
+set_input_delay {*}$core -max 445 $core_scan_in
+set_input_delay {*}$core -min 0 $core_scan_in
+set_output_delay {*}$core -max 445 $core_scan_out
+set_output_delay {*}$core -min 0 $core_scan_out
+set_input_delay {*}$ring -max 4000 $ring_scan_in
+set_input_delay {*}$ring -min 0 $ring_scan_in
+set_output_delay {*}$ring -max 4000 $ring_scan_out
+set_output_delay {*}$ring -min 0 $ring_scan_out
+
+# asynchronous resets
+# rst_n and ring_rst_n are asynchronous at the pins and reach only the first stage of their
+# synchronizers. Each is given a clock so that the endpoint counts as constrained, the bound keeps
+# that wire short, and hold does not apply to an asynchronous edge.
+set_input_delay 0 -clock clk [get_ports rst_n]
+set_input_delay 0 -clock ring_clk [get_ports ring_rst_n]
+set_max_delay -ignore_clock_latency 1111 -from [get_ports rst_n]
+set_false_path -hold -from [get_ports rst_n]
+set_max_delay -ignore_clock_latency 10000 -from [get_ports ring_rst_n]
+set_false_path -hold -from [get_ports ring_rst_n]
+
+# ring node crossings
+# The only paths between the clocks are the four-phase handshake of ring node 0. The request and
+# the acknowledge go through two-flop synchronizers, and the access fields and read data are held
+# stable while the request (or the acknowledge) is high, so they are sampled at least two cycles
+# after they settle. One core period bounds every crossing wire well inside that margin, and hold
+# does not apply between asynchronous clocks.
+set_max_delay -ignore_clock_latency 1111 -from [get_clocks ring_clk] -to [get_clocks clk]
+set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
+set_max_delay -ignore_clock_latency 1111 -from [get_clocks clk] -to [get_clocks ring_clk]
+set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]

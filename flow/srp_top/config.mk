@@ -1,0 +1,74 @@
+# srp_top layout settings, by stage of the flow
+
+export DESIGN_NAME = srp_top
+export DESIGN_NICKNAME = srp_top
+export PLATFORM = asap7
+export FLOW_VARIANT = base
+export NUM_CORES ?= 4
+
+TOP_FLOW = $(PROJECT_ROOT)/flow/srp_top
+export TOP_FLOW
+COMMON_FLOW = $(PROJECT_ROOT)/flow/common
+export COMMON_FLOW
+
+# design
+# The partitions come in as a hardened block through their LEF and Liberty, so the partition's
+# own RTL is left out here.
+export VERILOG_FILES = $(addprefix $(PROJECT_ROOT)/rtl/, \
+  srp_top.sv srp_top_reset.sv srp_top_cache.sv srp_top_fill.sv srp_top_sched.sv \
+  srp_top_regs.sv srp_ring_node.sv srp_ring_access.sv srp_skid.sv srp_sync.sv \
+  srp_reset_sync.sv srp_clock_gate.sv srp_sram_256x128.sv)
+export VERILOG_TOP_PARAMS =
+export SDC_FILE = $(PROJECT_ROOT)/constraints/srp_top_func.sdc
+export SCAN_EN_FREE = 1
+
+# partition views
+# The partition's own abstract and slow-corner timing view once its flow has written them, and
+# until then the provisional ones made by part_views.tcl from its floorplan and port budgets.
+PART_VIEWS = $(firstword $(wildcard $(PROJECT_ROOT)/build/srp_part/views/srp_part.lef) \
+  $(PROJECT_ROOT)/build/srp_top/views/srp_part.lef)
+PART_VIEW_DIR = $(dir $(PART_VIEWS))
+
+# libraries
+# LVT first, so that flops, clock buffers, taps and fill are LVT. The banks have a typical view
+# only, which serves both corners.
+export ASAP7_USE_VT = LVT RVT SLVT
+export CORNER = WC
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PART_VIEW_DIR)srp_part.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib $(PART_VIEW_DIR)srp_part_SS.lib
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib \
+  $(PART_VIEW_DIR)srp_part_FF.lib
+
+# One flip-flop family with a scan twin (DFFHQN, SDFH); synthesis uses no scan flop at all.
+# The platform sets this list itself, hence the override.
+override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* DFFL* DFFASR* DHL* DLL* \
+  SDFL* SDFHx4*
+export SYNTH_DONT_USE_CELLS = $(DONT_USE_CELLS) SDF*
+
+# floorplan
+# 2 x 103 um of partitions and the 130 um spine across, 2 x 164 um of partitions and the 12 um
+# channel up, with about 2 um and 4 um to the die edge.
+export DIE_AREA = 0 0 340 350
+export CORE_AREA = 2.052 3.51 337.932 346.41
+export MAKE_TRACKS = $(PLATFORM_DIR)/openRoad/make_tracks.tcl
+export POST_FLOORPLAN_TCL = $(TOP_FLOW)/floorplan.tcl
+export IO_CONSTRAINTS = $(TOP_FLOW)/pins.tcl
+export MACRO_ROWS_HALO_X = 1.08
+export MACRO_ROWS_HALO_Y = 0.54
+export PDN_TCL = $(TOP_FLOW)/pdn.tcl
+
+# pins
+# Top pins cross the partitions' edges, which are closed up to M5, so they are on M6 and M7.
+export IO_PLACER_H = M6
+export IO_PLACER_V = M7
+
+# routing layers
+export MIN_ROUTING_LAYER = M2
+export MIN_CLK_ROUTING_LAYER = M4
+export MAX_ROUTING_LAYER = M7
+
+# placement
+export PLACE_DENSITY = 0.50
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(TOP_FLOW)/scan_stitch.tcl
