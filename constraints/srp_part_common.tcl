@@ -1,0 +1,65 @@
+# srp_part constraints of every mode (ps, fF); the mode's file sets core_period and ring_period
+
+# clocks
+create_clock -name clk -period $core_period [get_ports clk]
+create_clock -name ring_clk -period $ring_period [get_ports ring_clk]
+set_clock_uncertainty -setup 33 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
+
+# on-chip variation
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+
+# The LLR buffer macros have a typical view only, so they take twice the usual derate.
+set_timing_derate -cell_delay -early 0.90 [get_lib_cells */fakeram_256x64]
+set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeram_256x64]
+
+# outside drivers and loads
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+set_load 5 [all_inputs]
+set_load 5 [all_outputs]
+
+# Budgets count from the mean clock arrival at the registers once the tree is built.
+source /opt/signoff/sdc.tcl
+set core [at_mean_arrival clk]
+set ring [at_mean_arrival ring_clk]
+
+# Every port is registered here and in the top's slice beside it. The top's side (its register's
+# clock to output and the wire to our pin, or our pin to its register's setup) gets 45% of the
+# period, and our side gets the rest less the uncertainty: 500 and 578 ps on clk.
+set core_outside [expr {round(0.45 * $core_period)}]
+set ring_outside [expr {round(0.45 * $ring_period)}]
+
+# core inputs
+set core_in [get_ports {rst_n scan_en scan_in[0] scan_in[1] scan_in[2] part_id*
+  sense0_data* sense0_valid sense1_data* sense1_valid agg_data* agg_phase*
+  pass_valid pass_index* pass_nbr llr_ready}]
+set_input_delay {*}$core -max $core_outside $core_in
+set_input_delay {*}$core -min 0 $core_in
+
+# core outputs
+set core_out [get_ports {scan_out[0] scan_out[1] scan_out[2] sense0_ready sense1_ready
+  agg_req_valid agg_req_addr* pass_done llr_data* llr_valid llr_last}]
+set_output_delay {*}$core -max $core_outside $core_out
+set_output_delay {*}$core -min 0 $core_out
+
+# ring inputs and outputs
+# part_id is tied at the top. It counts on clk alone, and its paths into the ring node fall
+# under the crossing bound below.
+set ring_in [get_ports {ring_rst_n ring_in* scan_in[3]}]
+set_input_delay {*}$ring -max $ring_outside $ring_in
+set_input_delay {*}$ring -min 0 $ring_in
+set ring_out [get_ports {ring_out* scan_out[3]}]
+set_output_delay {*}$ring -max $ring_outside $ring_out
+set_output_delay {*}$ring -min 0 $ring_out
+
+# ring node crossings
+# The only paths between the clocks are the ring node's four-phase handshake. Request and
+# acknowledge pass two-flop synchronizers, and the access fields and read data are held stable
+# while they are high, so each is sampled two or more cycles after it settles. One core period
+# bounds every crossing wire well inside that margin, and hold does not apply between
+# asynchronous clocks.
+set_max_delay -ignore_clock_latency 1111 -from [get_clocks ring_clk] -to [get_clocks clk]
+set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
+set_max_delay -ignore_clock_latency 1111 -from [get_clocks clk] -to [get_clocks ring_clk]
+set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]

@@ -1,0 +1,18 @@
+# Placed design: timing at both corners, area and routing demand
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 3_place.odb 3_place.sdc
+estimate_parasitics -placement
+
+set report $::env(REPORTS_DIR)/placed_timing.rpt
+report_worst_slack -max >> $report
+report_tns -max >> $report
+report_worst_slack -min >> $report
+report_tns -min >> $report
+report_checks -path_delay max -corner slow -group_path_count 20 -format end >> $report
+report_checks -path_delay max -corner slow -group_path_count 5 -fields {fanout cap slew} >> $report
+report_checks -path_delay min -corner fast -group_path_count 5 >> $report
+report_design_area >> $report
+
+# routing demand by a global route that keeps its overflow
+global_route -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/placed_congestion.rpt
+

@@ -1,0 +1,93 @@
+# srp_part layout targets, included by the project's Makefile from its root
+
+PROJECT_ROOT ?= $(CURDIR)
+FLOW_HOME ?= /opt/orfs/flow
+SIGNOFF ?= signoff
+include $(PROJECT_ROOT)/tools/tools.mk
+
+PART_WORK = $(PROJECT_ROOT)/build/srp_part
+PART_RESULTS = $(PART_WORK)/results/asap7/srp_part/base
+PART_REPORTS = $(PART_WORK)/reports/asap7/srp_part/base
+PART_LOGS = $(PART_WORK)/logs/asap7/srp_part/base
+
+# The flow takes the synthesized netlist as made, so that its own synthesis never runs.
+PART_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile -f $(PROJECT_ROOT)/tools/tools.mk \
+  DESIGN_CONFIG=$(PROJECT_ROOT)/flow/srp_part/config.mk FLOW_HOME=$(FLOW_HOME) \
+  PROJECT_ROOT=$(PROJECT_ROOT) WORK_HOME=$(PART_WORK) \
+  -o $(PART_RESULTS)/1_2_yosys.v -o $(PART_RESULTS)/1_2_yosys.sdc
+PART_RUN = $(PART_FLOW) run
+
+PART_SOURCES = $(wildcard $(PROJECT_ROOT)/rtl/srp_part*.sv $(PROJECT_ROOT)/rtl/srp_ring*.sv) \
+  $(addprefix $(PROJECT_ROOT)/rtl/, srp_skid.sv srp_sync.sv srp_reset_sync.sv srp_clock_gate.sv \
+    srp_sram_256x64.sv) \
+  $(wildcard $(PROJECT_ROOT)/constraints/srp_part_*) $(PROJECT_ROOT)/tools/synth.tcl \
+  $(PROJECT_ROOT)/flow/srp_part/config.mk
+
+.PHONY: srp_part-synth srp_part-place srp_part-report srp_part-picture srp_part-check \
+  srp_part-eqcheck srp_part-early srp_part-check-cases srp_part-ci
+
+# synthesis
+$(PART_RESULTS)/1_2_yosys.v: $(PART_SOURCES)
+	$(PART_FLOW) synth-netlist
+
+srp_part-synth: $(PART_RESULTS)/1_2_yosys.v
+	$(PART_FLOW) synth
+
+# Floorplan, grid, scan swap and stitch, global placement, repair and legalization. The target
+# fails on a constraint that matches nothing, an unconstrained endpoint, an illegal macro or an
+# unconnected supply.
+srp_part-place: srp_part-synth
+	$(PART_FLOW) place
+	$(PART_RUN) RUN_SCRIPT=$(PROJECT_ROOT)/flow/common/flow_checks.tcl RUN_LOG_NAME_STEM=3_9_flow_checks \
+	  CHECK_ODB=$(PART_RESULTS)/3_place.odb
+	DEF_ODB=$(PART_RESULTS)/3_place.odb DEF_FILE=$(PART_RESULTS)/3_place.def \
+	  $(OPENROAD_EXE) -exit -no_init $(PROJECT_ROOT)/flow/common/write_def.tcl > $(PART_LOGS)/3_9_def.log 2>&1
+
+# floorplan and scan targets, on the floorplan and on the placed design
+srp_part-check: srp_part-place
+	$(PART_RUN) RUN_SCRIPT=$(PROJECT_ROOT)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan \
+	  CHECK_STAGE=floorplan CHECK_ODB=$(PART_RESULTS)/2_1_floorplan.odb
+	$(PART_RUN) RUN_SCRIPT=$(PROJECT_ROOT)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_placed \
+	  CHECK_STAGE=placed CHECK_ODB=$(PART_RESULTS)/3_place.odb
+
+# the placed netlist against the RTL
+srp_part-eqcheck: srp_part-place
+	$(PART_FLOW) eqcheck-placed
+
+# the sign-off command's early checks on the placed DEF
+srp_part-early: srp_part-place
+	$(SIGNOFF) run signoff/srp_part.toml --early $(PART_RESULTS)/3_place.def
+
+# The checks must fail on a placed design with a fault of each kind (tests/cases).
+PART_CASES = $(PART_WORK)/cases
+srp_part-check-cases: srp_part-place
+	mkdir -p $(PART_CASES)
+	CASE_ODB=$(PART_RESULTS)/3_place.odb CASE_OUT=$(PART_CASES)/damaged.odb \
+	  $(OPENROAD_EXE) -exit -no_init $(PROJECT_ROOT)/tests/cases/srp_part_damaged.tcl > $(PART_CASES)/damage.log 2>&1
+	! $(PART_RUN) RUN_SCRIPT=$(PROJECT_ROOT)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=case_check_placed \
+	  CHECK_STAGE=placed CHECK_ODB=$(PART_CASES)/damaged.odb > $(PART_CASES)/check_placed.log 2>&1
+	for item in clock_pin pins macro_facing strip_cells 'chain_[0-3]' chain_cover; do \
+	  grep -q "^FAIL $$item:" $(PART_CASES)/check_placed.log || { echo "check_floorplan missed $$item"; exit 1; }; \
+	done
+	! $(PART_RUN) RUN_SCRIPT=$(PROJECT_ROOT)/flow/common/flow_checks.tcl RUN_LOG_NAME_STEM=case_flow_checks \
+	  CHECK_ODB=$(PART_CASES)/damaged.odb SDC_FILE=$(PROJECT_ROOT)/tests/cases/srp_part_unmatched.sdc \
+	  > $(PART_CASES)/flow_checks.log 2>&1
+	for item in "match nothing" "unconstrained endpoints" "supply pins on no supply net"; do \
+	  grep -q "^flow check: .*$$item" $(PART_CASES)/flow_checks.log || { echo "flow checks missed $$item"; exit 1; }; \
+	done
+	@echo "srp_part-check-cases: every planted fault was found"
+
+srp_part-ci: srp_part-place srp_part-check srp_part-check-cases srp_part-eqcheck srp_part-early
+
+# timing at both corners, area and routing demand of the placed design
+srp_part-report: srp_part-place
+	rm -f $(PART_REPORTS)/placed_timing.rpt
+	$(PART_RUN) RUN_SCRIPT=$(PROJECT_ROOT)/flow/common/report_placed.tcl RUN_LOG_NAME_STEM=3_9_report
+
+# a picture of a DEF of this flow (PICTURE_DEF, PICTURE_PNG), drawn by OpenROAD
+PICTURE_DEF ?= $(PART_RESULTS)/3_place.def
+PICTURE_PNG ?= $(PART_REPORTS)/placed.png
+srp_part-picture:
+	$(PART_RUN) RUN_SCRIPT=$(PROJECT_ROOT)/flow/common/picture.tcl RUN_LOG_NAME_STEM=picture \
+	  OPENROAD_EXE="$(OPENROAD_PICTURE_EXE)" QT_QPA_PLATFORM=offscreen \
+	  PICTURE_DEF=$(PICTURE_DEF) PICTURE_PNG=$(PICTURE_PNG) PICTURE_WIDTH=1200
