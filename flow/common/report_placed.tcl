@@ -13,6 +13,21 @@ report_checks -path_delay max -corner slow -group_path_count 5 -fields {fanout c
 report_checks -path_delay min -corner fast -group_path_count 5 >> $report
 report_design_area >> $report
 
+# cells without taps and end caps, and their area
+set count 0
+set area 0.0
+foreach inst [[ord::get_db_block] getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [string match *WELLTAP* [$master getType]]} {
+    continue
+  }
+  incr count
+  set area [expr {$area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+}
+set channel [open $report a]
+puts $channel [format "cells %d, cell area %.1f um2" $count $area]
+close $channel
+
 # routing demand by a global route that keeps its overflow
-global_route -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/placed_congestion.rpt
+global_route -verbose -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/placed_congestion.rpt
 
