@@ -7,10 +7,14 @@ set core_lly [ord::dbu_to_microns [$core yMin]]
 set core_urx [ord::dbu_to_microns [$core xMax]]
 set core_ury [ord::dbu_to_microns [$core yMax]]
 
-# Positions snap up to 0.432 um in x, a common multiple of the site and the M3 to M5 pitches, and
+# Positions snap to 0.432 um in x, a common multiple of the site and the M3 to M5 pitches, and
 # to 0.048 um in y, the M4 pitch, so that every copy's pins fall on the top's tracks.
 proc snap {value step} {
   return [expr {ceil($value / $step - 1e-6) * $step}]
+}
+
+proc snap_down {value step} {
+  return [expr {floor($value / $step + 1e-6) * $step}]
 }
 
 proc master_size {name} {
@@ -67,14 +71,18 @@ utl::report "Spine from [format %.3f $spine_left] to [format %.3f $spine_right] 
 # bank columns
 # Banks 0 to 3 form the west column and 4 to 7 the east one, bank 0 and 4 at the north end. The
 # fakeram pins are on the macro's west edge, so the west column is mirrored to face east. The
-# crossbar channel between the columns is centered on the spine.
+# crossbar channel between the columns is centered on the spine, and each column on the channel
+# between the partitions. The 1.08 um between banks is less than two row halos, so no row is
+# left between them.
 lassign [master_size fakeram_256x128] bank_width bank_height
 set crossbar 50.0
+set bank_gap 1.08
 set west_bank_x [snap [expr {($spine_left + $spine_right - $crossbar) / 2 - $bank_width}] 0.432]
 set east_bank_x [snap [expr {($spine_left + $spine_right + $crossbar) / 2}] 0.432]
-set bank_gap [expr {($part_stack - 4 * $bank_height) / 3}]
-if {$bank_gap < 0} {
-  error "floorplan: four banks do not fit beside the partitions"
+set bank_stack [expr {4 * $bank_height + 3 * $bank_gap}]
+set bank_top [expr {$north_y - $channel / 2 + $bank_stack / 2}]
+if {$bank_top > $core_ury || $bank_top - $bank_stack < $core_lly} {
+  error "floorplan: four banks ($bank_stack um) do not fit in the core height"
 }
 
 set banks {}
@@ -93,7 +101,7 @@ if {[llength $banks] != 8} {
 foreach entry [lsort -integer -index 0 $banks] {
   lassign $entry index inst
   set row [expr {$index % 4}]
-  set y [snap [expr {$south_y + $part_stack - ($row + 1) * $bank_height - $row * $bank_gap}] 0.048]
+  set y [snap_down [expr {$bank_top - ($row + 1) * $bank_height - $row * $bank_gap}] 0.048]
   if {$index < 4} {
     place_fixed $inst $west_bank_x $y MY
   } else {

@@ -41,7 +41,7 @@ add_pdn_connect -grid partition -layers {M5 M6}
 
 # banks: own M5 straps across the M4 supply stripes, joined up to M6
 define_pdn_grid -name bank -voltage_domains CORE -macro -cells fakeram_256x128 \
-  -halo {1.0 1.0 1.0 1.0}
+  -halo {0.5 0.5 0.5 0.5}
 add_pdn_stripe -grid bank -layer M5 -width 0.12 -spacing 0.312 -pitch 2.16 -offset 0.5
 add_pdn_connect -grid bank -layers {M4 M5}
 add_pdn_connect -grid bank -layers {M5 M6}
