@@ -1509,6 +1509,24 @@ module srp_tb;
     end
     ring_min_gap = 0;
 
+    // sixteen back-to-back table writes to every partition at once, then a read-back
+    for (int n = 1; n < RING_NODES; n++) begin
+      table_t burst_table;
+      burst_table = random_table(1'b0);
+      ring_burst[n] = 1'b1;
+      for (int k = 0; k < 16; k++) begin
+        tags.push_back(ring_post(n, 1'b1, REG_TABLE + k, burst_table[k]));
+      end
+    end
+    foreach (tags[i]) begin
+      ring_wait(tags[i], value);
+    end
+    tags.delete();
+    for (int n = 1; n < RING_NODES; n++) begin
+      ring_burst[n] = 1'b0;
+    end
+    check_all_registers();
+
     // two writes to one register in a row end with the later value
     tags.push_back(ring_post(0, 1'b1, REG_STOP_THRESHOLD, 16'h1234));
     tags.push_back(ring_post(0, 1'b1, REG_STOP_THRESHOLD, 16'h0077));
@@ -1623,7 +1641,19 @@ module srp_tb;
     write_thresholds(16'd100, 16'd1000, 16'd0);
     script[3].load('{16'd550, 16'd80});
     wait_quiet(20000);
+    write_thresholds(16'd100, 16'd1000, 16'd1);
+    script[3].load('{16'd550, 16'd550});
+    wait_quiet(20000);
     write_thresholds(16'd100, 16'd1000, 16'd4);
+
+    // weights in consecutive cycles: a close, a new codeword, and a stray right behind it
+    for (int p = 0; p < PARTS; p++) begin
+      weight_queue[p].push_back(16'd20);
+      weight_queue[p].push_back(16'd500);
+      weight_queue[p].push_back(16'd77);
+    end
+    wait_quiet(20000);
+    check_all_registers();
 
     // a weight during a core reset, taken only once the reset is over
     fork
@@ -1674,6 +1704,10 @@ module srp_tb;
       fill_slot_queue[3].push_back('{address: {2'd3, 9'(w)}, last: (w == 7), data: class_word(3, 999, w)});
     end
     fill_slot_queue[3].push_back('{address: {2'd3, 9'd511}, last: 1'b1, data: class_word(3, 999, 511)});
+
+    // status of a running neighbor pass: pass 1, neighbor use
+    wait_pass_word(0, 1, 40);
+    check_value(1, REG_STATUS, 16'h0013);
     wait_quiet(60000);
     check_all_registers();
 
