@@ -1,7 +1,7 @@
 Top placement on provisional partition views
 ============================================
 
-These are the first three runs of ``srp_top`` through global placement. The
+These are the first four runs of ``srp_top`` through global placement. The
 partitions come in as a hardened block. Their abstract was written from the
 partition's latest layout, and their timing views from the partition's port
 budgets (``flow/srp_top/part_views.tcl``), so every partition port is timed
@@ -13,8 +13,8 @@ routing or DRC was run.
 Synthesis of the top's own logic gave 27,898 cells, 8,243 of them registers,
 and about 4,100 um2 (run 3; run 1 had 27,634 cells on the RTL of that time).
 That is 64% over the 17,000 cells of the plan and within the 34,000 of the
-limits. The placed logic takes 5,305 um2 of the 34,565 um2 left free in the
-spine and channels (15%).
+limits. In run 4 the placed logic takes 5,269 um2 of the 33,581 um2 left free
+in the spine and channels (16%).
 
 .. image:: top_placed.png
    :width: 400
@@ -29,50 +29,68 @@ Runs
      - Run 1
      - Run 2
      - Run 3
+     - Run 4
    * - Setup
      - free placement
      - syndrome registers held at the east end of the east channel
      - as run 2, partition views from its placed layout (101.5 x 162.4 um)
+     - as run 3, rows north and south of the partitions closed
    * - Worst clk slack, less the scan paths below
      - +67 ps (``dec2_valid``)
      - +35 ps (``limit_reached``)
      - +61 ps (``limit_reached``)
+     - +31 ps (``limit_reached``)
    * - Worst ``syn``/``dec`` port slack
      - +67 ps
      - +124 ps
      - +99 ps
+     - +96 ps
    * - Stop decision (threshold to ``limit_reached``)
      - +90 ps
      - +35 ps
      - +61 ps
+     - +31 ps
    * - Bank read to select register
      - +376 ps
      - not recorded
      - +420 ps
+     - +372 ps
    * - Select register to ``agg_data`` pin
      - +193 ps
      - not recorded
      - +194 ps
+     - +174 ps
    * - Scan pins passing straight through (clk)
      - -166 ps
      - not recorded
      - -171 ps
+     - -175 ps
    * - Ring from partition to partition (ring_clk)
      - -1,369 ps
      - -1,369 ps
      - -1,369 ps
+     - -1,367 ps
    * - Trial global route overflow, tracks
      - 4
      - 4
      - 6
+     - 1
    * - Routing use, M2 to M7
      - 14.3%
      - 14.4%
      - 14.1%
+     - 13.9%
 
 The overflow comes from a trial ``global_route`` on the placed database with
 the stock 25% layer adjustment. The tightest spot (96 to 98%) is at the pins
-of the west bank column next to the channel.
+of the west bank column next to the channel in runs 1 to 3, and in the crossbar
+channel in run 4.
+
+Run 3 placed 486 cells in the 3 um of rows that the smaller partition leaves
+north and south of each partition stack, far from anything they drive. Run 4
+closes those rows with placement blockages. The stop decision moved by 30 ps
+between runs 3 and 4, which is the spread to expect from one placement to the
+next on that path.
 
 Syndrome registers
 ------------------
@@ -126,7 +144,7 @@ internals, clock latency inside the partition and hold are not in these
 figures. Shift mode was not timed at placement. The ring paths above are
 reported at their budget, not at their real delay.
 
-``signoff run signoff/srp_top.toml --early`` on run 3's placed DEF gave SIGNOFF
+``signoff run signoff/srp_top.toml --early`` on the placed DEFs of runs 3 and 4 gave SIGNOFF
 PARTIAL with lock, placement (taps), exceptions, constrained and sdc passing in
 both modes. Its first try failed exceptions on one case analysis in the shift
 SDC whose comment was a single word, which was then written out. It judged no

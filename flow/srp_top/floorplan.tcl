@@ -68,6 +68,17 @@ set spine_right $east_x
 set spine_width [expr {$spine_right - $spine_left}]
 utl::report "Spine from [format %.3f $spine_left] to [format %.3f $spine_right] um, [format %.1f $spine_width] um wide"
 
+# The rows left north and south of the partition stacks serve nothing on their side of the
+# spine, so they are closed to the placer.
+set north_top [expr {$north_y + $part_height}]
+foreach {x0 x1} [list $core_llx $spine_left $spine_right $core_urx] {
+  foreach {y0 y1} [list $core_lly $south_y $north_top $core_ury] {
+    if {$y1 > $y0} {
+      odb::dbBlockage_create $block {*}[lmap value [list $x0 $y0 $x1 $y1] {ord::microns_to_dbu $value}]
+    }
+  }
+}
+
 # bank columns
 # Banks 0 to 3 form the west column and 4 to 7 the east one, bank 0 and 4 at the north end. The
 # fakeram pins are on the macro's west edge, so the west column is mirrored to face east. The
