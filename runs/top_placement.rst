@@ -81,6 +81,11 @@ Runs
      - 14.1%
      - 13.9%
 
+The table of runs (rows top-1 to top-4) gives the worst slack of all paths,
+which is the ring fault described below. All four runs synthesized the RTL of
+commit 46f66c4. Runs 1 and 2 read a working tree that still held uncommitted
+edits of the ring node, hence their slightly smaller cell count.
+
 The overflow comes from a trial ``global_route`` on the placed database with
 the stock 25% layer adjustment. The tightest spot (96 to 98%) is at the pins
 of the west bank column next to the channel in runs 1 to 3, and in the crossbar
