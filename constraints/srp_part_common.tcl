@@ -31,11 +31,15 @@ set core_outside [expr {round(0.45 * $core_period)}]
 set ring_outside [expr {round(0.45 * $ring_period)}]
 
 # core inputs
-set core_in [get_ports {rst_n scan_en scan_in[0] scan_in[1] scan_in[2] part_id*
+set core_in [get_ports {rst_n scan_en scan_in[0] scan_in[1] scan_in[2]
   sense0_data* sense0_valid sense1_data* sense1_valid agg_data* agg_phase*
   pass_valid pass_index* pass_nbr llr_ready}]
 set_input_delay {*}$core -max $core_outside $core_in
 set_input_delay {*}$core -min 0 $core_in
+
+# part_id is tied to a constant at each of the top's partition instances and never switches, so
+# it takes no share of the period. Its paths into the ring node fall under the crossing bound.
+set_input_delay {*}$core 0 [get_ports part_id*]
 
 # core outputs
 set core_out [get_ports {scan_out[0] scan_out[1] scan_out[2] sense0_ready sense1_ready
@@ -44,8 +48,6 @@ set_output_delay {*}$core -max $core_outside $core_out
 set_output_delay {*}$core -min 0 $core_out
 
 # ring inputs and outputs
-# part_id is tied at the top. It counts on clk alone, and its paths into the ring node fall
-# under the crossing bound below.
 set ring_in [get_ports {ring_rst_n ring_in* scan_in[3]}]
 set_input_delay {*}$ring -max $ring_outside $ring_in
 set_input_delay {*}$ring -min 0 $ring_in

@@ -4,3 +4,5 @@ top-1,srp_top,46f66c4,placed,-1369,-66770,,4,,5304,,73,top_placement.rst
 top-2,srp_top,46f66c4,placed,-1369,,,4,,,,73,top_placement.rst
 top-3,srp_top,46f66c4,placed,-1369,-66551,,6,,5305,,72,top_placement.rst
 top-4,srp_top,46f66c4,placed,-1367,-66628,,1,,5269,32919,72,top_placement.rst
+part-2,srp_part,46f66c4,placed,128,0,,6,,2999,15628,53.0,srp_part_channel_openings.rst
+part-2,srp_part,46f66c4,clock tree,9,0,10,11,,3310,18838,53.0,srp_part_channel_openings.rst

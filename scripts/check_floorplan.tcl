@@ -166,6 +166,23 @@ foreach blockage [$block getBlockages] {
 }
 verdict strip_blockage $covered "placement blockage over the strip east of the macro block"
 
+# The channels' north openings carry their wires; a blockage must cover the top of each channel.
+set mouths 0
+if {[llength $xs] == 4} {
+  foreach {west east} [list [lindex $xs 0] [lindex $xs 1] [lindex $xs 2] [lindex $xs 3]] {
+    set channel_west [expr {$west + [[[lindex $macros 0] getMaster] getWidth]}]
+    foreach blockage [$block getBlockages] {
+      set box [$blockage getBBox]
+      if {[$box xMin] <= $channel_west && [$box xMax] >= $east && \
+          [$box yMax] >= $block_north && [$box yMin] < $block_north} {
+        incr mouths
+        break
+      }
+    }
+  }
+}
+verdict channel_mouths [expr {$mouths == 2}] "$mouths of 2 channel openings under a placement blockage"
+
 set intruders {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock] || [is_physical $inst]} {

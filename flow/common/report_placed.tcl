@@ -1,9 +1,12 @@
-# Placed design: timing at both corners, area and routing demand
+# A placed stage (REPORT_STAGE, such as 3_place or 4_cts): timing at both corners, area and
+# routing demand
+set stage $::env(REPORT_STAGE)
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 3_place.odb 3_place.sdc
+load_design $stage.odb $stage.sdc
 estimate_parasitics -placement
 
-set report $::env(REPORTS_DIR)/placed_timing.rpt
+set report $::env(REPORTS_DIR)/${stage}_timing.rpt
+file delete $report
 report_worst_slack -max >> $report
 report_tns -max >> $report
 report_worst_slack -min >> $report
@@ -29,5 +32,5 @@ puts $channel [format "cells %d, cell area %.1f um2" $count $area]
 close $channel
 
 # routing demand by a global route that keeps its overflow
-global_route -verbose -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/placed_congestion.rpt
+global_route -verbose -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/${stage}_congestion.rpt
 

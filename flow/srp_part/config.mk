@@ -57,3 +57,14 @@ export MAX_ROUTING_LAYER = M5
 # placement
 export PLACE_DENSITY = 0.60
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(COMMON_FLOW)/scan_stitch.tcl
+
+# clock tree and repair
+# Hold is repaired with 10 ps to spare, for the flat timing of the top.
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(COMMON_FLOW)/post_cts.tcl
+export BUDGET_SDC_FILE = $(SDC_FILE)
+export HOLD_SLACK_MARGIN = 10
+
+# The tree builder trades skew for slack unless bounded; port registers must stay within 30 ps
+# of the mean arrival.
+export CTS_ARGS = -max_skew 30

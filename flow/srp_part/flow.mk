@@ -24,11 +24,14 @@ PART_SOURCES = $(wildcard $(PROJECT_ROOT)/rtl/srp_part*.sv $(PROJECT_ROOT)/rtl/s
   $(PROJECT_ROOT)/flow/srp_part/config.mk
 
 .PHONY: srp_part-synth srp_part-place srp_part-report srp_part-picture srp_part-check \
-  srp_part-eqcheck srp_part-early srp_part-check-cases srp_part-ci
+  srp_part-eqcheck srp_part-early srp_part-check-cases srp_part-ci srp_part-cts srp_part-report-cts
 
 # synthesis
+# The flow takes the netlist as made (-o), so a new one drops the flow's first database, and
+# every later stage is made again.
 $(PART_RESULTS)/1_2_yosys.v: $(PART_SOURCES)
 	$(PART_FLOW) synth-netlist
+	rm -f $(PART_RESULTS)/1_synth.odb $(PART_RESULTS)/1_synth.sdc
 
 srp_part-synth: $(PART_RESULTS)/1_2_yosys.v
 	$(PART_FLOW) synth
@@ -79,10 +82,14 @@ srp_part-check-cases: srp_part-place
 
 srp_part-ci: srp_part-place srp_part-check srp_part-check-cases srp_part-eqcheck srp_part-early
 
-# timing at both corners, area and routing demand of the placed design
+# timing at both corners, area and routing demand of the placed design and after the tree
 srp_part-report: srp_part-place
-	rm -f $(PART_REPORTS)/placed_timing.rpt
-	$(PART_RUN) RUN_SCRIPT=$(PROJECT_ROOT)/flow/common/report_placed.tcl RUN_LOG_NAME_STEM=3_9_report
+	$(PART_RUN) RUN_SCRIPT=$(PROJECT_ROOT)/flow/common/report_placed.tcl RUN_LOG_NAME_STEM=3_9_report \
+	  REPORT_STAGE=3_place
+
+srp_part-report-cts: srp_part-cts
+	$(PART_RUN) RUN_SCRIPT=$(PROJECT_ROOT)/flow/common/report_placed.tcl RUN_LOG_NAME_STEM=4_9_report \
+	  REPORT_STAGE=4_cts
 
 # a picture of a DEF of this flow (PICTURE_DEF, PICTURE_PNG), drawn by OpenROAD
 PICTURE_DEF ?= $(PART_RESULTS)/3_place.def
@@ -91,3 +98,7 @@ srp_part-picture:
 	$(PART_RUN) RUN_SCRIPT=$(PROJECT_ROOT)/flow/common/picture.tcl RUN_LOG_NAME_STEM=picture \
 	  OPENROAD_EXE="$(OPENROAD_PICTURE_EXE)" QT_QPA_PLATFORM=offscreen \
 	  PICTURE_DEF=$(PICTURE_DEF) PICTURE_PNG=$(PICTURE_PNG) PICTURE_WIDTH=1200
+
+# clock tree and its timing repair
+srp_part-cts: srp_part-place
+	$(PART_FLOW) cts

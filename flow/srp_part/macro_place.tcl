@@ -68,3 +68,12 @@ set block_east [expr {$column_d + $width}]
 set block_north [expr {$north_y + $height}]
 odb::dbBlockage_create $block [ord::microns_to_dbu $block_east] [$core yMin] [$core xMax] \
   [ord::microns_to_dbu $block_north]
+
+# The wires of both channels leave through their north openings. A soft blockage over the top
+# 12 um of each channel keeps the placer from packing logic there.
+foreach {west east} [list $column_a $column_b $column_c $column_d] {
+  set mouth [odb::dbBlockage_create $block [ord::microns_to_dbu [expr {$west + $width}]] \
+    [ord::microns_to_dbu [expr {$block_north - 12.0}]] [ord::microns_to_dbu $east] \
+    [ord::microns_to_dbu $block_north]]
+  $mouth setSoft
+}

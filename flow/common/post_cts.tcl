@@ -1,0 +1,8 @@
+# After the tree: port budgets count from its mean arrival, so the constraints are read again
+# before timing repair, which the stock step leaves out (SKIP_CTS_REPAIR_TIMING).
+set ::clock_tree_built 1
+read_sdc $::env(BUDGET_SDC_FILE)
+estimate_parasitics -placement
+repair_timing_helper
+detailed_placement
+check_placement -verbose
