@@ -63,3 +63,12 @@ saturating adder to ``u_lanes_high.llr`` (+87 ps).
 
 Hold repair added 2,337 buffers (2.1% of area), mostly on the scan chains' SI pins and the port
 paths. Not run: routing, extraction, the fast-corner setup and the sign-off command's timing.
+
+Picture
+-------
+
+``srp_part_placed.png`` is the placed DEF of this run, drawn by ``make srp_part-picture
+PICTURE_PNG=runs/srp_part_placed.png PICTURE_WIDTH=480``. The macro columns fill the south-west,
+with the hatched strip east of them and the blocked channel openings above the channels' logic.
+The north-west quarter stays nearly empty: the placer pulls the lane array and the output buffer
+towards the pins on the east edge.

@@ -94,10 +94,11 @@ srp_part-report-cts: srp_part-cts
 # a picture of a DEF of this flow (PICTURE_DEF, PICTURE_PNG), drawn by OpenROAD
 PICTURE_DEF ?= $(PART_RESULTS)/3_place.def
 PICTURE_PNG ?= $(PART_REPORTS)/placed.png
+PICTURE_WIDTH ?= 1200
 srp_part-picture:
 	$(PART_RUN) RUN_SCRIPT=$(PROJECT_ROOT)/flow/common/picture.tcl RUN_LOG_NAME_STEM=picture \
 	  OPENROAD_EXE="$(OPENROAD_PICTURE_EXE)" QT_QPA_PLATFORM=offscreen \
-	  PICTURE_DEF=$(PICTURE_DEF) PICTURE_PNG=$(PICTURE_PNG) PICTURE_WIDTH=1200
+	  PICTURE_DEF=$(PICTURE_DEF) PICTURE_PNG=$(PICTURE_PNG) PICTURE_WIDTH=$(PICTURE_WIDTH)
 
 # clock tree and its timing repair
 srp_part-cts: srp_part-place
