@@ -81,10 +81,17 @@ $reader eval {
     global delays
     set ports [lindex $args end]
     set clock [lindex $args [expr {[lsearch $args -clock] + 1}]]
-    set side [expr {"-min" in $args ? "min" : "max"}]
+    set sides {min max}
+    if {"-min" in $args} {
+      set sides min
+    } elseif {"-max" in $args} {
+      set sides max
+    }
     set value [lindex $args end-1]
     foreach port $ports {
-      dict set delays $port $side [list $kind $clock $value]
+      foreach side $sides {
+        dict set delays $port $side [list $kind $clock $value]
+      }
     }
   }
   proc set_input_delay {args} { record_delay input {*}$args }
