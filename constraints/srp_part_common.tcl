@@ -38,8 +38,11 @@ set_input_delay {*}$core -max $core_outside $core_in
 set_input_delay {*}$core -min 0 $core_in
 
 # part_id is tied to a constant at each of the top's partition instances and never switches, so
-# it takes no share of the period. Its paths into the ring node fall under the crossing bound.
-set_input_delay {*}$core 0 [get_ports part_id*]
+# it takes no share of the period. Like an asynchronous input it keeps a bound of one core period
+# on every path, into either clock's registers, and hold does not apply to it.
+set_input_delay 0 -clock clk [get_ports part_id*]
+set_max_delay -ignore_clock_latency 1111 -from [get_ports part_id*]
+set_false_path -hold -from [get_ports part_id*]
 
 # core outputs
 set core_out [get_ports {scan_out[0] scan_out[1] scan_out[2] sense0_ready sense1_ready
