@@ -221,6 +221,10 @@ module srp_tb;
       return items.pop_back();
     endfunction
 
+    function void set_front(input T item);
+      items[0] = item;
+    endfunction
+
     function T peek(input int index);
       return items[index];
     endfunction
@@ -247,6 +251,8 @@ module srp_tb;
   int checked_words = 0;
   int checked_decisions = 0;
   int checked_frames = 0;
+  int commit_races_old = 0;
+  int commit_races_new = 0;
 
   function automatic void report_error(input string message);
     $display("%0t BENCH ERROR [%s] %s", $time, test_name, message);
@@ -290,6 +296,7 @@ module srp_tb;
   table_t shadow_table [PARTS];
   table_t working_table [PARTS];
   bit commit_written [PARTS];
+  bit commit_racing [PARTS];
   int stray_count [PARTS];
   int drop_count [PARTS];
 
@@ -306,6 +313,8 @@ module srp_tb;
     bit neighbor;
     int serial;
     table_t table_words;
+    bit either;
+    table_t other_table;
   } pass_t;
 
   fifo #(pass_t) pass_queue [PARTS];
@@ -337,6 +346,8 @@ module srp_tb;
     pass.neighbor = neighbor;
     pass.serial = core_epoch * 4096 + pass_sequence[part];
     pass.table_words = working_table[part];
+    pass.either = commit_racing[part];
+    pass.other_table = shadow_table[part];
     pass_queue[part].push_back(pass);
     expected_commands[2*part].push_back({OP_SENSE, pass_count[part][2:0]});
     expected_commands[2*part+1].push_back({OP_SENSE, pass_count[part][2:0]});
@@ -713,6 +724,22 @@ module srp_tb;
     sense = sense_pair(part, pass.serial, word);
     classes = pass.neighbor ? slot_data[part][word] : '0;
     expected = llr_update(llr_state[part][word], sense, classes, pass.table_words, pass.index, pass.neighbor);
+
+    // A pass that started as a commit arrived may use either table, but only one of them throughout.
+    if (pass.either) begin
+      logic [255:0] other;
+      other = llr_update(llr_state[part][word], sense, classes, pass.other_table, pass.index, pass.neighbor);
+      if (llr_data[part] === other && llr_data[part] !== expected) begin
+        pass.table_words = pass.other_table;
+        pass.either = 1'b0;
+        expected = other;
+        commit_races_new++;
+      end else if (llr_data[part] === expected && llr_data[part] !== other) begin
+        pass.either = 1'b0;
+        commit_races_old++;
+      end
+      pass_queue[part].set_front(pass);
+    end
     if (!llr_in_range(llr_data[part])) begin
       report_error($sformatf("LLR outside -7..+7 on port %0d, pass %0d word %0d", part, pass.index, word));
     end
@@ -1290,6 +1317,39 @@ module srp_tb;
     hold_weights[p] = 1'b0;
   endtask
 
+  // The weight follows the commit's command word by a chosen number of cycles, so that the copy
+  // and the pass start meet in some round.
+  task automatic commit_race(input int p, input int delay);
+    logic [15:0] value;
+    logic [15:0] word;
+    int tag;
+    for (int k = 0; k < 2; k++) begin
+      word = $urandom();
+      word[3:0] = working_table[p][k][3:0] ^ 4'h5;
+      ring_write(p + 1, REG_TABLE + k, word);
+    end
+    commit_racing[p] = 1'b1;
+    tag = ring_post(p + 1, 1'b1, REG_TABLE_COMMIT, 16'h0001);
+    while (ring_inflight[p + 1].size() == 0) begin
+      @(posedge clk);
+    end
+    repeat (delay) @(posedge clk);
+    weight_queue[p].push_back(16'd500);
+    ring_wait(tag, value);
+    do begin
+      ring_read(p + 1, REG_TABLE_COMMIT, value);
+    end while (value[0] !== 1'b0);
+    working_table[p] = shadow_table[p];
+    commit_racing[p] = 1'b0;
+    while (sched_state[p] != STATE_WAIT_WEIGHT) begin
+      @(posedge clk);
+    end
+    weight_queue[p].push_back(16'd20);
+    while (sched_state[p] != STATE_IDLE || decision_queue[p].size() > 0) begin
+      @(posedge clk);
+    end
+  endtask
+
   task automatic write_thresholds(input logic [15:0] stop, input logic [15:0] nbr, input logic [15:0] limit);
     int tags [3];
     logic [15:0] ignored;
@@ -1783,6 +1843,19 @@ module srp_tb;
     sense_stall_percent[3] = 0;
     script[1].load('{16'd500, 16'd10});
     wait_quiet(20000);
+
+    // a commit that meets a pass start, swept over the cycle of the pass start
+    for (int round = 0; round < 32; round++) begin
+      fork
+        commit_race(0, 16 + round);
+        commit_race(1, 34 + round);
+        commit_race(2, 70 + round);
+        commit_race(3, 52 + round);
+      join
+    end
+    wait_quiet(20000);
+    $display("%0t commit races: %0d passes on the old table, %0d on the new", $time, commit_races_old,
+             commit_races_new);
 
     // sixteen back-to-back table writes during a core reset
     script[2].load('{16'd500, 16'd500, 16'd10});
