@@ -6,5 +6,5 @@ top-3,srp_top,46f66c4,placed,-1369,-66551,,6,,5305,,72,top_placement.rst
 top-4,srp_top,46f66c4,placed,-1367,-66628,,1,,5269,32919,72,top_placement.rst
 part-2,srp_part,46f66c4,placed,128,0,,6,,2999,15628,53.0,srp_part_channel_openings.rst
 part-2,srp_part,46f66c4,clock tree,9,0,10,11,,3310,18838,53.0,srp_part_channel_openings.rst
-part-3,srp_part,46f66c4,placed,133,0,,8,,3002,15637,53.0,srp_part_part_id_bound.rst
-part-3,srp_part,46f66c4,clock tree,52,0,10,17,,3297,18564,53.0,srp_part_part_id_bound.rst
+part-3,srp_part,60e2889,placed,133,0,,8,,3002,15637,53.0,srp_part_part_id_bound.rst
+part-3,srp_part,60e2889,clock tree,52,0,10,17,,3297,18564,53.0,srp_part_part_id_bound.rst

@@ -12,6 +12,10 @@ repair could not mend it. A false path from the port left ``agg_req_addr[10:9]``
 is ``part_id``, as unconstrained endpoints, which the flow's own check refused. An input delay of
 0 passed timing, but the sign-off command's budget check wants a budget above 0.
 
+The run with the bound was synthesized from the RTL of commit 60e2889, whose skid slices no
+longer let ``in_valid`` and ``out_ready`` reach the data enables (13,637 cells, 5,410 registers),
+so the columns below differ in that as well.
+
 The constraints now treat it as an asynchronous input: an input delay of 0 on clk, a bound of one
 core period on every path from it (``set_max_delay -ignore_clock_latency``) and no hold check. The
 sign-off command's early run then times it by that bound alone and holds it to no port budget.
