@@ -59,11 +59,11 @@ set_output_delay {*}$ring -max $ring_outside $ring_out
 set_output_delay {*}$ring -min 0 $ring_out
 
 # ring node crossings
-# The only paths between the clocks are the ring node's four-phase handshake. Request and
-# acknowledge pass two-flop synchronizers, and the access fields and read data are held stable
-# while they are high, so each is sampled two or more cycles after it settles. One core period
-# bounds every crossing wire well inside that margin, and hold does not apply between
-# asynchronous clocks.
+# The only functional paths between the clocks are the ring node's four-phase handshake.
+# Request and acknowledge pass two-flop synchronizers, and the access fields and read data are
+# held stable while they are high, so each is sampled two or more cycles after it settles. One
+# core period bounds every crossing wire well inside that margin, and hold does not apply
+# between asynchronous clocks.
 set_max_delay -ignore_clock_latency 1111 -from [get_clocks ring_clk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
 set_max_delay -ignore_clock_latency 1111 -from [get_clocks clk] -to [get_clocks ring_clk]

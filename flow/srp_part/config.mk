@@ -19,8 +19,8 @@ export SDC_FILE = $(PROJECT_ROOT)/constraints/srp_part_func.sdc
 export SCAN_EN_FREE = 1
 
 # libraries
-# LVT first, so that flops, clock buffers, taps and fill are LVT. The LLR buffer macro has a
-# typical view only, which serves both corners.
+# LVT first, which gives the taps, fill and tie cells. The LLR buffer macro has a typical view
+# only, which serves both corners.
 export ASAP7_USE_VT = LVT RVT SLVT
 export CORNER = WC
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x64.lef
