@@ -8,3 +8,6 @@ part-2,srp_part,46f66c4,placed,128,0,,6,,2999,15628,53.0,srp_part_channel_openin
 part-2,srp_part,46f66c4,clock tree,9,0,10,11,,3310,18838,53.0,srp_part_channel_openings.rst
 part-3,srp_part,60e2889,placed,133,0,,8,,3002,15637,53.0,srp_part_part_id_bound.rst
 part-3,srp_part,60e2889,clock tree,52,0,10,17,,3297,18564,53.0,srp_part_part_id_bound.rst
+part-4,srp_part,60e2889,placed,88,0,,21,,3018,15671,53.0,srp_part_first_route.rst
+part-4,srp_part,60e2889,clock tree,49,0,10,80,,3299,18292,53.0,srp_part_first_route.rst
+part-4,srp_part,60e2889,routed,63,0,8.6,,0,3378,19288,53.0,srp_part_first_route.rst

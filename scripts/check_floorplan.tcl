@@ -121,7 +121,7 @@ if {[llength $xs] == 4} {
     [expr {[um [lindex $xs 3]] - [um [lindex $xs 2]] - $width}]]
   lassign $gaps west_channel middle east_channel
   verdict macro_channels [expr {abs($west_channel - $channel_target) <= 0.1 && \
-    abs($east_channel - $channel_target) <= 0.1 && abs($middle) <= 0.1}] \
+    abs($east_channel - $channel_target) <= 0.1 && $middle >= 0.072 && $middle <= 0.15}] \
     [format "channels %.3f and %.3f um, middle gap %.3f um" $west_channel $east_channel $middle]
 
   set south 1e9

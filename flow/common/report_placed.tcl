@@ -1,9 +1,14 @@
-# A placed stage (REPORT_STAGE, such as 3_place or 4_cts): timing at both corners, area and
-# routing demand
+# A stage (REPORT_STAGE: 3_place, 4_cts or 5_route): timing at both corners, area, and the
+# routing demand before routing
 set stage $::env(REPORT_STAGE)
+set routed [string match 5_* $stage]
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design $stage.odb $stage.sdc
-estimate_parasitics -placement
+if {$routed} {
+  extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
+} else {
+  estimate_parasitics -placement
+}
 
 set report $::env(REPORTS_DIR)/${stage}_timing.rpt
 file delete $report
@@ -16,12 +21,12 @@ report_checks -path_delay max -corner slow -group_path_count 5 -fields {fanout c
 report_checks -path_delay min -corner fast -group_path_count 5 >> $report
 report_design_area >> $report
 
-# cells without taps and end caps, and their area
+# cells without taps, end caps and fill, and their area
 set count 0
 set area 0.0
 foreach inst [[ord::get_db_block] getInsts] {
   set master [$inst getMaster]
-  if {[$master isBlock] || [string match *WELLTAP* [$master getType]]} {
+  if {[$master isBlock] || [regexp {WELLTAP|SPACER} [$master getType]]} {
     continue
   }
   incr count
@@ -32,5 +37,7 @@ puts $channel [format "cells %d, cell area %.1f um2" $count $area]
 close $channel
 
 # routing demand by a global route that keeps its overflow
-global_route -verbose -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/${stage}_congestion.rpt
+if {!$routed} {
+  global_route -verbose -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/${stage}_congestion.rpt
+}
 

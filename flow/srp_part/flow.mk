@@ -24,7 +24,8 @@ PART_SOURCES = $(wildcard $(PROJECT_ROOT)/rtl/srp_part*.sv $(PROJECT_ROOT)/rtl/s
   $(PROJECT_ROOT)/flow/srp_part/config.mk
 
 .PHONY: srp_part-synth srp_part-place srp_part-report srp_part-picture srp_part-check \
-  srp_part-eqcheck srp_part-early srp_part-check-cases srp_part-ci srp_part-cts srp_part-report-cts
+  srp_part-eqcheck srp_part-early srp_part-check-cases srp_part-ci srp_part-cts srp_part-report-cts \
+  srp_part-route srp_part-report-route
 
 # synthesis
 # The flow takes the netlist as made (-o), so a new one drops the flow's first database, and
@@ -90,6 +91,14 @@ srp_part-report: srp_part-place
 srp_part-report-cts: srp_part-cts
 	$(PART_RUN) RUN_SCRIPT=$(PROJECT_ROOT)/flow/common/report_placed.tcl RUN_LOG_NAME_STEM=4_9_report \
 	  REPORT_STAGE=4_cts
+
+# global and detailed routing, and its timing from extracted parasitics
+srp_part-route: srp_part-cts
+	$(PART_FLOW) route
+
+srp_part-report-route: srp_part-route
+	$(PART_RUN) RUN_SCRIPT=$(PROJECT_ROOT)/flow/common/report_placed.tcl RUN_LOG_NAME_STEM=5_9_report \
+	  REPORT_STAGE=5_route
 
 # a picture of a DEF of this flow (PICTURE_DEF, PICTURE_PNG), drawn by OpenROAD
 PICTURE_DEF ?= $(PART_RESULTS)/3_place.def

@@ -13,6 +13,9 @@ set site 0.054
 set m4_pitch 0.048
 set channel 12.0
 
+# The macros' M4 obstructions are wide metal, which wants 0.072 um to the next one.
+set apart 0.072
+
 proc snap_up {value step} {
   return [expr {ceil($value / $step - 1e-6) * $step}]
 }
@@ -40,7 +43,7 @@ set height [ord::dbu_to_microns [$master getHeight]]
 # columns from west to east; MY turns the pins to the east edge
 set column_a [snap_up $core_x $site]
 set column_b [snap_up [expr {$column_a + $width + $channel}] $site]
-set column_c [snap_up [expr {$column_b + $width}] $site]
+set column_c [snap_up [expr {$column_b + $width + $apart}] $site]
 set column_d [snap_up [expr {$column_c + $width + $channel}] $site]
 set columns [list \
   low even $column_a MY \
@@ -51,7 +54,7 @@ set columns [list \
 # Pins sit 0.06 um above a multiple of 0.288 um in the macro, so the south row starts on a
 # multiple of the M4 pitch and the flipped north row half a pitch off one.
 set south_y [snap_up $core_y $m4_pitch]
-set north_y [expr {[snap_up [expr {$south_y + $height}] $m4_pitch] + $m4_pitch / 2}]
+set north_y [expr {[snap_up [expr {$south_y + $height + $apart - $m4_pitch / 2}] $m4_pitch] + $m4_pitch / 2}]
 
 foreach {half group x orientation} $columns {
   set flipped [dict get {R0 MX MY R180} $orientation]
