@@ -28,10 +28,15 @@ set ring [at_mean_arrival ring_clk]
 # clock to output and the wire to our pin, or our pin to its register's setup) gets 45% of the
 # period, and our side gets the rest less the uncertainty: 500 and 578 ps on clk.
 set core_outside [expr {round(0.45 * $core_period)}]
-set ring_outside [expr {round(0.45 * $ring_period)}]
+
+# The ring and the scan chains pass between partitions, and between a partition and the top's
+# pins, with no register of the top's in between. Two partitions' sides and the top's wire must
+# then fit in one period, so each partition keeps only 30% of a ring cycle and 25% of a scan path.
+set ring_outside [expr {round(0.70 * $ring_period)}]
+set scan_outside [expr {round(0.75 * $core_period)}]
 
 # core inputs
-set core_in [get_ports {rst_n scan_en scan_in[0] scan_in[1] scan_in[2]
+set core_in [get_ports {rst_n scan_en
   sense0_data* sense0_valid sense1_data* sense1_valid agg_data* agg_phase*
   pass_valid pass_index* pass_nbr llr_ready}]
 set_input_delay {*}$core -max $core_outside $core_in
@@ -45,18 +50,34 @@ set_max_delay -ignore_clock_latency 1111 -from [get_ports part_id*]
 set_false_path -hold -from [get_ports part_id*]
 
 # core outputs
-set core_out [get_ports {scan_out[0] scan_out[1] scan_out[2] sense0_ready sense1_ready
+set core_out [get_ports {sense0_ready sense1_ready
   agg_req_valid agg_req_addr* pass_done llr_data* llr_valid llr_last}]
 set_output_delay {*}$core -max $core_outside $core_out
 set_output_delay {*}$core -min 0 $core_out
 
 # ring inputs and outputs
-set ring_in [get_ports {ring_rst_n ring_in* scan_in[3]}]
+set ring_rst [get_ports ring_rst_n]
+set_input_delay {*}$ring -max [expr {round(0.45 * $ring_period)}] $ring_rst
+set_input_delay {*}$ring -min 0 $ring_rst
+set ring_in [get_ports ring_in*]
 set_input_delay {*}$ring -max $ring_outside $ring_in
 set_input_delay {*}$ring -min 0 $ring_in
-set ring_out [get_ports {ring_out* scan_out[3]}]
+set ring_out [get_ports ring_out*]
 set_output_delay {*}$ring -max $ring_outside $ring_out
 set_output_delay {*}$ring -min 0 $ring_out
+
+# scan chains, three on clk and one on ring_clk
+set scan_core_in [get_ports {scan_in[0] scan_in[1] scan_in[2]}]
+set_input_delay {*}$core -max $scan_outside $scan_core_in
+set_input_delay {*}$core -min 0 $scan_core_in
+set scan_core_out [get_ports {scan_out[0] scan_out[1] scan_out[2]}]
+set_output_delay {*}$core -max $scan_outside $scan_core_out
+set_output_delay {*}$core -min 0 $scan_core_out
+set scan_ring_outside [expr {round(0.75 * $ring_period)}]
+set_input_delay {*}$ring -max $scan_ring_outside [get_ports {scan_in[3]}]
+set_input_delay {*}$ring -min 0 [get_ports {scan_in[3]}]
+set_output_delay {*}$ring -max $scan_ring_outside [get_ports {scan_out[3]}]
+set_output_delay {*}$ring -min 0 [get_ports {scan_out[3]}]
 
 # ring node crossings
 # The only functional paths between the clocks are the ring node's four-phase handshake.

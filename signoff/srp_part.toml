@@ -3,7 +3,7 @@ include = "signoff/srp_part.limits.toml"
 design = "designs/srp_part.json"
 
 [files]
-synth = "build/srp_part/results/asap7/srp_part/base/1_synth.v"
+synth = "build/srp_part/results/asap7/srp_part/base/1_2_yosys.v"
 def = "build/srp_part/results/asap7/srp_part/base/6_final.def"
 gds = "build/srp_part/results/asap7/srp_part/base/6_final.gds"
 
@@ -14,6 +14,43 @@ sdc = ["constraints/srp_part_func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/srp_part_shift.sdc"]
+
+# The partition's port budgets: one set for all four placements. The top's side of a core port
+# gets 45% of the period. Ring and scan ports pass between partitions with no register of the
+# top's in between, so the outside gets 70% of a ring cycle and 75% of a scan path.
+[[timing.port]]
+name = ["ring_in*", "ring_out*"]
+modes = ["func"]
+input_ns = [0.0, 7.0]
+output_ns = [0.0, 7.0]
+
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_pct = [0, 75]
+output_pct = [0, 75]
+
+[[timing.port]]
+name = ["sense*", "agg*", "pass*", "llr*", "rst_n", "scan_en"]
+modes = ["func"]
+input_ns = [0.0, 0.5]
+output_ns = [0.0, 0.5]
+
+[[timing.port]]
+name = ["ring_rst_n"]
+modes = ["func"]
+input_ns = [0.0, 4.5]
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_pct = [0, 45]
+output_pct = [0, 45]
+
+[[timing.port]]
+name = "*"
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
 
 [[macro]]
 name = "fakeram_256x64"
