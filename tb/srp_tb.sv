@@ -1981,9 +1981,18 @@ module srp_tb;
     check_all_registers();
   endtask
 
-  // queues, before any clock edge
+  // queues and controls, before any clock edge
   initial begin
     for (int p = 0; p < PARTS; p++) begin
+      commit_racing[p] = 1'b0;
+      page_delay[p] = 0;
+      fill_fault[p] = 0;
+      hold_weights[p] = 1'b0;
+      keep_weight_in_reset[p] = 1'b0;
+      llr_mode[p] = 0;
+      llr_low_left[p] = 0;
+      llr_high_left[p] = 0;
+      script_wait[p] = -1;
       pass_queue[p] = new();
       decision_queue[p] = new();
       fill_slot_queue[p] = new();
@@ -1992,11 +2001,18 @@ module srp_tb;
       script[p] = new();
     end
     for (int c = 0; c < CHANNELS; c++) begin
+      sense_stall_percent[c] = 0;
+      command_stall_percent[c] = 0;
+      command_block[c] = 1'b0;
+      sense_word_index[c] = 0;
+      sense_sequence[c] = 0;
       expected_commands[c] = new();
       sense_jobs[c] = new();
       pass_span[c] = new();
     end
     for (int n = 0; n < RING_NODES; n++) begin
+      ring_awaiting[n] = 1'b0;
+      ring_burst[n] = 1'b0;
       ring_pending[n] = new();
       ring_inflight[n] = new();
     end
@@ -2012,8 +2028,9 @@ module srp_tb;
         void'($urandom(seed));
       end
     end
-    for (int p = 0; p < PARTS; p++) begin
-      script_wait[p] = -1;
+    for (int i = 0; i < 64; i++) begin
+      ring_sent_kind[i] = SENT_UNCHECKED;
+      ring_sent_word[i] = 16'h0000;
     end
     start_reset();
     configure();
