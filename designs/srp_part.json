@@ -30,13 +30,13 @@
   "reset": {
     "port": "rst_n",
     "active": "low",
-    "sync": false
+    "sync": true
   },
   "more_resets": [
     {
       "port": "ring_rst_n",
       "active": "low",
-      "sync": false
+      "sync": true
     }
   ],
   "bench": {
@@ -86,8 +86,7 @@
   "flow": {
     "config": "flow/srp_part/config.mk",
     "sdc": [
-      "constraints/srp_part_func.sdc",
-      "constraints/srp_part_shift.sdc"
+      "constraints/srp_part_func.sdc"
     ]
   },
   "goal": {

@@ -93,8 +93,7 @@
   "flow": {
     "config": "flow/srp_top/config.mk",
     "sdc": [
-      "constraints/srp_top_func.sdc",
-      "constraints/srp_top_shift.sdc"
+      "constraints/srp_top_func.sdc"
     ]
   },
   "goal": {

@@ -356,8 +356,8 @@ Register ring
 -------------
 
 The ring is 16 bits wide on ``ring_clk`` and passes from ``ring_in`` through
-node 0 (the top), node 1 (``u_part_nw``), node 2 (``u_part_sw``), node 3
-(``u_part_se``) and node 4 (``u_part_ne``) to ``ring_out``. Note that the ring
+node 0 (the top), node 1 (``u_part_nw``), node 2 (``u_part_sw``), node 4
+(``u_part_se``) and node 3 (``u_part_ne``) to ``ring_out``. Note that the ring
 order of the partitions is not their number order: node ``part_id + 1`` serves
 ``part_id``, and the ring visits ``part_id`` 0, 1, 3, 2. Each node delays a
 word by two ring cycles and the top adds an output register, so a word on
@@ -507,7 +507,8 @@ Nodes 1 to 4 (partitions)
      - ``STATUS``
      - RO
      - 0 on core reset
-     - bit 0 pass running, bits 3:1 pass index, bit 4 neighbor use
+     - bit 0 pass running, bits 3:1 pass index, bit 4 neighbor use; bits 4:1
+       hold the last pass's values while no pass runs
    * - 0x012
      - ``AGG_LATENCY``
      - RO
@@ -516,7 +517,8 @@ Nodes 1 to 4 (partitions)
 
 The working table is copied from the shadow table in any cycle in which a copy
 is requested and no pass runs, including the cycle in which a pass start
-arrives. A pass therefore uses either the whole old table or the whole new
+arrives. A core reset drops a requested copy that has not been made, so after a
+core reset the host writes ``TABLE_COMMIT`` again. A pass therefore uses either the whole old table or the whole new
 one. Writes to ``TABLE[k]`` never wait for a pass.
 
 Resets
@@ -542,9 +544,12 @@ the same edge.
      - frames and answers in flight, the ring side of each crossing
      - every register and all core state
 
-During a core reset every ready output is low and every valid output is low.
-A transfer offered in the first cycle after a reset ends is taken once its
-ready is high, at most two cycles later. Words in flight in the block are lost,
+A reset pin reaches the registers of its domain five edges of its clock after
+it changes (two synchronizer stages and three distribution stages). Every ready
+and valid output is low from the seventh rising edge after ``rst_n`` falls
+until the seventh after it rises, and readies rise then. The testbench allows
+eight. A transfer offered in the first cycle after a reset ends is taken once
+its ready is high. Words in flight in the block are lost,
 and so is everything that the outside offered before the reset. The channel
 sequencers, the read-data fabric and the decoder share the core reset with this
 block, so no traffic from before a core reset is sent after it.
