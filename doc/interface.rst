@@ -546,10 +546,9 @@ the same edge.
 
 A reset pin reaches the registers of its domain five edges of its clock after
 it changes (two synchronizer stages and three distribution stages). Every ready
-and valid output is low from the seventh rising edge after ``rst_n`` falls
-until the seventh after it rises, and readies rise then. The testbench allows
-eight. A transfer offered in the first cycle after a reset ends is taken once
-its ready is high. Words in flight in the block are lost,
+and valid output is low from the eighth rising edge after ``rst_n`` falls at the
+latest, and readies are high again by the eighth after it rises. A transfer
+offered in the first cycle after a reset ends is taken once its ready is high. Words in flight in the block are lost,
 and so is everything that the outside offered before the reset. The channel
 sequencers, the read-data fabric and the decoder share the core reset with this
 block, so no traffic from before a core reset is sent after it.
