@@ -19,7 +19,9 @@ CHECK_TOP_NETLIST = $(CHECKS)/srp_top/$(CHECK_TOP_STAGE).v
 KIT_LIBERTY = $(addprefix $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_, \
   AO_RVT_TT_nldm_211120.lib.gz INVBUF_RVT_TT_nldm_220122.lib.gz OA_RVT_TT_nldm_211120.lib.gz \
   SEQ_RVT_TT_nldm_220123.lib SIMPLE_RVT_TT_nldm_211120.lib.gz)
-KIT_MODELS = $(wildcard $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_*.v)
+# empty.v gives the fill and decap cells of a routed netlist.
+KIT_MODELS = $(wildcard $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_*.v) \
+  $(FLOW_HOME)/platforms/asap7/verilog/stdcell/empty.v
 CHECK_MODELS = $(addprefix $(PROJECT_ROOT)/tb/models/, ICGx1_ASAP7_75t_R.v fakeram_256x64.v \
   fakeram_256x128.v)
 
