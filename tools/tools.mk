@@ -7,6 +7,10 @@ export OPENROAD_EXE := $(shell command -v laypnr)
 SYNTH_EXE := $(shell command -v gatesyn)
 EQCHECK_EXE := $(shell command -v eqcheck)
 
+# The simulator, four-state, for the project's own checks (RTL, and netlists without timing)
+SIMULATE := $(shell command -v poppy) sim --threads 2
+SIMULATE_GATES := $(shell command -v poppy) sim -nospecify --threads 2
+
 # laypnr draws no pictures: OpenROAD draws them from DEF.
 OPENROAD_PICTURE_EXE := $(shell command -v openroad)
 
