@@ -9,12 +9,13 @@ SIGNOFF_JOBS ?= 8
 
 include flow/srp_part/flow.mk
 include flow/srp_top/flow.mk
+include scripts/checks.mk
 
 .PHONY: ci ci-function ci-layout ci-early ci-floorplan bench
 
-# function: lock, design and bench of both levels, mutants at the partition and the top
+# function: lock, design and bench of both levels; coverage and mutants of the whole RTL at the top
 ci-function:
-	$(SIGNOFF) run signoff/srp_top.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants \
+	$(SIGNOFF) run signoff/srp_top.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants \
 	  --out build/signoff_ci/srp_top_function
 	$(SIGNOFF) run signoff/srp_part.toml -j $(SIGNOFF_JOBS) --only lock,design,bench \
 	  --out build/signoff_ci/srp_part_function
@@ -26,6 +27,14 @@ bench:
 # layout: the partition through placement with its checks, eqcheck and early sign-off, and
 # early sign-off of the top on its synthesized netlist
 ci-layout: srp_part-ci
-	$(SIGNOFF) run signoff/srp_top.toml --early $(TOP_RESULTS)/1_2_yosys.v
+	$(MAKE) srp_top-views
+	$(MAKE) srp_top-synth
+	$(SIGNOFF) run signoff/srp_top.toml --early $(TOP_RESULTS)/1_2_yosys.v \
+	  --out build/signoff_ci/srp_top.early
 
-ci: ci-function ci-layout
+# own checks: scan shift through the placed partition's chains, the four-state reset run, the
+# SLVT share, and each of them failing on its planted fault
+ci-checks: srp_part-ci
+	$(MAKE) check-scan-srp_part check-xprop check-slvt-srp_part check-cases-own
+
+ci: ci-function ci-layout ci-checks
