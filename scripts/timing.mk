@@ -1,0 +1,121 @@
+# Flat timing of the top with its four partitions, partition budgets in every placement, and the
+# top's floorplan
+
+PROJECT_ROOT ?= $(CURDIR)
+FLOW_HOME ?= /opt/orfs/flow
+ifndef OPENROAD_EXE
+include $(PROJECT_ROOT)/tools/tools.mk
+endif
+
+FLAT = $(PROJECT_ROOT)/build/flat
+FLAT_THREADS ?= 2
+FLAT_ROUTER = $(OPENROAD_EXE) -threads $(FLAT_THREADS) -exit -no_init
+FLAT_PLATFORM = $(FLOW_HOME)/platforms/asap7
+FLAT_PART_RESULTS = $(PROJECT_ROOT)/build/srp_part/results/asap7/srp_part/base
+FLAT_TOP_RESULTS = $(PROJECT_ROOT)/build/srp_top/results/asap7/srp_top/base
+
+# Each level is read at its latest stage, unless one is named.
+flat_latest = $(lastword $(foreach stage,3_place 4_cts 5_route 6_final,$(if $(wildcard $(1)/$(stage).odb),$(stage))))
+FLAT_PART_STAGE ?= $(call flat_latest,$(FLAT_PART_RESULTS))
+FLAT_TOP_STAGE ?= $(call flat_latest,$(FLAT_TOP_RESULTS))
+flat_parasitics = $(if $(filter 5_route 6_final,$(1)),extract,estimate)
+# Clocks are propagated once both levels have a tree, and ideal in both before that.
+FLAT_CLOCKS = $(if $(filter 3_place,$(FLAT_PART_STAGE) $(FLAT_TOP_STAGE)),ideal,propagated)
+
+# All three threshold flavours of each corner, and the macros' typical views for both corners
+flat_liberty = $(foreach vt,LVT RVT SLVT,$(wildcard $(addprefix $(FLAT_PLATFORM)/lib/NLDM/asap7sc7p5t_, \
+  AO_$(vt)_$(1)_nldm_211120.lib.gz INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
+  OA_$(vt)_$(1)_nldm_211120.lib.gz SEQ_$(vt)_$(1)_nldm_220123.lib \
+  SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz))) \
+  $(FLAT_PLATFORM)/lib/NLDM/fakeram_256x64.lib $(FLAT_PLATFORM)/lib/NLDM/fakeram_256x128.lib
+
+FLAT_INPUTS = $(FLAT)/inputs
+FLAT_ENV = PROJECT_ROOT=$(PROJECT_ROOT) \
+  FLAT_TOP_NETLIST=$(FLAT_INPUTS)/srp_top.v FLAT_TOP_SPEF=$(FLAT_INPUTS)/srp_top.spef \
+  FLAT_PART_NETLIST=$(FLAT_INPUTS)/srp_part.v FLAT_PART_SPEF=$(FLAT_INPUTS)/srp_part.spef \
+  FLAT_POSITIONS=$(FLAT_INPUTS)/positions.txt FLAT_CLOCKS=$(FLAT_CLOCKS) \
+  FLAT_SOURCES="srp_top $(FLAT_TOP_STAGE) ($(call flat_parasitics,$(FLAT_TOP_STAGE))), srp_part $(FLAT_PART_STAGE) ($(call flat_parasitics,$(FLAT_PART_STAGE)))"
+
+.PHONY: flat-inputs flat-timing check-budgets check-top-floorplan check-cases-timing
+
+# netlist and parasitics of each level, written from one database in one session
+flat-inputs:
+	@test -n "$(OPENROAD_EXE)" || { echo "FAIL: no router to read the databases"; exit 1; }
+	@test -n "$(FLAT_PART_STAGE)" || { echo "FAIL input: no placed or later database in $(FLAT_PART_RESULTS)"; exit 1; }
+	@test -n "$(FLAT_TOP_STAGE)" || { echo "FAIL input: no placed or later database in $(FLAT_TOP_RESULTS)"; exit 1; }
+	@rm -rf $(FLAT_INPUTS) && mkdir -p $(FLAT_INPUTS)
+	@FLAT_ODB=$(FLAT_PART_RESULTS)/$(FLAT_PART_STAGE).odb FLAT_NETLIST=$(FLAT_INPUTS)/srp_part.v \
+	  FLAT_SPEF=$(FLAT_INPUTS)/srp_part.spef FLAT_PARASITICS=$(call flat_parasitics,$(FLAT_PART_STAGE)) \
+	  FLAT_LIBERTY="$(call flat_liberty,SS)" PLATFORM_DIR=$(FLAT_PLATFORM) \
+	  $(FLAT_ROUTER) $(PROJECT_ROOT)/scripts/flat_inputs.tcl > $(FLAT_INPUTS)/srp_part.log 2>&1 \
+	  || { tail -5 $(FLAT_INPUTS)/srp_part.log; exit 1; }
+	@FLAT_ODB=$(FLAT_TOP_RESULTS)/$(FLAT_TOP_STAGE).odb FLAT_NETLIST=$(FLAT_INPUTS)/srp_top.v \
+	  FLAT_SPEF=$(FLAT_INPUTS)/srp_top.spef FLAT_PARASITICS=$(call flat_parasitics,$(FLAT_TOP_STAGE)) \
+	  FLAT_POSITIONS=$(FLAT_INPUTS)/positions.txt \
+	  FLAT_LIBERTY="$(call flat_liberty,SS)" PLATFORM_DIR=$(FLAT_PLATFORM) \
+	  $(FLAT_ROUTER) $(PROJECT_ROOT)/scripts/flat_inputs.tcl > $(FLAT_INPUTS)/srp_top.log 2>&1 \
+	  || { tail -5 $(FLAT_INPUTS)/srp_top.log; exit 1; }
+
+# One session for each mode and corner: setup and hold at SS, hold at FF. Every session runs,
+# and the target fails if any of them failed.
+FLAT_SESSIONS = func:SS func:FF shift:SS shift:FF
+flat-timing: flat-inputs
+	@failed=0; for session in $(FLAT_SESSIONS); do \
+	  mode=$${session%:*}; corner=$${session#*:}; \
+	  if [ $$corner = SS ]; then liberty="$(call flat_liberty,SS)"; else liberty="$(call flat_liberty,FF)"; fi; \
+	  $(FLAT_ENV) FLAT_CHECK=timing FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_LIBERTY="$$liberty" \
+	    $(FLAT_ROUTER) $(PROJECT_ROOT)/scripts/flat_timing.tcl > $(FLAT)/timing_$${mode}_$$corner.txt 2>&1 \
+	    || failed=1; \
+	  grep -E '^(Flat|Sources|Unlinked|Unannotated|Tie|RESULT|BOUNDARY|FAIL)|^flat ' $(FLAT)/timing_$${mode}_$$corner.txt; \
+	done; exit $$failed
+
+# Budgets are split on the slow corner's setup paths, in both modes.
+check-budgets: flat-inputs
+	@failed=0; for mode in func shift; do \
+	  $(FLAT_ENV) FLAT_CHECK=budgets FLAT_MODE=$$mode FLAT_CORNER=SS FLAT_LIBERTY="$(call flat_liberty,SS)" \
+	    $(FLAT_ROUTER) $(PROJECT_ROOT)/scripts/flat_timing.tcl > $(FLAT)/budgets_$$mode.txt 2>&1 \
+	    || failed=1; \
+	  sed -n '/^Flat /p;/^Sources/p;/^Mean /p;/^Budgets in/,/^$$/p;/^Aggressor read/,/^$$/p;/^FAIL/p;/^flat /p' $(FLAT)/budgets_$$mode.txt; \
+	done; exit $$failed
+
+# the top's placed or routed database against its floorplan
+check-top-floorplan:
+	@test -n "$(OPENROAD_EXE)" || { echo "FAIL: no router to read the database"; exit 1; }
+	@test -n "$(FLAT_TOP_STAGE)" || { echo "FAIL input: no placed or later database in $(FLAT_TOP_RESULTS)"; exit 1; }
+	@mkdir -p $(FLAT)
+	@CHECK_ODB=$(FLAT_TOP_RESULTS)/$(FLAT_TOP_STAGE).odb CHECK_CONFIG=$(PROJECT_ROOT)/flow/srp_top/config.mk \
+	  $(FLAT_ROUTER) $(PROJECT_ROOT)/scripts/check_top_floorplan.tcl > $(FLAT)/top_floorplan.txt 2>&1; \
+	  status=$$?; grep -E '^(PASS|FAIL|UTILIZATION|check_top)' $(FLAT)/top_floorplan.txt; exit $$status
+
+# Each check must fail on its bad input in tests/cases.
+FLAT_CASES = $(FLAT)/cases
+FLAT_CASE_SS = $(FLAT_ENV) FLAT_MODE=func FLAT_CORNER=SS FLAT_LIBERTY="$(call flat_liberty,SS)"
+flat_expect = grep -q $(1) $(FLAT_CASES)/$(2).txt || { echo "$(2): missed $(1)"; exit 1; }; echo "$(2): failed as it should"
+check-cases-timing: flat-inputs
+	@rm -rf $(FLAT_CASES) && mkdir -p $(FLAT_CASES)
+	@! $(FLAT_CASE_SS) FLAT_CHECK=timing FLAT_TOP_SPEF=$(FLAT_CASES)/none.spef \
+	  $(FLAT_ROUTER) $(PROJECT_ROOT)/scripts/flat_timing.tcl > $(FLAT_CASES)/missing.txt 2>&1
+	@$(call flat_expect,'^FAIL input: missing or empty .*none.spef',missing)
+	@sed -f $(PROJECT_ROOT)/tests/cases/flat_unlinked.sed $(FLAT_INPUTS)/srp_top.v > $(FLAT_CASES)/unlinked.v
+	@! $(FLAT_CASE_SS) FLAT_CHECK=timing FLAT_TOP_NETLIST=$(FLAT_CASES)/unlinked.v \
+	  $(FLAT_ROUTER) $(PROJECT_ROOT)/scripts/flat_timing.tcl > $(FLAT_CASES)/unlinked.txt 2>&1
+	@$(call flat_expect,'^FAIL link: .* instances without a timing view',unlinked)
+	@sed -f $(PROJECT_ROOT)/tests/cases/flat_spef_cut.sed $(FLAT_INPUTS)/srp_part.spef > $(FLAT_CASES)/cut.spef
+	@! $(FLAT_CASE_SS) FLAT_CHECK=timing FLAT_PART_SPEF=$(FLAT_CASES)/cut.spef \
+	  $(FLAT_ROUTER) $(PROJECT_ROOT)/scripts/flat_timing.tcl > $(FLAT_CASES)/unannotated.txt 2>&1
+	@$(call flat_expect,'^FAIL parasitics: [0-9]* loaded nets unannotated',unannotated)
+	@! $(FLAT_CASE_SS) FLAT_CHECK=timing FLAT_EXTRA_SDC=$(PROJECT_ROOT)/tests/cases/flat_tight_clock.sdc \
+	  $(FLAT_ROUTER) $(PROJECT_ROOT)/scripts/flat_timing.tcl > $(FLAT_CASES)/tight.txt 2>&1
+	@$(call flat_expect,'^FAIL setup: worst slack -',tight)
+	@! $(FLAT_CASE_SS) FLAT_CHECK=budgets FLAT_EXTRA_SDC=$(PROJECT_ROOT)/tests/cases/budget_slow_sw.sdc \
+	  $(FLAT_ROUTER) $(PROJECT_ROOT)/scripts/flat_timing.tcl > $(FLAT_CASES)/budgets.txt 2>&1
+	@$(call flat_expect,'^FAIL budgets: [a-z_]* part side of u_part_sw misses',budgets)
+	@CASE_ODB=$(FLAT_TOP_RESULTS)/$(FLAT_TOP_STAGE).odb CASE_OUT=$(FLAT_CASES)/top_damaged.odb \
+	  $(FLAT_ROUTER) $(PROJECT_ROOT)/tests/cases/top_floorplan_damaged.tcl > $(FLAT_CASES)/top_damage.log 2>&1 \
+	  || { tail -5 $(FLAT_CASES)/top_damage.log; exit 1; }
+	@! CHECK_ODB=$(FLAT_CASES)/top_damaged.odb CHECK_CONFIG=$(PROJECT_ROOT)/flow/srp_top/config.mk \
+	  $(FLAT_ROUTER) $(PROJECT_ROOT)/scripts/check_top_floorplan.tcl > $(FLAT_CASES)/floorplan.txt 2>&1
+	@for item in partition_orientation partition_channels pin_edges; do \
+	  grep -q "^FAIL $$item:" $(FLAT_CASES)/floorplan.txt || { echo "floorplan: missed $$item"; exit 1; }; \
+	done; echo "floorplan: failed as it should"
+	@echo "check-cases-timing: every bad input was found"
