@@ -6,7 +6,7 @@ check-top-floorplan`` with ``scripts/timing.mk``). The top's own netlist is
 linked with four copies of the routed partition, and each copy gets the
 partition's SPEF by its instance path. The top has not been routed yet, so its
 parasitics are the placement estimate, priced by the kit's extraction rules.
-The partition's are extracted from its final database. All figures below rest
+The partition's are the flow's own SPEF of its final database. All figures below rest
 on that estimate and on the typical-only SRAM views (10% derate), so they are
 estimates.
 

@@ -22,11 +22,15 @@ set block [ord::get_db_block]
 write_verilog -remove_cells {TAPCELL* FILLER* DECAP*} $::env(FLAT_NETLIST)
 
 # parasitics
-# A routed database is extracted. A placed one gets the placement estimate, which goes by the
-# extraction rules once they are named.
+# A final database comes with the flow's own SPEF, written from it. A routed one is extracted,
+# and a placed one gets the placement estimate, which goes by the extraction rules once they are
+# named.
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_extraction_rules_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 switch $::env(FLAT_PARASITICS) {
+  own {
+    file copy -force $::env(FLAT_OWN_SPEF) $::env(FLAT_SPEF)
+  }
   extract {
     extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
     write_spef $::env(FLAT_SPEF)
@@ -35,7 +39,7 @@ switch $::env(FLAT_PARASITICS) {
     estimate_parasitics -placement -spef_file $::env(FLAT_SPEF)
   }
   default {
-    puts "FAIL input: FLAT_PARASITICS is $::env(FLAT_PARASITICS), extract or estimate wanted"
+    puts "FAIL input: FLAT_PARASITICS is $::env(FLAT_PARASITICS), own, extract or estimate wanted"
     exit 1
   }
 }

@@ -36,6 +36,9 @@ set partitions {u_part_nw u_part_sw u_part_ne u_part_se}
 
 puts "Flat timing of srp_top, mode $mode, corner $corner, clocks $::env(FLAT_CLOCKS)"
 puts "Sources: $::env(FLAT_SOURCES)"
+if {[string match *estimate* $::env(FLAT_SOURCES)]} {
+  puts "Note: a level without a SPEF yet is timed on the placement estimate of its parasitics."
+}
 
 # libraries and netlists
 foreach library $::env(FLAT_LIBERTY) {
@@ -57,8 +60,8 @@ foreach cell [get_cells -hierarchical *] {
 }
 foreach name $partitions {
   set cell [get_cells -quiet $name]
-  if {![llength $cell] || ![get_property $cell is_hierarchical]} {
-    lappend unlinked "$name (no srp_part netlist)"
+  if {![llength $cell]} {
+    lappend unlinked "$name (no such instance)"
   }
 }
 puts "Unlinked instances: [llength $unlinked] [lrange $unlinked 0 9]"
@@ -117,6 +120,8 @@ if {[llength $unannotated]} {
 if {$::env(FLAT_CLOCKS) eq "propagated"} {
   set ::clock_tree_built 1
 }
+# The layout flow's switch that frees scan_en must not reach a mode of sign-off.
+unset -nocomplain ::env(SCAN_EN_FREE)
 cd $::env(PROJECT_ROOT)
 read_sdc $sdc
 if {$::env(FLAT_CLOCKS) eq "propagated"} {

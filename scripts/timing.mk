@@ -18,7 +18,6 @@ FLAT_TOP_RESULTS = $(PROJECT_ROOT)/build/srp_top/results/asap7/srp_top/base
 flat_latest = $(lastword $(foreach stage,3_place 4_cts 5_route 6_final,$(if $(wildcard $(1)/$(stage).odb),$(stage))))
 FLAT_PART_STAGE ?= $(call flat_latest,$(FLAT_PART_RESULTS))
 FLAT_TOP_STAGE ?= $(call flat_latest,$(FLAT_TOP_RESULTS))
-flat_parasitics = $(if $(filter 5_route 6_final,$(1)),extract,estimate)
 # Clocks are propagated once both levels have a tree, and ideal in both before that.
 FLAT_CLOCKS = $(if $(filter 3_place,$(FLAT_PART_STAGE) $(FLAT_TOP_STAGE)),ideal,propagated)
 
@@ -34,7 +33,15 @@ FLAT_ENV = PROJECT_ROOT=$(PROJECT_ROOT) \
   FLAT_TOP_NETLIST=$(FLAT_INPUTS)/srp_top.v FLAT_TOP_SPEF=$(FLAT_INPUTS)/srp_top.spef \
   FLAT_PART_NETLIST=$(FLAT_INPUTS)/srp_part.v FLAT_PART_SPEF=$(FLAT_INPUTS)/srp_part.spef \
   FLAT_POSITIONS=$(FLAT_INPUTS)/positions.txt FLAT_CLOCKS=$(FLAT_CLOCKS) \
-  FLAT_SOURCES="srp_top $(FLAT_TOP_STAGE) ($(call flat_parasitics,$(FLAT_TOP_STAGE))), srp_part $(FLAT_PART_STAGE) ($(call flat_parasitics,$(FLAT_PART_STAGE)))"
+  FLAT_SOURCES="$$(cat $(FLAT_INPUTS)/sources.txt)"
+
+# The flow's own SPEF of a final database if it is not older than the database, else an
+# extraction of a routed one, else the placement estimate
+flat_kind = case $(1) in \
+  6_final) if [ -f $(2)/6_final.spef ] && [ ! $(2)/6_final.odb -nt $(2)/6_final.spef ]; then echo own; else echo extract; fi ;; \
+  5_route) echo extract ;; \
+  *) echo estimate ;; \
+  esac
 
 .PHONY: flat-inputs flat-timing check-budgets check-top-floorplan check-cases-timing
 
@@ -44,13 +51,19 @@ flat-inputs:
 	@test -n "$(FLAT_PART_STAGE)" || { echo "FAIL input: no placed or later database in $(FLAT_PART_RESULTS)"; exit 1; }
 	@test -n "$(FLAT_TOP_STAGE)" || { echo "FAIL input: no placed or later database in $(FLAT_TOP_RESULTS)"; exit 1; }
 	@rm -rf $(FLAT_INPUTS) && mkdir -p $(FLAT_INPUTS)
+	@part_kind=$$($(call flat_kind,$(FLAT_PART_STAGE),$(FLAT_PART_RESULTS))); \
+	  top_kind=$$($(call flat_kind,$(FLAT_TOP_STAGE),$(FLAT_TOP_RESULTS))); \
+	  echo "srp_top $(FLAT_TOP_STAGE) ($$top_kind parasitics), srp_part $(FLAT_PART_STAGE) ($$part_kind parasitics)" \
+	  > $(FLAT_INPUTS)/sources.txt
 	@FLAT_ODB=$(FLAT_PART_RESULTS)/$(FLAT_PART_STAGE).odb FLAT_NETLIST=$(FLAT_INPUTS)/srp_part.v \
-	  FLAT_SPEF=$(FLAT_INPUTS)/srp_part.spef FLAT_PARASITICS=$(call flat_parasitics,$(FLAT_PART_STAGE)) \
+	  FLAT_SPEF=$(FLAT_INPUTS)/srp_part.spef FLAT_OWN_SPEF=$(FLAT_PART_RESULTS)/6_final.spef \
+	  FLAT_PARASITICS=$$($(call flat_kind,$(FLAT_PART_STAGE),$(FLAT_PART_RESULTS))) \
 	  FLAT_LIBERTY="$(call flat_liberty,SS)" PLATFORM_DIR=$(FLAT_PLATFORM) \
 	  $(FLAT_ROUTER) $(PROJECT_ROOT)/scripts/flat_inputs.tcl > $(FLAT_INPUTS)/srp_part.log 2>&1 \
 	  || { tail -5 $(FLAT_INPUTS)/srp_part.log; exit 1; }
 	@FLAT_ODB=$(FLAT_TOP_RESULTS)/$(FLAT_TOP_STAGE).odb FLAT_NETLIST=$(FLAT_INPUTS)/srp_top.v \
-	  FLAT_SPEF=$(FLAT_INPUTS)/srp_top.spef FLAT_PARASITICS=$(call flat_parasitics,$(FLAT_TOP_STAGE)) \
+	  FLAT_SPEF=$(FLAT_INPUTS)/srp_top.spef FLAT_OWN_SPEF=$(FLAT_TOP_RESULTS)/6_final.spef \
+	  FLAT_PARASITICS=$$($(call flat_kind,$(FLAT_TOP_STAGE),$(FLAT_TOP_RESULTS))) \
 	  FLAT_POSITIONS=$(FLAT_INPUTS)/positions.txt \
 	  FLAT_LIBERTY="$(call flat_liberty,SS)" PLATFORM_DIR=$(FLAT_PLATFORM) \
 	  $(FLAT_ROUTER) $(PROJECT_ROOT)/scripts/flat_inputs.tcl > $(FLAT_INPUTS)/srp_top.log 2>&1 \
@@ -66,7 +79,7 @@ flat-timing: flat-inputs
 	  $(FLAT_ENV) FLAT_CHECK=timing FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_LIBERTY="$$liberty" \
 	    $(FLAT_ROUTER) $(PROJECT_ROOT)/scripts/flat_timing.tcl > $(FLAT)/timing_$${mode}_$$corner.txt 2>&1 \
 	    || failed=1; \
-	  grep -E '^(Flat|Sources|Unlinked|Unannotated|Tie|RESULT|BOUNDARY|FAIL)|^flat ' $(FLAT)/timing_$${mode}_$$corner.txt; \
+	  grep -E '^(Flat|Sources|Note|Unlinked|Unannotated|Tie|RESULT|BOUNDARY|FAIL)|^flat ' $(FLAT)/timing_$${mode}_$$corner.txt; \
 	done; exit $$failed
 
 # Budgets are split on the slow corner's setup paths, in both modes.
@@ -75,7 +88,7 @@ check-budgets: flat-inputs
 	  $(FLAT_ENV) FLAT_CHECK=budgets FLAT_MODE=$$mode FLAT_CORNER=SS FLAT_LIBERTY="$(call flat_liberty,SS)" \
 	    $(FLAT_ROUTER) $(PROJECT_ROOT)/scripts/flat_timing.tcl > $(FLAT)/budgets_$$mode.txt 2>&1 \
 	    || failed=1; \
-	  sed -n '/^Flat /p;/^Sources/p;/^Mean /p;/^Budgets in/,/^$$/p;/^Aggressor read/,/^$$/p;/^FAIL/p;/^flat /p' $(FLAT)/budgets_$$mode.txt; \
+	  sed -n '/^Flat /p;/^Sources/p;/^Note/p;/^Mean /p;/^Budgets in/,/^$$/p;/^Aggressor read/,/^$$/p;/^FAIL/p;/^flat /p' $(FLAT)/budgets_$$mode.txt; \
 	done; exit $$failed
 
 # the top's placed or routed database against its floorplan
