@@ -21,6 +21,9 @@ foreach name {FLAT_CHECK FLAT_MODE FLAT_CORNER FLAT_LIBERTY FLAT_TOP_NETLIST FLA
 set check $::env(FLAT_CHECK)
 set mode $::env(FLAT_MODE)
 set corner $::env(FLAT_CORNER)
+if {$check ni {timing budgets} || $corner ni {SS FF} || ($check eq "budgets" && $corner ne "SS")} {
+  stop_input "check $check at corner $corner: timing at SS or FF, or budgets at SS"
+}
 set sdc $::env(PROJECT_ROOT)/constraints/srp_top_$mode.sdc
 set inputs [list $::env(FLAT_TOP_NETLIST) $::env(FLAT_TOP_SPEF) $::env(FLAT_PART_NETLIST) \
   $::env(FLAT_PART_SPEF) $sdc {*}$::env(FLAT_LIBERTY)]
