@@ -11,6 +11,11 @@ if {![info exists ::env(SCAN_EN_FREE)]} {
   # Sign-off holds scan_en low. The layout flow exports SCAN_EN_FREE and leaves scan_en free,
   # so that hold repair also sees the shift paths.
   set_case_analysis 0 [get_ports scan_en]
+} else {
+  # In the layout flow only: scan_en is static in functional mode and changes only between
+  # shift cycles of 10 ns, so its setup at the core period is not a real path. Its partition
+  # pins would otherwise take the repair's effort with a miss that no buffer can mend.
+  set_false_path -setup -from [get_ports scan_en]
 }
 
 # on-chip variation

@@ -72,3 +72,27 @@ export MAX_ROUTING_LAYER = M7
 # placement
 export PLACE_DENSITY = 0.50
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(TOP_FLOW)/scan_stitch.tcl
+
+# clock tree and repair
+# The tree builder takes each partition's clock latency from its view (max_clock_tree_path) and
+# reaches the partition's clock pin that much earlier, so that top and partition registers on a
+# partition port are clocked together. Hold is repaired with 20 ps to spare, for flat timing
+# across both levels, which reads a few ps worse than the views.
+export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL = $(TOP_FLOW)/pre_cts.tcl
+export POST_CTS_TCL = $(TOP_FLOW)/post_cts.tcl
+export BUDGET_SDC_FILE = $(SDC_FILE)
+export HOLD_SLACK_MARGIN = 20
+export CTS_ARGS = -max_skew 30
+
+# routing
+# The router's repair leaves out crosstalk cures (hook in tools/), which no limit asks for and
+# which overflowed every layer at this level.
+export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/tools/route_noise.tcl
+
+# final stage
+# M8 and M9 carry only the mesh and have no resistance in the platform, which stops the final
+# drop report; they get the extraction rules' values. The partition's own layout is merged into
+# the GDS once its flow has written it.
+export PRE_FINAL_REPORT_TCL = $(TOP_FLOW)/final_rc.tcl
+export ADDITIONAL_GDS = $(wildcard $(PROJECT_ROOT)/build/srp_part/results/asap7/srp_part/base/6_final.gds)

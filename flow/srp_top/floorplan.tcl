@@ -69,15 +69,31 @@ set spine_width [expr {$spine_right - $spine_left}]
 utl::report "Spine from [format %.3f $spine_left] to [format %.3f $spine_right] um, [format %.1f $spine_width] um wide"
 
 # The rows left north and south of the partition stacks serve nothing on their side of the
-# spine, so they are closed to the placer.
-set north_top [expr {$north_y + $part_height}]
-foreach {x0 x1} [list $core_llx $spine_left $spine_right $core_urx] {
-  foreach {y0 y1} [list $core_lly $south_y $north_top $core_ury] {
-    if {$y1 > $y0} {
-      odb::dbBlockage_create $block {*}[lmap value [list $x0 $y0 $x1 $y1] {ord::microns_to_dbu $value}]
-    }
+# spine, so they are cut back to the spine. A blockage would leave their end caps and taps
+# under it, which detailed placement refuses.
+set spine_llx [ord::microns_to_dbu $spine_left]
+set spine_urx [ord::microns_to_dbu $spine_right]
+set stack_lly [ord::microns_to_dbu $south_y]
+set stack_ury [ord::microns_to_dbu [expr {$north_y + $part_height}]]
+set cut 0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box yMax] > $stack_lly && [$box yMin] < $stack_ury} {
+    continue
   }
+  set site [$row getSite]
+  set site_width [$site getWidth]
+  set name [$row getName]
+  set orient [$row getOrient]
+  set first [expr {int(ceil(double($spine_llx - [$box xMin]) / $site_width))}]
+  set count [expr {int(floor(double($spine_urx - [$box xMin]) / $site_width)) - $first}]
+  set x [expr {[$box xMin] + $first * $site_width}]
+  set y [$box yMin]
+  odb::dbRow_destroy $row
+  odb::dbRow_create $block $name $site $x $y $orient HORIZONTAL $count $site_width
+  incr cut
 }
+utl::report "Cut $cut rows north and south of the partition stacks back to the spine"
 
 # bank columns
 # Banks 0 to 3 form the west column and 4 to 7 the east one, bank 0 and 4 at the north end. The
@@ -133,25 +149,89 @@ foreach inst [$block getInsts] {
 # The swap builds each flop anew, so it comes ahead of the group below.
 source $::env(COMMON_FLOW)/scan_swap.tcl
 
+# register regions
+# Each group of registers is held to a box with an inclusive region, and the count found must
+# match the RTL, so that a renamed register fails here rather than going free.
+proc hold_registers {name box pattern expected} {
+  set block [ord::get_db_block]
+  set region [odb::dbRegion_create $block $name]
+  $region setRegionType INCLUSIVE
+  odb::dbBox_create $region {*}[lmap value $box {ord::microns_to_dbu $value}]
+  set group [odb::dbGroup_create $region $name]
+  set held 0
+  foreach inst [$block getInsts] {
+    if {[regexp $pattern [string map {\\ {}} [$inst getName]]]} {
+      $group addInst $inst
+      incr held
+    }
+  }
+  if {$held != $expected} {
+    error "floorplan: $held instances found for $name, $expected expected"
+  }
+  utl::report "Region $name: $held instances in [lmap value $box {format %.1f $value}]"
+}
+
+set channel_low [expr {$south_y + $part_height + 0.54}]
+set channel_high [expr {$north_y - 0.54}]
+
 # syndrome registers
 # Weight and decision registers have 356 ps to and from their east-edge pins. Placed freely,
 # the decision registers sit by the thresholds in the spine, 150 um from their pins, and keep
 # only 67 ps of it, so they and the weight registers are held to the east end of the east
 # channel, where the pins are.
-set region_box [list [expr {$east_x + $part_width - 24.0}] [expr {$south_y + $part_height + 0.54}] \
-  $core_urx [expr {$north_y - 0.54}]]
-set region [odb::dbRegion_create $block syndrome_registers]
-$region setRegionType INCLUSIVE
-odb::dbBox_create $region {*}[lmap value $region_box {ord::microns_to_dbu $value}]
-set group [odb::dbGroup_create $region syndrome_registers]
-set held 0
-foreach inst [$block getInsts] {
-  set name [string map {\\ {}} [$inst getName]]
-  if {[regexp {^g_part\[\d\]\.u_sched\.(weight|weight_valid|syn_ready|dec_valid|dec_code)(\[\d+\])?\$} $name]} {
-    $group addInst $inst
-    incr held
+hold_registers syndrome_registers \
+  [list [expr {$east_x + $part_width - 24.0}] $channel_low $core_urx $channel_high] \
+  {^g_part\[\d\]\.u_sched\.(weight|weight_valid|syn_ready|dec_valid|dec_code)(\[\d+\])?\$} [expr {4 * 21}]
+
+# command registers
+# The command slices and the sent flags face the cmd pins at the west end of the west channel,
+# as the decision reaches them two cycles after the east edge. Placed freely they sit at the
+# spine end of the channel, 100 um from their pins.
+hold_registers command_registers \
+  [list $core_llx $channel_low [expr {$west_x + 24.0}] $channel_high] \
+  {^g_part\[\d\]\.u_sched\.(u_even_skid\.|u_odd_skid\.|cmd_sent)} [expr {4 * 30}]
+
+# partition slices
+# Every partition port has a register of the top's beside it: the sense and LLR slices, the
+# request slice, the select register and its clock gate, agg_phase, the pass start and done
+# registers and reset stage B. They are held to a strip of the spine beside the partition's pin
+# group, between its edge and the bank column, in all four placements alike. The strip stops
+# 4 um short of the partition's north edge, since the rows there carry the wires of the north
+# pins. Placed freely, the select registers gathered in the crossbar channel up to 190 um from
+# their pins, and stage B in the middle of the spine.
+set pin_low 1e9
+set pin_high -1e9
+foreach mterm [$part_master getMTerms] {
+  if {[$mterm getSigType] in {POWER GROUND}} {
+    continue
   }
+  set box [$mterm getBBox]
+  set pin_low [expr {min($pin_low, [ord::dbu_to_microns [$box yMin]])}]
+  set pin_high [expr {max($pin_high, [ord::dbu_to_microns [$box yMax]])}]
 }
-if {$held != 4 * 21} {
-  error "floorplan: $held syndrome registers found, [expr {4 * 21}] expected"
+
+proc bit_range {first count} {
+  set bits {}
+  for {set bit $first} {$bit < $first + $count} {incr bit} {
+    lappend bits $bit
+  }
+  return [join $bits |]
+}
+
+set strip 22.0
+foreach {name index part_x part_y} [list nw 0 $spine_left $north_y sw 1 $spine_left $south_y \
+    ne 2 [expr {$spine_right - $strip}] $north_y se 3 [expr {$spine_right - $strip}] $south_y] {
+  set low [expr {$part_y + $pin_low - 16.0}]
+  set high [expr {min($part_y + $pin_high, $part_y + $part_height - 4.0)}]
+  set three [bit_range [expr {3 * $index}] 3]
+  set eleven [bit_range [expr {11 * $index}] 11]
+  set pattern [join [list \
+    "^g_part\\\[$index\\\]\\.(g_stream\\\[\\d\\\]\\.u_part_skid|u_llr_part_skid)\\." \
+    "^g_part\\\[$index\\\]\\.u_sched\\.(pass_valid|pass_index|pass_nbr|done_seen)" \
+    "^u_cache\\.g_part\\\[$index\\\]\\.(select_data|u_select_gate)" \
+    "^u_cache\\.(slice_valid|read_due)\\\[$index\\\]" \
+    "^u_cache\\.agg_phase\\\[($three)\\\]" \
+    "^u_cache\\.slice_addr\\\[($eleven)\\\]" \
+    "^u_reset\\.(part_rst_n|part_ring_rst_n)\\\[$index\\\]"] |]
+  hold_registers slices_$name [list $part_x $low [expr {$part_x + $strip}] $high] $pattern 810
 }

@@ -6,14 +6,18 @@ include $(PROJECT_ROOT)/tools/tools.mk
 
 TOP_WORK = $(PROJECT_ROOT)/build/srp_top
 TOP_RESULTS = $(TOP_WORK)/results/asap7/srp_top/base
+TOP_REPORTS = $(TOP_WORK)/reports/asap7/srp_top/base
+TOP_LOGS = $(TOP_WORK)/logs/asap7/srp_top/base
 
 # The flow takes the synthesized netlist as made, so that its own synthesis never runs.
 TOP_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile -f $(PROJECT_ROOT)/tools/tools.mk \
   DESIGN_CONFIG=$(PROJECT_ROOT)/flow/srp_top/config.mk FLOW_HOME=$(FLOW_HOME) \
   PROJECT_ROOT=$(PROJECT_ROOT) WORK_HOME=$(TOP_WORK) \
   -o $(TOP_RESULTS)/1_2_yosys.v -o $(TOP_RESULTS)/1_2_yosys.sdc
+TOP_RUN = $(TOP_FLOW) run
 
-.PHONY: srp_top-views srp_top-synth srp_top-place
+.PHONY: srp_top-views srp_top-synth srp_top-place srp_top-report srp_top-cts srp_top-report-cts \
+  srp_top-route srp_top-report-route srp_top-final srp_top-sources srp_top-picture
 
 # Provisional partition views from the partition's floorplan and port budgets
 srp_top-views:
@@ -22,8 +26,56 @@ srp_top-views:
 
 srp_top-synth:
 	$(TOP_FLOW) synth-netlist
+	rm -f $(TOP_RESULTS)/1_synth.odb $(TOP_RESULTS)/1_synth.sdc
 	$(TOP_FLOW) synth
 
-# Floorplan with partitions and banks, pins, grid, scan swap and stitch, global placement
+# Floorplan with partitions and banks, pins, grid, scan swap and stitch, placement and repair.
+# The target fails on a constraint that matches nothing, an unconstrained endpoint, an illegal
+# macro or an unconnected supply.
 srp_top-place: srp_top-synth
-	$(TOP_FLOW) 3_3_place_gp
+	$(TOP_FLOW) place
+	$(TOP_RUN) RUN_SCRIPT=$(PROJECT_ROOT)/flow/common/flow_checks.tcl RUN_LOG_NAME_STEM=3_9_flow_checks \
+	  CHECK_ODB=$(TOP_RESULTS)/3_place.odb
+	DEF_ODB=$(TOP_RESULTS)/3_place.odb DEF_FILE=$(TOP_RESULTS)/3_place.def \
+	  $(OPENROAD_EXE) -exit -no_init $(PROJECT_ROOT)/flow/common/write_def.tcl > $(TOP_LOGS)/3_9_def.log 2>&1
+
+# timing at both corners, area and routing demand of a stage
+srp_top-report:
+	$(TOP_RUN) RUN_SCRIPT=$(PROJECT_ROOT)/flow/common/report_placed.tcl RUN_LOG_NAME_STEM=3_9_report \
+	  REPORT_STAGE=3_place
+
+# clock tree and its timing repair
+srp_top-cts:
+	$(TOP_FLOW) cts
+
+srp_top-report-cts:
+	$(TOP_RUN) RUN_SCRIPT=$(PROJECT_ROOT)/flow/common/report_placed.tcl RUN_LOG_NAME_STEM=4_9_report \
+	  REPORT_STAGE=4_cts
+
+# global and detailed routing
+srp_top-route:
+	$(TOP_FLOW) route
+
+srp_top-report-route:
+	$(TOP_RUN) RUN_SCRIPT=$(PROJECT_ROOT)/flow/common/report_placed.tcl RUN_LOG_NAME_STEM=5_9_report \
+	  REPORT_STAGE=5_route
+
+# Final stage: fill, the GDS with the partition's own layout merged in, the DEF and the netlist
+srp_top-final:
+	$(TOP_FLOW) finish
+	DEF_ODB=$(TOP_RESULTS)/6_final.odb DEF_FILE=$(TOP_RESULTS)/6_final.def \
+	  $(OPENROAD_EXE) -exit -no_init $(PROJECT_ROOT)/flow/common/write_def.tcl > $(TOP_LOGS)/6_9_def.log 2>&1
+	NETLIST_ODB=$(TOP_RESULTS)/6_final.odb NETLIST_FILE=$(TOP_RESULTS)/6_final.v \
+	  $(OPENROAD_EXE) -exit -no_init $(PROJECT_ROOT)/flow/common/write_netlist.tcl > $(TOP_LOGS)/6_9_netlist.log 2>&1
+
+# IR sources: points on the M9 straps under the bump pads, for signoff/srp_top.toml
+srp_top-sources:
+	LAYOUT=$(TOP_RESULTS)/6_final.odb $(OPENROAD_EXE) -exit -no_init \
+	  $(PROJECT_ROOT)/flow/srp_top/bump_sources.tcl > $(TOP_REPORTS)/bump_sources.txt
+
+# a picture of a DEF of this flow (TOP_PICTURE_DEF, TOP_PICTURE_PNG), drawn by OpenROAD
+TOP_PICTURE_DEF ?= $(TOP_RESULTS)/3_place.def
+TOP_PICTURE_PNG ?= $(TOP_REPORTS)/placed.png
+srp_top-picture:
+	DEF=$(TOP_PICTURE_DEF) IMAGE=$(TOP_PICTURE_PNG) QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD_PICTURE_EXE) -exit -no_init $(PROJECT_ROOT)/flow/srp_top/picture.tcl

@@ -79,15 +79,24 @@ $reader eval {
   proc at_mean_arrival {clock} { return [list -clock $clock] }
   proc record_delay {kind args} {
     global delays
-    set ports [lindex $args end]
-    set clock [lindex $args [expr {[lsearch $args -clock] + 1}]]
+    set clock ""
     set sides {min max}
-    if {"-min" in $args} {
-      set sides min
-    } elseif {"-max" in $args} {
-      set sides max
+    set positional {}
+    for {set i 0} {$i < [llength $args]} {incr i} {
+      set word [lindex $args $i]
+      switch -- $word {
+        -clock { set clock [lindex $args [incr i]] }
+        -reference_pin { incr i }
+        -min { set sides min }
+        -max { set sides max }
+        default {
+          if {![string match -* $word]} {
+            lappend positional $word
+          }
+        }
+      }
     }
-    set value [lindex $args end-1]
+    lassign $positional value ports
     foreach port $ports {
       foreach side $sides {
         dict set delays $port $side [list $kind $clock $value]

@@ -1,0 +1,73 @@
+# After the tree: bank clock pins onto the register tree, then the common repair
+set block [ord::get_db_block]
+
+# The clock port behind a net, through buffers and inverters only, so that gated branches and
+# the ring clock are never chosen.
+proc tree_source {net} {
+  for {set depth 0} {$depth < 32} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq "" || ![regexp {^(BUF|INV|CKINV|CLKBUF)} [[[$driver getInst] getMaster] getName]]} {
+      return ""
+    }
+    set input [[$driver getInst] findITerm A]
+    if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+      return ""
+    }
+    set net [$input getNet]
+  }
+  return ""
+}
+
+# leaf nets of clk: the nets at register clock pins, with their driver's place
+set leaves {}
+foreach inst [$block getInsts] {
+  if {![string match SDFH* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set net [[$inst findITerm CLK] getNet]
+  if {[dict exists $leaves [$net getName]]} {
+    continue
+  }
+  if {[tree_source $net] ne "clk"} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      lassign [[$iterm getInst] getLocation] x y
+      dict set leaves [$net getName] [list $x $y]
+    }
+  }
+}
+if {![dict size $leaves]} {
+  error "post cts: no leaf net of clk found"
+}
+
+foreach name $::bank_clock_pins {
+  set pin [[$block findInst $name] findITerm clk]
+  set box [$pin getBBox]
+  set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set best ""
+  set best_distance 0
+  dict for {net place} $leaves {
+    lassign $place x y
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  $pin connect [$block findNet $best]
+  utl::report [format "Bank clock pin %s on leaf net %s, driver %.1f um away" $name $best \
+    [ord::dbu_to_microns $best_distance]]
+}
+
+source $::env(COMMON_FLOW)/post_cts.tcl
