@@ -15,7 +15,11 @@ set_timing_derate -cell_delay -early 0.90 [get_lib_cells */fakeram_256x64]
 set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeram_256x64]
 
 # outside drivers and loads
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+# The partition's timing views are written without the driver (PORT_DRIVERS_OFF), since the model
+# would count its delay into every arc and the top drives these pins with cells of its own.
+if {![info exists ::env(PORT_DRIVERS_OFF)]} {
+  set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 5 [all_inputs]
 set_load 5 [all_outputs]
 

@@ -11,3 +11,7 @@ part-3,srp_part,60e2889,clock tree,52,0,10,17,,3297,18564,53.0,srp_part_part_id_
 part-4,srp_part,60e2889,placed,88,0,,21,,3018,15671,53.0,srp_part_first_route.rst
 part-4,srp_part,60e2889,clock tree,49,0,10,80,,3299,18292,53.0,srp_part_first_route.rst
 part-4,srp_part,60e2889,routed,63,0,8.6,,0,3378,19288,53.0,srp_part_first_route.rst
+part-5,srp_part,60e2889,placed,112,0,,35,,3022,15713,53.0,srp_part_signoff_1.rst
+part-5,srp_part,60e2889,clock tree,34,0,10,141,,3235,17969,53.0,srp_part_signoff_1.rst
+part-5,srp_part,60e2889,routed,36,0,9.5,,0,3307,18884,53.0,srp_part_signoff_1.rst
+part-5,srp_part,60e2889,signoff,34,0,8.9,,0,3307,18884,56.3,srp_part_signoff_1.rst

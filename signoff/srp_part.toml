@@ -64,3 +64,27 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and chained after global placement"
+
+# ring node crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_node.request", "u_ring_node.u_access.acknowledge"]
+reason = "the ring node's four-phase handshake: request (ring_clk) and acknowledge (clk) are levels, and each passes a two-flop synchronizer into the other clock"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.request_write", "u_ring_node.request_addr", "u_ring_node.request_wdata"]
+to = ["u_ring_node.u_access.reg_write", "u_ring_node.u_access.reg_addr", "u_ring_node.u_access.reg_wdata"]
+reason = "access fields, loaded only while the crossing is idle and held while request is high; the core captures them when the synchronized request starts an access"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.u_access.access_rdata"]
+to = ["u_ring_node.answer_data"]
+reason = "read data, captured by the core with the access and held while acknowledge is high; the ring side takes it when the synchronized acknowledge is seen with request high"
+
+# part_id is tied to a constant at each of the top's partition instances.
+[[crossing]]
+scheme = "static"
+from = ["part_id"]
+reason = "tied to a constant at each partition instance of the top, so it never changes"

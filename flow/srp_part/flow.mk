@@ -25,7 +25,7 @@ PART_SOURCES = $(wildcard $(PROJECT_ROOT)/rtl/srp_part*.sv $(PROJECT_ROOT)/rtl/s
 
 .PHONY: srp_part-synth srp_part-place srp_part-report srp_part-picture srp_part-check \
   srp_part-eqcheck srp_part-early srp_part-check-cases srp_part-ci srp_part-cts srp_part-report-cts \
-  srp_part-route srp_part-report-route
+  srp_part-route srp_part-report-route srp_part-final srp_part-views
 
 # synthesis
 # The flow takes the netlist as made (-o), so a new one drops the flow's first database, and
@@ -112,3 +112,22 @@ srp_part-picture:
 # clock tree and its timing repair
 srp_part-cts: srp_part-place
 	$(PART_FLOW) cts
+
+# final stage: final database, DEF and netlist, and the GDS streamed through the platform's layer
+# map. Filler cells go in with the route, and the kit has no metal fill rules, so the fill step
+# only copies the routed database.
+srp_part-final: srp_part-route
+	$(PART_FLOW) finish
+
+# Timing views and abstract for the top, from the final database with its extracted parasitics.
+# Each corner is written in a session of its own, because with several corners loaded every
+# view gets the slow corner's clock to output.
+PART_VIEWS = $(PART_WORK)/views
+PART_VIEW_CORNERS = SS TT FF
+srp_part-views: srp_part-final
+	mkdir -p $(PART_VIEWS)
+	for corner in $(PART_VIEW_CORNERS); do \
+	  $(PART_RUN) RUN_SCRIPT=$(PROJECT_ROOT)/flow/common/write_views.tcl RUN_LOG_NAME_STEM=6_views_$$corner \
+	    VIEW_CORNER=$$corner VIEW_DIR=$(PART_VIEWS) VIEW_SDC=$(PROJECT_ROOT)/constraints/srp_part_func.sdc \
+	    || exit 1; \
+	done

@@ -1,0 +1,17 @@
+name,figure,value
+srp_part,bench_agg_latency_cycles,5
+srp_part,bench_agg_latency_spread_cycles,0
+srp_part,bench_sense_bits_per_cycle,63.5
+srp_part,cell_area_um2,3307.2
+srp_part,core_area_um2,15977.7
+srp_part,die_area_um2,16490.1
+srp_part,excepted_endpoints,304
+srp_part,exceptions,8
+srp_part,hold_slack_ns,0.008872
+srp_part,max_delays_ns,1.111
+srp_part,period_ns,1.111
+srp_part,power_mw,40.1401
+srp_part,setup_slack_ns,0.03365
+srp_part,synth_cells,13629
+srp_part,timed_endpoints,23478
+srp_part,wire_length_um,152952
