@@ -104,6 +104,10 @@ worst register-to-register path in ``clk`` has +149 ps (``u_lanes_low.data_sense
 ``u_lanes_low.llr``). Fast-corner hold is +8.9 ps on the aggressor FIFO's entries, above the 4 to
 6 ps that the top's flat timing takes from a block. Hold was repaired with a margin of 10 ps.
 
+The tree builder put the eight LLR buffer macros on the register tree: at the slow corner their
+clock pins are reached 1 to 9 ps after the flops beside them, so the macros needed no clock pins of
+their own during the tree step.
+
 Global routing after the tree left 141 tracks of overflow (80 in the first route), again at the
 north opening of the east read-modify-write channel (107% there, 0.5% of the die above 100%).
 Detailed routing finished with no violations.
