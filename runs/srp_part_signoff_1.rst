@@ -105,8 +105,9 @@ worst register-to-register path in ``clk`` has +149 ps (``u_lanes_low.data_sense
 6 ps that the top's flat timing takes from a block. Hold was repaired with a margin of 10 ps.
 
 The tree builder put the eight LLR buffer macros on the register tree: at the slow corner their
-clock pins are reached 1 to 9 ps after the flops beside them, so the macros needed no clock pins of
-their own during the tree step.
+clock edge arrives at 888 to 892 ps, against 883 to 888 ps at the three flops that were sampled
+(a lane register, the request register and the reset register), so the macros need no separate
+handling during the tree step.
 
 Global routing after the tree left 141 tracks of overflow (80 in the first route), again at the
 north opening of the east read-modify-write channel (107% there, 0.5% of the die above 100%).
