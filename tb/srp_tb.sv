@@ -10,6 +10,10 @@ module srp_tb;
   localparam int MAX_ERRORS = 20;
   localparam int PROGRESS_LIMIT = 40000;
 
+  // A pass takes one word a cycle while both streams stay valid and llr_ready stays high. The
+  // slack covers one wait for the read parity and, in a neighbor pass, the first class words.
+  localparam int PASS_SLACK_CYCLES = 16;
+
   // scheduler states of the model
   localparam int STATE_IDLE = 0;
   localparam int STATE_BUSY = 1;
@@ -297,6 +301,7 @@ module srp_tb;
   table_t working_table [PARTS];
   bit commit_written [PARTS];
   bit commit_racing [PARTS];
+  bit race_took_new [PARTS];
   int stray_count [PARTS];
   int drop_count [PARTS];
 
@@ -679,6 +684,10 @@ module srp_tb;
           if (measure_sense) begin
             sense_rate_sum += real'(WORDS * LANES) / real'(last - first + 1);
             sense_rate_count++;
+            if (last - first + 1 > WORDS + PASS_SLACK_CYCLES) begin
+              report_error($sformatf("partition %0d took a pass's %0d words in %0d cycles", p, WORDS,
+                                     last - first + 1));
+            end
           end
           repeat (2) void'(pass_span[2*p].pop_front());
           repeat (2) void'(pass_span[2*p+1].pop_front());
@@ -734,6 +743,7 @@ module srp_tb;
         pass.either = 1'b0;
         expected = other;
         commit_races_new++;
+        race_took_new[part] = 1'b1;
       end else if (llr_data[part] === expected && llr_data[part] !== other) begin
         pass.either = 1'b0;
         commit_races_old++;
@@ -1323,12 +1333,14 @@ module srp_tb;
     logic [15:0] value;
     logic [15:0] word;
     int tag;
+    int busy_reads;
     for (int k = 0; k < 2; k++) begin
       word = $urandom();
       word[3:0] = working_table[p][k][3:0] ^ 4'h5;
       ring_write(p + 1, REG_TABLE + k, word);
     end
     commit_racing[p] = 1'b1;
+    race_took_new[p] = 1'b0;
     tag = ring_post(p + 1, 1'b1, REG_TABLE_COMMIT, 16'h0001);
     while (ring_inflight[p + 1].size() == 0) begin
       @(posedge clk);
@@ -1336,13 +1348,23 @@ module srp_tb;
     repeat (delay) @(posedge clk);
     weight_queue[p].push_back(16'd500);
     ring_wait(tag, value);
+    busy_reads = 0;
     do begin
       ring_read(p + 1, REG_TABLE_COMMIT, value);
+      if (value[0] === 1'b1) begin
+        busy_reads++;
+      end
     end while (value[0] !== 1'b0);
     working_table[p] = shadow_table[p];
     commit_racing[p] = 1'b0;
     while (sched_state[p] != STATE_WAIT_WEIGHT) begin
       @(posedge clk);
+    end
+
+    // A pass on the new table means that the copy was made by its start, and every read that
+    // follows the commit's access finds it done.
+    if (race_took_new[p] && busy_reads > 0) begin
+      report_error($sformatf("TABLE_COMMIT of partition %0d read 1 after the copy that its pass used", p));
     end
     weight_queue[p].push_back(16'd20);
     while (sched_state[p] != STATE_IDLE || decision_queue[p].size() > 0) begin
@@ -1488,6 +1510,63 @@ module srp_tb;
     read_latency_figures(1'b0);
     if (codewords_closed[0] != 1) begin
       report_error($sformatf("partition 0 closed %0d codewords after the reset", codewords_closed[0]));
+    end
+
+    ring_across_core_reset(40);
+    check_all_registers();
+  endtask
+
+  // Every node takes a frame during a core reset and performs it after the reset. The reset starts
+  // just after a ring edge and its length steps by one core cycle a round, so over the rounds the
+  // access meets the ring side's request in every phase of two ring cycles.
+  task automatic ring_across_core_reset(input int rounds);
+    int tags [$];
+    int nodes [$];
+    int addresses [$];
+    logic [15:0] value;
+    logic [15:0] expected;
+    for (int round = 0; round < rounds; round++) begin
+      @(posedge ring_clk);
+      #1.0;
+      fork
+        core_reset_pulse(300 + round);
+        begin
+          for (int n = 0; n < RING_NODES; n++) begin
+            int address;
+            address = n == 0 ? REG_NBR_THRESHOLD : REG_TABLE + (round + n) % 16;
+            nodes.push_back(n);
+            addresses.push_back(address);
+            if ((round + n) % 2 == 0) begin
+              void'(expected_register(n, address, expected));
+              tags.push_back(ring_post(n, 1'b1, address, expected ^ (16'h0101 << (round % 8))));
+            end else begin
+              tags.push_back(ring_post(n, 1'b0, address, 16'h0000));
+            end
+          end
+          foreach (tags[i]) begin
+            while (!ring_result.exists(tags[i]) && !ring_awaiting[nodes[i]]) begin
+              @(posedge ring_clk);
+            end
+          end
+          if (!core_in_reset) begin
+            report_error($sformatf("round %0d: the frames were not all taken during the core reset", round));
+          end
+        end
+      join
+      foreach (tags[i]) begin
+        ring_wait(tags[i], value);
+        if ((round + nodes[i]) % 2 == 1 && expected_register(nodes[i], addresses[i], expected)
+            && value !== expected) begin
+          report_error($sformatf("node %0d register %03h answered %04h across a core reset, expected %04h",
+                                 nodes[i], addresses[i], value, expected));
+        end
+      end
+      foreach (nodes[i]) begin
+        check_register(nodes[i], addresses[i]);
+      end
+      tags.delete();
+      nodes.delete();
+      addresses.delete();
     end
   endtask
 
@@ -1985,6 +2064,7 @@ module srp_tb;
   initial begin
     for (int p = 0; p < PARTS; p++) begin
       commit_racing[p] = 1'b0;
+      race_took_new[p] = 1'b0;
       page_delay[p] = 0;
       fill_fault[p] = 0;
       hold_weights[p] = 1'b0;
