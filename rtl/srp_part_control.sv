@@ -195,7 +195,7 @@ module srp_part_control #(
   end
 
   // buffer checks
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) buffer_used <= DEPTH);
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) take |-> !join_done);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || $past(rst_n, 8) !== 1'b1) buffer_used <= DEPTH);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || $past(rst_n, 8) !== 1'b1) take |-> !join_done);
 
 endmodule

@@ -72,7 +72,7 @@ module srp_ring_access (
 
   // Read data stability
   read_data_stable : assert property (
-    @(posedge clk)
+    @(posedge clk) disable iff (rst_n !== 1'b1 || $past(rst_n, 8) !== 1'b1)
     acknowledge |=> !acknowledge || $stable(access_rdata)
   );
 

@@ -182,7 +182,7 @@ module srp_ring_node (
 
   // Request data stability
   request_stable : assert property (
-    @(posedge ring_clk) disable iff (ring_rst_n !== 1'b1)
+    @(posedge ring_clk) disable iff (ring_rst_n !== 1'b1 || $past(ring_rst_n, 8) !== 1'b1)
     request |=> !request || $stable({request_write, request_addr, request_wdata})
   );
 

@@ -533,6 +533,7 @@ module srp_top (
     srp_top_sched u_sched (
       .clk             (clk),
       .rst_n           (core_rst_n[p]),
+      .rst_pin_n       (rst_n),
       .syn_valid       (syn_valid[p]),
       .syn_ready       (syn_ready[p]),
       .syn_weight      (syn_weight[p]),
@@ -561,6 +562,7 @@ module srp_top (
     .clk          (clk),
     .scan_en      (scan_en),
     .spine_rst_n  (spine_rst_n),
+    .rst_pin_n    (rst_n),
     .core_rst_n   (core_rst_n),
     .req_valid    (agg_req_valid),
     .req_addr     (agg_req_addr),
@@ -577,6 +579,7 @@ module srp_top (
   srp_top_fill u_fill (
     .clk          (clk),
     .rst_n        (spine_rst_n),
+    .rst_pin_n    (rst_n),
     .scan_en      (scan_en),
     .fill_valid   (fill_valid),
     .fill_ready   (fill_ready),

@@ -7,6 +7,9 @@ module srp_top_cache (
   input  logic                 clk,
   input  logic                 scan_en,
   input  logic                 spine_rst_n,
+  // The reset pin, read only by the assertions. Registers start random in gate-level runs, so
+  // the assertions stay off until the pin has been released after a reset.
+  input  logic                 rst_pin_n,
   input  logic [3:0]           core_rst_n,
 
   // partition side
@@ -143,17 +146,17 @@ module srp_top_cache (
       end
     end
 
-    a_one_user : assert property (@(posedge clk) disable iff (spine_rst_n !== 1'b1)
+    a_one_user : assert property (@(posedge clk) disable iff (rst_pin_n !== 1'b1 || spine_rst_n !== 1'b1)
       $onehot0(bank_users));
 
-    a_fill_free : assert property (@(posedge clk) disable iff (spine_rst_n !== 1'b1)
+    a_fill_free : assert property (@(posedge clk) disable iff (rst_pin_n !== 1'b1 || spine_rst_n !== 1'b1)
       fill_enable[b] |-> bank_owner[b] == 4'd0);
 
   end
 
   // a partition requests only the bank it owns
   for (genvar p = 0; p < 4; p++) begin : g_check
-    a_aligned : assert property (@(posedge clk) disable iff (core_rst_n[p] !== 1'b1)
+    a_aligned : assert property (@(posedge clk) disable iff (rst_pin_n !== 1'b1 || core_rst_n[p] !== 1'b1)
       slice_valid[p] |-> slice_addr[p][2:0] == cycle_count + 3'(2 * p));
   end
 

@@ -4,6 +4,9 @@
 module srp_top_fill (
   input  logic                 clk,
   input  logic                 rst_n,
+  // The reset pin, read only by the assertions. Registers start random in gate-level runs, so
+  // the assertions stay off until the pin has been released after a reset.
+  input  logic                 rst_pin_n,
   input  logic                 scan_en,
 
   // north port
@@ -107,7 +110,7 @@ module srp_top_fill (
 
     // A new neighbor command for a slot can only follow a full page, so it never meets the
     // write of that slot's last word.
-    a_clear_alone : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    a_clear_alone : assert property (@(posedge clk) disable iff (rst_pin_n !== 1'b1 || rst_n !== 1'b1)
       nbr_start[s] |-> !(write_enable && write_last && write_slot == 2'(s)));
 
   end

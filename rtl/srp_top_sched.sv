@@ -6,6 +6,9 @@
 module srp_top_sched (
   input  logic             clk,
   input  logic             rst_n,
+  // The reset pin, read only by the assertions. Registers start random in gate-level runs, so
+  // the assertions stay off until the pin has been released after a reset.
+  input  logic             rst_pin_n,
 
   // syndrome weight and decision
   input  logic             syn_valid,
@@ -275,17 +278,17 @@ module srp_top_sched (
   end
 
   // checks
-  a_one_row : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  a_one_row : assert property (@(posedge clk) disable iff (rst_pin_n !== 1'b1 || rst_n !== 1'b1)
     accepted |-> $onehot({row_stop, ~row_stop & limit_reached, ~row_stop & ~limit_reached & row_nbr,
                           ~row_stop & ~limit_reached & ~row_nbr}));
 
-  a_decided : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  a_decided : assert property (@(posedge clk) disable iff (rst_pin_n !== 1'b1 || rst_n !== 1'b1)
     dec_valid == $past(accepted));
 
-  a_full_page : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  a_full_page : assert property (@(posedge clk) disable iff (rst_pin_n !== 1'b1 || rst_n !== 1'b1)
     issue_soft && issue_nbr |-> slot_full);
 
-  a_one_issue : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  a_one_issue : assert property (@(posedge clk) disable iff (rst_pin_n !== 1'b1 || rst_n !== 1'b1)
     !(soft_now && fill_pass) && !(issue_soft && nbr_start));
 
 endmodule
