@@ -217,8 +217,10 @@ module srp_part_aggressor #(
   end
 
   // latency and FIFO checks
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || $past(rst_n, 8) !== 1'b1) write |-> latency == 4'd5);
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || $past(rst_n, 8) !== 1'b1) write |-> entries < LIMIT || pop);
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || $past(rst_n, 8) !== 1'b1) pop |-> class_available);
+  // Registers start random in gate-level runs, where this reset may read high before it has
+  // acted, so the checks wait until it has been released for eight cycles.
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) $past(rst_n, 8) === 1'b1 && write |-> latency == 4'd5);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) $past(rst_n, 8) === 1'b1 && write |-> entries < LIMIT || pop);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) $past(rst_n, 8) === 1'b1 && pop |-> class_available);
 
 endmodule

@@ -195,7 +195,9 @@ module srp_part_control #(
   end
 
   // buffer checks
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || $past(rst_n, 8) !== 1'b1) buffer_used <= DEPTH);
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || $past(rst_n, 8) !== 1'b1) take |-> !join_done);
+  // Registers start random in gate-level runs, where this reset may read high before it has
+  // acted, so the checks wait until it has been released for eight cycles.
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) $past(rst_n, 8) === 1'b1 |-> buffer_used <= DEPTH);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) $past(rst_n, 8) === 1'b1 && take |-> !join_done);
 
 endmodule

@@ -92,6 +92,8 @@ module srp_part_llr_buffer #(
   assign last_sent = llr_valid & llr_ready & llr_last;
 
   // overrun check
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || $past(rst_n, 8) !== 1'b1) push |-> entries < FULL || pop);
+  // Registers start random in gate-level runs, where this reset may read high before it has
+  // acted, so the checks wait until it has been released for eight cycles.
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) $past(rst_n, 8) === 1'b1 && push |-> entries < FULL || pop);
 
 endmodule

@@ -71,9 +71,11 @@ module srp_ring_access (
   end
 
   // Read data stability
+  // Registers start random in gate-level runs, where this reset may read high before it has
+  // acted, so the checks wait until it has been released for eight cycles.
   read_data_stable : assert property (
-    @(posedge clk) disable iff (rst_n !== 1'b1 || $past(rst_n, 8) !== 1'b1)
-    acknowledge |=> !acknowledge || $stable(access_rdata)
+    @(posedge clk) disable iff (rst_n !== 1'b1)
+    $past(rst_n, 8) === 1'b1 && acknowledge |=> !acknowledge || $stable(access_rdata)
   );
 
 endmodule

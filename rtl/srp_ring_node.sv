@@ -181,9 +181,11 @@ module srp_ring_node (
   );
 
   // Request data stability
+  // Registers start random in gate-level runs, where this reset may read high before it has
+  // acted, so the checks wait until it has been released for eight cycles.
   request_stable : assert property (
-    @(posedge ring_clk) disable iff (ring_rst_n !== 1'b1 || $past(ring_rst_n, 8) !== 1'b1)
-    request |=> !request || $stable({request_write, request_addr, request_wdata})
+    @(posedge ring_clk) disable iff (ring_rst_n !== 1'b1)
+    $past(ring_rst_n, 8) === 1'b1 && request |=> !request || $stable({request_write, request_addr, request_wdata})
   );
 
 endmodule
