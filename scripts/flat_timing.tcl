@@ -136,6 +136,25 @@ if {$::env(FLAT_CLOCKS) eq "propagated"} {
 set_timing_derate -cell_delay -early 0.90 [get_lib_cells */fakeram_256x64]
 set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeram_256x64]
 
+# The SDC's port delays count from the register nearest the mean clock arrival. Flat, that mean
+# takes in the partitions' registers too.
+if {$::env(FLAT_CLOCKS) eq "propagated"} {
+  foreach clock {clk ring_clk} {
+    set words [at_mean_arrival $clock]
+    set at [lsearch $words -reference_pin]
+    if {$at < 0} {
+      fail "constraints: no reference register for $clock"
+      continue
+    }
+    set pin [lindex $words $at+1]
+    with_output_to_variable text {report_arrival $pin}
+    if {[regexp "\\($clock \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]} {
+      puts [format "Port reference of %s: %s, clock arrival %.1f ps" $clock [get_full_name $pin] \
+        [expr {($early + $late) / 2}]]
+    }
+  }
+}
+
 if {[info exists ::env(FLAT_EXTRA_SDC)] && $::env(FLAT_EXTRA_SDC) ne ""} {
   puts "Extra constraints: $::env(FLAT_EXTRA_SDC)"
   source $::env(FLAT_EXTRA_SDC)

@@ -79,7 +79,7 @@ flat-timing: flat-inputs
 	  $(FLAT_ENV) FLAT_CHECK=timing FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_LIBERTY="$$liberty" \
 	    $(FLAT_ROUTER) $(PROJECT_ROOT)/scripts/flat_timing.tcl > $(FLAT)/timing_$${mode}_$$corner.txt 2>&1 \
 	    || failed=1; \
-	  grep -E '^(Flat|Sources|Note|Unlinked|Unannotated|Tie|RESULT|BOUNDARY|FAIL)|^flat ' $(FLAT)/timing_$${mode}_$$corner.txt; \
+	  grep -E '^(Flat|Sources|Note|Port reference|Unlinked|Unannotated|Tie|RESULT|BOUNDARY|FAIL)|^flat ' $(FLAT)/timing_$${mode}_$$corner.txt; \
 	done; exit $$failed
 
 # Budgets are split on the slow corner's setup paths, in both modes.
