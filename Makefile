@@ -38,3 +38,40 @@ ci-checks: srp_part-ci
 	$(MAKE) check-scan-srp_part check-xprop check-slvt-srp_part check-cases-own
 
 ci: ci-function ci-layout ci-checks
+
+include scripts/timing.mk
+
+# Every level from a clean checkout to GDS, the sign-off command on each, then the project's own
+# checks on the final layouts. A level with open items ends SIGNOFF OPEN and the run goes on.
+FINAL_CHECKS = CHECK_STAGE=6_final
+
+.PHONY: signoff own-checks handoff
+
+signoff:
+	$(MAKE) srp_part-views
+	$(SIGNOFF) run signoff/srp_part.toml -j $(SIGNOFF_JOBS)
+	$(MAKE) srp_top-synth
+	$(MAKE) srp_top-final
+	$(SIGNOFF) run signoff/srp_top.toml -j $(SIGNOFF_JOBS)
+	$(MAKE) own-checks
+
+own-checks:
+	$(MAKE) $(FINAL_CHECKS) check-scan-srp_part check-scan-srp_top check-slvt-srp_part check-slvt-srp_top
+	$(MAKE) check-xprop check-cases-own
+	$(MAKE) flat-timing check-budgets check-top-floorplan check-cases-timing
+
+# Hand-off views of both levels, with the partition's pin order, port budgets and latency record
+HANDOFF = build/handoff
+handoff:
+	mkdir -p $(HANDOFF)/srp_part $(HANDOFF)/srp_top
+	cp $(PART_RESULTS)/6_final.gds $(PART_RESULTS)/6_final.v $(PART_RESULTS)/6_final.spef \
+	  $(PART_RESULTS)/6_final.def $(PART_WORK)/views/srp_part.lef $(PART_WORK)/views/srp_part_*.lib \
+	  $(HANDOFF)/srp_part/
+	cp constraints/srp_part_func.sdc constraints/srp_part_shift.sdc constraints/srp_part_common.tcl \
+	  $(HANDOFF)/srp_part/
+	python3 scripts/pin_order.py $(PART_RESULTS)/6_final.def > $(HANDOFF)/srp_part/pin_order.txt
+	cp $(TOP_RESULTS)/6_final.gds $(TOP_RESULTS)/6_final.v $(TOP_RESULTS)/6_final.spef \
+	  $(TOP_RESULTS)/6_final.def $(HANDOFF)/srp_top/
+	cp constraints/srp_top_func.sdc constraints/srp_top_shift.sdc $(HANDOFF)/srp_top/
+	python3 scripts/pin_order.py $(TOP_RESULTS)/6_final.def > $(HANDOFF)/srp_top/pin_order.txt
+	cp doc/latency.rst $(HANDOFF)/
