@@ -289,8 +289,11 @@ register.
      - 16, 16
      - register ring
 
-A pass takes words in order 0 to 511. A word is taken only when both streams
-are valid, and both streams' words are taken in the same cycle. When the pass
+A pass takes words in order 0 to 511, one a cycle while both streams are valid
+and ``llr_ready`` is high, so a pass without stalls takes 512 cycles and a few
+more for the first read parity and, with the neighbor page, the first class
+words. A word is taken only when both streams are valid, and both streams'
+words are taken in the same cycle. When the pass
 uses the neighbor page, a word is also taken only when its class word is in the
 class FIFO. Each LLR word leaves on ``llr`` once it has been written into the
 buffer, in word order, and every LLR word of a pass leaves exactly once.
