@@ -76,13 +76,15 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(TOP_FLOW)/scan_stitch.tcl
 # clock tree and repair
 # The tree builder takes each partition's clock latency from its view (max_clock_tree_path) and
 # reaches the partition's clock pin that much earlier, so that top and partition registers on a
-# partition port are clocked together. Hold is repaired with 20 ps to spare, for flat timing
-# across both levels, which reads a few ps worse than the views.
+# partition port are clocked together. Repair aims at 30 ps of hold and 20 ps of setup: routing
+# took 10 to 30 ps of both from the global route's estimate, and flat timing across both levels
+# reads a few ps worse than the views.
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(TOP_FLOW)/pre_cts.tcl
 export POST_CTS_TCL = $(TOP_FLOW)/post_cts.tcl
 export BUDGET_SDC_FILE = $(SDC_FILE)
-export HOLD_SLACK_MARGIN = 20
+export HOLD_SLACK_MARGIN = 30
+export SETUP_SLACK_MARGIN = 20
 export CTS_ARGS = -max_skew 30
 
 # routing

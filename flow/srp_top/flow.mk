@@ -44,8 +44,13 @@ srp_top-report:
 	$(TOP_RUN) RUN_SCRIPT=$(PROJECT_ROOT)/flow/common/report_placed.tcl RUN_LOG_NAME_STEM=3_9_report \
 	  REPORT_STAGE=3_place
 
+# Each stage below starts again from the saved database of the stage before it, so it drops its
+# own results and those of the later stages first.
+TOP_DROP = cd $(TOP_RESULTS) && rm -f
+
 # clock tree and its timing repair
 srp_top-cts:
+	$(TOP_DROP) 4_* 5_* 6_* route.guide
 	$(TOP_FLOW) cts
 
 srp_top-report-cts:
@@ -54,6 +59,7 @@ srp_top-report-cts:
 
 # global and detailed routing
 srp_top-route:
+	$(TOP_DROP) 5_* 6_* route.guide
 	$(TOP_FLOW) route
 
 srp_top-report-route:
@@ -62,6 +68,7 @@ srp_top-report-route:
 
 # Final stage: fill, the GDS with the partition's own layout merged in, the DEF and the netlist
 srp_top-final:
+	$(TOP_DROP) 6_*
 	$(TOP_FLOW) finish
 	DEF_ODB=$(TOP_RESULTS)/6_final.odb DEF_FILE=$(TOP_RESULTS)/6_final.def \
 	  $(OPENROAD_EXE) -exit -no_init $(PROJECT_ROOT)/flow/common/write_def.tcl > $(TOP_LOGS)/6_9_def.log 2>&1

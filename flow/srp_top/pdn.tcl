@@ -16,10 +16,13 @@ add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 
 # drop layers
-# M6 and M7 run over the whole core and meet every partition strap and bank strap. The M6 pitch
-# leaves nine tenths of M6 for the crossings over the partitions.
-add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 1.0
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.16 -pitch 21.6 -offset 3.0
+# M6 and M7 run over the whole core and meet every partition strap and bank strap. The sign-off
+# drop analysis puts each partition's 40 mW on its M5 pin straps at the partition's middle row,
+# and with M6 every 10.8 um and M7 every 21.6 um the top read 8.5% there. Straps on M6 every
+# 5.4 um at twice the width, and on M7 every 5.4 um, bring a strap within 2.7 um of any point;
+# M6 keeps about four fifths of its tracks for the crossings over the partitions.
+add_pdn_stripe -grid core -layer M6 -width 0.576 -spacing 0.096 -pitch 5.4 -offset 1.0
+add_pdn_stripe -grid core -layer M7 -width 1.088 -spacing 0.16 -pitch 5.4 -offset 3.0
 add_pdn_connect -grid core -layers {M5 M6}
 
 # The deck wants 45 nm between V6 and V7 cuts, and 40 nm or more between V8 cuts of wide metal,
@@ -28,10 +31,11 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
 add_pdn_connect -grid core -layers {M7 M8} -cut_pitch 0.078
 
 # mesh
-# Straps of each rail repeat every 12.5 um, so every 16 um bump pad on the 50 um grid covers
-# at least one strap of its own rail.
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 4.65 -pitch 12.5 -offset 2.0
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 4.65 -pitch 12.5 -offset 2.0
+# M8 and M9 carry nothing else, so their straps take the widest width the rules allow, with a
+# strap of each rail every 6.25 um, and every 16 um bump pad on the 50 um grid covers several
+# straps of its own rail.
+add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 1.125 -pitch 6.25 -offset 2.0
+add_pdn_stripe -grid core -layer M9 -width 2.0 -spacing 1.125 -pitch 6.25 -offset 2.0
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # partitions: their M5 straps are their supply pins
