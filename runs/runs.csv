@@ -15,3 +15,4 @@ part-5,srp_part,60e2889,placed,112,0,,35,,3022,15713,53.0,srp_part_signoff_1.rst
 part-5,srp_part,60e2889,clock tree,34,0,10,141,,3235,17969,53.0,srp_part_signoff_1.rst
 part-5,srp_part,60e2889,routed,36,0,9.5,,0,3307,18884,53.0,srp_part_signoff_1.rst
 part-5,srp_part,60e2889,signoff,34,0,8.9,,0,3307,18884,56.3,srp_part_signoff_1.rst
+part-6,srp_part,ca3802e,signoff,34,0,8.9,,0,3307,18884,56.3,srp_part_signoff_2.rst
