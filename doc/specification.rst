@@ -335,10 +335,18 @@ to 64, and only 32 and 64 fill whole macros in both groups, so those are the two
 settings. Interface is written for 64 lanes. A pass takes 32,768/``LANES``
 cycles, 512 at 64 lanes.
 
-We estimate 24,000 cells for a partition and 17,000 for the top's own logic,
-113,000 in all. The first synthesis counts cells, and the estimates and
-``LANES`` are then corrected from it. The design is not padded or cut to meet
-an estimate.
+The plan estimated 24,000 cells for a partition and 17,000 for the top's own
+logic, 113,000 in all. The first synthesis counted 13,780 cells in a partition
+at 64 lanes (13,629 in the netlist that was signed off) and 27,898 in the top's
+own logic, about 83,000 in all. The partition is smaller than planned because
+its datapath is 64 lanes of 4-bit adders and a table lookup, and the top larger
+because every partition port has a two-entry skid slice beside the partition,
+and the LLR and stream ports that cross the die have another in the spine (the
+LLR slices alone hold about 5,100 flops). 64 lanes is the largest setting and
+comes nearest the partition's estimate, so ``LANES`` stays at 64. The planned
+sizes are corrected to these counts, and the design is neither padded nor cut
+to meet the estimates. The partition's floorplan is sized from the counted
+cells (see Floorplan).
 
 Floorplan
 ---------
@@ -383,6 +391,14 @@ We take 0.14 um2 a cell on average. A fifth of the cells are scan flops of
    * - Lane array region
      - 165 - 85
      - 80 um high
+
+The layout corrects these from the counted cells. At the floorplan, after the
+scan swap, the partition holds 2,726 um2 of cells, less than the 3,360 um2
+estimated, and the height is then set by the pins rather than the area. The
+523 pins at every third M4 track (0.144 um) need 75.2 um beside the lane array,
+above the 84 um macro block, so the smallest 1:1.6 die that holds them is
+101.52 x 162.43 um, which is 53.0% utilized at the floorplan
+(runs/srp_part_first_placement.rst).
 
 The macros fill M1 to M4 and the partition routes to M5 only, so no horizontal
 wire can cross them. They form a block of four columns and two rows along the
@@ -575,3 +591,10 @@ core cycle from the first to the last word of each pass, averaged over the
 partitions and passes. ``FIGURE agg_latency_cycles`` is the longest aggressor
 latency over every request of the run, and ``FIGURE
 agg_latency_spread_cycles`` the longest less the shortest.
+
+RTL freeze
+----------
+
+The RTL of both levels is frozen at commit ca3802e. A later RTL change needs a
+reason from a sign-off report, a review finding or a failing test, named in its
+commit message.
