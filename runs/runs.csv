@@ -16,3 +16,11 @@ part-5,srp_part,60e2889,clock tree,34,0,10,141,,3235,17969,53.0,srp_part_signoff
 part-5,srp_part,60e2889,routed,36,0,9.5,,0,3307,18884,53.0,srp_part_signoff_1.rst
 part-5,srp_part,60e2889,signoff,34,0,8.9,,0,3307,18884,56.3,srp_part_signoff_1.rst
 part-6,srp_part,ca3802e,signoff,34,0,8.9,,0,3307,18884,56.3,srp_part_signoff_2.rst
+top-5,srp_top,29bbb4e,placed,-156,-281,-1.8,50,,5842,39004,72,top_signoff_1.rst
+top-5,srp_top,29bbb4e,clock tree,56,0,19.9,81,,6243,41721,73,top_signoff_1.rst
+top-5,srp_top,29bbb4e,routed,34,0,10.5,81,0,6363,43537,73,top_signoff_1.rst
+top-5,srp_top,29bbb4e,signoff,32,0,11.3,,0,6363,43537,73,top_signoff_1.rst
+top-6,srp_top,ca3802e,placed,-60,-108,-1.6,26,,5845,39068,72,top_signoff_1.rst
+top-6,srp_top,ca3802e,clock tree,33,0,-56.2,49,,6763,48631,73,top_signoff_1.rst
+top-6,srp_top,ca3802e,routed,26,0,8.3,49,0,7131,53146,73,top_signoff_1.rst
+top-6,srp_top,ca3802e,signoff,29,0,8.6,,124,7131,53146,73,top_signoff_1.rst

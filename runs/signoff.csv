@@ -15,3 +15,19 @@ srp_part,setup_slack_ns,0.03365
 srp_part,synth_cells,13629
 srp_part,timed_endpoints,23478
 srp_part,wire_length_um,152952
+srp_top,bench_agg_latency_cycles,5
+srp_top,bench_agg_latency_spread_cycles,0
+srp_top,bench_sense_bits_per_cycle,63.5
+srp_top,cell_area_um2,7130.83
+srp_top,core_area_um2,115173
+srp_top,die_area_um2,119000
+srp_top,excepted_endpoints,184
+srp_top,exceptions,18
+srp_top,hold_slack_ns,0.008569
+srp_top,max_delays_ns,11.111
+srp_top,period_ns,1.111
+srp_top,power_mw,224.641
+srp_top,setup_slack_ns,0.028867
+srp_top,synth_cells,31177
+srp_top,timed_endpoints,39716
+srp_top,wire_length_um,922550

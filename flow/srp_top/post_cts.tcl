@@ -66,8 +66,15 @@ foreach name $::bank_clock_pins {
     }
   }
   $pin connect [$block findNet $best]
-  utl::report [format "Bank clock pin %s on leaf net %s, driver %.1f um away" $name $best \
-    [ord::dbu_to_microns $best_distance]]
+
+  # The bank's clock pin and its wire would slow the leaf's edges past the 60 ps limit at the
+  # typical corner, so the bank gets a buffer of its own on that leaf.
+  set index [regsub -all {\D} $name {}]
+  insert_buffer -buffer_cell BUFx4f_ASAP7_75t_R -load_pins [get_pins $name/clk] \
+    -location [list [ord::dbu_to_microns $pin_x] [ord::dbu_to_microns $pin_y]] \
+    -buffer_name bank_clock_buffer_$index -net_name bank_clock_$index
+  utl::report [format "Bank clock pin %s on leaf net %s through its own buffer, driver %.1f um away" \
+    $name $best [ord::dbu_to_microns $best_distance]]
 }
 
 source $::env(COMMON_FLOW)/post_cts.tcl
