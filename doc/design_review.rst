@@ -108,7 +108,9 @@ are records in runs/. A row marked planned has not been run yet.
      - Sources are the points on the M9 straps under each 16 um pad. The drop
        is split 0.8% in a partition and 2.2% at the top, and bumps move closer
        over the macros if the top still reads high.
-     - ``runs/top_ir.rst`` (planned)
+     - runs/top_signoff_1.rst: the top's drop with pad points reads 2.93%
+       (VDD) and 3.00% (VSS), still above the share and open; the run with
+       single points was not made
    * - R11
      - medium
      - LLR pins beside the macro block sent 259 nets through the 10 um strip
@@ -124,14 +126,16 @@ are records in runs/. A row marked planned has not been run yet.
        register, beyond the 250 um allowed.
      - Select registers stay beside each partition's pins in all four
        placements, and the allowance is 350 um (about 750 ps of 1,111 ps).
-     - ``runs/agg_budget.rst`` (planned): budgets on ``agg_data`` in all four
-       placements and flat SS setup from NW's farthest bank
+     - runs/flat_timing_routed.rst: budgets on ``agg_data`` hold in all four
+       placements, +252 ps from NW's farthest bank (bank 7, 366 um) to its
+       select register
    * - R13
      - low
      - The banks' supply pins are M4 stripes parallel to M6, so the top's mesh
        had no crossing at which to reach them.
      - M5 straps over both bank columns, joined to M4 and M6.
-     - ``runs/top_power_grid.rst`` (planned)
+     - runs/top_signoff_1.rst: the sign-off grid and macros checks pass on
+       both rails
    * - S1
      - high
      - The copy into the working table could fall between the writes of one
