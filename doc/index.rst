@@ -7,4 +7,5 @@ Oudh-SRP
    specification
    interface
    integration
+   latency
    design_review

@@ -1,11 +1,14 @@
 Integration
 ===========
 
-The chip places ``srp_top`` once, as a hard block of about 340 by 350 um. It
-contains four instances of the hardened partition ``srp_part`` and eight
-``fakeram_256x128`` banks, and needs nothing from the chip but its ports, its
-clocks and resets, and power on M8 and M9. The function and floorplan are in
-the Specification, and the port and register contract in Interface.
+The chip places ``srp_top`` once, as a hard block of 340 by 350 um. It contains
+four instances of the hardened partition ``srp_part`` (101.52 by 162.43 um
+each), the eight ``fakeram_256x128`` banks of the aggressor cache and the top's
+own logic. From the chip it needs its signal ports, two clocks, two resets,
+scan access and power from bumps over the block. The function and floorplan are
+in Specification, and everything seen at the ports and registers is in
+Interface. This page gives what the chip must provide around the block and what
+it receives from us.
 
 Instances
 ---------
@@ -20,6 +23,7 @@ Instances
      - Ring node
      - Channels
      - LLR port
+     - Scan ports
    * - ``u_part_nw``
      - 0
      - north-west
@@ -27,6 +31,7 @@ Instances
      - 1
      - 0, 1
      - 0
+     - 4 to 7
    * - ``u_part_sw``
      - 1
      - south-west
@@ -34,27 +39,207 @@ Instances
      - 2
      - 2, 3
      - 1
+     - 8 to 11
    * - ``u_part_ne``
      - 2
      - north-east
      - MY
-     - 4
+     - 3
      - 4, 5
      - 2
+     - 12 to 15
    * - ``u_part_se``
      - 3
      - south-east
      - MY
-     - 3
+     - 4
      - 6, 7
      - 3
+     - 16 to 19
 
-The east pair is mirrored about the vertical axis so that each partition's pin
+The east pair is mirrored about the vertical axis, so every partition's pin
 edge faces the spine. All four placements use one partition layout, one pin
-order and one set of port budgets.
+order and one set of port budgets. The ring visits the partitions in the order
+``u_part_nw``, ``u_part_sw``, ``u_part_se``, ``u_part_ne``.
 
-Pins
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Mode ``func``
+     - Mode ``shift``
+     - Source
+     - Reaches
+   * - ``clk``
+     - 1.111 ns (900 MHz)
+     - 10 ns
+     - the chip's core clock
+     - the core registers of both levels and the 40 macros
+   * - ``ring_clk``
+     - 10 ns (100 MHz)
+     - 10 ns
+     - the ring host's clock
+     - the ring nodes and the ring side of each crossing
+
+Both clocks have 33 ps of setup and 8 ps of hold uncertainty. The block holds
+no PLL, divider or clock multiplexer, only clock gates inside. It treats
+``ring_clk`` as asynchronous to ``clk``, so the chip may take it from any
+source, including a division of the core clock. Note that ``ring_in`` and
+``ring_out`` are timed to ``ring_clk`` at the block's pin, so the ring host must
+run on that clock, or on its phase at the boundary.
+
+Port delays count from the clock at the block's registers (the register nearest
+their mean arrival), not from the ``clk`` pin. At SS the top's tree reaches its
+port registers 496 to 507 ps after the ``clk`` pin, and the partitions' clock
+pins 201 to 211 ps after it, to which each partition's own tree adds 226 to
+268 ps (runs/top_signoff_1.rst). The chip must therefore bring the clock to our pin
+about 500 ps ahead of its own registers at the far end of each port, or take
+the difference out of its side of the budget.
+
+Resets
+------
+
+``rst_n`` (core) and ``ring_rst_n`` (ring) are asynchronous inputs, active low.
+The top samples each in a two-flop synchronizer on its own clock and passes it
+through three more register stages to every register of its domain in both
+levels, so all of them leave reset on the same edge and the chip adds no
+synchronizer. A change on a reset pin reaches the registers five edges of its
+clock later. The kit's scan flops have no asynchronous reset, so every register
+is reset synchronously. Each clock must therefore run while its reset is
+asserted, and each reset must stay low for at least two cycles of its clock.
+
+Either reset may be asserted alone, with the other domain running.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset alone
+     - Clears
+     - Keeps
+   * - core (``rst_n``)
+     - the lanes, the LLR pipeline and its buffers, the class FIFO, the
+       scheduler, the slot states, the counters and a pending
+       ``TABLE_COMMIT``
+     - the configuration registers, both tables, the ring and its nodes
+   * - ring (``ring_rst_n``)
+     - the frames and answers in flight and the ring side of each crossing
+     - every register, and all core state, which goes on running
+
+During a core reset every ready and valid output of the block is low from the
+eighth rising edge of ``clk`` after ``rst_n`` falls. The readies are high again
+by the eighth edge after ``rst_n`` rises, and a transfer offered in the first
+cycle after the reset is taken once its ready is high. The full lists and the
+ring's delays are in Interface, Resets and Ring reset.
+
+Neighbors of the block
+----------------------
+
+Core reset
+~~~~~~~~~~
+
+The channel sequencers, the read-data fabric and the decoder must be reset with
+the block's core reset, and must drop whatever they had queued for it. Words in
+flight inside the block are lost at a core reset. A sense word, fill word or
+weight that was offered before the reset and is taken after it would be used as
+the first word of a new pass or page, and the block cannot tell it from a new
+one.
+
+Channel sequencers
+~~~~~~~~~~~~~~~~~~
+
+A soft pass command (``cmd_op`` 1, with the pass index in ``cmd_pass``) goes to
+both channels of a partition. Each channel then sends the 512 words of that pass
+in order, 32 bits a word. The partition takes a word only when both of its
+streams hold one, so a stall on one channel stalls its partner. A neighbor read
+command (``cmd_op`` 2) goes to the even channel ``2p`` only, and its page comes
+back through the read-data fabric on the fill port. The odd channels are only
+ever sent ``cmd_op`` 1.
+
+Read-data fabric
+~~~~~~~~~~~~~~~~
+
+After a neighbor command on channel ``2p`` the fabric sends the 512 class words
+of the neighbor page to slot ``p`` (``fill_addr[10:9]``), in word order, with
+``fill_last`` on word 511 only. Pages for different slots may interleave word by
+word, and ``fill_ready`` never depends on the slot. A word out of order,
+repeated, sent to a slot with no neighbor read outstanding, or with a wrong
+``fill_last`` is taken, dropped and counted in ``FILL_DROPS``. The block has no
+time-out on a page, so a page that is cut short leaves its partition waiting
+until the next core reset.
+
+Decoder
+~~~~~~~
+
+Each LLR port carries 256-bit words with ``llr_last`` on word 511 of a pass, and
+``llr_ready`` may drop at any time. The decoder sends a syndrome weight to open
+a codeword on an idle partition, or after the last LLR word of a pass. A weight
+at any other time is taken, ignored and counted in ``STRAY_WEIGHTS``, and gets
+no decision. ``dec_valid`` has no ready and is high for one cycle, so the
+decoder must sample it on every edge.
+
+Register ring host
+~~~~~~~~~~~~~~~~~~
+
+The host drives ``ring_in`` and reads ``ring_out`` on ``ring_clk``. A word takes
+11 ring cycles from ``ring_in`` to ``ring_out``. The host must keep these rules,
+which Interface, Host rules and Ring reset give in full:
+
+- At most one frame outstanding for each node, and every frame that returns
+  untaken sent again.
+- While a read is outstanding, a gap of at least two idle words after every
+  eight frames at most.
+- A table update writes the 16 table words, waits until each has returned
+  taken, then writes ``TABLE_COMMIT``, and writes the table again only once
+  ``TABLE_COMMIT`` reads 0. A core reset drops a pending commit, so the host
+  writes it again after a core reset that may have met one.
+- Only idle words (0x0000) for the first 16 ring cycles after ``ring_rst_n``
+  rises. After a ring reset the host writes again every register of a partition
+  that was in core reset at the time.
+- Configuration registers and tables have no reset. After power-up the host
+  writes ``STOP_THRESHOLD``, ``NBR_THRESHOLD``, ``PASS_LIMIT``, the four tables
+  and a commit for each, before the decoder sends its first weight.
+
+Scan
 ----
+
+In mode ``shift`` both clocks run at 10 ns with ``scan_en`` high. Every register
+is on a chain, every clock gate is open and every macro's chip enable is held
+off, so the macros are neither read nor written during shift and scan does not
+test them. A chain never mixes clocks, so the tester shifts chains 3, 7, 11, 15
+and 19 with ``ring_clk`` and the others with ``clk``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``scan_in``, ``scan_out`` bits
+     - Chains
+     - Clock
+   * - 0 to 2
+     - the top's own registers
+     - ``clk``
+   * - 3
+     - the top's own registers
+     - ``ring_clk``
+   * - ``4 + 4p`` to ``6 + 4p``
+     - chains 0 to 2 of partition ``p``
+     - ``clk``
+   * - ``7 + 4p``
+     - chain 3 of partition ``p``
+     - ``ring_clk``
+
+The partitions' chains pass between the top's scan pins and the partition pins
+with no register of the top's in between.
+
+Port timing
+-----------
+
+Port delays are what the chip may use outside the block, on each clock's own
+cycle. The block's side is the cycle less the 33 ps of setup uncertainty and
+the port delay. The timing assumes a ``BUFx2_ASAP7_75t_R`` driving each input
+and 5 fF on each output. In mode ``shift`` every port has 4 ns outside.
 
 .. list-table::
    :header-rows: 1
@@ -62,145 +247,321 @@ Pins
    * - Edge
      - Ports
      - Pins
+     - Clock
      - Port delay
+     - Block's side
    * - West
      - ``ch{0..7}_*``, ``cmd{0..7}_*``
      - 328
-     - 444 ps in and out
+     - ``clk``
+     - 444 ps
+     - 634 ps
    * - East
      - ``llr{0..3}_*``
      - 1,036
+     - ``clk``
      - 500 ps
+     - 578 ps
    * - East
      - ``syn{0..3}_*``, ``dec{0..3}_*``
      - 84
+     - ``clk``
      - 722 ps
+     - 356 ps
    * - North
      - ``fill_*``
      - 142
+     - ``clk``
      - 556 ps
+     - 522 ps
    * - North
      - ``ring_in``, ``ring_out``
      - 32
-     - 4 ns on ``ring_clk``
+     - ``ring_clk``
+     - 4 ns
+     - 5,967 ps
    * - North
-     - ``clk``, ``ring_clk``, ``rst_n``, ``ring_rst_n``, ``scan_en``,
-       ``scan_in[19:0]``, ``scan_out[19:0]``
-     - 45
+     - ``scan_en`` and the scan ports of chains on ``clk``
+     - 31
+     - ``clk``
+     - 445 ps
+     - 633 ps
+   * - North
+     - scan ports of chains 3, 7, 11, 15 and 19
+     - 10
+     - ``ring_clk``
+     - 4 ns
+     - 5,967 ps
+   * - North
+     - ``rst_n``, ``ring_rst_n``
+     - 2
+     - asynchronous
+     -
+     - 1.111 ns and 10 ns to the first synchronizer stage
+   * - North
+     - ``clk``, ``ring_clk``
+     - 2
+     -
+     -
      -
 
-The south edge has no signal pins. ``dec{0..3}_valid`` has no ready, so the
-decoder takes each decision in the cycle in which it is valid. The port delays are what the chip may use
-outside the block, on the 1.111 ns core cycle. The syndrome interface gets
-722 ps on each side because the decoder's syndrome tree finishes late in its
-cycle and its iteration control samples early. Inside, the block keeps its
-weight and decision registers at the east edge to meet the remaining 356 ps.
+The south edge has no signal pins. The syndrome interface gets 722 ps outside on each
+side because the decoder's syndrome tree finishes late in its cycle and its
+iteration control samples early. The block keeps its weight and decision
+registers at the east edge to meet the 356 ps that remain.
 
-Clocks and resets
------------------
+With these delays the top alone met setup with +28.9 ps at SS and hold with
++8.6 ps at FF in run top-6 (runs/top_signoff_1.rst). Across both levels, flat,
+five syndrome weight inputs missed setup by up to 5.0 ps in
+runs/flat_timing_routed.rst, which read the top before its last clock tree.
+The figures of the signed-off layout are those in the targets table of
+README.rst.
 
-``clk`` runs at 900 MHz (1.111 ns) and ``ring_clk`` at 100 MHz (10 ns), and the
-two are asynchronous. In scan shift both run at 10 ns with ``scan_en`` high,
-and the chip's test controller drives the 20 chains through ``scan_in`` and
-``scan_out``.
+Partition port budgets
+~~~~~~~~~~~~~~~~~~~~~~
 
-``rst_n`` and ``ring_rst_n`` are asynchronous inputs, active low. The top
-synchronizes each one once and distributes it to both levels, so the chip adds
-no synchronizer of its own. Because the block's resets act synchronously,
-each clock must run while its reset is asserted, and each reset must stay low
-for at least two cycles of its clock to be seen. Either reset may be asserted
-alone. What each one clears and keeps is in Interface, Resets.
+Every partition port is registered inside the partition and in the top's slice
+beside it, so one set of budgets serves all four placements. Each side counts
+from its own level's mean register arrival. The ring and scan ports pass from
+partition to partition with no register of the top's between them, so two
+partitions' sides and the wire must fit in one period, and those ports give the
+outside the larger share. The budgets are set in
+``constraints/srp_part_common.tcl`` and judged by ``signoff/srp_part.toml``.
 
-The channel sequencers, the read-data fabric and the decoder must share the
-core reset with this block, so that no sense word, fill word or weight from
-before a core reset is sent after it. Without this an old word offered across
-the reset would be taken as the first word of a new pass or page. During a core
-reset every ready and valid of the block is low, and a transfer offered in the
-first cycle after it ends is taken at most two cycles later.
+.. list-table::
+   :header-rows: 1
 
-Register ring
--------------
+   * - Ports
+     - Clock
+     - Top's side
+     - Partition's side
+   * - ``sense*``, ``agg*``, ``pass*``, ``llr*``, ``rst_n``, ``scan_en``
+     - ``clk``
+     - 500 ps (45%)
+     - 578 ps
+   * - ``ring_in``, ``ring_out``
+     - ``ring_clk``
+     - 7,000 ps (70%)
+     - 2,967 ps
+   * - ``ring_rst_n``
+     - ``ring_clk``
+     - 4,500 ps (45%)
+     - 5,467 ps
+   * - ``scan_in[2:0]``, ``scan_out[2:0]``
+     - ``clk``
+     - 833 ps (75%)
+     - 245 ps
+   * - ``scan_in[3]``, ``scan_out[3]``
+     - ``ring_clk``
+     - 7,500 ps (75%)
+     - 2,467 ps
+   * - ``part_id``
+     - none
+     - tied at each instance
+     - a bound of 1,111 ps, no hold check
 
-The ring host drives ``ring_in`` and reads ``ring_out`` on ``ring_clk``. A word takes
-11 ring cycles from ``ring_in`` to ``ring_out``. The host must keep these rules,
-which are given in full in Interface, Host rules and Ring reset:
-
-- At most one frame outstanding for each node, and every frame that returns
-  untaken sent again.
-- A table update writes the 16 table words, waits until each has returned
-  taken, then writes ``TABLE_COMMIT``, and writes the table again only once
-  ``TABLE_COMMIT`` reads 0. A core reset clears a pending commit, so the host
-  writes it again after a core reset that may have met one.
-- Only idle words (0x0000) for the first 16 ring cycles after ``ring_rst_n``
-  rises.
-- Configuration registers and tables have no reset. The host writes
-  ``STOP_THRESHOLD``, ``NBR_THRESHOLD``, ``PASS_LIMIT``, the four tables and a
-  commit for each after power up, before the decoder sends its first weight.
-
-Fill fabric
------------
-
-After a neighbor command on channel ``2p`` the read-data fabric sends the 512
-class words of the neighbor page to slot ``p`` on the fill port, in word order,
-with ``fill_last`` on word 511 only. Pages for different slots may interleave
-word by word, and ``fill_ready`` never depends on the slot. A word out of order,
-repeated, sent to a slot with no neighbor read outstanding, or with a wrong
-``fill_last`` is taken, dropped and counted in ``FILL_DROPS``. Note that the
-block has no time-out on a page, so a page that is cut short leaves its
-partition waiting for the rest of it until a core reset.
+The check of all four placements in runs/flat_timing_routed.rst holds every
+group but one. The top's side of the sense streams of ``u_part_nw`` and
+``u_part_se`` misses by 8 and 26 ps, in the top's skid slices, while the
+partition's side keeps 233 ps or more.
 
 Power
 -----
 
-The top's M8 and M9 mesh takes the chip's supply from the bumps over the block
-and drops through M7 and M6 onto each partition's M5 straps and onto the M5
-straps over the two bank columns. The bumps lie on a 50 um pitch for each rail,
-each a 16 um pad, and the block's static IR drop is analyzed from the
-points on the M9 straps under each pad. Of the 3% allowed, 2.2% is the top's
-and 0.8% a partition's. The 40 macros are estimated at 92 mW (2 mW for each
-256x64 macro and 3.5 mW for each 256x128 macro), and the logic's share is not
-yet known.
+The block has one supply domain, ``VDD`` and ``VSS``. The top's supply pins are
+its M9 straps, and the chip's bumps land on them. Partitions route signals up
+to M5 and the top up to M7, so M8 and M9 carry power alone.
+
+The M8 and M9 mesh carries the current across the block and drops through M7
+and M6, which run over the whole core, onto three sets of M5 straps:
+
+- Each partition's own M5 straps, which are the partition's supply pins.
+- M5 straps over both bank columns, joined down to the banks' M4 supply stripes
+  and up to M6. They are needed because the M4 stripes run parallel to M6,
+  which therefore never crosses them.
+- M5 straps in the spine and channels, which feed the M1 and M2 rails of the
+  top's own rows.
+
+Inside a partition the M5 straps feed the M1 and M2 rails of the rows and run on
+over the macro columns, where they join the LLR buffer macros' M4 supply
+stripes.
+
+Strap widths and pitches are set in ``flow/srp_part/pdn.tcl`` and
+``flow/srp_top/pdn.tcl``. The table gives the values in those scripts, and the
+scripts hold where the two differ. The pitch is that of each rail.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Layer
+     - Shapes
+     - Width (um)
+     - Pitch (um)
+     - Joined to
+   * - ``srp_part``
+     - M1, M2
+     - rails along the rows
+     - 0.018
+     - 0.54
+     - each other, M5
+   * - ``srp_part``
+     - M5
+     - straps, the supply pins
+     - 0.12
+     - 5.4
+     - M2, the macros' M4, the top's M6
+   * - ``srp_top``
+     - M1, M2
+     - rails along the rows of the spine and channels
+     - 0.018
+     - 0.54
+     - each other, M5
+   * - ``srp_top``
+     - M5
+     - straps in the spine and channels
+     - 0.12
+     - 5.4
+     - M2, M6
+   * - ``srp_top``
+     - M5
+     - straps over the bank columns
+     - 0.12
+     - 2.16
+     - the banks' M4, M6
+   * - ``srp_top``
+     - M6
+     - straps over the whole core
+     - 0.576
+     - 5.4
+     - every M5 strap below, M7
+   * - ``srp_top``
+     - M7
+     - straps over the whole core
+     - 1.088
+     - 5.4
+     - M6, M8
+   * - ``srp_top``
+     - M8
+     - mesh
+     - 2.0
+     - 6.25
+     - M7, M9
+   * - ``srp_top``
+     - M9
+     - mesh, the supply pins
+     - 2.0
+     - 6.25
+     - M8, the bumps
+
+Bump plan
+~~~~~~~~~
+
+The bumps of each rail lie on a 50 um grid, each a 16 um square pad. The VDD
+bumps start at (25, 25) um from the block's lower left corner, and each VSS bump
+sits 25 um east of a VDD bump, which gives 49 VDD and 42 VSS pads on the block.
+The drop analysis takes as sources only the points on the M9 straps of the
+pad's own rail under each pad, one every 4 um along each strap.
+``make srp_top-sources`` writes them from the final layout
+(``flow/srp_top/bump_sources.tcl``) into ``signoff/srp_top.toml``. Every drop
+figure below rests on this plan, so a chip that places the bumps otherwise must
+run the analysis again. If the top's drop stays above its share, the plan moves
+the bumps of each rail closer over the macro blocks, and the source lines in
+``signoff/srp_top.toml`` then give the positions used.
+
+IR drop shares
+~~~~~~~~~~~~~~
+
+The static drops of the two levels add, so the specification's 3% is shared out.
+A partition may take 0.8% from its M5 supply pins to its cells and macros, and
+the top 2.2% from the bumps to the partitions' pins and its own cells. Each
+level's sign-off configuration holds its own share.
+
+The partition read 0.22% in run part-6 (runs/srp_part_signoff_2.rst). The top
+read 8.49% on VDD and 8.29% on VSS in run top-5, and 2.93% and 3.00% in run
+top-6 (runs/top_signoff_1.rst), above its share, and the item is open in
+``signoff/pending``. The drop of the signed-off grid is the figure in the
+targets table of README.rst.
+
+Estimates
+---------
+
+These inputs are estimates, and so is every figure that rests on them:
+
+- Macro power is taken as 2 mW for each ``fakeram_256x64`` and 3.5 mW for each
+  ``fakeram_256x128``, 92 mW for the 40 macros, in the power tables of both
+  sign-off configurations. The drop figures rest on it, and so do the power
+  figures of the sign-off runs, 40.1 mW for a partition (part-6) and 224.6 mW
+  at the top (top-6), whose logic share comes from a simulated workload.
+- The kit gives the macros a typical timing view only, with a 218 ps read. The
+  constraints derate them by 10% (0.90 early, 1.10 late) at every corner, so
+  every slack through a macro is an estimate, the bank read to the select
+  register and the partition's read-modify-write among them.
+- The kit has no layout of the macros, so they stand as empty cells in both GDS
+  files. Their LEF abstracts are the kit's, and the testbench and gate-level
+  runs use the project's own models in ``tb/models``.
 
 Hand-off views
 --------------
 
-These views are built from the repository for both levels. None of them has
-been produced yet.
+``make handoff`` copies the views of both levels from their final databases
+into ``build/handoff/srp_part`` and ``build/handoff/srp_top``, and the latency
+record (doc/latency.rst) into ``build/handoff``. It builds nothing itself, so
+``make signoff``, or the layout stages that it runs, must have built both levels
+first. No run of it is recorded in runs/.
 
 .. list-table::
    :header-rows: 1
 
    * - View
-     - Levels
-     - Notes
+     - ``build/handoff/srp_part``
+     - ``build/handoff/srp_top``
    * - GDS
-     - top (with the partitions merged) and partition
-     - not yet produced
+     - ``6_final.gds``
+     - ``6_final.gds``, with the partition's layout merged in
+   * - DEF
+     - ``6_final.def``
+     - ``6_final.def``
    * - LEF abstract
-     - top and partition
-     - not yet produced
+     - ``srp_part.lef``
+     - not written by ``make handoff``
    * - Liberty
-     - top and partition, one for each corner (SS 0.63 V 100 C, FF)
-     - not yet produced
+     - ``srp_part_SS.lib``, ``srp_part_TT.lib``, ``srp_part_FF.lib``
+     - not written by ``make handoff``
    * - Netlist
-     - top and partition, after routing
-     - not yet produced
+     - ``6_final.v``
+     - ``6_final.v``
    * - SPEF
-     - top and partition, for each corner
-     - not yet produced
+     - ``6_final.spef``
+     - ``6_final.spef``
    * - SDC
-     - top and partition, modes ``func`` and ``shift``
-     - not yet produced
-   * - Pin orders
-     - top and partition
-     - not yet produced
-   * - Partition port budgets
-     - partition, holding in all four placements
-     - not yet produced
-   * - Latency record
-     - top
-     - the aggressor latency measured in each placement (five cycles
-       specified), not yet produced
+     - ``srp_part_func.sdc``, ``srp_part_shift.sdc`` and
+       ``srp_part_common.tcl``, which both read
+     - ``srp_top_func.sdc``, ``srp_top_shift.sdc``
+   * - Pin order
+     - ``pin_order.txt``
+     - ``pin_order.txt``
+   * - Port budgets
+     - in ``srp_part_common.tcl`` (see Partition port budgets)
+     -
 
-Figures that rest on the typical-only view of the macros (their read time and
-power) are estimates, and stay marked so in the views that carry them.
+The partition's Liberty views are written from its final database with the
+routed parasitics and the functional constraints, one corner a session, without
+the input driver, since the top drives those pins with cells of its own. The
+kit has one set of extraction rules for every corner, so each level has one
+SPEF, and it stands for every RC corner. Until the top has a LEF abstract and
+Liberty views of its own, the chip times the block from the top's netlist and
+SPEF with the partition's netlist and SPEF or its Liberty views, as the
+project's flat timing does (``scripts/timing.mk``).
+
+Note that the SDC files take the port delays' reference register from
+``at_mean_arrival``, which they read from the sign-off command's
+``/opt/signoff/sdc.tcl``. A timer that reads them needs that file, or a
+procedure of that name that returns the clock with the register nearest the
+mean clock arrival as its reference pin.
+
+Each pin order lists one pin a line with its edge, layer and position, written
+from the final DEF by ``scripts/pin_order.py``. The latency record gives the
+aggressor read (five core cycles for every bank and placement), the stop
+decision (one core cycle), the ring (11 ring cycles) and the core reset's
+distribution (five core cycles).
