@@ -4,23 +4,29 @@ Design review
 The plan was reviewed against the requirements before design work began, by
 working concrete cases through it: area and pin counts against the floorplan,
 budgets across boundaries and corners, the clock and power plans and the
-design's own hazards. Each row gives a case that failed and how the plan, now
-the Specification, was changed. Rows S1 to S4 come from a second pass over the
-changed plan.
+design's own hazards. Each row gives a case that failed, its severity, how the
+plan (now the Specification) was changed, and the test or run that covers the
+fix with its result. Rows S1 to S4 come from a second review of the changed
+plan.
 
-Tests are named as the testbench runs them (``+test=NAME``). All nine runs pass
-on the RTL, in the sign-off command's bench check and in the simulator. Runs
-are records in runs/. A row marked planned has not been run yet.
+Tests are named as the testbench runs them (``+test=NAME``, see
+tb/README.rst). Every bench run passes on the RTL of ca3802e, and on the
+synthesized and final netlists of both levels, in the sign-off runs part-6
+(runs/srp_part_signoff_2.rst) and top-6 (runs/top_signoff_1.rst, where only the
+drop, the M7 strap width and clock slew failed). The assertions named below are
+in the RTL and are live in every bench run. Run names such as top-6 are rows of
+runs/runs.csv.
 
 .. list-table::
    :header-rows: 1
-   :widths: 5 8 35 32 20
+   :widths: 4 6 24 22 30 14
 
    * - Id
      - Severity
      - Failing case
      - Fix
      - Covered by
+     - Result
    * - R1
      - high
      - A slot's full mark was set by ``fill_last`` and never cleared. The
@@ -30,8 +36,13 @@ are records in runs/. A row marked planned has not been run yet.
      - The neighbor command clears the full mark. Only 512 in-order words
        ending with ``fill_last`` set it. Any other word is taken, dropped and
        counted, and ``fill_ready`` does not depend on the slot.
-     - ``+test=neighbor``: two neighbor codewords in a row with different
-       pages, early, missing and repeated ``fill_last``, a page sent twice
+     - ``+test=neighbor``: two neighbor codewords in a row on one partition
+       with different pages, the second page with early, missing and repeated
+       ``fill_last``, words out of order and the page sent twice, three slots
+       interleaved, and words for idle and full slots, all checked against the
+       model. The scheduler's assertion ``a_full_page`` allows a neighbor pass
+       only on a full slot.
+     - pass
    * - R2
      - high
      - A node's crossing takes about four ring cycles while frames arrive
@@ -39,9 +50,13 @@ are records in runs/. A row marked planned has not been run yet.
        a write held during a pass blocked the node for 57 ring cycles.
      - A node takes a frame only when its crossing is idle and marks it taken.
        The host resends untaken frames. Table writes go to a shadow table.
-     - ``+test=table``: sixteen back-to-back writes during a pass and during
-       a core reset, then a read-back of the whole table; ``+test=registers``:
-       write bursts to every partition
+     - ``+test=table``: sixteen back-to-back table writes to one partition
+       during a long pass and again during a core reset, each word read back.
+       ``+test=registers``: sixteen back-to-back writes to every partition at
+       once. The assertions ``request_stable`` (ring node) and
+       ``read_data_stable`` (ring access) hold a crossing's fields and read
+       data still while its request or acknowledge is high.
+     - pass
    * - R3
      - high
      - The ring took frames an unstated time after ``ring_rst_n`` rose, and a
@@ -49,58 +64,81 @@ are records in runs/. A row marked planned has not been run yet.
        another register.
      - Interface states the idle time after release (16 ring cycles). A node
        ignores words after a reset until one has bit 15 clear.
-     - ``+test=ring_release``: frames sent back to back across the release at
-       two phases, with data words 0x9F21, 0x8202 and 0x860F
+     - ``+test=ring_release``: frames back to back across the release at two
+       phases, with data words 0x8202, 0x9F21, 0x860F, 0x8A0E, 0xC60F and
+       0xA20E, after which every register must hold its old value or a whole
+       frame's. ``+test=ring_reset``: a frame in the first ring cycle that the
+       host may use after the release.
+     - pass
    * - R4
      - medium
      - With one register stage a node could not put a two-word answer into
        the ring without overwriting the next frame's command word.
      - Two stages a node, answers only in two consecutive idle words, one held
        answer, one read outstanding a node.
-     - ``+test=registers``: frames separated by single idle words, a core
-       register read in every node
+     - ``+test=registers``: frames one idle word apart, with a write, its
+       read-back and a read of a core register (``STATUS``,
+       ``STRAY_WEIGHTS``) in every node, every answer checked against the
+       model.
+     - pass
    * - R5
      - medium
-     - ``llr_ready`` reached the partition three registers late, and the
-       plain registers in the top's slices could not hold a word, so one was
-       lost.
+     - ``llr_ready`` reached the partition three registers late, and the plain
+       registers in the top's slices could not hold a word, so one was lost.
      - Every valid/ready slice is a two-entry skid register with a registered
        ready.
-     - ``+test=backpressure``: ready dropped for one cycle and for random
-       stretches of 1 to 20 on every LLR, sense, fill and command path, every
-       word checked for loss and repeats
+     - ``+test=backpressure``: ``llr_ready`` low for one cycle after 1 to 8
+       ready cycles, then low for 1 to 20 cycles at a time, on every LLR port,
+       with random stalls on the sense streams, commands, fill traffic and
+       ring. Every LLR word, command and fill outcome is checked against the
+       model, so a lost or repeated word fails. Assertions in the LLR output
+       buffer and the class FIFO forbid a push into a full stage.
+     - pass. The skid slices have no assertion of their own.
    * - R6
      - medium
      - The 13-entry class FIFO lay inside the measured aggressor latency,
        which then read 5 to 13 cycles.
      - The latency runs from the request register to the FIFO write, a
        constant five cycles.
-     - ``+test=workload`` (``agg_latency_cycles`` 5, spread 0, read from
-       ``AGG_LATENCY`` of every partition), and an assertion in the partition
-       that every request's latency is 5
+     - ``+test=workload`` prints ``agg_latency_cycles`` and
+       ``agg_latency_spread_cycles`` from ``AGG_LATENCY`` of every partition.
+       An assertion in the partition holds every class FIFO write to five
+       cycles after its request in every run, including the random stream
+       stalls of ``+test=backpressure``.
+     - pass, 5 cycles with a spread of 0 (runs/signoff.csv)
    * - R7
      - medium
      - At the pass limit with a weight under the stop threshold, codes 0 and
        3 both held. A weight during a neighbor fill had no outcome.
      - Rows are taken in the order 0, 3, 2, 1. A weight outside states idle
        and wait is ignored and counted.
-     - ``+test=decisions``, with an assertion in the scheduler that one row
-       holds for each decision
+     - ``+test=decisions``: a weight under the stop threshold at the pass
+       limit, a limit above 8, and stray weights while a pass runs, while a
+       command waits and while the neighbor page is awaited. The scheduler's
+       assertion ``a_one_row`` checks that exactly one row holds for each
+       weight decided.
+     - pass
    * - R8
      - medium
      - The weight port had no ready. A weight offered during a core reset or
        in the first cycle after it was taken and never decided.
      - ``syn_ready`` comes from a register at the east edge and is low during
        a core reset.
-     - ``+test=core_reset``, ``+test=decisions``: weights during and just
-       after a core reset, and an assertion that each weight taken gets one
-       decision
+     - ``+test=decisions``: a weight held across a core reset and one offered
+       in the first cycle after a reset. ``+test=core_reset``: a weight and a
+       fill word in the first cycle after a reset. The bench fails a weight
+       taken during reset and a decision that no weight asked for, and the
+       assertion ``a_decided`` checks for a decision in the cycle after each
+       weight is accepted.
+     - pass
    * - R9
      - low
      - Pass 0 wrote a table entry of -8 into the buffer without saturation.
      - Pass 0 adds the correction to zero through the saturating adder.
-     - ``+test=table``: a -8 entry in pass 0; every run checks every LLR on
-       the port within -7 to +7
+     - Every run: the bench writes -8 into every class entry of pass 0 for
+       sense bit 0, and into two for sense bit 1, and checks every LLR on every
+       port against the model and within -7 to +7.
+     - pass
    * - R10
      - high
      - With one source point per bump at a 50 um pitch, the top's drop over
@@ -108,34 +146,45 @@ are records in runs/. A row marked planned has not been run yet.
      - Sources are the points on the M9 straps under each 16 um pad. The drop
        is split 0.8% in a partition and 2.2% at the top, and bumps move closer
        over the macros if the top still reads high.
-     - runs/top_signoff_1.rst: the top's drop with pad points reads 2.93%
-       (VDD) and 3.00% (VSS), still above the share and open; the run with
-       single points was not made
+     - The top's drop with pad points in runs top-5 (8.49% on VDD, 8.29% on
+       VSS) and top-6 (2.93% and 3.00%), runs/top_signoff_1.rst. The run with
+       single points was not made.
+     - fail, above the top's 2.2%, and open in signoff/pending. The figure of
+       the signed-off grid stands in the targets table of README.rst.
    * - R11
      - medium
      - LLR pins beside the macro block sent 259 nets through the 10 um strip
        east of it, 77% of its vertical tracks before the clock.
      - All partition pins sit on the spine edge beside the lane array.
-     - runs/srp_part_first_placement.rst and
-       runs/srp_part_channel_openings.rst: global routing of ``srp_part`` with
-       macros, pins and straps placed; the floorplan check holds the strip to
-       the clock alone
+     - Global routing of ``srp_part`` with macros, pins and straps placed in
+       runs part-1 and part-2 (runs/srp_part_first_placement.rst,
+       runs/srp_part_channel_openings.rst). The floorplan check holds every pin
+       to the spine edge beside the lane array and the strip free of cells.
+       Detailed routing of part-4 to part-6 has no violations.
+     - pass. The use of the strip's tracks was not reported.
    * - R12
      - low
      - In the NW placement the farthest bank lay about 315 um from the select
        register, beyond the 250 um allowed.
      - Select registers stay beside each partition's pins in all four
        placements, and the allowance is 350 um (about 750 ps of 1,111 ps).
-     - runs/flat_timing_routed.rst: budgets on ``agg_data`` hold in all four
-       placements, +252 ps from NW's farthest bank (bank 7, 366 um) to its
-       select register
+     - runs/flat_timing_routed.rst, on both routed levels: the budgets on
+       ``agg_data`` in all four placements, and flat setup at SS from
+       ``u_part_nw``'s farthest bank (bank 7, 366 um) to its select register
+       and on to its aggressor input register.
+     - pass, +252 ps to the select register and +635 ps or more after it.
+       An estimate (typical-only SRAM view), read before the top's last
+       clock tree.
    * - R13
      - low
      - The banks' supply pins are M4 stripes parallel to M6, so the top's mesh
        had no crossing at which to reach them.
      - M5 straps over both bank columns, joined to M4 and M6.
-     - runs/top_signoff_1.rst: the sign-off grid and macros checks pass on
-       both rails
+     - The sign-off grid and macros checks in runs top-5 and top-6
+       (runs/top_signoff_1.rst). The flow's own check after placement runs
+       ``check_power_grid`` on both rails of each level and stops the flow on
+       a broken grid.
+     - pass
    * - S1
      - high
      - The copy into the working table could fall between the writes of one
@@ -144,26 +193,35 @@ are records in runs/. A row marked planned has not been run yet.
      - The copy is made only after a ``TABLE_COMMIT`` write and while no pass
        runs. The host writes commit after every table write has returned
        taken, and writes the table again only once commit reads 0.
-     - ``+test=table``: a pass started between table writes uses the whole
-       old table, and a commit swept across the pass start gives one table a
-       pass
+     - ``+test=table``: a pass started between the first and the last eight
+       table writes runs on the whole old table, a commit during a pass waits
+       for its end, and a commit swept over the pass start for 32 rounds on
+       every partition gives each pass one whole table, with ``TABLE_COMMIT``
+       reading 0 once a racing pass has used the new one.
+     - pass
    * - S2
      - high
      - A sense or fill word offered before a core reset was taken after it
        and used as the first word of a new pass or page.
      - The channel sequencers, the read-data fabric and the decoder share the
        core reset with this block, so no traffic from before a core reset is
-       sent after it (Integration, Clocks and resets).
-     - ``+test=core_reset``: a reset in mid-pass and mid-page, then a new pass
-       and page from a bench that keeps the rule
+       sent after it (Integration, Neighbors of the block).
+     - ``+test=core_reset``: a core reset in mid-pass with a neighbor page
+       awaited and a ring write pending, then a new pass and page, and 40 more
+       core resets that each meet a ring access. The bench keeps the shared
+       reset, so the block is never offered old traffic after a reset.
+     - pass
    * - S3
      - medium
      - A write that returned untaken was resent after a later write to the
        same register had been taken, so the older value overwrote the newer
        one.
      - The host keeps at most one frame outstanding for each node.
-     - ``+test=registers``: two writes to one register in a row end with the
-       later value; the host model keeps the rule
+     - ``+test=registers``: two writes in a row to ``STOP_THRESHOLD`` and to
+       ``TABLE[15]`` of node 2 end with the later values. The bench's host
+       keeps one frame outstanding a node, except in the write bursts of R2,
+       which go to sixteen different words.
+     - pass
    * - S4
      - high
      - A ring reset released between a command word and its data word. The
@@ -171,5 +229,11 @@ are records in runs/. A row marked planned has not been run yet.
        node read it (0x8605) as a write of ``TABLE[5]`` in node 1.
      - Until a node has received a word with bit 15 clear after a ring reset,
        it sends idle words downstream in place of what it receives.
-     - ``+test=ring_release``: cut data words 0x8202 and 0x860F, and no
-       register changes except through whole frames
+     - ``+test=ring_release``: cut data words that decode as writes, 0x8202
+       of ``PASS_LIMIT`` in node 0 and 0x860F and 0x8A0E of table words in
+       nodes 1 and 2. ``PASS_LIMIT`` must keep its value and every other
+       register its old value or a whole frame's.
+     - pass
+
+The bench's surviving mutant and its known weak catches are listed in
+tb/README.rst.
