@@ -30,3 +30,8 @@ name = "*"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.033]
+
+# outline at RTL freeze: 101.52 x 162.43 um, 1:1.6 at 53% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 16500

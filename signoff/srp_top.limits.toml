@@ -89,7 +89,7 @@ load_ff = 5.0
 # sustained sense throughput per partition, in bits per core cycle
 [[goal]]
 figure = "bench_sense_bits_per_cycle"
-min = 30.4
+min = 60.8                     # 95% of 64 lanes
 
 # aggressor read latency from request register to lane array
 [[goal]]
@@ -99,3 +99,8 @@ max = 6
 [[goal]]
 figure = "bench_agg_latency_spread_cycles"
 max = 0
+
+# outline at RTL freeze: 340 x 350 um, the four partitions around the spine
+[[goal]]
+figure = "die_area_um2"
+max = 119000
