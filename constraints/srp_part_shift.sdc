@@ -4,7 +4,8 @@
 set core_period 10000
 set ring_period 10000
 
-# Shift mode holds scan_en high.
-set_case_analysis 1 [get_ports scan_en]
-
 source constraints/srp_part_common.tcl
+
+# scan_en is not held high here. It falls before the capture edge and rises after it, so its tree
+# to every scan flop, clock gate and macro enable must settle within one shift cycle, and it is
+# timed as a core input like the others (4,500 ps outside, from the common constraints).

@@ -7,9 +7,6 @@ create_clock -name ring_clk -period 10000 [get_ports ring_clk]
 set_clock_uncertainty -setup 33 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
-# scan_en held high
-set_case_analysis 1 [get_ports scan_en]
-
 # on-chip variation
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05
@@ -28,7 +25,9 @@ set core [at_mean_arrival clk]
 set ring [at_mean_arrival ring_clk]
 
 # every port, 40% of the period
-# Chain 3 of every level and the ring ports are on ring_clk, all other ports on clk.
+# Chain 3 of every level and the ring ports are on ring_clk, all other ports on clk. scan_en is
+# among the inputs rather than held high, because it falls before the capture edge and rises after
+# it, so its tree into the slices and all four partitions must settle within one shift cycle.
 set ring_in [get_ports {ring_in* scan_in[3] scan_in[7] scan_in[11] scan_in[15] scan_in[19]}]
 set ring_out [get_ports {ring_out* scan_out[3] scan_out[7] scan_out[11] scan_out[15] scan_out[19]}]
 set core_in [get_ports {ch*_data* ch*_valid cmd*_ready llr*_ready syn*_valid syn*_weight*
