@@ -327,6 +327,53 @@ register is on a scan chain, chains do not mix clocks, and each clock gate
 (``srp_clock_gate``) takes ``scan_en`` as its test enable. The chains are listed
 in Interface, Scan.
 
+Clock tree
+~~~~~~~~~~
+
+Each clock enters at the top's pin and reaches a partition's registers through
+the top's tree and then the partition's own. The top's tree reaches each
+partition's clock pin early by the latency of the partition's timing view, so
+that the registers of the top and of the four copies share one mean arrival.
+The port budgets (see Budgets) count each side of a partition pin from the mean
+arrival at its own level's registers and keep no share for skew, so skew and
+insertion delay are bounded as shares of the period.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bound, at SS and at FF
+     - Share of the period
+     - ``clk``
+     - ``ring_clk``
+   * - Skew between the launch and capture registers of a path through a
+       partition pin
+     - 5%
+     - 56 ps
+     - 500 ps
+   * - Skew over every register of the clock, in the top and all four copies
+     - 10%
+     - 111 ps
+     - 1,000 ps
+   * - Insertion delay from the top's clock pin to any register
+     - 50%
+     - 556 ps
+     - 5,000 ps
+
+A pair across a partition pin takes its skew out of one side's budget, so it
+gets the 5% window about the mean arrival that sign-off allows the registers on
+a port path in ASAP7. With the top's registers and each copy's held to that
+window about the shared mean, every register of a clock lies within 10% of the
+period. A register outside the block shares none of the tree, and the 5%
+derates put about a tenth of the insertion delay between early and late arrival,
+so an insertion delay of at most half the period keeps that spread within the
+same 5%.
+
+Each figure is the mean of the early and late arrival of the clock's rising
+edge at a register's clock pin, on the top's netlist with the four copies of the
+partition's and both levels' extracted parasitics. Flops and SRAMs count as
+registers, and clock gates do not. ``make check-clocks`` measures them at both
+corners, and fails on any bound that is exceeded.
+
 Size
 ----
 

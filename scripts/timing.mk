@@ -132,3 +132,40 @@ check-cases-timing: flat-inputs
 	  grep -q "^FAIL $$item:" $(FLAT_CASES)/floorplan.txt || { echo "floorplan: missed $$item"; exit 1; }; \
 	done; echo "floorplan: failed as it should"
 	@echo "check-cases-timing: every bad input was found"
+
+# Clock insertion delay and skew over the registers of every level, with the pairs that meet
+# across each partition's pins, at both corners
+CLOCK_CORNERS = SS FF
+CLOCK_SUMMARY = /^Clock /p;/^Sources/p;/^Extra/p;/^\(clk\|ring_clk\), period/,/^all /p;/^Skew of/,/^$$/p;/^CLOCK /p;/^PAIR /p;/^FAIL/p;/^clocks /p
+
+.PHONY: check-clocks check-cases-clocks
+check-clocks: flat-inputs
+	@failed=0; for corner in $(CLOCK_CORNERS); do \
+	  if [ $$corner = SS ]; then liberty="$(call flat_liberty,SS)"; else liberty="$(call flat_liberty,FF)"; fi; \
+	  $(FLAT_ENV) FLAT_CORNER=$$corner FLAT_LIBERTY="$$liberty" \
+	    $(FLAT_ROUTER) $(PROJECT_ROOT)/scripts/clock_skew.tcl > $(FLAT)/clocks_$$corner.txt 2>&1 \
+	    || failed=1; \
+	  sed -n '$(CLOCK_SUMMARY)' $(FLAT)/clocks_$$corner.txt; \
+	done; exit $$failed
+
+# The clock check must fail on a missing SPEF, a corner whose Liberty is cut short, and a
+# partition SPEF whose first clock leaf wire has 200 times its resistance.
+CLOCK_CASES = $(FLAT)/clock_cases
+CLOCK_CASE = $(FLAT_ENV) FLAT_CORNER=SS FLAT_LIBERTY="$(call flat_liberty,SS)"
+clock_expect = grep -q $(1) $(CLOCK_CASES)/$(2).txt || { echo "$(2): missed $(1)"; exit 1; }; echo "$(2): failed as it should"
+check-cases-clocks: flat-inputs
+	@rm -rf $(CLOCK_CASES) && mkdir -p $(CLOCK_CASES)
+	@! $(CLOCK_CASE) FLAT_TOP_SPEF=$(CLOCK_CASES)/none.spef \
+	  $(FLAT_ROUTER) $(PROJECT_ROOT)/scripts/clock_skew.tcl > $(CLOCK_CASES)/missing.txt 2>&1
+	@$(call clock_expect,'^FAIL input: missing or empty .*none.spef',missing)
+	@gzip -cdf $(firstword $(call flat_liberty,SS)) | sed -f $(PROJECT_ROOT)/tests/cases/skew_cut_library.sed \
+	  > $(CLOCK_CASES)/cut.lib
+	@! $(CLOCK_CASE) FLAT_LIBERTY="$(CLOCK_CASES)/cut.lib $(wordlist 2,100,$(call flat_liberty,SS))" \
+	  $(FLAT_ROUTER) $(PROJECT_ROOT)/scripts/clock_skew.tcl > $(CLOCK_CASES)/corner.txt 2>&1
+	@$(call clock_expect,'^FAIL input: corner SS does not load',corner)
+	@awk -v factor=200 -f $(PROJECT_ROOT)/tests/cases/skew_slow_leaf.awk $(FLAT_INPUTS)/srp_part.spef \
+	  > $(CLOCK_CASES)/slow_leaf.spef
+	@! $(CLOCK_CASE) FLAT_PART_SPEF=$(CLOCK_CASES)/slow_leaf.spef \
+	  $(FLAT_ROUTER) $(PROJECT_ROOT)/scripts/clock_skew.tcl > $(CLOCK_CASES)/slow_leaf.txt 2>&1
+	@$(call clock_expect,'^FAIL skew: clk spreads',slow_leaf)
+	@echo "check-cases-clocks: every bad input was found"
