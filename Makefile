@@ -60,18 +60,5 @@ own-checks:
 	$(MAKE) check-xprop check-cases-own
 	$(MAKE) flat-timing check-budgets check-top-floorplan check-cases-timing
 
-# Hand-off views of both levels, with the partition's pin order, port budgets and latency record
-HANDOFF = build/handoff
-handoff:
-	mkdir -p $(HANDOFF)/srp_part $(HANDOFF)/srp_top
-	cp $(PART_RESULTS)/6_final.gds $(PART_RESULTS)/6_final.v $(PART_RESULTS)/6_final.spef \
-	  $(PART_RESULTS)/6_final.def $(PART_WORK)/views/srp_part.lef $(PART_WORK)/views/srp_part_*.lib \
-	  $(HANDOFF)/srp_part/
-	cp constraints/srp_part_func.sdc constraints/srp_part_shift.sdc constraints/srp_part_common.tcl \
-	  $(HANDOFF)/srp_part/
-	python3 scripts/pin_order.py $(PART_RESULTS)/6_final.def > $(HANDOFF)/srp_part/pin_order.txt
-	cp $(TOP_RESULTS)/6_final.gds $(TOP_RESULTS)/6_final.v $(TOP_RESULTS)/6_final.spef \
-	  $(TOP_RESULTS)/6_final.def $(HANDOFF)/srp_top/
-	cp constraints/srp_top_func.sdc constraints/srp_top_shift.sdc $(HANDOFF)/srp_top/
-	python3 scripts/pin_order.py $(TOP_RESULTS)/6_final.def > $(HANDOFF)/srp_top/pin_order.txt
-	cp doc/latency.rst $(HANDOFF)/
+# hand-off views of both levels, with pin orders, port budgets and the latency record
+include scripts/handoff.mk
