@@ -1,4 +1,4 @@
-# Hand-off views of both levels for chip integration
+# Hand-off views of both levels for chip integration, and their load-back check
 
 PROJECT_ROOT ?= $(CURDIR)
 FLOW_HOME ?= /opt/orfs/flow
@@ -70,3 +70,87 @@ handoff-srp_part handoff-srp_top: handoff-%:
 handoff-records:
 	cp $(PROJECT_ROOT)/doc/latency.rst $(HANDOFF)/latency.rst
 	cd $(HANDOFF) && find . -type f ! -name SHA256SUMS | sort | xargs sha256sum > SHA256SUMS
+
+# Load-back check: every view there and not empty, abstract and timing views read by the timer
+# with their pins compared, netlist, parasitics and constraints of each mode read together, and
+# the GDS read by KLayout against the abstract. The kit's SRAM macros come as abstracts only, so
+# their cells are the only ones left empty in a GDS.
+HANDOFF_CHECK_DIR ?= $(HANDOFF)
+HANDOFF_CHECK_WORK ?= $(HANDOFF_WORK)/check
+HANDOFF_CHECK_LEFS_srp_part = $(HANDOFF_PLATFORM)/lef/fakeram_256x64.lef
+HANDOFF_CHECK_LEFS_srp_top = $(HANDOFF_PLATFORM)/lef/fakeram_256x128.lef \
+  $(HANDOFF_CHECK_DIR)/srp_part/srp_part.lef
+HANDOFF_CHECK_LIBS_srp_part = $(HANDOFF_PLATFORM)/lib/NLDM/fakeram_256x64.lib
+HANDOFF_CHECK_LIBS_srp_top = $(HANDOFF_PLATFORM)/lib/NLDM/fakeram_256x128.lib \
+  $(HANDOFF_CHECK_DIR)/srp_part/srp_part_SS.lib
+HANDOFF_EXTRA_srp_part = srp_part_budgets.txt
+
+# One check session: its own lines are shown, and its errors where it stopped without them.
+handoff_check_log = $(HANDOFF_CHECK_WORK)/$(1)/$(2).log
+handoff_check_run = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile -f $(PROJECT_ROOT)/tools/tools.mk \
+  DESIGN_CONFIG=$(PROJECT_ROOT)/flow/$(1)/config.mk FLOW_HOME=$(FLOW_HOME) PROJECT_ROOT=$(PROJECT_ROOT) \
+  WORK_HOME=$(HANDOFF_CHECK_WORK)/$(1) NUM_CORES=$(HANDOFF_THREADS) run RUN_LOG_NAME_STEM=$(2) $(3) \
+  > $(call handoff_check_log,$(1),$(2)) 2>&1; status=$$?; \
+  grep -E '^(check|FAIL)' $(call handoff_check_log,$(1),$(2)); \
+  if [ $$status -ne 0 ]; then \
+    grep -q '^FAIL' $(call handoff_check_log,$(1),$(2)) || \
+      grep -E 'ERROR|^Error' $(call handoff_check_log,$(1),$(2)); \
+    echo "FAIL $(2): the session ended with $$status"; failed=1; \
+  fi
+
+.PHONY: handoff-check handoff-check-srp_part handoff-check-srp_top handoff-check-cases
+
+handoff-check:
+	$(MAKE) handoff-check-srp_part
+	$(MAKE) handoff-check-srp_top
+	@test -s $(HANDOFF_CHECK_DIR)/latency.rst || { echo "FAIL handoff-check: no latency record"; exit 1; }
+	@cd $(HANDOFF_CHECK_DIR) && sha256sum --quiet -c SHA256SUMS || \
+	  { echo "FAIL handoff-check: views changed since they were written"; exit 1; }
+	@echo "handoff-check: every view of both levels loads"
+
+# Every part runs, so that one broken view does not hide another.
+handoff-check-srp_part handoff-check-srp_top: handoff-check-%:
+	@test -n "$(OPENROAD_EXE)" || { echo "FAIL handoff-check $*: no timer to read the views"; exit 1; }
+	@test -n "$(PYTHON_EXE)" || { echo "FAIL handoff-check $*: no Python with KLayout (PYTHON_EXE)"; exit 1; }
+	@rm -rf $(HANDOFF_CHECK_WORK)/$* && mkdir -p $(HANDOFF_CHECK_WORK)/$*
+	@failed=0; \
+	python3 $(PROJECT_ROOT)/scripts/handoff_check_files.py --dir $(HANDOFF_CHECK_DIR)/$* --name $* \
+	  --corners $(HANDOFF_CORNERS) --modes $(HANDOFF_MODES) --extra $(HANDOFF_EXTRA_$*) || failed=1; \
+	for corner in $(HANDOFF_CORNERS); do \
+	  $(call handoff_check_run,$*,abstract_$$corner, \
+	    RUN_SCRIPT=$(PROJECT_ROOT)/scripts/handoff_check_abstract.tcl CHECK_NAME=$* \
+	    CHECK_DIR=$(HANDOFF_CHECK_DIR)/$* CHECK_CORNER=$$corner CHECK_WORK=$(HANDOFF_CHECK_WORK)/$*) \
+	done; \
+	for mode in $(HANDOFF_MODES); do \
+	  $(call handoff_check_run,$*,netlist_$$mode, \
+	    RUN_SCRIPT=$(PROJECT_ROOT)/scripts/handoff_check_netlist.tcl CHECK_NAME=$* \
+	    CHECK_DIR=$(HANDOFF_CHECK_DIR)/$* CHECK_MODE=$$mode \
+	    CHECK_LEFS="$(HANDOFF_CHECK_LEFS_$*)" CHECK_LIBS="$(HANDOFF_CHECK_LIBS_$*)") \
+	done; \
+	$(PYTHON_EXE) $(PROJECT_ROOT)/scripts/handoff_check_gds.py --gds $(HANDOFF_CHECK_DIR)/$*/$*.gds \
+	  --lef $(HANDOFF_CHECK_DIR)/$*/$*.lef --name $* --allow-empty '^fakeram_' || failed=1; \
+	if [ $$failed -ne 0 ]; then echo "FAIL handoff-check $*"; exit 1; fi; \
+	echo "handoff-check $*: every view loads"
+
+# The check must fail on each damaged copy of the partition's views (tests/cases/handoff_*.sed),
+# and print the line given for it.
+HANDOFF_CASES = $(HANDOFF_WORK)/cases
+define handoff_case
+	rm -rf $(HANDOFF_CASES)/$(1) && mkdir -p $(HANDOFF_CASES)/$(1)
+	cp -rl $(HANDOFF)/srp_part $(HANDOFF_CASES)/$(1)/
+	rm $(HANDOFF_CASES)/$(1)/srp_part/$(2)
+	sed -f $(PROJECT_ROOT)/tests/cases/handoff_$(1).sed $(HANDOFF)/srp_part/$(2) \
+	  > $(HANDOFF_CASES)/$(1)/srp_part/$(2)
+	! $(MAKE) --no-print-directory handoff-check-srp_part HANDOFF_CHECK_DIR=$(HANDOFF_CASES)/$(1) \
+	  HANDOFF_CHECK_WORK=$(HANDOFF_CASES)/$(1)/check > $(HANDOFF_CASES)/$(1)/check.log 2>&1
+	@grep -m 1 "$(3)" $(HANDOFF_CASES)/$(1)/check.log || { echo "handoff-check missed the case $(1)"; exit 1; }
+
+endef
+
+handoff-check-cases:
+	@test -d $(HANDOFF)/srp_part || { echo "FAIL handoff-check-cases: no hand-off views of srp_part"; exit 1; }
+	$(call handoff_case,lef_cut,srp_part.lef,FAIL abstract_SS)
+	$(call handoff_case,lib_pin_dropped,srp_part_SS.lib,FAIL pin pass_done is in srp_part.lef)
+	$(call handoff_case,gds_cut,srp_part.gds,srp_part.gds: does not load)
+	$(call handoff_case,spef_empty,srp_part_rc0.spef,srp_part_rc0.spef is empty)
+	@echo "handoff-check-cases: the check failed on every damaged view"

@@ -1,0 +1,2 @@
+# srp_part_rc0.spef with every line deleted
+d
