@@ -58,6 +58,12 @@ set_false_path -hold -from [get_ports rst_n]
 set_max_delay -ignore_clock_latency 10000 -from [get_ports ring_rst_n]
 set_false_path -hold -from [get_ports ring_rst_n]
 
+# scan_en into the ring chains
+# scan_en's input delay counts from clk, so its paths into the flops of every level that shift on
+# ring_clk would fall under the one core period that bounds the crossings below. ring_clk shifts at
+# 10 ns too, so one shift cycle bounds them instead.
+set_max_delay -ignore_clock_latency 10000 -from [get_ports scan_en] -to [get_clocks ring_clk]
+
 # ring node crossings
 # The only paths between the clocks are the four-phase handshake of ring node 0. The request and
 # the acknowledge go through two-flop synchronizers, and the access fields and read data are held
