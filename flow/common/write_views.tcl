@@ -8,7 +8,7 @@ foreach lib [concat $::env($libraries) $::env(ADDITIONAL_LIBS)] {
 read_db $::env(RESULTS_DIR)/6_final.odb
 
 # routed parasitics; the kit has one set of extraction rules for every corner
-extract_parasitics -ext_model_file $::env(RCX_RULES)
+extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
 
 # The model would count an outside driver into every arc, so the constraints are read without one.
 set ::env(PORT_DRIVERS_OFF) 1
