@@ -68,7 +68,8 @@
       "+test=decisions",
       "+test=neighbor",
       "+test=table",
-      "+test=ring_release"
+      "+test=ring_release",
+      "+test=commit_search"
     ],
     "timescale": "1ns/1ps"
   },

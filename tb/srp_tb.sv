@@ -14,6 +14,9 @@ module srp_tb;
   // slack covers one wait for the read parity and, in a neighbor pass, the first class words.
   localparam int PASS_SLACK_CYCLES = 16;
 
+  // range of the weight's delay after a commit frame in which the table search looks
+  localparam int COMMIT_SEARCH_CYCLES = 128;
+
   // scheduler states of the model
   localparam int STATE_IDLE = 0;
   localparam int STATE_BUSY = 1;
@@ -903,6 +906,10 @@ module srp_tb;
   int ring_frames_in_row = 0;
   int ring_next_node = 0;
   int ring_resets = 0;
+
+  // table write frames that came back taken, which the pin checks compare with the writes made
+  int table_writes_taken [PARTS][16];
+
   logic [15:0] ring_in_q = '0;
   bit ring_trace = 1'b0;
 
@@ -923,6 +930,7 @@ module srp_tb;
       endcase
     end else if (op.address < 16) begin
       shadow_table[node-1][op.address] = op.data;
+      table_writes_taken[node-1][op.address]++;
     end else if (op.address == REG_TABLE_COMMIT) begin
       commit_written[node-1] = 1'b1;
     end
@@ -1370,6 +1378,56 @@ module srp_tb;
     while (sched_state[p] != STATE_IDLE || decision_queue[p].size() > 0) begin
       @(posedge clk);
     end
+  endtask
+
+  // The earliest pass start that takes the new table is the one in the cycle after the commit's
+  // access. A search over the weight's delay finds that start on each partition, wherever the
+  // clocks' phase puts it, and races it again until the races on either side of it agree.
+  task automatic commit_boundary(input int p, output int boundary);
+    int early;
+    int late;
+    int middle;
+    int tries;
+    boundary = -1;
+    early = 0;
+    late = COMMIT_SEARCH_CYCLES;
+    commit_race(p, early);
+    if (race_took_new[p]) begin
+      report_error($sformatf("partition %0d took the new table with the weight sent beside its commit", p));
+      return;
+    end
+    commit_race(p, late);
+    if (!race_took_new[p]) begin
+      report_error($sformatf("partition %0d kept the old table with the weight %0d cycles after its commit", p,
+                             late));
+      return;
+    end
+    while (late - early > 1) begin
+      middle = (early + late) / 2;
+      commit_race(p, middle);
+      if (race_took_new[p]) begin
+        late = middle;
+      end else begin
+        early = middle;
+      end
+    end
+    for (tries = 0; tries < 4; tries++) begin
+      commit_race(p, late);
+      if (!race_took_new[p]) begin
+        early = late;
+        late++;
+        continue;
+      end
+      commit_race(p, early);
+      if (race_took_new[p]) begin
+        late = early;
+        early--;
+        continue;
+      end
+      boundary = late;
+      return;
+    end
+    report_error($sformatf("the first pass start on the new table of partition %0d did not settle", p));
   endtask
 
   task automatic write_thresholds(input logic [15:0] stop, input logic [15:0] nbr, input logic [15:0] limit);
@@ -1962,6 +2020,22 @@ module srp_tb;
     check_all_registers();
   endtask
 
+  // A commit met by the first pass start that takes it, on every partition. Only a commit
+  // performed twice keeps the copy pending through that pass.
+  task automatic test_commit_search();
+    int boundaries [PARTS];
+    fork
+      commit_boundary(0, boundaries[0]);
+      commit_boundary(1, boundaries[1]);
+      commit_boundary(2, boundaries[2]);
+      commit_boundary(3, boundaries[3]);
+    join
+    wait_quiet(20000);
+    $display("%0t first pass start on the new table: weight %0d, %0d, %0d and %0d cycles after the commit", $time,
+             boundaries[0], boundaries[1], boundaries[2], boundaries[3]);
+    check_all_registers();
+  endtask
+
   // Frames run back to back across the release of ring_rst_n, and each data word could pass for a
   // command. A register may only hold its old value or one that a whole frame wrote to it.
   task automatic test_ring_release();
@@ -2063,6 +2137,9 @@ module srp_tb;
   // queues and controls, before any clock edge
   initial begin
     for (int p = 0; p < PARTS; p++) begin
+      for (int k = 0; k < 16; k++) begin
+        table_writes_taken[p][k] = 0;
+      end
       commit_racing[p] = 1'b0;
       race_took_new[p] = 1'b0;
       page_delay[p] = 0;
@@ -2125,6 +2202,7 @@ module srp_tb;
       "neighbor": test_neighbor();
       "table": test_table();
       "ring_release": test_ring_release();
+      "commit_search": test_commit_search();
       default: report_error($sformatf("unknown test %s", test_name));
     endcase
     wait_cycles(20);
