@@ -279,6 +279,22 @@ mark the figures that rest on that view as estimates. Each macro is used
 through its wrapper (``srp_sram_256x64``, ``srp_sram_256x128``), and its chip
 enable is held off while ``scan_en`` is high.
 
+Chip enable
+~~~~~~~~~~~
+
+A macro's chip enable is asserted only in a cycle in which the macro is written
+or makes a read whose data is used. Every enabled cycle costs the macro its read
+power, and an unused read changes nothing at the ports, so the testbench checks
+this rule at the macros' pins.
+
+In the LLR buffer only a pass after pass 0 reads, and each word it reads is
+written back to the same row of the same macro three cycles later (see
+Read-modify-write). Pass 0 adds to zero and reads nothing, and outside a pass
+the buffer is idle. In the aggressor cache a bank reads only a class word that
+the partition of its slot requests for a running neighbor pass, and each of the
+512 class words is read exactly once in that pass. Fill words are writes. Reads
+in flight when a core reset starts are dropped with the pipeline, unused.
+
 Clocks, resets and modes
 ------------------------
 
