@@ -33,6 +33,12 @@ set ring [at_mean_arrival ring_clk]
 # period, and our side gets the rest less the uncertainty: 500 and 578 ps on clk.
 set core_outside [expr {round(0.45 * $core_period)}]
 
+# The sense streams leave the top's two-place skid slices in the spine, whose read pointer fans
+# out to every data bit, and cross up to 100 um to the south partitions: their top side took
+# 558 ps in the routed top, while our side kept 244 ps of its 578. They get 55% outside, and
+# 467 ps here, in all four placements.
+set sense_outside [expr {round(0.55 * $core_period)}]
+
 # The ring and the scan chains pass between partitions, and between a partition and the top's
 # pins, with no register of the top's in between. Two partitions' sides and the top's wire must
 # then fit in one period, so each partition keeps only 30% of a ring cycle and 25% of a scan path.
@@ -40,11 +46,12 @@ set ring_outside [expr {round(0.70 * $ring_period)}]
 set scan_outside [expr {round(0.75 * $core_period)}]
 
 # core inputs
-set core_in [get_ports {rst_n scan_en
-  sense0_data* sense0_valid sense1_data* sense1_valid agg_data* agg_phase*
-  pass_valid pass_index* pass_nbr llr_ready}]
+set core_in [get_ports {rst_n scan_en agg_data* agg_phase* pass_valid pass_index* pass_nbr llr_ready}]
 set_input_delay {*}$core -max $core_outside $core_in
 set_input_delay {*}$core -min 0 $core_in
+set sense_in [get_ports {sense0_data* sense0_valid sense1_data* sense1_valid}]
+set_input_delay {*}$core -max $sense_outside $sense_in
+set_input_delay {*}$core -min 0 $sense_in
 
 # part_id is tied to a constant at each of the top's partition instances and never switches, so
 # it takes no share of the period. Like an asynchronous input it keeps a bound of one core period
@@ -54,10 +61,12 @@ set_max_delay -ignore_clock_latency 1111 -from [get_ports part_id*]
 set_false_path -hold -from [get_ports part_id*]
 
 # core outputs
-set core_out [get_ports {sense0_ready sense1_ready
-  agg_req_valid agg_req_addr* pass_done llr_data* llr_valid llr_last}]
+set core_out [get_ports {agg_req_valid agg_req_addr* pass_done llr_data* llr_valid llr_last}]
 set_output_delay {*}$core -max $core_outside $core_out
 set_output_delay {*}$core -min 0 $core_out
+set sense_out [get_ports {sense0_ready sense1_ready}]
+set_output_delay {*}$core -max $sense_outside $sense_out
+set_output_delay {*}$core -min 0 $sense_out
 
 # ring inputs and outputs
 set ring_rst [get_ports ring_rst_n]
