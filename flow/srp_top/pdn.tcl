@@ -17,12 +17,13 @@ add_pdn_connect -grid core -layers {M2 M5}
 
 # drop layers
 # M6 and M7 run over the whole core and meet every partition strap and bank strap. The sign-off
-# drop analysis puts each partition's 40 mW on its M5 pin straps at the partition's middle row,
-# and with M6 every 10.8 um and M7 every 21.6 um the top read 8.5% there. Straps on M6 every
-# 5.4 um at twice the width, and on M7 every 5.4 um, bring a strap within 2.7 um of any point;
-# M6 keeps about four fifths of its tracks for the crossings over the partitions.
-add_pdn_stripe -grid core -layer M6 -width 0.576 -spacing 0.096 -pitch 5.4 -offset 1.0
-add_pdn_stripe -grid core -layer M7 -width 1.088 -spacing 0.16 -pitch 5.4 -offset 3.0
+# drop analysis takes each partition's power in at one point on each of its M5 pin straps, at the
+# straps' middle row (y = 87.670 and 262.102), and from there the current runs along 0.12 um of M5
+# to the nearest M6 strap; 2.3 to 3.1 um of it read 15 of the top's 21 mV. The M6 pitch of 5.451 um
+# puts a VSS and a VDD strap 0.336 um either side of both middle rows (174.432 um, 32 pitches,
+# apart), and M7 every 5.4 um brings a strap within 2.7 um of any point.
+add_pdn_stripe -grid core -layer M6 -width 0.576 -spacing 0.096 -pitch 5.451 -offset 2.059
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.16 -pitch 5.4 -offset 3.0
 add_pdn_connect -grid core -layers {M5 M6}
 
 # The deck wants 45 nm between V6 and V7 cuts, and 40 nm or more between V8 cuts of wide metal,
