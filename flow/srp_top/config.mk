@@ -75,17 +75,21 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(TOP_FLOW)/scan_stitch.tcl
 
 # clock tree and repair
 # The tree builder takes each partition's clock latency from its view (max_clock_tree_path) and
-# reaches the partition's clock pin that much earlier, so that top and partition registers on a
-# partition port are clocked together. Repair aims at 30 ps of hold and 20 ps of setup: routing
-# took 10 to 30 ps of both from the global route's estimate, and flat timing across both levels
-# reads a few ps worse than the views.
+# reaches the partition's clock pin that much earlier; partition_clocks.tcl then brings each
+# partition's registers in step with the top registers on its ports. Repair keeps 10 ps of hold:
+# the flow's routed hold read 0.6 ps better than sign-off's on the partition and 0.3 ps worse on
+# the top, and flat timing across both levels reads 4 to 6 ps worse than the views. A flat 30 ps
+# put about 7,500 buffers on the scan paths alone. Setup keeps 20 ps, since routing took 10 to
+# 30 ps from the global route's estimate.
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(TOP_FLOW)/pre_cts.tcl
 export POST_CTS_TCL = $(TOP_FLOW)/post_cts.tcl
 export BUDGET_SDC_FILE = $(SDC_FILE)
-export HOLD_SLACK_MARGIN = 30
+export HOLD_SLACK_MARGIN = 10
 export SETUP_SLACK_MARGIN = 20
-export CTS_ARGS = -max_skew 30
+
+# Clock edges aim at 4/5 of 70 ps at SS, which leaves the 60 ps limit some margin at TT.
+export CTS_ARGS = -max_skew 30 -max_sink_slew 70
 
 # routing
 # The router's repair leaves out crosstalk cures (hook in tools/), which no limit asks for and

@@ -16,7 +16,7 @@ TOP_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile -f $(PROJECT_RO
   -o $(TOP_RESULTS)/1_2_yosys.v -o $(TOP_RESULTS)/1_2_yosys.sdc
 TOP_RUN = $(TOP_FLOW) run
 
-.PHONY: srp_top-views srp_top-synth srp_top-place srp_top-report srp_top-cts srp_top-report-cts \
+.PHONY: srp_top-views srp_top-synth srp_top-place srp_top-report srp_top-cts srp_top-report-cts srp_top-hold-table srp_top-ir-probe \
   srp_top-route srp_top-report-route srp_top-final srp_top-sources srp_top-picture
 
 # Provisional partition views from the partition's floorplan and port budgets
@@ -86,3 +86,32 @@ TOP_PICTURE_PNG ?= $(TOP_REPORTS)/placed.png
 srp_top-picture:
 	DEF=$(TOP_PICTURE_DEF) IMAGE=$(TOP_PICTURE_PNG) QT_QPA_PLATFORM=offscreen \
 	  $(OPENROAD_PICTURE_EXE) -exit -no_init $(PROJECT_ROOT)/flow/srp_top/picture.tcl
+
+# hold buffers of a stage by start and end group, with the clock arrivals on each side
+HOLD_STAGE ?= 6_final
+srp_top-hold-table:
+	$(TOP_RUN) RUN_SCRIPT=$(PROJECT_ROOT)/flow/common/hold_table.tcl RUN_LOG_NAME_STEM=hold_table_$(HOLD_STAGE) \
+	  REPORT_STAGE=$(HOLD_STAGE)
+
+# Static drop of a layout's grid at the estimated macro powers, fed at the bump pads or at one
+# point a pad (IR_SOURCES = pads or points), for judging a grid ahead of sign-off. OpenROAD runs
+# it from the DEF, since the drop analysis of the router spreads a block's power differently.
+IR_STAGE ?= 6_final
+IR_SOURCES ?= pads
+IR_VIEWS = $(PROJECT_ROOT)/build/srp_part/views
+IR_EXE ?= openroad
+IR_LIBERTY = $(foreach vt,LVT RVT SLVT,$(wildcard $(addprefix $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_, \
+  AO_$(vt)_TT_nldm_211120.lib.gz INVBUF_$(vt)_TT_nldm_220122.lib.gz OA_$(vt)_TT_nldm_211120.lib.gz \
+  SEQ_$(vt)_TT_nldm_220123.lib SIMPLE_$(vt)_TT_nldm_211120.lib.gz))) \
+  $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x128.lib $(IR_VIEWS)/srp_part_TT.lib
+IR_LEFS = $(addprefix $(FLOW_HOME)/platforms/asap7/lef/, asap7_tech_1x_201209.lef \
+  asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_R_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef \
+  fakeram_256x128.lef) $(IR_VIEWS)/srp_part.lef
+srp_top-ir-probe:
+	mkdir -p $(TOP_REPORTS)
+	IR_LEFS="$(IR_LEFS)" IR_LIBS="$(IR_LIBERTY)" IR_DEF=$(TOP_RESULTS)/$(IR_STAGE).def \
+	  IR_SDC=$(PROJECT_ROOT)/constraints/srp_top_func.sdc IR_SOURCES=$(IR_SOURCES) \
+	  IR_OUT=$(TOP_REPORTS)/ir_probe_$(IR_SOURCES) \
+	  $(IR_EXE) -threads 4 -exit -no_init $(PROJECT_ROOT)/flow/srp_top/ir_probe.tcl \
+	  > $(TOP_LOGS)/ir_probe_$(IR_SOURCES).log 2>&1 || { tail -5 $(TOP_LOGS)/ir_probe_$(IR_SOURCES).log; exit 1; }
+	grep -E 'IR probe|^Net|Percentage drop' $(TOP_LOGS)/ir_probe_$(IR_SOURCES).log

@@ -50,6 +50,22 @@ if {![dict size $leaves]} {
   error "post cts: no leaf net of clk found"
 }
 
+# Two levels up from a leaf: a bank hung there through a buffer of its own is clocked a little
+# ahead of the leaf's registers, which its 50 ps hold time needs. On the leaf itself it came one
+# buffer later than they did, which cost about four hold buffers on every bank input, and one
+# level up it still came 28 ps late.
+proc leaf_parent {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set input [[$iterm getInst] findITerm A]
+      if {$input ne "NULL" && [$input getNet] ne "NULL"} {
+        return [$input getNet]
+      }
+    }
+  }
+  return $net
+}
+
 foreach name $::bank_clock_pins {
   set pin [[$block findInst $name] findITerm clk]
   set box [$pin getBBox]
@@ -65,16 +81,18 @@ foreach name $::bank_clock_pins {
       set best_distance $distance
     }
   }
-  $pin connect [$block findNet $best]
+  set parent [leaf_parent [leaf_parent [$block findNet $best]]]
+  $pin connect $parent
 
-  # The bank's clock pin and its wire would slow the leaf's edges past the 60 ps limit at the
-  # typical corner, so the bank gets a buffer of its own on that leaf.
+  # The bank's clock pin and its wire would slow the parent's edges past the 60 ps limit at the
+  # typical corner, so the bank gets a buffer of its own.
   set index [regsub -all {\D} $name {}]
   insert_buffer -buffer_cell BUFx4f_ASAP7_75t_R -load_pins [get_pins $name/clk] \
     -location [list [ord::dbu_to_microns $pin_x] [ord::dbu_to_microns $pin_y]] \
     -buffer_name bank_clock_buffer_$index -net_name bank_clock_$index
-  utl::report [format "Bank clock pin %s on leaf net %s through its own buffer, driver %.1f um away" \
-    $name $best [ord::dbu_to_microns $best_distance]]
+  utl::report [format "Bank clock pin %s on net %s, two levels ahead of leaf %s, through its own buffer" \
+    $name [$parent getName] $best]
 }
 
+source $::env(TOP_FLOW)/partition_clocks.tcl
 source $::env(COMMON_FLOW)/post_cts.tcl
