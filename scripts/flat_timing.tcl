@@ -123,6 +123,46 @@ if {[llength $unannotated]} {
 if {$::env(FLAT_CLOCKS) eq "propagated"} {
   set ::clock_tree_built 1
 }
+# Port delays count from the top register nearest the mean clock arrival of the top's own
+# registers, as when the top is timed alone with its partitions as blocks.
+proc ::top_port_reference {clock} {
+  global partitions
+  if {$::env(FLAT_CLOCKS) ne "propagated"} {
+    return [list -clock $clock]
+  }
+  set_propagated_clock [all_clocks]
+  set latencies {}
+  foreach pin [all_registers -clock_pins -rise_clock $clock -edge_triggered] {
+    set cell [get_cells -of_objects $pin]
+    set name [get_full_name $pin]
+    if {[get_property $cell is_macro] || [get_property $cell is_memory] || [get_property $cell is_clock_gate]
+        || [lsearch -exact $partitions [lindex [split $name /] 0]] >= 0} {
+      continue
+    }
+    with_output_to_variable text {report_arrival $pin}
+    if {![regexp "\\($clock \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]} {
+      fail "constraints: no clock arrival at $name"
+      continue
+    }
+    dict set latencies $name [expr {($early + $late) / 2}]
+  }
+  if {![dict size $latencies]} {
+    fail "constraints: no top register on $clock"
+    return [list -clock $clock]
+  }
+  set mean [expr {[tcl::mathop::+ {*}[dict values $latencies]] / [dict size $latencies]}]
+  set best ""
+  dict for {name latency} $latencies {
+    if {$best eq "" || abs($latency - $mean) < $best_gap} {
+      set best $name
+      set best_gap [expr {abs($latency - $mean)}]
+    }
+  }
+  puts [format "Port reference of %s: %s, clock arrival %.1f ps, top mean %.1f ps" $clock $best \
+    [dict get $latencies $best] $mean]
+  return [list -clock $clock -reference_pin [get_pins $best]]
+}
+
 # The layout flow's switch that frees scan_en must not reach a mode of sign-off.
 unset -nocomplain ::env(SCAN_EN_FREE)
 cd $::env(PROJECT_ROOT)
@@ -135,25 +175,6 @@ if {$::env(FLAT_CLOCKS) eq "propagated"} {
 # twice the usual derate, which the top's SDC can't, since it names no partition cell.
 set_timing_derate -cell_delay -early 0.90 [get_lib_cells */fakeram_256x64]
 set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeram_256x64]
-
-# The SDC's port delays count from the register nearest the mean clock arrival. Flat, that mean
-# takes in the partitions' registers too.
-if {$::env(FLAT_CLOCKS) eq "propagated"} {
-  foreach clock {clk ring_clk} {
-    set words [at_mean_arrival $clock]
-    set at [lsearch $words -reference_pin]
-    if {$at < 0} {
-      fail "constraints: no reference register for $clock"
-      continue
-    }
-    set pin [lindex $words $at+1]
-    with_output_to_variable text {report_arrival $pin}
-    if {[regexp "\\($clock \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]} {
-      puts [format "Port reference of %s: %s, clock arrival %.1f ps" $clock [get_full_name $pin] \
-        [expr {($early + $late) / 2}]]
-    }
-  }
-}
 
 if {[info exists ::env(FLAT_EXTRA_SDC)] && $::env(FLAT_EXTRA_SDC) ne ""} {
   puts "Extra constraints: $::env(FLAT_EXTRA_SDC)"
@@ -242,7 +263,7 @@ if {$check eq "budgets"} {
   set periods [dict get {func {clk 1111 ring_clk 10000} shift {clk 10000 ring_clk 10000}} $mode]
   # group, port pattern, clock, outside share
   set groups {
-    sense      {^sense[01]_(data|valid|ready)}   clk      0.45
+    sense      {^sense[01]_(data|valid|ready)}   clk      0.55
     aggressor  {^agg_(req_valid|req_addr|data|phase)}   clk      0.45
     pass       {^pass_(valid|index|nbr|done)}    clk      0.45
     llr        {^llr_(data|valid|last|ready)}    clk      0.45
