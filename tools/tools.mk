@@ -4,6 +4,14 @@
 # makefile, by the flow's.
 
 export OPENROAD_EXE := $(shell command -v laypnr)
+
+# laypnr's tree builder: a skew bound at both levels, since it spends skew on timing without one,
+# and at the top a slew aim of 4/5 of 70 ps at SS, which leaves the 60 ps limit margin at TT
+ifeq ($(DESIGN_NAME),srp_top)
+export CTS_ARGS = -max_skew 30 -max_sink_slew 70
+else ifeq ($(DESIGN_NAME),srp_part)
+export CTS_ARGS = -max_skew 30
+endif
 SYNTH_EXE := $(shell command -v gatesyn)
 EQCHECK_EXE := $(shell command -v eqcheck)
 
@@ -36,8 +44,8 @@ synth-netlist:
 EQCHECK_DIR = $(realpath $(WORK_HOME))/eqcheck
 EQCHECK_LIBS = $(SYNTH_LIB_FILES)
 
-.PHONY: eqcheck-placed
-eqcheck-placed:
+.PHONY: placed-equivalence
+placed-equivalence:
 	rm -rf $(EQCHECK_DIR) && mkdir -p $(EQCHECK_DIR)/in
 	NETLIST_ODB=$(RESULTS_DIR)/3_place.odb NETLIST_FILE=$(EQCHECK_DIR)/in/placed_full.v \
 	  $(OPENROAD_EXE) -exit -no_init $(PROJECT_ROOT)/flow/common/write_netlist.tcl > $(EQCHECK_DIR)/netlist.log 2>&1
