@@ -24,7 +24,8 @@ bench:
 	$(SIGNOFF) run signoff/srp_top.toml -j $(SIGNOFF_JOBS) --only design,bench \
 	  --out build/signoff_ci/srp_top_bench
 
-# layout: the partition through placement with its checks, eqcheck and early sign-off, and
+# layout: the partition through placement with its checks, an equivalence proof and early
+# sign-off, and
 # early sign-off of the top on its synthesized netlist
 ci-layout: srp_part-ci
 	$(MAKE) srp_top-views
@@ -36,6 +37,7 @@ ci-layout: srp_part-ci
 # SLVT share, and each of them failing on its planted fault
 ci-checks: srp_part-ci
 	$(MAKE) check-scan-srp_part check-xprop check-slvt-srp_part check-cases-own
+	$(MAKE) bench-bound
 
 ci: ci-function ci-layout ci-checks
 
@@ -47,18 +49,36 @@ FINAL_CHECKS = CHECK_STAGE=6_final
 
 .PHONY: signoff own-checks handoff
 
+# Each level's verdict is kept, and the run goes on to the next level and the own checks; the
+# target fails at the end if any of them failed.
+SIGNOFF_STATUS = build/signoff_status
 signoff:
+	rm -rf $(SIGNOFF_STATUS) && mkdir -p $(SIGNOFF_STATUS)
 	$(MAKE) srp_part-views
-	$(SIGNOFF) run signoff/srp_part.toml -j $(SIGNOFF_JOBS)
+	$(SIGNOFF) run signoff/srp_part.toml -j $(SIGNOFF_JOBS) || touch $(SIGNOFF_STATUS)/srp_part.failed
 	$(MAKE) srp_top-synth
 	$(MAKE) srp_top-final
-	$(SIGNOFF) run signoff/srp_top.toml -j $(SIGNOFF_JOBS)
-	$(MAKE) own-checks
+	$(SIGNOFF) run signoff/srp_top.toml -j $(SIGNOFF_JOBS) || touch $(SIGNOFF_STATUS)/srp_top.failed
+	$(MAKE) own-checks || touch $(SIGNOFF_STATUS)/own-checks.failed
+	@if ls $(SIGNOFF_STATUS)/*.failed > /dev/null 2>&1; then \
+	  echo "signoff: failed: $$(cd $(SIGNOFF_STATUS) && ls *.failed | sed 's/.failed//' | tr '\n' ' ')"; exit 1; fi
+	@echo "signoff: both levels and the own checks passed"
 
+# The own checks on the final layouts; with -k every one runs, and any that fails fails the target.
+OWN_CHECKS = check-scan-srp_part check-scan-srp_top check-slvt-srp_part check-slvt-srp_top \
+  check-xprop check-cases-own bench-bound flat-timing check-budgets check-clocks check-top-floorplan \
+  check-cases-timing check-cases-clocks srp_top-hold-table ir-probes
 own-checks:
-	$(MAKE) $(FINAL_CHECKS) check-scan-srp_part check-scan-srp_top check-slvt-srp_part check-slvt-srp_top
-	$(MAKE) check-xprop check-cases-own
-	$(MAKE) flat-timing check-budgets check-top-floorplan check-cases-timing
+	$(MAKE) -k $(FINAL_CHECKS) $(OWN_CHECKS)
+
+.PHONY: bench-bound ir-probes
+bench-bound:
+	$(MAKE) -f tb/bound.mk check-bench-bound check-cases-bench
+
+# the top's drop fed at one point a pad, then over the pads (review finding R10)
+ir-probes:
+	$(MAKE) srp_top-ir-probe IR_SOURCES=points
+	$(MAKE) srp_top-ir-probe IR_SOURCES=pads
 
 # hand-off views of both levels, with pin orders, port budgets and the latency record
 include scripts/handoff.mk

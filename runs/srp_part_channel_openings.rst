@@ -13,7 +13,7 @@ placement, 16.9% of the die above 100%, and 2 ps of setup slack. They were dropp
 placement blockage over the top 12 um of each channel cured the overflow, and that is what the
 macro placement script now does. The floorplan check holds both openings to it.
 
-The clock tree is built with a skew limit of 30 ps (``-max_skew``), since port registers must stay
+The clock tree is built with a skew limit of 30 ps, since port registers must stay
 within 30 ps of the mean arrival. Without it the tree builder spent 170 ps of skew on slack
 (latency 203 to 372 ps). The constraints are read again after the tree, so that port budgets
 count from the mean arrival, and timing is then repaired with a hold margin of 10 ps.

@@ -65,6 +65,8 @@ export POST_CTS_TCL = $(COMMON_FLOW)/post_cts.tcl
 export BUDGET_SDC_FILE = $(SDC_FILE)
 export HOLD_SLACK_MARGIN = 10
 
-# The tree builder trades skew for slack unless bounded; port registers must stay within 30 ps
-# of the mean arrival.
-export CTS_ARGS = -max_skew 30
+# The tree builder trades skew for slack unless bounded (tools/tools.mk); port registers must
+# stay within 30 ps of the mean arrival.
+
+# ECO stage on the routed database, before fill and the final report
+export POST_DETAIL_ROUTE_TCL = $(PROJECT_ROOT)/tools/eco.tcl

@@ -24,7 +24,7 @@ PART_SOURCES = $(wildcard $(PROJECT_ROOT)/rtl/srp_part*.sv $(PROJECT_ROOT)/rtl/s
   $(PROJECT_ROOT)/flow/srp_part/config.mk
 
 .PHONY: srp_part-synth srp_part-place srp_part-report srp_part-picture srp_part-check \
-  srp_part-eqcheck srp_part-early srp_part-check-cases srp_part-ci srp_part-cts srp_part-report-cts \
+  srp_part-equivalence srp_part-early srp_part-check-cases srp_part-ci srp_part-cts srp_part-report-cts \
   srp_part-route srp_part-report-route srp_part-final srp_part-views
 
 # synthesis
@@ -55,8 +55,8 @@ srp_part-check: srp_part-place
 	  CHECK_STAGE=placed CHECK_ODB=$(PART_RESULTS)/3_place.odb
 
 # the placed netlist against the RTL
-srp_part-eqcheck: srp_part-place
-	$(PART_FLOW) eqcheck-placed
+srp_part-equivalence: srp_part-place
+	$(PART_FLOW) placed-equivalence
 
 # the sign-off command's early checks on the placed DEF
 srp_part-early: srp_part-place
@@ -81,7 +81,7 @@ srp_part-check-cases: srp_part-place
 	done
 	@echo "srp_part-check-cases: every planted fault was found"
 
-srp_part-ci: srp_part-place srp_part-check srp_part-check-cases srp_part-eqcheck srp_part-early
+srp_part-ci: srp_part-place srp_part-check srp_part-check-cases srp_part-equivalence srp_part-early
 
 # timing at both corners, area and routing demand of the placed design and after the tree
 srp_part-report: srp_part-place

@@ -2,7 +2,7 @@
 # Bumps of each rail sit on a 50 um grid, VDD from (25, 25) and VSS 25 um east of each VDD bump,
 # and each pad is 16 um square. Every M9 strap of the pad's rail that crosses the pad gets a
 # point every 4 um along it. Prints the [power] sources lines for the sign-off configuration.
-# Run on a layout with the grid built (laypnr -exit bump_sources.tcl, with LAYOUT set).
+# Run on a layout with the grid built (make srp_top-sources).
 
 set pitch 50.0
 set pad 16.0

@@ -88,13 +88,15 @@ export BUDGET_SDC_FILE = $(SDC_FILE)
 export HOLD_SLACK_MARGIN = 10
 export SETUP_SLACK_MARGIN = 20
 
-# Clock edges aim at 4/5 of 70 ps at SS, which leaves the 60 ps limit some margin at TT.
-export CTS_ARGS = -max_skew 30 -max_sink_slew 70
+# The tree's skew bound and slew aim are set with the tools (tools/tools.mk).
 
 # routing
 # The router's repair leaves out crosstalk cures (hook in tools/), which no limit asks for and
 # which overflowed every layer at this level.
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/tools/route_noise.tcl
+
+# ECO stage on the routed database, before fill and the final report
+export POST_DETAIL_ROUTE_TCL = $(PROJECT_ROOT)/tools/eco.tcl
 
 # final stage
 # M8 and M9 carry only the mesh and have no resistance in the platform, which stops the final
