@@ -4,7 +4,8 @@ export DESIGN_NAME = srp_part
 export DESIGN_NICKNAME = srp_part
 export PLATFORM = asap7
 export FLOW_VARIANT = base
-export NUM_CORES ?= 8
+# Results repeat exactly only at one thread count, so it is pinned.
+override export NUM_CORES = 8
 
 export PART_FLOW = $(PROJECT_ROOT)/flow/srp_part
 export COMMON_FLOW = $(PROJECT_ROOT)/flow/common

@@ -4,7 +4,8 @@ export DESIGN_NAME = srp_top
 export DESIGN_NICKNAME = srp_top
 export PLATFORM = asap7
 export FLOW_VARIANT = base
-export NUM_CORES ?= 4
+# Results repeat exactly only at one thread count, so it is pinned.
+override export NUM_CORES = 8
 
 TOP_FLOW = $(PROJECT_ROOT)/flow/srp_top
 export TOP_FLOW
