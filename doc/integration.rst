@@ -97,7 +97,12 @@ port registers 496 to 507 ps after the ``clk`` pin, and the partitions' clock
 pins 201 to 211 ps after it, to which each partition's own tree adds 226 to
 268 ps (runs/top_signoff_1.rst). The chip must therefore bring the clock to our pin
 about 500 ps ahead of its own registers at the far end of each port, or take
-the difference out of its side of the budget.
+the difference out of its side of the budget. The tree built since top-6 also
+buffers each partition's clock pin until the partition's registers are in step
+with the top's registers on its ports (Specification, Clock tree), so the
+clock reaches the partitions' pins at other times than these. ``make
+check-clocks`` measures the insertion delay of the final tree against its bound
+of half the period.
 
 Resets
 ------
@@ -239,7 +244,9 @@ Port timing
 Port delays are what the chip may use outside the block, on each clock's own
 cycle. The block's side is the cycle less the 33 ps of setup uncertainty and
 the port delay. The timing assumes a ``BUFx2_ASAP7_75t_R`` driving each input
-and 5 fF on each output. In mode ``shift`` every port has 4 ns outside.
+and 5 fF on each output. In mode ``shift`` every port has 4 ns outside. Hold is
+timed with a minimum delay of 0 on every port, counted from the same reference
+register, which is the least that the sign-off limits allow.
 
 .. list-table::
    :header-rows: 1
@@ -322,11 +329,17 @@ Partition port budgets
 
 Every partition port is registered inside the partition and in the top's slice
 beside it, so one set of budgets serves all four placements. Each side counts
-from its own level's mean register arrival. The ring and scan ports pass from
-partition to partition with no register of the top's between them, so two
-partitions' sides and the wire must fit in one period, and those ports give the
-outside the larger share. The budgets are set in
-``constraints/srp_part_common.tcl`` and judged by ``signoff/srp_part.toml``.
+from its own level's mean register arrival. Most core ports give the top's side
+45% of the period. The sense streams give it 55%, because they leave the top's
+two-place skid slices in the spine, whose read pointer fans out to every data
+bit, and then cross up to about 100 um to the south partitions. On the routed
+top before this split, the top's side of the sense streams took 558 ps of its
+500 while the partition's side kept 244 ps to spare. The ring and scan ports
+pass from partition to partition with no register of the top's between them, so
+two partitions' sides and the wire must fit in one period, and those ports give
+the outside the larger share. The budgets are set in
+``constraints/srp_part_common.tcl``, judged by ``signoff/srp_part.toml`` and
+handed off as ``srp_part_budgets.txt``.
 
 .. list-table::
    :header-rows: 1
@@ -335,7 +348,11 @@ outside the larger share. The budgets are set in
      - Clock
      - Top's side
      - Partition's side
-   * - ``sense*``, ``agg*``, ``pass*``, ``llr*``, ``rst_n``, ``scan_en``
+   * - ``sense{0,1}_data``, ``sense*_valid`` (in), ``sense*_ready`` (out)
+     - ``clk``
+     - 611 ps (55%)
+     - 467 ps
+   * - ``agg*``, ``pass*``, ``llr*``, ``rst_n``, ``scan_en``
      - ``clk``
      - 500 ps (45%)
      - 578 ps
@@ -360,10 +377,14 @@ outside the larger share. The budgets are set in
      - tied at each instance
      - a bound of 1,111 ps, no hold check
 
-The check of all four placements in runs/flat_timing_routed.rst holds every
-group but one. The top's side of the sense streams of ``u_part_nw`` and
-``u_part_se`` misses by 8 and 26 ps, in the top's skid slices, while the
-partition's side keeps 233 ps or more.
+``make check-budgets`` times both sides of every partition port in all four
+placements at SS, in both modes. Before the split, runs/flat_timing_routed.rst
+recorded the top's side of the sense streams of ``u_part_nw`` and ``u_part_se``
+missing by 8 and 26 ps, while the partition's side kept 233 ps or more. On the
+layouts built with the split, ahead of the clean run, the check passes on every
+partition port, the sense streams with +185 to +189 ps on the partition's side
+and +93 to +157 ps on the top's side. The figures of the clean run are in the
+targets table of README.rst.
 
 Power
 -----
@@ -408,7 +429,7 @@ scripts hold where the two differ. The pitch is that of each rail.
    * - ``srp_part``
      - M5
      - straps, the supply pins
-     - 0.12
+     - 0.216
      - 5.4
      - M2, the macros' M4, the top's M6
    * - ``srp_top``
@@ -431,14 +452,14 @@ scripts hold where the two differ. The pitch is that of each rail.
      - the banks' M4, M6
    * - ``srp_top``
      - M6
-     - straps over the whole core
+     - straps over the whole core, offset 2.059
      - 0.576
-     - 5.4
+     - 5.451
      - every M5 strap below, M7
    * - ``srp_top``
      - M7
      - straps over the whole core
-     - 1.088
+     - 0.544
      - 5.4
      - M6, M8
    * - ``srp_top``
@@ -465,9 +486,8 @@ pad's own rail under each pad, one every 4 um along each strap.
 ``make srp_top-sources`` writes them from the final layout
 (``flow/srp_top/bump_sources.tcl``) into ``signoff/srp_top.toml``. Every drop
 figure below rests on this plan, so a chip that places the bumps otherwise must
-run the analysis again. If the top's drop stays above its share, the plan moves
-the bumps of each rail closer over the macro blocks, and the source lines in
-``signoff/srp_top.toml`` then give the positions used.
+run the analysis again. The bumps have stayed on this plan, and the top's drop
+was brought down in the grid instead (Specification, Power).
 
 IR drop shares
 ~~~~~~~~~~~~~~
@@ -479,9 +499,39 @@ level's sign-off configuration holds its own share.
 
 The partition read 0.22% in run part-6 (runs/srp_part_signoff_2.rst). The top
 read 8.49% on VDD and 8.29% on VSS in run top-5, and 2.93% and 3.00% in run
-top-6 (runs/top_signoff_1.rst), above its share, and the item is open in
-``signoff/pending``. The drop of the signed-off grid is the figure in the
-targets table of README.rst.
+top-6 (runs/top_signoff_1.rst), above its share. In both runs the worst node lay
+on a partition's middle row, where the analysis feeds in the partition's power.
+
+The drop probe (``make srp_top-ir-probe``, ``flow/srp_top/ir_probe.tcl``)
+judges a grid without a sign-off run. It runs OpenROAD's drop analysis on a
+layout of the top with the kit's sheet and via resistances, feeds each rail at
+the points on its M9 straps under the pads, and draws 40 mW for each partition
+and 3.5 mW for each bank, with the top's own cells at their estimated power,
+so its figures are estimates. It read the grid changes of Specification, Power
+as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Grid
+     - VDD
+     - VSS
+   * - 0.12 um partition straps, M6 at a 5.4 um pitch
+     - 2.62%
+     - not read
+   * - M6 at 5.451 um from 2.059 um, 0.12 um partition straps
+     - 1.22%
+     - not read
+   * - M6 at 5.451 um from 2.059 um, 0.216 um partition straps
+     - 0.87%
+     - 0.85%
+
+On the layout of the first row the sign-off analysis read 3.05% on VDD.
+``make ir-probes`` runs the probe with one source point for each pad and then
+with the pad points, which is the comparison that review finding R10 asks for,
+and ``make signoff`` runs it among its own checks. Its figures and the sign-off
+drop of the final grid come from the clean run and stand in the targets table
+of README.rst.
 
 Estimates
 ---------
@@ -504,11 +554,13 @@ These inputs are estimates, and so is every figure that rests on them:
 Hand-off views
 --------------
 
-``make handoff`` copies the views of both levels from their final databases
+``make handoff`` writes the views of both levels from their final databases
 into ``build/handoff/srp_part`` and ``build/handoff/srp_top``, and the latency
-record (doc/latency.rst) into ``build/handoff``. It builds nothing itself, so
-``make signoff``, or the layout stages that it runs, must have built both levels
-first. No run of it is recorded in runs/.
+record (doc/latency.rst) and ``SHA256SUMS`` of every file into
+``build/handoff``. It lays out nothing itself, so ``make signoff``, or the
+layout stages that it runs, must have built both levels first. The partition's
+views are written first, because the top's are timed with them. No run of it is
+recorded in runs/.
 
 .. list-table::
    :header-rows: 1
@@ -517,51 +569,61 @@ first. No run of it is recorded in runs/.
      - ``build/handoff/srp_part``
      - ``build/handoff/srp_top``
    * - GDS
-     - ``6_final.gds``
-     - ``6_final.gds``, with the partition's layout merged in
-   * - DEF
-     - ``6_final.def``
-     - ``6_final.def``
+     - ``srp_part.gds``
+     - ``srp_top.gds``, with the partition's layout merged in
    * - LEF abstract
-     - ``srp_part.lef``
-     - not written by ``make handoff``
+     - ``srp_part.lef``, supply pins on M5
+     - ``srp_top.lef``, supply pins on M9
    * - Liberty
      - ``srp_part_SS.lib``, ``srp_part_TT.lib``, ``srp_part_FF.lib``
-     - not written by ``make handoff``
+     - ``srp_top_SS.lib``, ``srp_top_TT.lib``, ``srp_top_FF.lib``
    * - Netlist
-     - ``6_final.v``
-     - ``6_final.v``
+     - ``srp_part.v``
+     - ``srp_top.v``
    * - SPEF
-     - ``6_final.spef``
-     - ``6_final.spef``
+     - ``srp_part_rc0.spef``
+     - ``srp_top_rc0.spef``
    * - SDC
-     - ``srp_part_func.sdc``, ``srp_part_shift.sdc`` and
-       ``srp_part_common.tcl``, which both read
+     - ``srp_part_func.sdc``, ``srp_part_shift.sdc``
      - ``srp_top_func.sdc``, ``srp_top_shift.sdc``
    * - Pin order
-     - ``pin_order.txt``
-     - ``pin_order.txt``
+     - ``srp_part_pin_order.txt``, for R0 and MY
+     - ``srp_top_pin_order.txt``, by edge
    * - Port budgets
-     - in ``srp_part_common.tcl`` (see Partition port budgets)
+     - ``srp_part_budgets.txt``
      -
 
-The partition's Liberty views are written from its final database with the
-routed parasitics and the functional constraints, one corner a session, without
-the input driver, since the top drives those pins with cells of its own. The
-kit has one set of extraction rules for every corner, so each level has one
-SPEF, and it stands for every RC corner. Until the top has a LEF abstract and
-Liberty views of its own, the chip times the block from the top's netlist and
-SPEF with the partition's netlist and SPEF or its Liberty views, as the
-project's flat timing does (``scripts/timing.mk``).
+Each abstract gives the pins, the obstructions of each layer and the supply
+pins. The netlists leave out the tap cells, which carry no signal.
 
-Note that the SDC files take the port delays' reference register from
-``at_mean_arrival``, which they read from the sign-off command's
-``/opt/signoff/sdc.tcl``. A timer that reads them needs that file, or a
-procedure of that name that returns the clock with the register nearest the
-mean clock arrival as its reference pin.
+The Liberty views are written one corner a session, with the functional
+constraints, and timed from the SPEF that the same hand-off wrote. They have no
+driving cell on the inputs, since the level above drives those pins with cells
+of its own. The top's views are timed with the partition's views of the same
+corner. The kit's extraction rules hold a single model, so each level has one
+SPEF, and it stands for every RC corner.
 
-Each pin order lists one pin a line with its edge, layer and position, written
-from the final DEF by ``scripts/pin_order.py``. The latency record gives the
-aggressor read (five core cycles for every bank and placement), the stop
-decision (one core cycle), the ring (11 ring cycles) and the core reset's
-distribution (five core cycles).
+The partition's timing views that the top is laid out with
+(``flow/common/write_views.tcl``) are timed from the routed parasitics as well.
+Before, the extraction never reached the timer, so those views were written
+without wires and their clock to output read about 20% fast (a median of
+345.8 ps against 433.4 ps at SS).
+
+The SDC files of both modes are written out whole by the timer after it has
+read the constraints, so each port delay names its reference register's clock
+pin and the files read no other file. The partition's pin order lists each pin
+with its direction, layer, edge and offset as placed in R0 and in MY, and the
+top's lists the pins edge by edge. The budget table gives each port group's
+clock, outside and inside share and least outside delay, read from the written
+functional SDC. The latency record gives the aggressor read (five core cycles
+for every bank and placement), the stop decision (one core cycle), the ring
+(11 ring cycles) and the core reset's distribution (five core cycles).
+
+``make handoff-check`` loads every view back. Each level's abstract and
+Liberty views are read by the timer with their pins compared, the netlist with
+the SPEF and each mode's SDC, and the GDS by KLayout against the abstract. It
+also holds the corners' clock to output in order and the files to their
+checksums, and it fails on a missing, empty or unreadable view.
+``make handoff-check-cases`` shows it failing on four damaged copies of the
+partition's views: a cut LEF, a Liberty view without one pin, a cut GDS and an
+empty SPEF.
