@@ -285,7 +285,7 @@ Chip enable
 A macro's chip enable is asserted only in a cycle in which the macro is written
 or makes a read whose data is used. Every enabled cycle costs the macro its read
 power, and an unused read changes nothing at the ports, so the testbench checks
-this rule at the macros' pins.
+this rule at the macros' pins, in a run of its own (tb/README.rst).
 
 In the LLR buffer only a pass after pass 0 reads, and each word it reads is
 written back to the same row of the same macro three cycles later (see
@@ -389,6 +389,30 @@ edge at a register's clock pin, on the top's netlist with the four copies of the
 partition's and both levels' extracted parasitics. Flops and SRAMs count as
 registers, and clock gates do not. ``make check-clocks`` measures them at both
 corners, and fails on any bound that is exceeded.
+
+At the top the tree builder's result is changed in two places before hold is
+repaired. Each bank is hung two levels ahead of the leaf nearest its clock pin,
+through a buffer of its own, so that it is clocked a little ahead of that
+leaf's registers, which its 50 ps hold time needs. On the leaf itself it came
+one buffer later than they did. Each partition's clock pin then gets buffers
+until the partition's registers are within a few ps of the top's registers on
+its ports at FF (``flow/srp_top/partition_clocks.tcl``). Without them the
+partition's registers came 20 to 60 ps ahead, which cost hold buffers on every
+partition output.
+
+Hold repair keeps a margin of 10 ps after the tree. After global routing the
+margin is just under 0, because with any margin the repair pads ends that
+already meet. An ECO stage after detailed routing (``tools/eco.tcl``), at both
+levels, then repairs on extracted parasitics to 5 ps of setup and 6 ps of hold.
+With these steps the top's hold buffers fell from 9,508 at the tree stage, about
+14,000 in all, in run top-6 to about 2,100 in all on the layouts built since.
+``make srp_top-hold-table`` writes them by start and end group
+(``flow/common/hold_table.tcl``). Most of those left sit on two kinds of path.
+The top's inputs have a minimum delay of 0 from the mean clock arrival, the
+least that the sign-off limits allow, and their registers sit on leaves about
+40 ps after the mean at FF. The hops of the scan chains join neighbors about
+20 ps apart, to which the scan input's hold time adds. The timing of the clean
+run is in the targets table of README.rst.
 
 Size
 ----
@@ -547,7 +571,9 @@ A top port's budget is the cycle less the uncertainty and the port delay from
 the requirements. Every partition port is registered on both sides, in the
 partition and in the top's slice beside it, so one set of partition budgets
 serves all four placements. Those budgets are set in the partition's constraints
-and checked in all four placements.
+and checked in all four placements. The top's side of the sense streams gets a
+larger share than that of the other ports, and Integration, Partition port
+budgets gives the split with its reasons.
 
 .. list-table::
    :header-rows: 1
@@ -603,8 +629,7 @@ others.
 The 3% static IR drop is shared as 0.8% in a partition and 2.2% at the top,
 because the drops add. The top's mesh carries the current of the whole block
 from the pads, while a partition's straps carry only the partition's over a short
-distance from the M6 drops above them. If the top reads above its share, the
-bumps of each rail move closer over the macro blocks.
+distance from the M6 drops above them.
 
 .. list-table::
    :header-rows: 1
@@ -625,6 +650,25 @@ bumps of each rail move closer over the macro blocks.
 A partition's macro block draws 16 mW over 93 x 85 um, about 2.0 W/mm2, and a
 bank column 14 mW over 16.72 x 336 um, about 2.5 W/mm2. The logic's power comes
 from the sustained workload's activity once the testbench runs.
+
+The sign-off analysis puts the whole power of a hardened block at one node on
+each of its supply pin straps, at the straps' middle row. For the partitions
+these rows lie at y = 87.670 and 262.102 um in the top. A partition's current
+therefore enters its M5 straps at one row and runs along them to the nearest
+M6 strap, and with 0.12 um straps that run held most of the top's drop (about
+15 of its 21 mV in run top-6, over 2.3 to 3.1 um of M5). We took it out in the
+grid and left the bumps on their plan:
+
+- The partition's M5 supply straps are 0.216 um wide, 1.8 times the usual
+  strap, which divides the resistance of that run by 1.8.
+- The top's M6 straps (0.576 um) have a pitch of 5.451 um from an offset of
+  2.059 um. The two rows are 174.432 um, 32 pitches, apart, so a VSS and a VDD
+  strap lie 0.336 um either side of both rows.
+- The top's M7 straps are 0.544 um wide at a 5.4 um pitch, inside the rule
+  deck's 0.64 um width limit for M7, which the 1.088 um straps of run top-6
+  broke.
+
+The drop figures before and after are in Integration, IR drop shares.
 
 Targets
 -------
