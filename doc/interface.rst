@@ -225,8 +225,9 @@ srp_part ports
 --------------
 
 Every port of the partition is registered inside it, and the top has a
-register beside each one, so every budget below is one register to one
-register.
+register beside each one, so every partition port budget is one register to
+one register. The budgets, with the larger outside share of the sense streams,
+are in Integration, Partition port budgets.
 
 .. list-table::
    :header-rows: 1
