@@ -7,14 +7,18 @@ budgets across boundaries and corners, the clock and power plans and the
 design's own hazards. Each row gives a case that failed, its severity, how the
 plan (now the Specification) was changed, and the test or run that covers the
 fix with its result. Rows S1 to S4 come from a second review of the changed
-plan.
+plan. Rows L1 to L4 are faults that the layout runs and the testbench showed
+later, with the change that each led to.
 
 Tests are named as the testbench runs them (``+test=NAME``, see
 tb/README.rst). Every bench run passes on the RTL of ca3802e, and on the
 synthesized and final netlists of both levels, in the sign-off runs part-6
 (runs/srp_part_signoff_2.rst) and top-6 (runs/top_signoff_1.rst, where only the
-drop, the M7 strap width and clock slew failed). The assertions named below are
-in the RTL and are live in every bench run. Run names such as top-6 are rows of
+drop, the M7 strap width and clock slew failed). The grid and the top's clock
+tree have changed since top-6 for those three failures. A result that depends
+on the clean run of ``make signoff`` is taken from that run, and its figure
+stands in the targets table of README.rst. The assertions named below are in
+the RTL and are live in every bench run. Run names such as top-6 are rows of
 runs/runs.csv.
 
 .. list-table::
@@ -144,13 +148,22 @@ runs/runs.csv.
      - With one source point per bump at a 50 um pitch, the top's drop over
        the macro blocks scaled to about 3.4%, above the top's share.
      - Sources are the points on the M9 straps under each 16 um pad. The drop
-       is split 0.8% in a partition and 2.2% at the top, and bumps move closer
-       over the macros if the top still reads high.
+       is split 0.8% in a partition and 2.2% at the top. The top's excess in
+       top-5 and top-6 lay where the analysis feeds in each partition's power,
+       and was taken out with wider partition supply straps and M6 straps
+       either side of those rows, with the bumps left on their plan
+       (Specification, Power).
      - The top's drop with pad points in runs top-5 (8.49% on VDD, 8.29% on
-       VSS) and top-6 (2.93% and 3.00%), runs/top_signoff_1.rst. The run with
-       single points was not made.
-     - fail, above the top's 2.2%, and open in signoff/pending. The figure of
-       the signed-off grid stands in the targets table of README.rst.
+       VSS) and top-6 (2.93% and 3.00%), runs/top_signoff_1.rst. The drop
+       probe with pad points read 2.62% on VDD before the grid changes
+       (sign-off read 3.05% on that layout), 1.22% with the M6 alignment and
+       0.87% on VDD and 0.85% on VSS with the wider partition straps as well
+       (Integration, IR drop shares). ``make ir-probes`` compares single
+       points with pad points, and the sign-off ir check reads the final grid,
+       both in the clean run.
+     - fail in top-5 and top-6. The results of the single-point comparison
+       and the sign-off ir check are taken from the clean run, in the targets
+       table of README.rst.
    * - R11
      - medium
      - LLR pins beside the macro block sent 259 nets through the 10 um strip
@@ -171,10 +184,12 @@ runs/runs.csv.
      - runs/flat_timing_routed.rst, on both routed levels: the budgets on
        ``agg_data`` in all four placements, and flat setup at SS from
        ``u_part_nw``'s farthest bank (bank 7, 366 um) to its select register
-       and on to its aggressor input register.
-     - pass, +252 ps to the select register and +635 ps or more after it.
-       An estimate (typical-only SRAM view), read before the top's last
-       clock tree.
+       and on to its aggressor input register. ``make check-budgets`` and
+       ``make flat-timing`` in the clean run.
+     - pass in runs/flat_timing_routed.rst, +252 ps to the select register and
+       +635 ps or more after it, an estimate (typical-only SRAM view) read
+       before the top's last clock tree. The clean run's figures are taken
+       from it, in the targets table of README.rst.
    * - R13
      - low
      - The banks' supply pins are M4 stripes parallel to M6, so the top's mesh
@@ -234,6 +249,70 @@ runs/runs.csv.
        nodes 1 and 2. ``PASS_LIMIT`` must keep its value and every other
        register its old value or a whole frame's.
      - pass
+   * - L1
+     - medium
+     - On the routed top the top's side of the sense streams took 558 ps of
+       its 500, in the spine's two-place skid slices, whose read pointer fans
+       out to every data bit and drives up to about 100 um to the south
+       partitions. The partition's side kept 244 ps to spare.
+     - The sense streams give 55% of the period outside (611 ps) and keep
+       467 ps inside. Every other core port keeps 45% (500 ps) and 578 ps
+       (Integration, Partition port budgets).
+     - ``make check-budgets`` in all four placements, and the partition's own
+       sign-off budget check. On the layouts built with the split it passes on
+       every partition port, the sense streams with +185 to +189 ps on the
+       partition's side and +93 to +157 ps on the top's side.
+     - taken from the clean run, in the targets table of README.rst
+   * - L2
+     - low
+     - Hold repair at the top put in 9,508 buffers at the tree stage of top-6
+       and about 14,000 in all. A bank on a leaf was clocked one buffer later
+       than the leaf's registers, against its 50 ps hold time, and partition
+       registers 20 to 60 ps ahead of the top registers on their ports at FF.
+       The tree of top-6 also missed the clock slew limit at TT on 5 pins.
+     - Banks hang two levels ahead of their leaf through a buffer of their
+       own, partition clock pins are buffered into step with the top
+       registers on their ports, hold repair keeps 10 ps after the tree and
+       just under 0 after global routing, an ECO stage after detailed routing
+       repairs both levels on extracted parasitics to 5 ps of setup and 6 ps
+       of hold, and the tree aims at a tighter slew (Specification, Clock
+       tree).
+     - ``make srp_top-hold-table`` (hold buffers by start and end group),
+       ``make check-clocks``, and the sign-off timing and clock checks. About
+       2,100 hold buffers in all on the layouts built with these changes,
+       most on the top's inputs and the scan chain hops.
+     - taken from the clean run, in the targets table of README.rst
+   * - L3
+     - medium
+     - ``make handoff`` wrote no abstract or Liberty view of the top, and the
+       partition's timing views had no wires because an extraction never
+       reached the timer. Their clock to output read about 20% fast (a median
+       of 345.8 ps against 433.4 ps at SS).
+     - Both levels' views are written from the final databases, the Liberty
+       views one corner a session from the written SPEF, and the SDC of both
+       modes written whole (Integration, Hand-off views).
+     - ``make handoff-check`` loads every view back, and
+       ``make handoff-check-cases`` shows it failing on a cut LEF, a Liberty
+       view without one pin, a cut GDS and an empty SPEF.
+     - taken from the clean run, in the targets table of README.rst. No run of
+       the check is recorded in runs/.
+   * - L4
+     - low
+     - Mutant 15 (a macro's chip enable held on in idle cycles) survived the
+       sign-off bench, because it changes nothing at any port. Mutant 98 (each
+       ring access of a partition made twice) was caught by the ``table``
+       run's sweep at only five of seven ring clock phases.
+     - The chip enable rule is stated (Specification, Chip enable) and checked
+       at the macros' pins with the ring access count in a pin-level run.
+       ``+test=commit_search`` finds the cycle in which a commit's second
+       access meets a pass start.
+     - ``make -f tb/bound.mk check-bench-bound`` (in ``make bench-bound``,
+       with ``check-cases-bench`` failing on each patched copy of the RTL),
+       and ``+test=commit_search``.
+     - pass in the pin-level run, which kills mutants 15 and 98, and
+       ``commit_search`` catches 98 at every ring clock phase tried. The
+       sign-off mutant report still lists 15 as a survivor, because its bench
+       may judge only the ports.
 
-The bench's surviving mutant and its known weak catches are listed in
+The bench's mutants and its known weak catches are described in
 tb/README.rst.
