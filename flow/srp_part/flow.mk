@@ -6,6 +6,7 @@ SIGNOFF ?= signoff
 include $(PROJECT_ROOT)/tools/tools.mk
 
 PART_WORK = $(PROJECT_ROOT)/build/srp_part
+PYTHON_EXE ?= python3
 PART_RESULTS = $(PART_WORK)/results/asap7/srp_part/base
 PART_REPORTS = $(PART_WORK)/reports/asap7/srp_part/base
 PART_LOGS = $(PART_WORK)/logs/asap7/srp_part/base
@@ -114,10 +115,12 @@ srp_part-cts: srp_part-place
 	$(PART_FLOW) cts
 
 # final stage: final database, DEF and netlist, and the GDS streamed through the platform's layer
-# map. Filler cells go in with the route, and the kit has no metal fill rules, so the fill step
+# map, with the LLR buffer macros' pin shapes drawn into their empty cells. Filler cells go in with the route, and the kit has no metal fill rules, so the fill step
 # only copies the routed database.
 srp_part-final: srp_part-route
 	$(PART_FLOW) finish
+	$(PYTHON_EXE) $(PROJECT_ROOT)/flow/common/macro_pins.py --gds $(PART_RESULTS)/6_final.gds \
+	  --lef $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x64.lef
 
 # Timing views and abstract for the top, from the final database with its extracted parasitics.
 # Each corner is written in a session of its own, because with several corners loaded every

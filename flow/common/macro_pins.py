@@ -1,0 +1,86 @@
+"""Draw the LEF pin shapes of black-box macros into their empty cells in a GDS.
+
+The kit's SRAMs have a LEF but no layout, so the stream leaves their cells empty. Sign-off of the
+partition takes them as their LEF pins, but at the top the partition comes in as a GDS, and its
+SRAM cells are empty there: the supply vias on the SRAMs' M4 stripes then stand alone and break
+the M4 width rule. Drawn here, the pins are in the partition's GDS at both levels, as an SRAM's
+own layout would have them.
+"""
+
+import argparse
+import os
+import re
+import sys
+
+import klayout.db as db
+
+# drawing layers of the kit's metals (platform layer map)
+METALS = {"M1": 19, "M2": 20, "M3": 30, "M4": 40, "M5": 50, "M6": 60, "M7": 70}
+
+
+def lef_pins(path):
+    """{macro: [(layer, x1, y1, x2, y2), ...]} of every pin port rectangle, in microns."""
+    pins = {}
+    macro = None
+    layer = None
+    in_pin = False
+    with open(path) as lef:
+        for line in lef:
+            words = line.split()
+            if not words:
+                continue
+            if words[0] == "MACRO":
+                macro = words[1]
+                pins[macro] = []
+            elif words[0] == "PIN":
+                in_pin = True
+            elif words[0] == "END" and len(words) > 1 and in_pin and macro and words[1] != macro:
+                in_pin = False
+                layer = None
+            elif words[0] == "OBS":
+                in_pin = False
+            elif in_pin and words[0] == "LAYER":
+                layer = words[1]
+            elif in_pin and words[0] == "RECT" and layer:
+                numbers = [float(word) for word in re.findall(r"-?\d+\.?\d*", line)]
+                if len(numbers) != 4:
+                    sys.exit(f"macro pins: unparsed line in {path}: {line.strip()}")
+                pins[macro].append((layer, *numbers))
+    return pins
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--gds", required=True)
+    parser.add_argument("--lef", required=True, nargs="+")
+    args = parser.parse_args()
+
+    layout = db.Layout()
+    layout.read(args.gds)
+    found = 0
+    for path in args.lef:
+        for macro, rects in lef_pins(path).items():
+            if not layout.has_cell(macro):
+                continue
+            cell = layout.cell(macro)
+            found += 1
+            if not cell.is_empty():
+                print(f"macro pins: {macro} already has shapes, left as it is")
+                continue
+            if not rects:
+                sys.exit(f"macro pins: no pin shapes for {macro} in {path}")
+            for layer, x1, y1, x2, y2 in rects:
+                if layer not in METALS:
+                    sys.exit(f"macro pins: {macro} has a pin on {layer}, which has no drawing layer here")
+                index = layout.layer(METALS[layer], 0)
+                cell.shapes(index).insert(db.DBox(x1, y1, x2, y2))
+            print(f"macro pins: {len(rects)} pin shapes drawn into {macro}")
+    if not found:
+        sys.exit("macro pins: no cell of the given LEFs' macros in the GDS")
+    temporary = args.gds + ".pins.gds"
+    layout.write(temporary)
+    os.replace(temporary, args.gds)
+
+
+if __name__ == "__main__":
+    main()
