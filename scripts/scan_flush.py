@@ -327,8 +327,9 @@ def main():
         handle.write(harness(arguments.top, module, chains))
     # The kit's models are RVT only, and every flavour has the same function.
     sources = []
-    for path in arguments.netlist:
-        renamed = os.path.join(arguments.work, os.path.basename(path))
+    for index, path in enumerate(arguments.netlist):
+        # Both levels' netlists of one stage share a file name, so each copy gets its index.
+        renamed = os.path.join(arguments.work, f"{index}_{os.path.basename(path)}")
         with open(path) as handle:
             text = re.sub(r"_ASAP7_75t_(L|SL)\b", "_ASAP7_75t_R", handle.read())
         with open(renamed, "w") as handle:
