@@ -4,7 +4,7 @@ The kit's SRAMs have a LEF but no layout, so the stream leaves their cells empty
 partition takes them as their LEF pins, but at the top the partition comes in as a GDS, and its
 SRAM cells are empty there: the supply vias on the SRAMs' M4 stripes then stand alone and break
 the M4 width rule. Drawn here, the pins are in the partition's GDS at both levels, as an SRAM's
-own layout would have them.
+own layout would have them. Only the supply pins are drawn.
 """
 
 import argparse
@@ -19,7 +19,11 @@ METALS = {"M1": 19, "M2": 20, "M3": 30, "M4": 40, "M5": 50, "M6": 60, "M7": 70}
 
 
 def lef_pins(path):
-    """{macro: [(layer, x1, y1, x2, y2), ...]} of every pin port rectangle, in microns."""
+    """{macro: [(layer, x1, y1, x2, y2), ...]} of every supply pin port rectangle, in microns.
+
+    Signal pins are left out: the kit's SRAM abstracts put them 24 nm from a supply stripe, and
+    drawn as layout the pair breaks the M4 spacing rule inside the macro.
+    """
     pins = {}
     macro = None
     layer = None
@@ -33,8 +37,13 @@ def lef_pins(path):
                 macro = words[1]
                 pins[macro] = []
             elif words[0] == "PIN":
+                in_pin = False
+                supply = False
+            elif words[0] == "USE" and len(words) > 1 and words[1] in ("POWER", "GROUND"):
+                supply = True
+            elif words[0] == "PORT" and supply:
                 in_pin = True
-            elif words[0] == "END" and len(words) > 1 and in_pin and macro and words[1] != macro:
+            elif words[0] == "END" and len(words) > 1 and macro and words[1] != macro:
                 in_pin = False
                 layer = None
             elif words[0] == "OBS":
