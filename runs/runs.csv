@@ -24,3 +24,8 @@ top-6,srp_top,ca3802e,placed,-60,-108,-1.6,26,,5845,39068,72,top_signoff_1.rst
 top-6,srp_top,ca3802e,clock tree,33,0,-56.2,49,,6763,48631,73,top_signoff_1.rst
 top-6,srp_top,ca3802e,routed,26,0,8.3,49,0,7131,53146,73,top_signoff_1.rst
 top-6,srp_top,ca3802e,signoff,29,0,8.6,,124,7131,53146,73,top_signoff_1.rst
+top-7,srp_top,ca3802e,drop run,,,,,,,,,closure.rst
+part-7,srp_part,ca3802e,signoff,25,0,8.8,,0,,18676,56.3,closure.rst
+top-8,srp_top,ca3802e,routed,36,0,8.7,38,0,,,,closure.rst
+top-8,srp_top,ca3802e,signoff,39,0,8.7,,2432,,41527,72.5,closure.rst
+top-9,srp_top,ca3802e,signoff,39,0,8.7,,188,,41527,72.5,closure.rst

@@ -2,32 +2,32 @@ name,figure,value
 srp_part,bench_agg_latency_cycles,5
 srp_part,bench_agg_latency_spread_cycles,0
 srp_part,bench_sense_bits_per_cycle,63.5
-srp_part,cell_area_um2,3307.2
+srp_part,cell_area_um2,3306.09
 srp_part,core_area_um2,15977.7
 srp_part,die_area_um2,16490.1
-srp_part,excepted_endpoints,304
+srp_part,excepted_endpoints,553
 srp_part,exceptions,8
-srp_part,hold_slack_ns,0.008872
-srp_part,max_delays_ns,1.111
+srp_part,hold_slack_ns,0.008809
+srp_part,max_delays_ns,11.111
 srp_part,period_ns,1.111
-srp_part,power_mw,40.1401
-srp_part,setup_slack_ns,0.03365
-srp_part,synth_cells,13629
-srp_part,timed_endpoints,23478
-srp_part,wire_length_um,152952
+srp_part,power_mw,40.141
+srp_part,setup_slack_ns,0.025206
+srp_part,synth_cells,13630
+srp_part,timed_endpoints,28934
+srp_part,wire_length_um,148904
 srp_top,bench_agg_latency_cycles,5
 srp_top,bench_agg_latency_spread_cycles,0
 srp_top,bench_sense_bits_per_cycle,63.5
-srp_top,cell_area_um2,7130.83
+srp_top,cell_area_um2,6114.53
 srp_top,core_area_um2,115173
 srp_top,die_area_um2,119000
-srp_top,excepted_endpoints,184
+srp_top,excepted_endpoints,514
 srp_top,exceptions,18
-srp_top,hold_slack_ns,0.008569
+srp_top,hold_slack_ns,0.008723
 srp_top,max_delays_ns,11.111
 srp_top,period_ns,1.111
-srp_top,power_mw,224.641
-srp_top,setup_slack_ns,0.028867
-srp_top,synth_cells,31177
-srp_top,timed_endpoints,39716
-srp_top,wire_length_um,922550
+srp_top,power_mw,224.513
+srp_top,setup_slack_ns,0.039284
+srp_top,synth_cells,31021
+srp_top,timed_endpoints,48093
+srp_top,wire_length_um,868945

@@ -4,7 +4,11 @@ The kit's SRAMs have a LEF but no layout, so the stream leaves their cells empty
 partition takes them as their LEF pins, but at the top the partition comes in as a GDS, and its
 SRAM cells are empty there: the supply vias on the SRAMs' M4 stripes then stand alone and break
 the M4 width rule. Drawn here, the pins are in the partition's GDS at both levels, as an SRAM's
-own layout would have them. Only the supply pins are drawn.
+own layout would have them. Only the supply stripes are drawn, and each stops 24 nm short of
+both ends: the kit's SRAM abstracts put every signal pin 24 nm from the end of a supply stripe,
+under the 40 nm that the M4 spacing rule asks once both are layout, and the router's wire on
+the pin makes the pair ours. Shortened, the stripes still take the partition's vias, the first
+of which lies 0.4 um from a stripe's end.
 """
 
 import argparse
@@ -13,6 +17,9 @@ import re
 import sys
 
 import klayout.db as db
+
+# each drawn stripe stops this far short of both of its ends
+END_MARGIN = 0.024
 
 # drawing layers of the kit's metals (platform layer map)
 METALS = {"M1": 19, "M2": 20, "M3": 30, "M4": 40, "M5": 50, "M6": 60, "M7": 70}
@@ -81,6 +88,12 @@ def main():
             for layer, x1, y1, x2, y2 in rects:
                 if layer not in METALS:
                     sys.exit(f"macro pins: {macro} has a pin on {layer}, which has no drawing layer here")
+                if x2 - x1 >= y2 - y1:
+                    x1, x2 = x1 + END_MARGIN, x2 - END_MARGIN
+                else:
+                    y1, y2 = y1 + END_MARGIN, y2 - END_MARGIN
+                if x2 <= x1 or y2 <= y1:
+                    continue
                 index = layout.layer(METALS[layer], 0)
                 cell.shapes(index).insert(db.DBox(x1, y1, x2, y2))
             print(f"macro pins: {len(rects)} pin shapes drawn into {macro}")
