@@ -547,9 +547,12 @@ These inputs are estimates, and so is every figure that rests on them:
   constraints derate them by 10% (0.90 early, 1.10 late) at every corner, so
   every slack through a macro is an estimate, the bank read to the select
   register and the partition's read-modify-write among them.
-- The kit has no layout of the macros, so they stand as empty cells in both GDS
-  files. Their LEF abstracts are the kit's, and the testbench and gate-level
-  runs use the project's own models in ``tb/models``.
+- The kit has no layout of the macros. The banks stand as empty cells in the
+  top's GDS. In the partition's GDS each LLR buffer macro's cell holds its M4
+  supply stripes, drawn from the LEF 24 nm short of each end, so that the
+  partition's supply vias land on metal at both levels; a real SRAM's GDS
+  replaces the cell whole. Their LEF abstracts are the kit's, and the testbench
+  and gate-level runs use the project's own models in ``tb/models``.
 
 Hand-off views
 --------------
