@@ -4,11 +4,11 @@ The kit's SRAMs have a LEF but no layout, so the stream leaves their cells empty
 partition takes them as their LEF pins, but at the top the partition comes in as a GDS, and its
 SRAM cells are empty there: the supply vias on the SRAMs' M4 stripes then stand alone and break
 the M4 width rule. Drawn here, the pins are in the partition's GDS at both levels, as an SRAM's
-own layout would have them. Only the supply stripes are drawn, and each stops 24 nm short of
-both ends: the kit's SRAM abstracts put every signal pin 24 nm from the end of a supply stripe,
-under the 40 nm that the M4 spacing rule asks once both are layout, and the router's wire on
-the pin makes the pair ours. Shortened, the stripes still take the partition's vias, the first
-of which lies 0.4 um from a stripe's end.
+own layout would have them. Sign-off then traces the macro's pins in this layout, so every pin is
+drawn. The supply stripes stop 24 nm short of each end: the kit's SRAM abstracts put every signal
+pin 24 nm from the end of a supply stripe, under the 40 nm that the M4 spacing rule asks once
+both are layout. Shortened, the stripes still take the partition's vias, the first of which lies
+0.4 um from a stripe's end.
 """
 
 import argparse
@@ -18,7 +18,7 @@ import sys
 
 import klayout.db as db
 
-# each drawn stripe stops this far short of both of its ends
+# each drawn supply stripe stops this far short of both of its ends
 END_MARGIN = 0.024
 
 # drawing layers of the kit's metals (platform layer map)
@@ -26,11 +26,7 @@ METALS = {"M1": 19, "M2": 20, "M3": 30, "M4": 40, "M5": 50, "M6": 60, "M7": 70}
 
 
 def lef_pins(path):
-    """{macro: [(layer, x1, y1, x2, y2), ...]} of every supply pin port rectangle, in microns.
-
-    Signal pins are left out: the kit's SRAM abstracts put them 24 nm from a supply stripe, and
-    drawn as layout the pair breaks the M4 spacing rule inside the macro.
-    """
+    """{macro: [(layer, x1, y1, x2, y2, supply), ...]} of every pin port rectangle, in microns."""
     pins = {}
     macro = None
     layer = None
@@ -48,7 +44,7 @@ def lef_pins(path):
                 supply = False
             elif words[0] == "USE" and len(words) > 1 and words[1] in ("POWER", "GROUND"):
                 supply = True
-            elif words[0] == "PORT" and supply:
+            elif words[0] == "PORT":
                 in_pin = True
             elif words[0] == "END" and len(words) > 1 and macro and words[1] != macro:
                 in_pin = False
@@ -61,7 +57,7 @@ def lef_pins(path):
                 numbers = [float(word) for word in re.findall(r"-?\d+\.?\d*", line)]
                 if len(numbers) != 4:
                     sys.exit(f"macro pins: unparsed line in {path}: {line.strip()}")
-                pins[macro].append((layer, *numbers))
+                pins[macro].append((layer, *numbers, supply))
     return pins
 
 
@@ -85,12 +81,12 @@ def main():
                 continue
             if not rects:
                 sys.exit(f"macro pins: no pin shapes for {macro} in {path}")
-            for layer, x1, y1, x2, y2 in rects:
+            for layer, x1, y1, x2, y2, supply in rects:
                 if layer not in METALS:
                     sys.exit(f"macro pins: {macro} has a pin on {layer}, which has no drawing layer here")
-                if x2 - x1 >= y2 - y1:
+                if supply and x2 - x1 >= y2 - y1:
                     x1, x2 = x1 + END_MARGIN, x2 - END_MARGIN
-                else:
+                elif supply:
                     y1, y2 = y1 + END_MARGIN, y2 - END_MARGIN
                 if x2 <= x1 or y2 <= y1:
                     continue
