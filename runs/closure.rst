@@ -90,6 +90,12 @@ their ends brought back 180 M4.W.3 markers at the partition straps that cross wi
 stripe's end. The stripes now stop 24 nm short of each end, 48 nm from the pins, and a DRC run of
 the top on that GDS (``--only drc``, the same 238 windows) passed with no judged marker.
 
+A first clean run on that GDS was stopped after the partition's sign-off, which failed LVS on
+836 open nets (``wd_in[11]`` of an LLR buffer macro "with no placed shape does not reach" its
+driver): once a macro's cell holds shapes, sign-off traces its pins in that layout instead of
+its LEF. Every pin is now drawn, the supply stripes still 24 nm short, and the partition's LVS
+and DRC passed again (``--only lvs,drc``).
+
 Clock tree and hold buffers
 ---------------------------
 
