@@ -161,9 +161,10 @@ runs/runs.csv.
        (Integration, IR drop shares). ``make ir-probes`` compares single
        points with pad points, and the sign-off ir check reads the final grid,
        both in the clean run.
-     - fail in top-5 and top-6. The results of the single-point comparison
-       and the sign-off ir check are taken from the clean run, in the targets
-       table of README.rst.
+     - fail in top-5 and top-6; pass in the clean run clean-1: sign-off read
+       1.26% on VDD and 1.41% on VSS, and the probe read 0.87% and 0.85% with
+       one point a pad and with the pad points alike
+       (runs/clean_signoff.rst).
    * - R11
      - medium
      - LLR pins beside the macro block sent 259 nets through the 10 um strip

@@ -541,8 +541,8 @@ These inputs are estimates, and so is every figure that rests on them:
 - Macro power is taken as 2 mW for each ``fakeram_256x64`` and 3.5 mW for each
   ``fakeram_256x128``, 92 mW for the 40 macros, in the power tables of both
   sign-off configurations. The drop figures rest on it, and so do the power
-  figures of the sign-off runs, 40.1 mW for a partition (part-6) and 224.6 mW
-  at the top (top-6), whose logic share comes from a simulated workload.
+  figures of the sign-off runs, 40.1 mW for a partition and 224.5 mW at the top
+  in the clean run clean-1, whose logic share comes from a simulated workload.
 - The kit gives the macros a typical timing view only, with a 218 ps read. The
   constraints derate them by 10% (0.90 early, 1.10 late) at every corner, so
   every slack through a macro is an estimate, the bank read to the select

@@ -29,3 +29,5 @@ part-7,srp_part,ca3802e,signoff,25,0,8.8,,0,,18676,56.3,closure.rst
 top-8,srp_top,ca3802e,routed,36,0,8.7,38,0,,,,closure.rst
 top-8,srp_top,ca3802e,signoff,39,0,8.7,,2432,,41527,72.5,closure.rst
 top-9,srp_top,ca3802e,signoff,39,0,8.7,,188,,41527,72.5,closure.rst
+clean-1,srp_part,ca3802e,signoff,25,0,8.8,,0,,18676,56.3,clean_signoff.rst
+clean-1,srp_top,ca3802e,signoff,39,0,8.7,,0,,41527,72.5,clean_signoff.rst
