@@ -125,7 +125,13 @@ each of its four damaged views::
 Release
 -------
 
-@RELEASE@
+``signoff run --release`` (the release bars, nothing open) ran on each level in the same clone,
+in its own output folder, and passed::
+
+    SIGNOFF PASS srp_part: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS srp_top: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+
+Release 1.0 is the tag ``v1.0`` on 2a12fbb, the commit that this run built.
 
 Not run or weak
 ---------------
