@@ -7,6 +7,15 @@ This page gives what is seen at the ports and registers of ``srp_top`` and
 a word on a rising edge at which both valid and ready are high. A valid, once
 high, stays high with its data stable until the transfer.
 
+The page covers releases 1.0 and 1.1. Release 1.1 adds a second way for the
+pass scheduler to give up, on a weight that has stopped improving, which the
+host enables with ``STALL_STOP`` (bit 4 of ``PASS_LIMIT``). With ``STALL_STOP``
+clear, release 1.1 behaves exactly as release 1.0, cycle for cycle, on every
+port in functional mode. The only visible difference is the read-back of bit 4
+of ``PASS_LIMIT``. No port, pin, latency or port budget changes. Text that
+starts with "Release 1.1:" or is tagged "(release 1.1)" applies to release 1.1
+only, and the rest applies to both.
+
 Data formats
 ------------
 
@@ -171,6 +180,10 @@ are taken in order and the first that holds gives the code.
      - ``weight >= NBR_THRESHOLD`` and not ``u``
      - neighbor command, wait for the slot to fill, then soft pass ``n``
        with the neighbor page
+   * - 3
+     - stop, given up (stalled) (release 1.1)
+     - ``STALL_STOP``, ``n`` not 0 or ``u``, and ``weight >= last_weight``
+     - codeword closed, partition idle
    * - 1
      - another soft pass
      - otherwise
@@ -188,6 +201,38 @@ is running, or a command is still waiting for ``cmd_ready``) is ignored, gives
 no decision and increments ``STRAY_WEIGHTS[p]``. ``syn_ready`` is high at all
 times except during a core reset. Threshold and limit writes take effect from
 the next decision.
+
+Release 1.1: the scheduler keeps for each partition the last decided weight of
+the open codeword (``last_weight``, 16 bits). Every decided weight loads it,
+whatever its code, and a weight that is ignored (stray) leaves it unchanged. It
+is not visible on the ring and has no reset. The codeword holds a last weight
+exactly when ``n`` is not 0 or ``u`` is set, so no flag exists for it, and the
+first weight of a codeword can never stall. A stall decision closes the
+codeword just as code 3 at the pass limit does. The partition goes idle, and
+``n`` and ``u`` are cleared. ``STALL_STOP`` writes, like threshold and limit
+writes, take effect from the next decision.
+
+The stall row is below the neighbor row because a codeword whose weight rises
+past ``NBR_THRESHOLD`` must still get its neighbor read. After a neighbor read
+the next weight is compared with the weight that ordered it. For example, with
+``STOP_THRESHOLD`` 40, ``NBR_THRESHOLD`` 300 and ``PASS_LIMIT`` 0x0018 (limit 8,
+``STALL_STOP`` set), the weights of one codeword get these codes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Weights
+     - Codes
+     - Reason of the last code
+   * - 250, 320, 330
+     - 1, 2, 3
+     - 330 is not below 320, the weight that ordered the neighbor read
+   * - 250, 200, 200
+     - 1, 1, 3
+     - 200 is not below the last weight, 200
+
+The stop decision stays one cycle from the registered weight to the registered
+decision in release 1.1.
 
 Fill port
 ~~~~~~~~~
@@ -445,7 +490,9 @@ Registers
 
 Registers are 16 bits. Configuration registers have no reset: they keep their
 values through core and ring resets, and the host must write them after power
-up. Unmapped addresses read 0 and ignore writes.
+up. Unmapped addresses read 0 and ignore writes. Bits 15:4 of ``PASS_LIMIT``
+(bits 15:5 in release 1.1) read 0 and ignore writes, so a write of 0xFFF9 reads
+back as 0x0009 in release 1.0 and as 0x0019 in release 1.1.
 
 Node 0 (top)
 ~~~~~~~~~~~~
@@ -470,9 +517,11 @@ Node 0 (top)
      - weight at or above which a neighbor read is ordered
    * - 0x002
      - ``PASS_LIMIT``
-     - RW, bits 3:0
+     - RW, bits 3:0; bits 4:0 (release 1.1)
      - none
-     - soft passes allowed per codeword; values above 8 act as 8
+     - bits 3:0 soft passes allowed per codeword; values above 8 act as 8.
+       Bit 4 ``STALL_STOP`` (release 1.1), set to give up on a stalled weight
+       (see Decisions)
    * - 0x004 + p
      - ``STRAY_WEIGHTS[p]``
      - RO
@@ -590,3 +639,58 @@ Chains do not mix clocks.
      - that chain's
 
 In the RTL the scan outputs are tied low. Chains are stitched in the layout.
+The chain lengths below are flip-flops per chain. Those of release 1.0 are
+counted in the release 1.0 layouts.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Chain
+     - Release 1.0
+     - Release 1.1
+   * - ``srp_part``
+     - 0
+     - 1775
+     - 1775
+   * - ``srp_part``
+     - 1
+     - 1776
+     - 1776
+   * - ``srp_part``
+     - 2
+     - 1776
+     - 1776
+   * - ``srp_part``
+     - 3
+     - 83
+     - 83
+   * - ``srp_top``
+     - 0
+     - 2751
+     - 2773
+   * - ``srp_top``
+     - 1
+     - 2751
+     - 2773
+   * - ``srp_top``
+     - 2
+     - 2752
+     - 2773
+   * - ``srp_top``
+     - 3
+     - 106
+     - 106
+   * - ``srp_top``
+     - ``4 + 4p + k``
+     - as chain ``k`` of ``srp_part``
+     - as chain ``k`` of ``srp_part``
+
+Release 1.1: the partitions are unchanged. The top gains 65 flip-flops on
+``clk``, the four 16-bit ``last_weight`` registers and the ``STALL_STOP`` bit.
+They are stitched into the top's chains 0 to 2 near the east edge, 22, 22 and 21
+of them, so the three chains stay balanced at 2773. Chain 3 and the partitions'
+chains ``4 + 4p + k`` are unchanged. Because the top's chains 0 to 2 are longer,
+the release 1.0 test patterns do not apply to release 1.1, and its patterns are
+generated again. The statement that release 1.1 changes nothing at the ports
+with ``STALL_STOP`` clear holds in functional mode only.

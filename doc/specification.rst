@@ -220,6 +220,16 @@ because each side of the syndrome interface has only 356 ps (see Budgets). The
 commands leave at the west edge, so a decision reaches them through a register
 in the spine and an output register at the west edge, two cycles later.
 
+Release 1.1 adds a stall give-up. In release 1.0 a codeword whose weight stops
+improving still takes soft passes up to ``PASS_LIMIT``, and each of them holds
+both channels of the partition for a 512-cycle pass (about 570 ns) and the
+decoder for an iteration. With ``STALL_STOP`` set, the scheduler closes the
+codeword with code 3 as soon as a weight is no lower than the weight it decided
+last for the same codeword. For this it keeps a 16-bit ``last_weight`` for each
+partition beside the weight register at the east edge. The row sits below the
+neighbor read, so a rising weight still gets its neighbor page first. With
+``STALL_STOP`` clear the scheduler behaves as in release 1.0.
+
 Register ring
 ~~~~~~~~~~~~~
 
@@ -614,7 +624,9 @@ with two 16-bit thresholds, compares the pass count with the limit and selects
 the code in fixed order. The thresholds and the pass count come from registers
 in the spine's middle, about 170 um away. Two compares and a select fit well
 within 1,078 ps, so no multicycle path is needed. The thresholds are timed as
-ordinary single-cycle paths.
+ordinary single-cycle paths. Release 1.1 adds a third 16-bit compare, of the
+weight with ``last_weight``. The two registers sit side by side, so the
+decision still takes one cycle.
 
 Power
 -----
