@@ -9,6 +9,7 @@ SIGNOFF_JOBS ?= 8
 
 include flow/srp_part/flow.mk
 include flow/srp_top/flow.mk
+include flow/srp_top_eco/flow.mk
 include scripts/checks.mk
 
 .PHONY: ci ci-function ci-layout ci-early ci-floorplan bench

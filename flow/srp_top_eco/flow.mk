@@ -1,0 +1,78 @@
+# Release 1.1 of srp_top as an ECO on the 1.0 top's final database
+
+ECO_WORK ?= $(PROJECT_ROOT)/build/srp_top_eco
+ECO_SRC ?= $(ECO_WORK)/src
+ECO_RESULTS = $(ECO_WORK)/results/asap7/srp_top/base
+ECO_REPORTS = $(ECO_WORK)/reports/asap7/srp_top/base
+ECO_LOGS = $(ECO_WORK)/logs/asap7/srp_top/base
+
+ECO_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile -f $(PROJECT_ROOT)/tools/tools.mk \
+  DESIGN_CONFIG=$(PROJECT_ROOT)/flow/srp_top_eco/config.mk FLOW_HOME=$(FLOW_HOME) \
+  PROJECT_ROOT=$(PROJECT_ROOT) WORK_HOME=$(ECO_WORK) ECO_SRC=$(ECO_SRC) \
+  -o $(ECO_RESULTS)/1_2_yosys.v -o $(ECO_RESULTS)/1_2_yosys.sdc
+
+.PHONY: eco-src srp_top_eco-synth
+
+# the 1.0 RTL, model and testbench with the release 1.1 patches applied
+eco-src:
+	rm -rf $(ECO_WORK)/src && mkdir -p $(ECO_WORK)/src
+	cp -r rtl model tb $(ECO_WORK)/src/
+	for patch in eco/*.patch; do patch -p1 -s -d $(ECO_WORK)/src < $$patch || exit 1; done
+
+# the patched RTL, synthesized with the 1.0 settings
+srp_top_eco-synth:
+	$(ECO_FLOW) synth-netlist
+
+include $(PROJECT_ROOT)/tools/eco.mk
+
+# the cones of the changed and new registers, from the patched netlist
+ECO_LEFS = $(addprefix $(FLOW_HOME)/platforms/asap7/lef/, asap7sc7p5t_28_L_1x_220121a.lef \
+  asap7sc7p5t_28_R_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef fakeram_256x128.lef) \
+  $(PROJECT_ROOT)/build/srp_part/views/srp_part.lef
+
+.PHONY: srp_top_eco-cones
+srp_top_eco-cones: srp_top_eco-diff
+	python3 flow/srp_top_eco/eco_netlist.py --old $(TOP_RESULTS)/1_2_yosys.v --new $(ECO_RESULTS)/1_2_yosys.v \
+	  --lef $(ECO_LEFS) --changed $(ECO_WORK)/eco/changed_registers.txt \
+	  --tcl $(ECO_WORK)/eco/cones.tcl --summary $(ECO_WORK)/eco/cones.json
+
+# Where the cones go: in the spine beside the codeword registers (pass count, neighbor flag,
+# limit and accept flags), with nothing east of the partitions' west edge pulling them. Beside
+# the weight registers in the channel between the east partitions, as first planned (an east
+# edge beyond the die, home register weight[0]), the routed ECO missed setup by 115 ps.
+# ECO_HOME_REGISTER is read by the flow's own make once more, hence the doubled dollar.
+ECO_CONE_EAST_EDGE ?= 236
+ECO_HOME_REGISTER ?= pass_count\[0\]$$$$_DFFE_PP_
+ECO_LAYER_ADJUSTMENT ?= 0
+ECO_CONES ?= $(ECO_WORK)/eco/cones.tcl
+ECO_PLACED_SETUP_MARGIN ?= 30
+
+# the ECO on a copy of the 1.0 final database, to the routed database with its fillers
+.PHONY: srp_top_eco-route
+srp_top_eco-route:
+	mkdir -p $(ECO_RESULTS) $(ECO_REPORTS) $(ECO_LOGS)
+	cp $(TOP_RESULTS)/6_final.odb $(ECO_RESULTS)/6_0_start.odb
+	cp $(TOP_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_0_start.sdc
+	$(ECO_FLOW) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/srp_top_eco/eco.tcl RUN_LOG_NAME_STEM=6_0_eco \
+	  TOP_ECO=$(PROJECT_ROOT)/flow/srp_top_eco ECO_CONES=$(ECO_CONES) \
+	  ECO_REMOVED=$(ECO_REPORTS)/eco_removed.txt ECO_CONE_EAST_EDGE=$(ECO_CONE_EAST_EDGE) ECO_HOME_REGISTER='$(ECO_HOME_REGISTER)' ECO_TOOL_TCL=$(PROJECT_ROOT)/tools/eco_route.tcl ECO_LAYER_ADJUSTMENT=$(ECO_LAYER_ADJUSTMENT) ECO_PLACED_SETUP_MARGIN=$(ECO_PLACED_SETUP_MARGIN)
+
+# fill, final report, GDS with the partitions' layout, DEF and netlist, as for 1.0
+.PHONY: srp_top_eco-final srp_top_eco-frozen check-eco-frozen
+srp_top_eco-final:
+	cd $(ECO_RESULTS) && rm -f 6_1_* 6_final.* 6_report*
+	$(ECO_FLOW) do-finish
+	$(ECO_FLOW) do-gds
+	DEF_ODB=$(ECO_RESULTS)/6_final.odb DEF_FILE=$(ECO_RESULTS)/6_final.def \
+	  $(OPENROAD_EXE) -exit -no_init $(PROJECT_ROOT)/flow/common/write_def.tcl > $(ECO_LOGS)/6_9_def.log 2>&1
+	NETLIST_ODB=$(ECO_RESULTS)/6_final.odb NETLIST_FILE=$(ECO_RESULTS)/6_final.v \
+	  $(OPENROAD_EXE) -exit -no_init $(PROJECT_ROOT)/flow/common/write_netlist.tcl > $(ECO_LOGS)/6_9_netlist.log 2>&1
+
+# the [frozen] except list of the ECO's sign-off configuration, from the gates that it removed
+srp_top_eco-frozen:
+	python3 flow/srp_top_eco/frozen_except.py $(ECO_REPORTS)/eco_removed.txt signoff/srp_top_eco.frozen.toml
+
+check-eco-frozen:
+	python3 flow/srp_top_eco/frozen_except.py $(ECO_REPORTS)/eco_removed.txt $(ECO_WORK)/eco/frozen.toml
+	diff -q signoff/srp_top_eco.frozen.toml $(ECO_WORK)/eco/frozen.toml \
+	  || { echo "check-eco-frozen: the committed except list differs from the ECO's removed gates"; exit 1; }
