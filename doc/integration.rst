@@ -558,12 +558,13 @@ Hand-off views
 --------------
 
 ``make handoff`` writes the views of both levels from their final databases
-into ``build/handoff/srp_part`` and ``build/handoff/srp_top``, and the latency
+into ``build/handoff/srp_part`` and ``build/handoff/srp_top``, the release 1.1
+top's into ``build/handoff/srp_top_1.1`` (see Release 1.1), and the latency
 record (doc/latency.rst) and ``SHA256SUMS`` of every file into
 ``build/handoff``. It lays out nothing itself, so ``make signoff``, or the
-layout stages that it runs, must have built both levels first. The partition's
-views are written first, because the top's are timed with them. No run of it is
-recorded in runs/.
+layout stages that it runs, must have built both levels and the ECO first. The
+partition's views are written first, because the top's are timed with them. No
+run of it is recorded in runs/.
 
 .. list-table::
    :header-rows: 1
@@ -594,7 +595,10 @@ recorded in runs/.
      - ``srp_top_pin_order.txt``, by edge
    * - Port budgets
      - ``srp_part_budgets.txt``
-     -
+     - ``srp_top_budgets.txt``
+   * - Reference arrivals
+     - ``srp_part_func_references.txt``, ``srp_part_shift_references.txt``
+     - ``srp_top_func_references.txt``, ``srp_top_shift_references.txt``
 
 Each abstract gives the pins, the obstructions of each layer and the supply
 pins. The netlists leave out the tap cells, which carry no signal.
@@ -618,7 +622,10 @@ pin and the files read no other file. The partition's pin order lists each pin
 with its direction, layer, edge and offset as placed in R0 and in MY, and the
 top's lists the pins edge by edge. The budget table gives each port group's
 clock, outside and inside share and least outside delay, read from the written
-functional SDC. The latency record gives the aggressor read (five core cycles
+functional SDC. The port delays count from the clock at a reference register,
+the one that the layout's tree reaches nearest the mean arrival, and the
+reference files give that register of each clock with its early, late and mean
+arrival at SS. The latency record gives the aggressor read (five core cycles
 for every bank and placement), the stop decision (one core cycle), the ring
 (11 ring cycles) and the core reset's distribution (five core cycles).
 
@@ -628,5 +635,82 @@ the SPEF and each mode's SDC, and the GDS by KLayout against the abstract. It
 also holds the corners' clock to output in order and the files to their
 checksums, and it fails on a missing, empty or unreadable view.
 ``make handoff-check-cases`` shows it failing on four damaged copies of the
-partition's views: a cut LEF, a Liberty view without one pin, a cut GDS and an
-empty SPEF.
+partition's views (a cut LEF, a Liberty view without one pin, a cut GDS and an
+empty SPEF) and on a cut LEF of the release 1.1 top.
+
+Release 1.1
+-----------
+
+Release 1.1 adds the stall give-up of the pass scheduler (Interface,
+Decisions). It is made as an ECO on the release 1.0 top's final layout, and the
+partitions are those of release 1.0, layout and views alike. For the chip the
+changes are these:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 1.0
+     - Release 1.1
+   * - ``PASS_LIMIT`` (node 0, 0x002)
+     - bits 3:0
+     - bits 4:0, bit 4 ``STALL_STOP``
+   * - ``PASS_LIMIT`` after a write of 0xFFF9
+     - reads 0x0009
+     - reads 0x0019
+   * - Top's scan chains 0, 1 and 2
+     - 2751, 2751 and 2752 flip-flops
+     - 2773 flip-flops each
+   * - Test patterns
+     - release 1.0
+     - generated again for release 1.1
+
+``STALL_STOP`` has no reset, like the other configuration bits, so the host
+writes it with ``PASS_LIMIT`` after power-up. With it clear the block behaves as
+release 1.0, cycle for cycle, in functional mode. A host written for release
+1.0 keeps that behavior as long as it writes bit 4 as 0, and one that checks its
+writes by reading them back must expect bit 4. The top's chain 3 and the
+partitions' chains keep their lengths, but the release 1.0 patterns shift
+through chains 0 to 2 too, so they cannot be used on release 1.1.
+
+No pin, port, latency or port budget changes. The top keeps its outline and
+every pin, and the constraints are the same files. ``make handoff-check-ports``
+compares the release 1.1 top's hand-off with release 1.0's: the pins of the
+abstract with their shapes, the pin order, the budget table and every port
+delay of both modes must be the same, and the clock must reach the reference
+register of each clock within 1 ps of its release 1.0 arrival, which is the
+resolution of the budgets. A different register may serve as the reference,
+since each layout takes the one nearest its own mean. On the ECO layout of
+commit fa9056a every pin, the pin order, the budgets and the port delays agree,
+but the core clock reaches its reference 2.1 ps later than in release 1.0 at
+SS (490.6 against 488.5 ps), so the check fails there and the claim is open
+for ``clk``. ``ring_clk`` moved 0.5 ps.
+
+The views for a release 1.1 chip are these:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Views
+     - Release
+     - Folder
+   * - The top's GDS, abstract, Liberty, netlist, SPEF, SDC, pin order, budgets
+       and reference arrivals, written from the ECO's final layout
+     - 1.1
+     - ``build/handoff/srp_top_1.1``
+   * - The partition's views
+     - 1.0
+     - ``build/handoff/srp_part``
+   * - The latency record
+     - 1.0, which still holds
+     - ``build/handoff``
+
+The file names in ``build/handoff/srp_top_1.1`` are those of release 1.0, and
+the cell is ``srp_top`` in both, so a chip takes one folder or the other and
+never both. The top's GDS of release 1.1 holds the release 1.0 partition
+layout, as the ECO leaves the partitions alone. The release 1.0 top's views stay
+in ``build/handoff/srp_top`` for chips that keep release 1.0.
+``make handoff-check`` reads the release 1.1 top's views back with the same
+checks as the release 1.0 top's, and the cases of ``make handoff-check-cases``
+also show ``make handoff-check-ports`` failing on a copy with one pin moved in
+the abstract, one in the pin order, a changed budget and a changed port delay.
