@@ -43,6 +43,7 @@ ci-checks: srp_part-ci
 ci: ci-function ci-layout ci-checks
 
 include scripts/timing.mk
+include scripts/checks_eco.mk
 
 # Every level from a clean checkout to GDS, the sign-off command on each, then the project's own
 # checks on the final layouts. A level with open items ends SIGNOFF OPEN and the run goes on.

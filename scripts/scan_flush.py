@@ -191,6 +191,55 @@ def trace(design, chain, in_port, out_port):
         net = nets[0]
 
 
+def expected_lengths(path, release, top, count):
+    """Flops on each chain of one level in one release, from the chain length table."""
+    tables = []
+    with open(path) as handle:
+        for line in handle:
+            if line.strip().startswith(".. list-table::"):
+                tables.append([])
+                continue
+            row = re.match(r"\s*\* - (.*)$", line)
+            cell = re.match(r"\s+- (.*)$", line)
+            if row and tables:
+                tables[-1].append([row.group(1)])
+            elif cell and tables and tables[-1]:
+                tables[-1][-1].append(cell.group(1))
+    tables = [[[c.replace("``", "").strip() for c in r] for r in t] for t in tables]
+    table = next((t for t in tables if t and t[0][:2] == ["Level", "Chain"] and release in t[0]), None)
+    if table is None:
+        fail(f"no chain length table with a column '{release}' in {path}")
+    column = table[0].index(release)
+    levels = {}
+    for row in table[1:]:
+        if len(row) != len(table[0]):
+            fail(f"chain length table row '{' | '.join(row)}' has {len(row)} cells")
+        levels.setdefault(row[0], []).append((row[1], row[column]))
+
+    def lengths_of(level, chains):
+        if level not in levels:
+            fail(f"no rows for {level} in the chain length table")
+        lengths = {}
+        for chain, value in levels[level]:
+            if re.fullmatch(r"\d+", chain) and re.fullmatch(r"\d+", value):
+                lengths[int(chain)] = int(value)
+                continue
+            spread = re.fullmatch(r"(\d+) \+ (\d+)p \+ k", chain)
+            inner = re.fullmatch(r"as chain k of (\w+)", value)
+            if not spread or not inner:
+                fail(f"unparsed chain length row '{chain} | {value}' of {level}")
+            base, stride = int(spread.group(1)), int(spread.group(2))
+            inner_lengths = lengths_of(inner.group(1), stride)
+            for chain in range(base, chains):
+                lengths[chain] = inner_lengths[(chain - base) % stride]
+        missing = [k for k in range(chains) if k not in lengths]
+        if missing:
+            fail(f"no length for chains {missing} of {level} in the chain length table")
+        return lengths
+
+    return lengths_of(top, count)
+
+
 def harness(top, module, chains):
     width = len(chains)
     lines = ["`timescale 1ns/1ps", "module scan_flush_tb;", "",
@@ -260,11 +309,15 @@ def main():
     parser.add_argument("--ring-chains", default="3", help="chains on ring_clk, the rest on clk")
     parser.add_argument("--work", required=True)
     parser.add_argument("--simulate", default=os.environ.get("SIMULATE", ""))
+    parser.add_argument("--lengths", help="document with the chain length table")
+    parser.add_argument("--release", help="column of the chain length table")
     arguments = parser.parse_args()
 
     for path in arguments.netlist + arguments.liberty + arguments.model + arguments.kit_model:
         if not os.path.isfile(path):
             fail(f"missing input {path}")
+    if arguments.lengths and (not arguments.release or not os.path.isfile(arguments.lengths)):
+        fail(f"chain lengths need a document and a release, got {arguments.lengths} and {arguments.release}")
     if not arguments.netlist:
         fail("no netlist given")
 
@@ -283,6 +336,10 @@ def main():
         fail(f"{arguments.top} has no scan_in or scan_out bus")
     count = len(module.bits("scan_in"))
     ring_chains = {int(c) for c in arguments.ring_chains.split(",") if c}
+    expected = {}
+    if arguments.lengths:
+        expected = expected_lengths(arguments.lengths, arguments.release, arguments.top, count)
+        print(f"chain lengths expected from {arguments.release} of {arguments.lengths}")
     expected_clocks = {k: "ring_clk" if k in ring_chains else "clk" for k in range(count)}
 
     # structure
@@ -374,6 +431,9 @@ def main():
                 note = f"{mismatches} of {compared} bits wrong, first at cycle {first}"
             else:
                 note = f"{compared} bits shifted through"
+        if expected and chain["length"] != expected[k]:
+            verdict = "FAIL"
+            note += f", {expected[k]} flops expected"
         failed |= verdict == "FAIL"
         print(f"chain {k:2d}: length {chain['length']:5d}, inversions {chain['inversions']:5d} "
               f"({chain['buffers']} buffers and inverters between flops), clock {clocks}, "
