@@ -14,12 +14,16 @@ include scripts/checks.mk
 
 .PHONY: ci ci-function ci-layout ci-early ci-floorplan bench
 
-# function: lock, design and bench of both levels; coverage and mutants of the whole RTL at the top
+# function: lock, design and bench of both levels; coverage and mutants of the whole RTL at the top,
+# for release 1.0 and for release 1.1 (the patched copy)
 ci-function:
 	$(SIGNOFF) run signoff/srp_top.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants \
 	  --out build/signoff_ci/srp_top_function
 	$(SIGNOFF) run signoff/srp_part.toml -j $(SIGNOFF_JOBS) --only lock,design,bench \
 	  --out build/signoff_ci/srp_part_function
+	$(MAKE) eco-src
+	$(SIGNOFF) run signoff/srp_top_eco.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants \
+	  --out build/signoff_ci/srp_top_eco_function
 
 bench:
 	$(SIGNOFF) run signoff/srp_top.toml -j $(SIGNOFF_JOBS) --only design,bench \
@@ -45,8 +49,8 @@ ci: ci-function ci-layout ci-checks
 include scripts/timing.mk
 include scripts/checks_eco.mk
 
-# Every level from a clean checkout to GDS, the sign-off command on each, then the project's own
-# checks on the final layouts. A level with open items ends SIGNOFF OPEN and the run goes on.
+# Every level from a clean checkout to GDS, the release 1.1 ECO on the 1.0 top, the sign-off
+# command on each of the three, then the project's own checks on the final layouts. A level with open items ends SIGNOFF OPEN and the run goes on.
 FINAL_CHECKS = CHECK_STAGE=6_final
 
 .PHONY: signoff own-checks handoff
@@ -61,10 +65,13 @@ signoff:
 	$(MAKE) srp_top-synth
 	$(MAKE) srp_top-final
 	$(SIGNOFF) run signoff/srp_top.toml -j $(SIGNOFF_JOBS) || touch $(SIGNOFF_STATUS)/srp_top.failed
+	$(MAKE) srp_top_eco
+	$(SIGNOFF) run signoff/srp_top_eco.toml -j $(SIGNOFF_JOBS) || touch $(SIGNOFF_STATUS)/srp_top_eco.failed
 	$(MAKE) own-checks || touch $(SIGNOFF_STATUS)/own-checks.failed
+	$(MAKE) own-checks-eco || touch $(SIGNOFF_STATUS)/own-checks-eco.failed
 	@if ls $(SIGNOFF_STATUS)/*.failed > /dev/null 2>&1; then \
 	  echo "signoff: failed: $$(cd $(SIGNOFF_STATUS) && ls *.failed | sed 's/.failed//' | tr '\n' ' ')"; exit 1; fi
-	@echo "signoff: both levels and the own checks passed"
+	@echo "signoff: both levels, the release 1.1 ECO and the own checks passed"
 
 # The own checks on the final layouts; with -k every one runs, and any that fails fails the target.
 OWN_CHECKS = check-scan-srp_part check-scan-srp_top check-slvt-srp_part check-slvt-srp_top \

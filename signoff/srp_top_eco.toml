@@ -9,7 +9,7 @@ def = "build/srp_top_eco/results/asap7/srp_top/base/6_final.def"
 gds = "build/srp_top_eco/results/asap7/srp_top/base/6_final.gds"
 
 # What the ECO may change of the 1.0 layout. The cells that it removed are listed, with their
-# reason, in srp_top_eco.frozen.toml, which the ECO writes.
+# reason, in srp_top_eco.frozen.toml, which the ECO writes. Cells that it adds need no entry.
 [frozen]
 start = "build/srp_top/results/asap7/srp_top/base/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement"]

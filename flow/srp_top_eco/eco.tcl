@@ -32,8 +32,10 @@ foreach inst [$block getInsts] {
 eco_open
 source $::env(TOP_ECO)/eco_edits.tcl
 
-# Only new cells move: the 1.0 cells are locked around the legalizer and get their status back.
-proc legalize_new {} {
+# Only new cells move: the 1.0 cells are locked around each step that legalizes, and get their
+# status back after it. The router's repair on extracted parasitics nudged nine of them by a
+# site when they were free.
+proc hold_start_cells {script} {
   global start_cells
   set block [ord::get_db_block]
   foreach inst [$block getInsts] {
@@ -41,13 +43,16 @@ proc legalize_new {} {
       $inst setPlacementStatus LOCKED
     }
   }
-  detailed_placement
+  uplevel #0 $script
   foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[dict exists $start_cells $name]} {
       $inst setPlacementStatus [dict get $start_cells $name]
     }
   }
+}
+proc legalize_new {} {
+  hold_start_cells detailed_placement
 }
 legalize_new
 
@@ -91,7 +96,7 @@ write_stage 6_0_repaired
 
 eco_route
 write_stage 6_0_routed
-eco_repair
+hold_start_cells eco_repair
 write_stage 6_0_timed
 
 foreach inst [$block getInsts] {

@@ -11,7 +11,17 @@ ECO_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile -f $(PROJECT_RO
   PROJECT_ROOT=$(PROJECT_ROOT) WORK_HOME=$(ECO_WORK) ECO_SRC=$(ECO_SRC) \
   -o $(ECO_RESULTS)/1_2_yosys.v -o $(ECO_RESULTS)/1_2_yosys.sdc
 
-.PHONY: eco-src srp_top_eco-synth
+.PHONY: eco-src srp_top_eco-synth srp_top_eco
+
+# the whole ECO: patched sources, synthesis, the changed registers and their cones, the edits,
+# routing and repair, the final views, and the except list checked against the committed one
+srp_top_eco:
+	$(MAKE) eco-src
+	$(MAKE) srp_top_eco-synth
+	$(MAKE) srp_top_eco-cones
+	$(MAKE) srp_top_eco-route
+	$(MAKE) srp_top_eco-final
+	$(MAKE) check-eco-frozen
 
 # the 1.0 RTL, model and testbench with the release 1.1 patches applied
 eco-src:
