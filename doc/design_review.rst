@@ -8,7 +8,8 @@ design's own hazards. Each row gives a case that failed, its severity, how the
 plan (now the Specification) was changed, and the test or run that covers the
 fix with its result. Rows S1 to S4 come from a second review of the changed
 plan. Rows L1 to L4 are faults that the layout runs and the testbench showed
-later, with the change that each led to.
+later, with the change that each led to. Rows E1 to E5 come from the review
+of release 1.1's change plan (the stall give-up).
 
 Tests are named as the testbench runs them (``+test=NAME``, see
 tb/README.rst). Every bench run passes on the RTL of ca3802e, and on the
@@ -314,6 +315,65 @@ runs/runs.csv.
        ``commit_search`` catches 98 at every ring clock phase tried. The
        sign-off mutant report still lists 15 as a survivor, because its bench
        may judge only the ports.
+   * - E1
+     - high
+     - Release 1.1 (Change 1): every free site of the 1.0 top held a filler,
+       so the ECO's cells could not be placed without moving cells that the
+       frozen table holds, and routing once before repair left the repair's
+       buffers unrouted.
+     - The ECO removes the fillers first (127,247) and lays them again after
+       routing. Slew, load, fanout and setup are repaired on the new cells at
+       placement, the changed nets are routed, and the repair on extracted
+       parasitics routes its own cells before fill.
+     - The ECO configuration's frozen, routing, parasitics and slack checks,
+       and the figures cells_added, cells_removed, cells_moved and
+       nets_rerouted against their goals (runs/eco_release_1_1.rst).
+     - see the clean run in README.rst
+   * - E2
+     - medium
+     - With the stall row above the neighbor row, STOP 40, NBR 300, limit 8
+       with ``STALL_STOP``, weights 250 then 320 gave code 3 where 1.0 gives
+       2.
+     - The stall row sits below the neighbor row (Interface, Decisions).
+     - ``+test=stall``: both example sequences (250, 320, 330 give 1, 2, 3;
+       250, 200, 200 give 1, 1, 3), each code checked by value and against the
+       model; tests/cases/eco_stall_above_neighbor.patch fails that run.
+     - pass
+   * - E3
+     - medium
+     - Hung on the weight registers' own leaf, the new flops would make the
+       syndrome port registers' clock later and eat the decision outputs'
+       slack.
+     - Each partition's new flops get a leaf buffer of their own on the
+       parent of a 1.0 leaf, so no 1.0 leaf gains a load. The cones sit in
+       the spine (the east channel could not take them, see
+       runs/eco_release_1_1.rst), so the leaf copied is the pass count's,
+       not the weight registers'.
+     - ``make compare-eco-clocks`` (syndrome and decision registers' arrival
+       and skew, decision outputs' slack, 1.0 beside 1.1) and the clock check
+       in ``make own-checks-eco``.
+     - pass, with less margin: see the clean run in README.rst
+   * - E4
+     - low
+     - The chain that takes the new flops grows, so 1.0 test patterns fail in
+       shift mode.
+     - The claim of no change at the ports is limited to functional mode. The
+       65 flops go to chains 0 to 2 as 22, 22 and 21, which gives 2773 flops
+       on each (Interface, Scan).
+     - Scan flush through every chain of the ECO top, each chain's length
+       compared with Interface, Scan (``make own-checks-eco``).
+     - pass
+   * - E5
+     - low
+     - Loading ``last_weight`` only on decisions that keep the codeword open
+       changes nothing at any port, so its mutant survives, and the read-back
+       of 0xFFF9 as 0x0009 fails once bit 4 exists.
+     - ``last_weight`` loads on every decided weight, from the local weight
+       register and accept flag. The register run reads 0x0019.
+     - ``+test=registers``; the ECO configuration's mutant check; the planted
+       faults of eco/README.rst.
+     - the register run and the mutant check pass. The E5 fault itself is
+       still caught by no run, since no port shows it (eco/README.rst).
 
 The bench's mutants and its known weak catches are described in
 tb/README.rst.

@@ -31,3 +31,12 @@ top-8,srp_top,ca3802e,signoff,39,0,8.7,,2432,,41527,72.5,closure.rst
 top-9,srp_top,ca3802e,signoff,39,0,8.7,,188,,41527,72.5,closure.rst
 clean-1,srp_part,ca3802e,signoff,25,0,8.8,,0,,18676,56.3,clean_signoff.rst
 clean-1,srp_top,ca3802e,signoff,39,0,8.7,,0,,41527,72.5,clean_signoff.rst
+eco-1,srp_top_eco,da6b765,routed,-1094,,,806,,,,,eco_release_1_1.rst
+eco-2,srp_top_eco,da6b765,routed,-546,,,1115,,,,,eco_release_1_1.rst
+eco-3,srp_top_eco,da6b765,routed,-699,,8.7,56,,,,,eco_release_1_1.rst
+eco-4,srp_top_eco,da6b765,routed,-115,,8.7,40,,,,,eco_release_1_1.rst
+eco-5,srp_top_eco,da6b765,routed,6.0,0,8.7,80,,,,,eco_release_1_1.rst
+eco-6,srp_top_eco,da6b765,routed,-36,,-1.2,,,,,,eco_release_1_1.rst
+eco-7,srp_top_eco,da6b765,routed,5.8,0,8.7,,,,,,eco_release_1_1.rst
+eco-8,srp_top_eco,da6b765,routed,-10.4,,-1.0,,,,,,eco_release_1_1.rst
+eco-9,srp_top_eco,da6b765,routed,-38.7,,1.5,,,,,,eco_release_1_1.rst

@@ -15,6 +15,27 @@ start = "build/srp_top/results/asap7/srp_top/base/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement"]
 reason = "release 1.1 (Interface, Decisions): eco_cell_* are the copied cones of the changed and new registers; *last_weight* and u_regs.stall_stop* are the new registers, scan flops from the start; eco_clock_leaf_* are their clock leaf buffers, one a partition; FILLER_* were removed to make room and laid again after routing; the removed 1.0 gates are the old cones of the changed registers, which drive nothing once the D pins take the new cones"
 
+# Size of the change. The copied cones hold 789 cells and the change adds 65 flops and 4 clock
+# leaves, and the repairs were allowed half as many cells again as the cones; the old cones
+# hold 171 gates; no 1.0 cell may move. Nets rerouted allow the 1,362 nets that the change
+# touches, and as many again for the neighbours that the router moves to make way, with a
+# fifth on top. These bounds were set after the first sign-off run of the ECO, from these sizes.
+[[goal]]
+figure = "cells_added"
+max = 1300
+
+[[goal]]
+figure = "cells_removed"
+max = 171
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 3300
+
 [[mode]]
 name = "func"
 sdc = ["constraints/srp_top_func.sdc"]
