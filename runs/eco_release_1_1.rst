@@ -100,6 +100,25 @@ own, a copy of the pass count's leaf on that leaf's parent, so that no 1.0 leaf 
 untouched, but the new flops are matched to the spine's leaf rather than to the weight
 registers' one.
 
+Sign-off of eco-7
+-----------------
+
+A whole sign-off run of the ECO configuration on the layout of eco-7 (the run that wrote its row
+of runs/signoff.csv) passed 27 checks: setup +9.1 ps and hold +8.7 ps, DRC and LVS, equivalence
+of the final netlist with the resynthesized patched RTL, the bench and gate-level runs, coverage
+and the mutants. The frozen check stayed open on the five moved cells, and the goal on cells
+moved failed on them (both in signoff/pending). Its levels check failed only because the
+partition's GDS in that build folder had not been judged by a partition run of its own. The
+frozen figures were: 1,189 cells added, 171 removed, 0 resized, 5 moved and 3,031 nets
+rerouted. The figures of record are the clean run's (README.rst).
+
+.. figure:: eco_channel.png
+
+   The channel between the east partitions and the spine (x 100 to 340 um, y 130 to 220 um) of
+   the ECO of eco-7, drawn from its DEF by ``make srp_top_eco-picture``. The cones sit in the
+   spine below and between the bank columns, the weight and decision registers at the east end
+   of the channel.
+
 What is not checked here
 ------------------------
 

@@ -86,3 +86,10 @@ check-eco-frozen:
 	python3 flow/srp_top_eco/frozen_except.py $(ECO_REPORTS)/eco_removed.txt $(ECO_WORK)/eco/frozen.toml
 	diff -q signoff/srp_top_eco.frozen.toml $(ECO_WORK)/eco/frozen.toml \
 	  || { echo "check-eco-frozen: the committed except list differs from the ECO's removed gates"; exit 1; }
+
+# picture of the ECO's cells in the routed top
+.PHONY: srp_top_eco-picture
+srp_top_eco-picture:
+	DEF=$(ECO_RESULTS)/6_final.def IMAGE=$(ECO_REPORTS)/eco_cells.png \
+	  PART_LEF=$(PROJECT_ROOT)/build/srp_part/views/srp_part.lef QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD_PICTURE_EXE) -exit -no_init $(PROJECT_ROOT)/flow/srp_top_eco/picture.tcl
