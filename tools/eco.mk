@@ -12,7 +12,7 @@ eco_comma := ,
 
 .PHONY: srp_top_eco-diff
 srp_top_eco-diff:
-	rm -rf $(ECO_DIFF_DIR) && mkdir -p $(ECO_DIFF_DIR)/in
+	rm -rf $(ECO_DIFF_DIR) && mkdir -p $(ECO_DIFF_DIR)/in $(ECO_WORK)/eco
 	python3 $(PROJECT_ROOT)/tools/eco_pad.py $(TOP_RESULTS)/1_2_yosys.v $(ECO_RESULTS)/1_2_yosys.v \
 	  $(ECO_DIFF_DIR)/in/old.v $(ECO_DIFF_DIR)/new_registers.txt
 	cp $(ECO_RESULTS)/1_2_yosys.v $(ECO_DIFF_DIR)/in/new.v
