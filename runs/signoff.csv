@@ -43,7 +43,7 @@ srp_top_eco,exceptions,18
 srp_top_eco,hold_slack_ns,0.008723
 srp_top_eco,max_delays_ns,11.111
 srp_top_eco,period_ns,1.111
-srp_top_eco,power_mw,64.096
+srp_top_eco,power_mw,224.66
 srp_top_eco,setup_slack_ns,0.009109
 srp_top_eco,synth_cells,31542
 srp_top_eco,timed_endpoints,48418
