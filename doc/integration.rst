@@ -680,11 +680,12 @@ abstract with their shapes, the pin order, the budget table and every port
 delay of both modes must be the same, and the clock must reach the reference
 register of each clock within 1 ps of its release 1.0 arrival, which is the
 resolution of the budgets. A different register may serve as the reference,
-since each layout takes the one nearest its own mean. On the ECO layout of
-commit fa9056a every pin, the pin order, the budgets and the port delays agree,
-but the core clock reaches its reference 2.1 ps later than in release 1.0 at
-SS (490.6 against 488.5 ps), so the check fails there and the claim is open
-for ``clk``. ``ring_clk`` moved 0.5 ps.
+since each layout takes the one nearest its own mean. On the ECO layout of the
+clean run clean-2 every pin, the pin order, the budgets and the port delays
+agree, but the core clock reaches its reference 1.4 ps later than in release
+1.0 at SS (489.9 against 488.5 ps), so the check fails there and the claim is
+open for ``clk``. The port budgets themselves are met in all four placements
+on the ECO layout (``make own-checks-eco``).
 
 The views for a release 1.1 chip are these:
 

@@ -639,8 +639,9 @@ Chains do not mix clocks.
      - that chain's
 
 In the RTL the scan outputs are tied low. Chains are stitched in the layout.
-The chain lengths below are flip-flops per chain. Those of release 1.0 are
-counted in the release 1.0 layouts.
+The chain lengths below are flip-flops per chain. Those of release 1.0 were
+counted by the scan flush of the clean run clean-1, and those of release 1.1 by
+the flush of the ECO layout in the clean run clean-2 (runs/runs.csv).
 
 .. list-table::
    :header-rows: 1

@@ -1,0 +1,95 @@
+Clean sign-off run clean-2 (release 1.1)
+=========================================
+
+``make signoff`` ran on a fresh clone of commit 5345d75, with build/ a link to an empty folder.
+It built both levels of release 1.0 from rtl/ and signed them off, then stopped at the first
+step of the ECO: the step that writes the changed registers found no output folder, which the
+build folder used for the ECO's development had held. The fix (a668b75, one ``mkdir`` in
+tools/eco.mk) was pulled into the same clone, and the steps of ``make signoff`` that had not
+run were run from there in its order: ``make srp_top_eco``, the sign-off command on the ECO's
+configuration, ``make own-checks`` and ``make own-checks-eco``. While the ECO's sign-off ran, its
+row of runs/signoff.csv was renewed in the clone by ``signoff run --only power --record`` and
+committed as 56fba86 before the run reached its record check: the row had been written in a
+build whose partition run was stale, so its power (64.1 mW) left out the four partitions. The
+run is therefore not one uninterrupted ``make signoff``. The 1.0 steps took 36 minutes (21:56 to
+22:32), and the rest 31 minutes (22:47 to 23:18).
+
+The ECO's final DEF in the clone is byte for byte the one of run eco-7
+(runs/eco_release_1_1.rst), built in the development folder from the same commit's scripts.
+
+Verdicts
+--------
+
+::
+
+    SIGNOFF PASS srp_part: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS srp_top: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+    SIGNOFF OPEN srp_top_eco (not signed off): 28 passed; open: frozen, goals; not applicable: lock, antenna, rebuilt, faults
+
+The two open items are the pending rows of signoff/pending::
+
+    OPEN  frozen       5 of 6 items passed
+            fail placement: 5 changes: hold17992 (was 311.634 173.88 MX, is 311.58 173.88 MX), ...
+    OPEN  goals        7 of 8 items passed
+            fail cells_moved: 5 (at most 0)
+
+Every own check passed on the 1.0 layouts (``make own-checks``) and on the ECO layout
+(``make own-checks-eco``). ``make handoff`` then passed, and ``make handoff-check`` failed on
+one item only (``handoff-check-ports``)::
+
+    FAIL build/handoff/srp_top_1.1: srp_top_func_references.txt: the clk reference arrives at 489.9 ps, against 488.5 ps
+
+Figures of the ECO
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - srp_top 1.0
+     - srp_top_eco 1.1
+   * - Setup / hold slack, sign-off (func SS / FF)
+     - +39.3 / +8.7 ps
+     - +9.1 / +8.7 ps
+   * - Flat setup at SS, hold at SS and FF (own check)
+     - +36.4, +24.4, +8.7 ps
+     - +4.0, +24.4, +8.7 ps
+   * - Clock skew and insertion on ``clk`` at SS (own check)
+     - 83.4 / 519.4 ps
+     - 82.5 / 519.5 ps
+   * - Decision outputs' setup slack at SS, partitions 0 to 3
+     - 119.4, 116.4, 114.1, 116.4 ps
+     - 45.7, 52.8, 25.3, 107.2 ps
+   * - Static drop, worst rail
+     - 1.41%
+     - 1.41%
+   * - Power at the workload, with the partitions
+     - 224.5 mW
+     - 224.7 mW
+   * - Placed cells at the top
+     - 41,527
+     - 42,545
+   * - Hold buffers at the top (own check)
+     - 2,078
+     - 2,282
+   * - SLVT share, flat (own check)
+     - 1.63%
+     - 1.82%
+   * - Chains 0 to 3 of the top (own check)
+     - 2751, 2751, 2752, 106
+     - 2773, 2773, 2773, 106
+   * - Cells added, removed, moved; nets rerouted (frozen)
+     -
+     - 1,189, 171, 5; 3,031
+   * - Bench (ECO configuration)
+     -
+     - 12 runs pass, on the RTL, the patched synthesized netlist and the final netlist;
+       coverage 100% of lines and branches; mutants 96.7% and 100% in control logic;
+       ``stall_passes_saved`` 72
+
+Release runs
+------------
+
+``signoff run --release`` in the same clone: ``srp_part`` SIGNOFF PASS (on the partition of
+5345d75, which a668b75 and 56fba86 do not change). The top and the ECO are recorded in
+runs/runs.csv once they end.
