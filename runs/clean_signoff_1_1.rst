@@ -90,6 +90,14 @@ Figures of the ECO
 Release runs
 ------------
 
-``signoff run --release`` in the same clone: ``srp_part`` SIGNOFF PASS (on the partition of
-5345d75, which a668b75 and 56fba86 do not change). The top and the ECO are recorded in
-runs/runs.csv once they end.
+``signoff run --release`` in the same clone, at four jobs each for the top and the ECO side by
+side:
+
+- ``srp_part``: SIGNOFF PASS, on the partition of 5345d75, which a668b75 and 56fba86 do not
+  change.
+- ``srp_top`` (1.0): every check that had ended passed (gatesim, mutants, slack, ir and the
+  rest), but the run was still in DRC when this record was written, so it has no verdict here.
+  Release 1.0's own release run passed in clean-1 on the same layout.
+- ``srp_top_eco``: the frozen check failed (``--release`` allows no open item), so the ECO fails
+  the release bars whatever its other checks give. The run had not ended when this record was
+  written.
