@@ -25,8 +25,10 @@ foreach inst [$block getInsts] {
 utl::report "eco: $fillers fillers removed"
 
 set start_cells {}
+set start_place {}
 foreach inst [$block getInsts] {
   dict set start_cells [$inst getName] [$inst getPlacementStatus]
+  dict set start_place [$inst getName] [list {*}[$inst getLocation] [$inst getOrient]]
 }
 
 eco_open
@@ -97,6 +99,16 @@ write_stage 6_0_repaired
 eco_route
 write_stage 6_0_routed
 hold_start_cells eco_repair
+
+# The repair at placement legalizes with the 1.0 cells free, and moved five of them by a site
+# to fit its buffers; locked there, it placed its cells far off and the route missed setup by
+# 10 to 47 ps. So the repair keeps its room, and afterwards the 1.0 cells go back to their
+# places, the new cells that they overlap are placed round them, and the nets of both are
+# routed again and repaired once more.
+source $::env(TOP_ECO)/restore.tcl
+if {[restore_start_places]} {
+  hold_start_cells eco_repair
+}
 write_stage 6_0_timed
 
 foreach inst [$block getInsts] {
