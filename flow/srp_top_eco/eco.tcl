@@ -96,6 +96,11 @@ foreach net $held_nets {
 }
 write_stage 6_0_repaired
 
+# a placement trial ends here, for its congestion map
+if {[info exists ::env(ECO_STOP_AFTER)] && $::env(ECO_STOP_AFTER) eq "repaired"} {
+  exit
+}
+
 eco_route
 write_stage 6_0_routed
 hold_start_cells eco_repair

@@ -56,6 +56,7 @@ ECO_HOME_REGISTER ?= pass_count\[0\]$$$$_DFFE_PP_
 ECO_LAYER_ADJUSTMENT ?= 0
 ECO_CONES ?= $(ECO_WORK)/eco/cones.tcl
 ECO_PLACED_SETUP_MARGIN ?= 30
+ECO_STOP_AFTER ?=
 
 # the ECO on a copy of the 1.0 final database, to the routed database with its fillers
 .PHONY: srp_top_eco-route
@@ -65,7 +66,8 @@ srp_top_eco-route:
 	cp $(TOP_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_0_start.sdc
 	$(ECO_FLOW) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/srp_top_eco/eco.tcl RUN_LOG_NAME_STEM=6_0_eco \
 	  TOP_ECO=$(PROJECT_ROOT)/flow/srp_top_eco ECO_CONES=$(ECO_CONES) \
-	  ECO_REMOVED=$(ECO_REPORTS)/eco_removed.txt ECO_CONE_EAST_EDGE=$(ECO_CONE_EAST_EDGE) ECO_HOME_REGISTER='$(ECO_HOME_REGISTER)' ECO_TOOL_TCL=$(PROJECT_ROOT)/tools/eco_route.tcl ECO_LAYER_ADJUSTMENT=$(ECO_LAYER_ADJUSTMENT) ECO_PLACED_SETUP_MARGIN=$(ECO_PLACED_SETUP_MARGIN)
+	  ECO_REMOVED=$(ECO_REPORTS)/eco_removed.txt ECO_CONE_EAST_EDGE=$(ECO_CONE_EAST_EDGE) ECO_HOME_REGISTER='$(ECO_HOME_REGISTER)' ECO_TOOL_TCL=$(PROJECT_ROOT)/tools/eco_route.tcl ECO_LAYER_ADJUSTMENT=$(ECO_LAYER_ADJUSTMENT) ECO_PLACED_SETUP_MARGIN=$(ECO_PLACED_SETUP_MARGIN) \
+	  ECO_STOP_AFTER=$(ECO_STOP_AFTER)
 
 # fill, final report, GDS with the partitions' layout, DEF and netlist, as for 1.0
 .PHONY: srp_top_eco-final srp_top_eco-frozen check-eco-frozen
@@ -93,3 +95,32 @@ srp_top_eco-picture:
 	DEF=$(ECO_RESULTS)/6_final.def IMAGE=$(ECO_REPORTS)/eco_cells.png \
 	  PART_LEF=$(PROJECT_ROOT)/build/srp_part/views/srp_part.lef QT_QPA_PLATFORM=offscreen \
 	  $(OPENROAD_PICTURE_EXE) -exit -no_init $(PROJECT_ROOT)/flow/srp_top_eco/picture.tcl
+
+# Congestion maps at placement, before routing: the 1.0 top, the ECO's cones in the spine, and a
+# trial with the cones beside the weight registers in the channel between the east partitions,
+# as the change plan first placed them. Each is globally routed afresh in a scratch session.
+ECO_CHANNEL_WORK = $(PROJECT_ROOT)/build/srp_top_eco_channel
+ECO_CONGESTION = $(ECO_REPORTS)/congestion
+ECO_CONGESTION_RUN = $(OPENROAD_EXE) -exit -no_init $(PROJECT_ROOT)/flow/srp_top_eco/congestion.tcl
+ECO_CONGESTION_ENV = NUM_CORES=8 MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=M7 MIN_CLK_ROUTING_LAYER=M4
+
+.PHONY: srp_top_eco-channel-trial srp_top_eco-congestion
+srp_top_eco-channel-trial:
+	rm -rf $(ECO_CHANNEL_WORK)
+	$(MAKE) srp_top_eco-route ECO_WORK=$(ECO_CHANNEL_WORK) ECO_SRC=$(ECO_SRC) ECO_CONES=$(ECO_WORK)/eco/cones.tcl \
+	  ECO_CONE_EAST_EDGE=1000 ECO_HOME_REGISTER='weight\[0\]$$$$$$$$_DFF_P_' ECO_STOP_AFTER=repaired
+
+srp_top_eco-congestion:
+	mkdir -p $(ECO_CONGESTION)
+	for trial in 1.0=$(TOP_RESULTS)/6_final.odb spine=$(ECO_RESULTS)/6_0_repaired.odb \
+	    channel=$(ECO_CHANNEL_WORK)/results/asap7/srp_top/base/6_0_repaired.odb; do \
+	  name=$${trial%%=*}; \
+	  $(ECO_CONGESTION_ENV) CONGESTION_ODB=$${trial#*=} CONGESTION_REPORT=$(ECO_CONGESTION)/$$name.rpt \
+	    $(ECO_CONGESTION_RUN) > $(ECO_CONGESTION)/$$name.log 2>&1 || { tail -5 $(ECO_CONGESTION)/$$name.log; exit 1; }; \
+	done
+	python3 flow/srp_top_eco/congestion_map.py --out $(ECO_CONGESTION)/congestion.txt \
+	  $(foreach name,1.0 spine channel,--placement '$(name)=$(ECO_CONGESTION)/$(name).rpt=$(ECO_CONGESTION)/$(name).log')
+	sed 's/capacity:/capacity /' $(ECO_CONGESTION)/channel.rpt > $(ECO_CONGESTION)/damaged.rpt
+	! python3 flow/srp_top_eco/congestion_map.py --out $(ECO_CONGESTION)/damaged.txt \
+	  --placement 'damaged=$(ECO_CONGESTION)/damaged.rpt=$(ECO_CONGESTION)/channel.log' > $(ECO_CONGESTION)/damaged.out
+	grep -q '^FAIL congestion_map: .*line not understood' $(ECO_CONGESTION)/damaged.out
