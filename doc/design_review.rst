@@ -375,10 +375,17 @@ runs/runs.csv.
        of 0xFFF9 as 0x0009 fails once bit 4 exists.
      - ``last_weight`` loads on every decided weight, from the local weight
        register and accept flag. The register run reads 0x0019.
-     - ``+test=registers``; the ECO configuration's mutant check; the planted
-       faults of eco/README.rst.
-     - the register run and the mutant check pass. The E5 fault itself is
-       still caught by no run, since no port shows it (eco/README.rst).
+     - ``+test=registers``; the ECO configuration's mutant check; the last
+       weight check of the release 1.1 pin-level checks, which holds
+       ``last_weight`` to every decided weight and stray weight
+       (``make -f build/srp_top_eco/src/tb/bound.mk check-bench-bound``), with
+       tests/cases/eco_last_weight_open_only.patch failing ``+test=stall``
+       in ``check-cases-eco`` (eco/README.rst).
+     - the register run and the mutant check pass. The E5 fault passes
+       ``stall``, ``stall_workload``, ``registers`` and ``decisions`` at the
+       ports and is caught only by the last weight check, at the first close
+       by code 0 or 3 in ``stall``. All twelve runs pass that check, with 905
+       loads checked.
 
 The bench's mutants and its known weak catches are described in
 tb/README.rst.

@@ -23,7 +23,8 @@ design description runs the design and the bench from that copy.
        in ``srp_top``
    * - ``tb.patch``
      - the bench's model of release 1.1, the runs ``stall`` and
-       ``stall_workload``, and the pin-level make file for the patched copy
+       ``stall_workload``, the check of the scheduler's last weight, and the
+       pin-level make file for the patched copy
 
 Testbench
 ---------
@@ -43,6 +44,19 @@ The ``stall`` run checks each weight against the model as the other runs do,
 and in addition compares each codeword's codes with the codes that Interface,
 Decisions gives them, written into the run by value. So a fault shared by the
 model and the RTL still fails the run.
+
+Last weight check
+~~~~~~~~~~~~~~~~~
+
+No port shows ``last_weight``, so the pin-level checks
+(``tb/srp_tb_bound.sv``) bind one checker into each partition's scheduler and
+read the register by name. A weight taken at the syndrome port is decided when
+its decision leaves the port two cycles later (Interface, Decisions), and the
+bench's own checks hold that to the model. At that decision ``last_weight``
+must hold the weight. A stray weight must leave it as it was, and it must not
+change in any cycle without a weight taken. The register has no reset, so from
+a core reset on it is judged again only after the next decision. The checker
+needs the RTL's register name, so it runs on the RTL and not on a netlist.
 
 Runs
 ~~~~
@@ -191,14 +205,41 @@ buffer reads, 11,776 bank reads and 64 table writes at the pins, and
 ``stall_workload`` 278,528, 40,960 and 64. The patched make file works on the
 copy in ``build/srp_top_eco/src`` and writes under ``build/srp_top_eco``.
 
+The last weight check was added later, and the same target was run again with
+it on the patched copy of RTL da6b765. All twelve runs passed, and in each the check saw as many
+loads as the run had decisions, 905 in all. The table gives the runs that
+matter most here. A run fails when the two counts differ or when fewer than
+four schedulers hold a checker, and a copy of the checks without the checker's
+``bind`` failed ``decisions`` on both lines.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Last weight loads
+     - Stray weights
+   * - ``stall``
+     - 146
+     - 8
+   * - ``stall_workload``
+     - 216
+     - 0
+   * - ``decisions``
+     - 49
+     - 7
+   * - ``table``
+     - 267
+     - 0
+
 Planted faults
 ~~~~~~~~~~~~~~
 
 ``make -f build/srp_top_eco/src/tb/bound.mk check-cases-eco`` applies each
 ``tests/cases/eco_*.patch`` over the release 1.1 RTL and needs the run to end in
-``BENCH FAIL`` with the line given. All seven were found, and
+``BENCH FAIL`` with the line given. The first seven are judged at the ports
+and the last needs the last weight check. All eight were found, and
 ``check-cases-bench`` still finds the six faults of release 1.0 on the 1.1
-copy.
+copy with the check in place.
 
 .. list-table::
    :header-rows: 1
@@ -230,16 +271,27 @@ copy.
    * - ``eco_stall_stop_not_read``
      - ``PASS_LIMIT`` reads bit 4 as 0
      - ``registers``: node 0 register 002 reads 0009, expected 0019
+   * - ``eco_last_weight_open_only``
+     - ``last_weight`` loaded only by decisions that keep the codeword open
+       (codes 1 and 2), the fault of review finding E5
+     - ``stall``, last weight check: on partition 0, last weight 320 after
+       the decided weight 330 (the close of the first example)
 
-Two faults are not caught, and no port-level run can catch them. Loading
-``last_weight`` only on decisions that keep the codeword open (the mutant of
-review finding E5) passed ``stall``, ``stall_workload``, ``registers`` and
-``decisions``. After a close ``n`` and ``u`` are 0, so the next weight is never
-compared, and by the next comparison a decision that kept the codeword open has
-loaded the register. Dropping ``u`` from the stall row's condition passed the
-same runs, because ``u`` is set only by a code 2, whose neighbor pass increments
-``n`` before any later weight is decided. Both change nothing at any port, so
-the sign-off mutant check would set them aside as proved equal.
+The E5 fault changes nothing at any port. After a close ``n`` and ``u`` are 0,
+so the next weight is never compared, and by the next comparison a decision
+that kept the codeword open has loaded the register. Without the last weight
+check it passes ``stall``, ``stall_workload``, ``registers`` and ``decisions``,
+which were run again with this ``tb.patch`` but without the pin-level checks.
+With the check, ``stall`` reports it at every close by code 0 or 3 and stops at
+the bench's limit of 20 errors, all of them from the check. The sign-off mutant
+check judges only the ports, so it would still set this mutant aside as proved
+equal.
+
+One fault is still caught by no run. Dropping ``u`` from the stall row's
+condition passed ``stall``, ``stall_workload``, ``registers`` and ``decisions``
+with the last weight check bound in, because ``u`` is set only by a code 2,
+whose neighbor pass increments ``n`` before any later weight is decided. It
+changes nothing at any port or in ``last_weight``.
 
 Open points
 ~~~~~~~~~~~
@@ -251,3 +303,7 @@ the sign-off command takes. The runs were not made on the ECO netlist. When
 ``STALL_STOP`` is written between two decisions, the bench holds the next weight
 until a read has come back behind the write, so the exact cycle from which the
 bit takes effect is not tested.
+
+The last weight check leaves the register unjudged from a core reset up to the
+next decision, because a weight taken as the reset arrives may or may not load
+it. The check has no counterpart on the ECO netlist.
