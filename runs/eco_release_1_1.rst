@@ -73,8 +73,8 @@ Runs
    * - eco-7
      - As eco-5, with the 1.0 cells locked around the repair on extracted parasitics
      - +5.8, hold +8.7
-     - The ECO of release 1.1. Five 1.0 cells still move by one site, in the repair at
-       placement: sign-off's frozen check fails on them (signoff/pending).
+     - The ECO of clean-2. Five 1.0 cells still move by one site, in the repair at
+       placement, and sign-off's frozen check failed on them.
    * - eco-8
      - As eco-7, with the 1.0 cells also locked around the repair at placement
      - -10.4, hold -1.0
@@ -84,11 +84,47 @@ Runs
        legalized round them
      - -38.7, hold +1.5
      - 28 nets left open; not kept.
+   * - eco-10
+     - As eco-7, and after its last repair the 1.0 cells that stand off their places go back,
+       the new cells that they overlap are legalized round them with every 1.0 cell locked, and
+       the nets of both are routed and repaired once more
+     - +5.8, hold +8.7
+     - The ECO of release 1.1. No 1.0 cell moves.
+   * - eco-11
+     - As eco-10, with the new leaves on a copy of the branch buffer above them, hung from
+       that buffer's input net, and the copy's net under the trunk's wide rule
+     - -103 after one round
+     - 162 routing violations after the first route; not converging, stopped.
+   * - eco-12
+     - As eco-11, the copy's net without the wide rule
+     - none
+     - The first route had not ended after 20 minutes, with over 100 violations; stopped.
+   * - eco-13
+     - As eco-12, with the copy placed among the leaves it drives
+     - +5.9, hold +8.7
+     - Closes, but moves the clock of 855 1.0 registers by 9 to 18 ps (see below); not kept.
+   * - eco-14
+     - eco-10's layout, with the branch net above the new leaves of partitions 0, 2 and 3
+       routed again on its own
+     - +5.8, hold +8.7
+     - The router tapered 207 um of its wire and the shift below grew to 21 ps; not kept.
 
-Three different ways of keeping the last five 1.0 cells in place (eco-6, eco-8 and eco-9) each
-cost the repair its room and left nets open, so the miss stands in signoff/pending with its
-figure: five cells one site (0.054 um) from their 1.0 places, hold17992, hold18004, hold19855,
-rebuffer10756 and remap16594.
+Three ways of keeping the last five 1.0 cells in place during the repairs (eco-6, eco-8 and
+eco-9) each cost the repair its room and left nets open. The five moves were all local: a
+repair buffer or an upsized cone gate one site wider than the gap next to it (load_slew20194, a
+BUFx3, in a gap of five sites beside remap16594, for example). eco-10 lets the repair at
+placement have that room and puts the 1.0 cells back at the end, with only the new cells
+moving round them (``restore.tcl``). In eco-10 that took three new cells, by 0.05 to 2.8 um,
+and the route of their nets cost 2.3 ps of setup, which the last repair round won back::
+
+    eco: 5 1.0 cells stand off their 1.0 places
+    eco: new cell load_slew20194 moves from 312282 173880 to 312552 172800
+    eco: routed the changed nets: overflow 0.0 edges 0 violations 0 setup 3.535 hold 8.673
+    [INFO RCX-0911] Round 1 kept: setup slack 5.806, total 0.000, hold slack 8.673
+
+The whole sign-off run of eco-10 in the development folder (``--out build/signoff_eco_dev``)
+passed frozen with no pending row and measured 1,227 cells added, 171 removed, 0 moved and
+3,106 nets rerouted, within the goals; setup +9.1 ps and hold +8.7 ps as in eco-7.
 
 The change plan puts the new logic at the east edge, where the weight and decision registers
 are. That channel, 12 um high between the east partitions, could not take it: eco-1, eco-3 and
@@ -102,6 +138,8 @@ registers' one.
 
 Sign-off of eco-7
 -----------------
+
+This section is the record of eco-7, the ECO of clean-2.
 
 A whole sign-off run of the ECO configuration on the layout of eco-7 (the run that wrote its row
 of runs/signoff.csv) passed 27 checks: setup +9.1 ps and hold +8.7 ps, DRC and LVS, equivalence
@@ -119,10 +157,73 @@ rerouted. The figures of record are the clean run's (README.rst).
    spine below and between the bank columns, the weight and decision registers at the east end
    of the channel.
 
+Congestion at placement
+-----------------------
+
+The change plan asks for the channel's congestion map after the new cells are placed and before
+routing. The incremental route of the ECO sees the 1.0 wires already in the gcells and reports
+only what it adds, so ``make srp_top_eco-congestion`` routes each placement afresh in a scratch
+session, with every signal and clock wire taken off and the 1.0 route's layers and adjustment
+(0.25), and bins the overflow by region and 10 um tile (flow/srp_top_eco/congestion_map.py). The
+three placements are the 1.0 top, the cones in the spine (the ECO's 6_0_repaired database) and
+a trial with the cones beside the weight registers in the east channel
+(``make srp_top_eco-channel-trial``, the placement of eco-3 and eco-4 run to the same stage).
+The whole map is eco_congestion_1_1.txt; these are its summary lines:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Placement
+     - Overflow, tracks (edges)
+     - East channel
+     - Spine
+     - Tightest area
+   * - 1.0
+     - 39 (39)
+     - 1
+     - 38
+     - 104% at (226, 250) um, spine
+   * - cones in the spine
+     - 22 (22)
+     - 1
+     - 21
+     - 109% at (167, 169) um, spine
+   * - cones in the east channel
+     - 24 (24)
+     - 14
+     - 10
+     - 114% at (304, 178) um, east channel
+
+With the cones in the channel, 14 tracks overflow in the tiles between x 300 and 320 um, where
+the 1.0 layout has one, and the legalizer moved cells up to 22.9 um for want of room
+(DPL-9537). The channel cannot take the new logic, and the spine placement adds no overflow to
+it. The spine's own overflow is of the same size as 1.0's. The trial missed setup by 44 ps at
+placement, against the 1.0-path estimate of -27 ps in the spine placement.
+
+Clock of the branch above the new leaves
+----------------------------------------
+
+The new leaves of partitions 0, 2 and 3 hang from clknet_9_4__f_clk, the branch net above the
+pass count's leaves, and that of partition 1 from clknet_9_10__f_clk. A branch net whose pins
+change is routed again by the ECO, and the router kept the trunk's wide rule on little of
+clknet_9_4__f_clk: 330 of its segments are tapered against 121 in 1.0, and its coupling rose
+from 2.9 fF to 14.0 fF (flat SPEF of clean-2). The 22 leaves below it are clocked later, so 469
+1.0 registers (stream and east skid registers of partitions 1 and 3, and parts of every
+scheduler) moved by 14 to 18 ps at SS, against under 5 ps for every other register. The ECO's
+repair and sign-off time the design with these clocks, and the syndrome and decision registers
+moved by 1.5 ps at most. The mean arrival of the top's registers, from which the port delays
+count, moved by 1.4 ps (doc/integration.rst).
+
+eco-11 to eco-14 tried to keep the branch nets as they were, by hanging the leaves from a copy
+of the branch buffer, and by routing the branch net again on its own. None kept the 1.0 clock:
+the router could not hold the wide rule on a rerouted trunk net in the finished layout, and the
+copy moved the shift up the tree to the net that it joined. eco-10 stands as the ECO.
+
 What is not checked here
 ------------------------
 
-The change plan asks for the congestion map to be read after the new cells are placed. The
-overflow figures above come from the router's log; no congestion picture of the ECO was drawn.
 The goals on cells added, removed and moved and nets rerouted in the ECO's sign-off
-configuration were set after the first sign-off run of the ECO (eco-5), not before it.
+configuration were set after the first sign-off run of the ECO (eco-5), not before it. The
+congestion maps count gcell edges over capacity only; no picture of them was drawn. The clock
+shifts above were measured in the router's session on its own extraction (eco-10 to eco-14) and
+in flat timing on the clean run's SPEF (eco-7, the layout of clean-2).

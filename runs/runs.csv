@@ -40,6 +40,12 @@ eco-6,srp_top_eco,da6b765,routed,-36,,-1.2,,,,,,eco_release_1_1.rst
 eco-7,srp_top_eco,da6b765,routed,5.8,0,8.7,,,,,,eco_release_1_1.rst
 eco-8,srp_top_eco,da6b765,routed,-10.4,,-1.0,,,,,,eco_release_1_1.rst
 eco-9,srp_top_eco,da6b765,routed,-38.7,,1.5,,,,,,eco_release_1_1.rst
+eco-10,srp_top_eco,da6b765,routed,5.8,0,8.7,0,0,,,,eco_release_1_1.rst
+eco-11,srp_top_eco,da6b765,routed,-103,-658,1.6,,162,,,,eco_release_1_1.rst
+eco-12,srp_top_eco,da6b765,routed,,,,,,,,,eco_release_1_1.rst
+eco-13,srp_top_eco,da6b765,routed,5.9,0,8.7,,0,,,,eco_release_1_1.rst
+eco-14,srp_top_eco,da6b765,routed,5.8,0,8.7,35,0,,,,eco_release_1_1.rst
+eco-channel,srp_top_eco,da6b765,placed,-44,,,24,,,,,eco_release_1_1.rst
 clean-2,srp_part,ca3802e,signoff,25,0,8.8,,0,,18676,56.3,clean_signoff_1_1.rst
 clean-2,srp_top,ca3802e,signoff,39,0,8.7,,0,,41527,72.5,clean_signoff_1_1.rst
 clean-2,srp_top_eco,da6b765,signoff,9.1,0,8.7,,0,,42545,72.6,clean_signoff_1_1.rst

@@ -57,6 +57,7 @@ ECO_LAYER_ADJUSTMENT ?= 0
 ECO_CONES ?= $(ECO_WORK)/eco/cones.tcl
 ECO_PLACED_SETUP_MARGIN ?= 30
 ECO_STOP_AFTER ?=
+ECO_SCRIPTS ?= $(PROJECT_ROOT)/flow/srp_top_eco
 
 # the ECO on a copy of the 1.0 final database, to the routed database with its fillers
 .PHONY: srp_top_eco-route
@@ -64,8 +65,8 @@ srp_top_eco-route:
 	mkdir -p $(ECO_RESULTS) $(ECO_REPORTS) $(ECO_LOGS)
 	cp $(TOP_RESULTS)/6_final.odb $(ECO_RESULTS)/6_0_start.odb
 	cp $(TOP_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_0_start.sdc
-	$(ECO_FLOW) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/srp_top_eco/eco.tcl RUN_LOG_NAME_STEM=6_0_eco \
-	  TOP_ECO=$(PROJECT_ROOT)/flow/srp_top_eco ECO_CONES=$(ECO_CONES) \
+	$(ECO_FLOW) run RUN_SCRIPT=$(ECO_SCRIPTS)/eco.tcl RUN_LOG_NAME_STEM=6_0_eco \
+	  TOP_ECO=$(ECO_SCRIPTS) ECO_CONES=$(ECO_CONES) \
 	  ECO_REMOVED=$(ECO_REPORTS)/eco_removed.txt ECO_CONE_EAST_EDGE=$(ECO_CONE_EAST_EDGE) ECO_HOME_REGISTER='$(ECO_HOME_REGISTER)' ECO_TOOL_TCL=$(PROJECT_ROOT)/tools/eco_route.tcl ECO_LAYER_ADJUSTMENT=$(ECO_LAYER_ADJUSTMENT) ECO_PLACED_SETUP_MARGIN=$(ECO_PLACED_SETUP_MARGIN) \
 	  ECO_STOP_AFTER=$(ECO_STOP_AFTER)
 
