@@ -296,13 +296,11 @@ changes nothing at any port or in ``last_weight``.
 Open points
 ~~~~~~~~~~~
 
-The sign-off configuration of the ECO did not exist when these runs were made,
-and its design description lists only the ten runs of release 1.0. It needs
-``+test=stall`` and ``+test=stall_workload``, which makes twelve, the most that
-the sign-off command takes. The runs were not made on the ECO netlist. When
-``STALL_STOP`` is written between two decisions, the bench holds the next weight
-until a read has come back behind the write, so the exact cycle from which the
-bit takes effect is not tested.
+The ECO's design description lists all twelve runs, the most that the sign-off
+command takes, and its sign-off runs them on the patched RTL and on the ECO's
+final netlist. When ``STALL_STOP`` is written between two decisions, the bench
+holds the next weight until a read has come back behind the write, so the exact
+cycle from which the bit takes effect is not tested.
 
 The last weight check leaves the register unjudged from a core reset up to the
 next decision, because a weight taken as the reset arrives may or may not load
