@@ -8,6 +8,8 @@ SIGNOFF ?= signoff
 SIGNOFF_JOBS ?= 8
 
 include flow/srp_part/flow.mk
+# scripts run outside the flow read the flow's folder too
+export FLOW_HOME
 include flow/srp_top/flow.mk
 include flow/srp_top_eco/flow.mk
 include scripts/checks.mk
