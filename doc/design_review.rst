@@ -357,7 +357,11 @@ runs/runs.csv.
        in ``make own-checks-eco``.
      - pass in clean-2: the syndrome and decision registers' clock moved
        by 1.5 ps at most and the clock check passes (skew 82.5 ps); the
-       decision outputs' setup slack fell from 114 to 119 ps to 25 to 107 ps
+       decision outputs' setup slack fell from 114 to 119 ps to 25 to 107 ps.
+       The branch net above three of the new leaves is routed again by the
+       ECO and gains coupling, so the 469 1.0 registers below it are clocked
+       14 to 18 ps later; four ways of keeping that net were tried and none
+       kept it (runs/eco_release_1_1.rst)
    * - E4
      - low
      - The chain that takes the new flops grows, so 1.0 test patterns fail in

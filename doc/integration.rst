@@ -684,8 +684,14 @@ since each layout takes the one nearest its own mean. On the ECO layout of the
 clean run clean-2 every pin, the pin order, the budgets and the port delays
 agree, but the core clock reaches its reference 1.4 ps later than in release
 1.0 at SS (489.9 against 488.5 ps), so the check fails there and the claim is
-open for ``clk``. The port budgets themselves are met in all four placements
-on the ECO layout (``make own-checks-eco``).
+open for ``clk``. The cause is one branch of the tree: the ECO hangs three of
+the new clock leaves from the branch net above the pass count's leaves, the
+router routes that net again, and its coupling grows from 2.9 to 14.0 fF. The
+469 registers below it are clocked 14 to 18 ps later, which moves the mean of
+the top's registers by 1.4 ps (run record "Release 1.1 ECO: the stall give-up on
+the 1.0 top", section "Clock of the branch above the new leaves"). The port budgets
+themselves are met in all four placements on the ECO layout
+(``make own-checks-eco``).
 
 The views for a release 1.1 chip are these:
 
