@@ -328,10 +328,11 @@ runs/runs.csv.
      - The ECO configuration's frozen, routing, parasitics and slack checks,
        and the figures cells_added, cells_removed, cells_moved and
        nets_rerouted against their goals (runs/eco_release_1_1.rst).
-     - open in the clean run clean-2: routing, parasitics and slack pass
-       (setup +9.1 ps, hold +8.7 ps); frozen and the goal on cells moved fail
-       on five 1.0 cells moved by one site (signoff/pending); 1,189 cells
-       added, 171 removed, 3,031 nets rerouted
+     - pass in the clean run clean-4: frozen, routing, parasitics and slack
+       pass (setup +9.1 ps, hold +8.7 ps), with 1,227 cells added, 171
+       removed, 0 resized, 0 moved and 3,106 nets rerouted, each within its
+       goal. In clean-2 five 1.0 cells had moved by one site; the ECO now puts
+       every moved 1.0 cell back after the repair (eco-10)
    * - E2
      - medium
      - With the stall row above the neighbor row, STOP 40, NBR 300, limit 8
@@ -355,7 +356,7 @@ runs/runs.csv.
      - ``make compare-eco-clocks`` (syndrome and decision registers' arrival
        and skew, decision outputs' slack, 1.0 beside 1.1) and the clock check
        in ``make own-checks-eco``.
-     - pass in clean-2: the syndrome and decision registers' clock moved
+     - pass in clean-4: the syndrome and decision registers' clock moved
        by 1.5 ps at most and the clock check passes (skew 82.5 ps); the
        decision outputs' setup slack fell from 114 to 119 ps to 25 to 107 ps.
        The branch net above three of the new leaves is routed again by the

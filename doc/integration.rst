@@ -680,9 +680,9 @@ abstract with their shapes, the pin order, the budget table and every port
 delay of both modes must be the same, and the clock must reach the reference
 register of each clock within 1 ps of its release 1.0 arrival, which is the
 resolution of the budgets. A different register may serve as the reference,
-since each layout takes the one nearest its own mean. On the ECO layout of the
-clean run clean-2 every pin, the pin order, the budgets and the port delays
-agree, but the core clock reaches its reference 1.4 ps later than in release
+since each layout takes the one nearest its own mean. On the ECO layouts of the
+clean runs clean-2 and clean-4 every pin, the pin order, the budgets and the port
+delays agree, but the core clock reaches its reference 1.4 ps later than in release
 1.0 at SS (489.9 against 488.5 ps), so the check fails there and the claim is
 open for ``clk``. The cause is one branch of the tree: the ECO hangs three of
 the new clock leaves from the branch net above the pass count's leaves, the
@@ -692,6 +692,18 @@ the top's registers by 1.4 ps (run record "Release 1.1 ECO: the stall give-up on
 the 1.0 top", section "Clock of the branch above the new leaves"). The port budgets
 themselves are met in all four placements on the ECO layout
 (``make own-checks-eco``).
+
+Inside those budgets the decision outputs are later. The new give-up row lies
+on the path to ``dec_code`` and ``dec_valid``, so their setup slack against the
+port delays at SS fell from 114 to 119 ps in release 1.0 to 25.5, 45.9, 53.5 and
+107.4 ps (partitions 2, 0, 1 and 3; ``make compare-eco-clocks`` in clean-4).
+Their clock-to-output arcs in the SS Liberty of clean-4's hand-off, read at the
+tables' smallest transition and load, are 1.4 to 120.1 ps later than in release
+1.0 (``dec2_valid`` from 617.3 to 737.4 ps, ``dec0_code[1]`` from 644.2 to
+718.5 ps). The largest clock to output of the whole view at SS went from 755.3 to
+760.2 ps (``make handoff-check``). A chip that budgets these outputs as the
+specification does is not affected; one that took slack from release 1.0's
+arcs beyond the budget must time again with the release 1.1 views.
 
 The views for a release 1.1 chip are these:
 

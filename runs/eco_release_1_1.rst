@@ -153,9 +153,9 @@ rerouted. The figures of record are the clean run's (README.rst).
 .. figure:: eco_channel.png
 
    The channel between the east partitions and the spine (x 100 to 340 um, y 130 to 220 um) of
-   the ECO of eco-7, drawn from its DEF by ``make srp_top_eco-picture``. The cones sit in the
-   spine below and between the bank columns, the weight and decision registers at the east end
-   of the channel.
+   the ECO of eco-10 as the clean run clean-4 built it (its final DEF is byte for byte eco-10's),
+   drawn from that DEF by ``make srp_top_eco-picture``. The cones sit in the spine below and
+   between the bank columns, the weight and decision registers at the east end of the channel.
 
 Congestion at placement
 -----------------------
