@@ -38,9 +38,9 @@ diff -ruN a/tb/bound.mk b/tb/bound.mk
  	  case $$run in backpressure) args="$(BENCH_ARGS_backpressure)" ;; *) args="" ;; esac; \
  	  $(SIMULATE) -f tb/srp_tb.f tb/srp_tb_bound.sv --top srp_tb +test=$$run $$args \
  	    > $(BOUND_WORK)/$$run.log 2>&1 || { echo "$$run: the simulator failed"; tail -5 $(BOUND_WORK)/$$run.log; exit 1; }; \
-@@ -39,18 +42,33 @@
+@@ -40,18 +43,33 @@
  BENCH_CASE_NAMES = buffer_enable_idle buffer_enable_in_pass buffer_read_in_pass_zero bank_enable_idle \
-   access_doubled_gate access_doubled_commit
+   access_doubled_gate access_doubled_commit table_select_held
  
 +# the stall row and STALL_STOP
 +CASE_stall_above_neighbor = eco_stall_above_neighbor stall ports first example on partition 0: codes 1 3, expected 1 2 3

@@ -36,8 +36,9 @@ CASE_buffer_read_in_pass_zero = tb_buffer_read_in_pass_zero workload bound read 
 CASE_bank_enable_idle = tb_bank_enable_idle workload bound read with no neighbor pass
 CASE_access_doubled_gate = tb_ring_access_doubled workload bound enabled in two cycles in a row
 CASE_access_doubled_commit = tb_ring_access_doubled commit_search ports read 1 after the copy that its pass used
+CASE_table_select_held = tb_table_select_held table bound enable is x
 BENCH_CASE_NAMES = buffer_enable_idle buffer_enable_in_pass buffer_read_in_pass_zero bank_enable_idle \
-  access_doubled_gate access_doubled_commit
+  access_doubled_gate access_doubled_commit table_select_held
 
 check-cases-bench: $(addprefix bench-case-,$(BENCH_CASE_NAMES))
 	@echo "check-cases-bench: every planted fault was found"
