@@ -10,7 +10,7 @@ ECO_CHECK_NETLIST = $(ECO_CHECKS)/srp_top/6_final.v
 ECO_PART_NETLIST = $(ECO_CHECKS)/srp_part/6_final.v
 
 OWN_CHECKS_ECO = check-scan-eco check-cases-scan-eco check-slvt-eco flat-checks-eco \
-  srp_top_eco-hold-table ir-probes-eco compare-eco-clocks bench-bound-eco
+  srp_top_eco-hold-table ir-probes-eco compare-eco-clocks bench-bound-eco prove-eco-nbr-used
 
 .PHONY: own-checks-eco $(OWN_CHECKS_ECO) eco-netlists srp_top_eco-ir-probe
 
