@@ -385,12 +385,17 @@ runs/runs.csv.
        ``last_weight`` to every decided weight and stray weight
        (``make -f build/srp_top_eco/src/tb/bound.mk check-bench-bound``), with
        tests/cases/eco_last_weight_open_only.patch failing ``+test=stall``
-       in ``check-cases-eco`` (eco/README.rst).
+       in ``check-cases-eco`` (eco/README.rst). For the term ``u`` of the
+       same row, ``make prove-eco-nbr-used`` (eco/README.rst, The term
+       ``u``).
      - the register run and the mutant check pass. The E5 fault passes
        ``stall``, ``stall_workload``, ``registers`` and ``decisions`` at the
        ports and is caught only by the last weight check, at the first close
        by code 0 or 3 in ``stall``. All twelve runs pass that check, with 905
-       loads checked.
+       loads checked. The stall row without ``u`` is proved equal to release
+       1.1 on every decision, and differs only on ``dec_code`` while
+       ``dec_valid`` is low, which Interface leaves open; the same proof
+       finds the planted fault without ``n``.
 
 The bench's mutants and its known weak catches are described in
 tb/README.rst.

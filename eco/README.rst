@@ -287,11 +287,66 @@ the bench's limit of 20 errors, all of them from the check. The sign-off mutant
 check judges only the ports, so it would still set this mutant aside as proved
 equal.
 
-One fault is still caught by no run. Dropping ``u`` from the stall row's
-condition passed ``stall``, ``stall_workload``, ``registers`` and ``decisions``
-with the last weight check bound in, because ``u`` is set only by a code 2,
-whose neighbor pass increments ``n`` before any later weight is decided. It
-changes nothing at any port or in ``last_weight``.
+The term ``u``
+~~~~~~~~~~~~~~
+
+Dropping ``u`` from the stall row's condition
+(``tests/cases/eco_stall_without_neighbor_flag.patch``) passes ``stall``,
+``stall_workload``, ``registers`` and ``decisions`` with the last weight check
+bound in. ``u`` is set only by a code 2, whose neighbor pass increments ``n``
+before any later weight is decided, so no decision can tell the two apart. The
+decision register is loaded in every cycle, though, so between the code 2 and
+its pass, with ``n`` at 0 and ``u`` set, ``dec_code`` shows the rows' code for
+whatever weight is on the syndrome port. With ``STALL_STOP`` set and that
+weight no lower than the last one, it reads 3 with the term and 1 without it,
+while ``dec_valid`` is low.
+
+``make prove-eco-nbr-used`` settles both claims with the equivalence checker
+(tools/README.rst). It takes the scheduler alone, the smallest module that
+holds ``n``, ``u`` and the decision register, with every input free and
+``rst_n`` low for the first two clock edges and free after them. Free inputs
+cover all that the top can give (limits above 8, weights at any time, core
+resets in mid-codeword), so an equal result holds in the top too. The target
+runs four jobs, each held to the verdict below, in about 10 s. It is part of
+``make own-checks-eco``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Job
+     - Compares
+     - Verdict
+     - Time
+   * - ``ports``
+     - the scheduler of release 1.1 with the one without ``u``, at every port
+     - not equal, first on ``dec_code``
+     - 1 s
+   * - ``decisions``
+     - the same, with ``dec_code`` read only beside ``dec_valid``
+       (``tests/prove/srp_top_sched_decisions.sv``)
+     - equal
+     - 5 s
+   * - ``synthesis``
+     - the netlist of the scheduler without ``u`` with its own RTL, as in
+       ``decisions``
+     - equal
+     - 1 s
+   * - ``planted``
+     - release 1.1 with the stall row without ``n``
+       (``tests/cases/eco_stall_without_pass_count.patch``), as in
+       ``decisions``
+     - not equal
+     - 1 s
+
+Interface defines ``dec_code`` only in the cycle that ``dec_valid`` is high, so
+the fault changes no decision that a decoder can read, and no bench check is
+written against the code between decisions. A bench check there would hold the
+RTL to a value that Interface leaves open, and a correct design that kept the
+last code on the port would fail it. The fault therefore stays a survivor of
+the bench, proved equal on every decision. A version of the ``stall`` run that
+also read the code during a neighbor fill passed on release 1.1 and failed on
+the fault in all 200 cycles that it read. It is not part of the bench, for the
+reason above.
 
 Open points
 ~~~~~~~~~~~
