@@ -44,7 +44,7 @@ ci-layout: srp_part-ci
 # SLVT share, and each of them failing on its planted fault
 ci-checks: srp_part-ci
 	$(MAKE) check-scan-srp_part check-xprop check-slvt-srp_part check-cases-own
-	$(MAKE) bench-bound bench-bound-eco
+	$(MAKE) bench-bound bench-bound-eco prove-eco-nbr-used
 
 ci: ci-function ci-layout ci-checks
 
