@@ -192,7 +192,11 @@ sign-off command's design and bench checks (signoff 1.6d, ``--only
 design,bench``) were run on the same copy with the ECO's design description and
 the two new runs added to its run list, and passed all twelve runs in 4.6 s of
 simulation. Its coverage check on the same runs reached 537 of 537 lines and
-232 of 232 branches. The mutant check was not run.
+232 of 232 branches. The mutant check was not run there. The whole sign-off
+run of the ECO configuration in the clean run clean-4 ran it on the same twelve
+runs: 29 of the 30 mutants over all modules and all 20 in control logic were
+caught, and the survivor is the release 1.0 SRAM enable mutant that
+tb/README.rst describes.
 
 ``stall_workload`` measured 124 soft passes with ``STALL_STOP`` clear and 52
 with it set, so ``stall_passes_saved`` is 72. It decoded 8 of the 20 codewords

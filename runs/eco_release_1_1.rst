@@ -124,7 +124,9 @@ and the route of their nets cost 2.3 ps of setup, which the last repair round wo
 
 The whole sign-off run of eco-10 in the development folder (``--out build/signoff_eco_dev``)
 passed frozen with no pending row and measured 1,227 cells added, 171 removed, 0 moved and
-3,106 nets rerouted, within the goals; setup +9.1 ps and hold +8.7 ps as in eco-7.
+3,106 nets rerouted, within the goals; setup +9.1 ps and hold +8.7 ps as in eco-7. The clean
+run clean-4 built the same layout, byte for byte, and its sign-off of the ECO configuration
+passed with the same figures (runs/clean_signoff_1_1.rst).
 
 The change plan puts the new logic at the east edge, where the weight and decision registers
 are. That channel, 12 um high between the east partitions, could not take it: eco-1, eco-3 and
