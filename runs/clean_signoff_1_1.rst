@@ -1,8 +1,8 @@
 Clean sign-off runs of release 1.1
 ==================================
 
-Release 1.1 is signed off by clean-4 below. clean-2 and clean-3 came before it and are kept
-as they ran.
+Release 1.1 is signed off by clean-4 below, and clean-5 repeated it with the checks added
+since. clean-2 and clean-3 came before it and are kept as they ran.
 
 clean-4: the release 1.1 record
 -------------------------------
@@ -123,6 +123,27 @@ Its cause, the branch clock net that the ECO routes again, is in the ECO's recor
 (runs/eco_release_1_1.rst), and the integration notes say what it means for a chip. The mutant
 checks of the partition and of both tops each list one survivor, which the pin-level checks
 catch (tb/README.rst).
+
+clean-5: the checks added after the release
+-------------------------------------------
+
+``make signoff`` ran again on a fresh clone of 7f99e9a, which adds to d9d33d5 only checks and
+records: the planted fault for the partition's mutant survivor (``tb_table_select_held`` in
+``check-cases-bench``), the proof on the stall row's term ``u`` (``make prove-eco-nbr-used``, in
+``make own-checks-eco`` and ``make ci``), the renewed sign-off record of the ECO and the notes. It
+ran from 05:14 to 06:59 (105 minutes), beside a run of the CI script in another clone, and gave
+the same verdicts and figures as clean-4, with an ECO DEF byte for byte the same::
+
+    SIGNOFF PASS srp_part: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS srp_top: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+    SIGNOFF PASS srp_top_eco: 30 passed; not applicable: lock, antenna, rebuilt, faults
+    check-cases-bench: every planted fault was found
+    check-cases-eco: every planted fault was found
+    prove-eco-nbr-used: without u the scheduler differs only on dec_code outside a decision
+    signoff: both levels, the release 1.1 ECO and the own checks passed
+
+Release 1.1 stays on d9d33d5, whose design files 7f99e9a does not change. No release run or
+hand-off was made from clean-5.
 
 clean-3: cut off
 ----------------

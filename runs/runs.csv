@@ -52,3 +52,6 @@ clean-2,srp_top_eco,da6b765,signoff,9.1,0,8.7,,0,,42545,72.6,clean_signoff_1_1.r
 clean-4,srp_part,ca3802e,signoff,25,0,8.8,,0,,18676,56.3,clean_signoff_1_1.rst
 clean-4,srp_top,ca3802e,signoff,39,0,8.7,,0,,41527,72.5,clean_signoff_1_1.rst
 clean-4,srp_top_eco,da6b765,signoff,9.1,0,8.7,,0,,42583,72.6,clean_signoff_1_1.rst
+clean-5,srp_part,ca3802e,signoff,25,0,8.8,,0,,18676,56.3,clean_signoff_1_1.rst
+clean-5,srp_top,ca3802e,signoff,39,0,8.7,,0,,41527,72.5,clean_signoff_1_1.rst
+clean-5,srp_top_eco,da6b765,signoff,9.1,0,8.7,,0,,42583,72.6,clean_signoff_1_1.rst
