@@ -2,7 +2,8 @@
 //
 // The sign-off bench judges the block only at its ports, and neither an idle macro enable nor a
 // ring access made twice shows there. These checkers sit on the macro models and the kit's clock
-// gate cells, whose names survive in netlists, and read the bench's model upward.
+// gate cells, whose names survive in netlists, and read the bench's model upward. The last weight
+// checker sits in the RTL's scheduler, so it runs on the RTL only.
 
 // model state that the checkers share, one instance in srp_tb
 module srp_tb_bound_context;
@@ -18,6 +19,8 @@ module srp_tb_bound_context;
   int buffer_reads = 0;
   int bank_reads = 0;
   int table_writes [PARTS][16];
+  int last_weight_loads = 0;
+  int last_weight_strays = 0;
 
   // checkers that found their place, against the design's 32 buffer macros, 8 banks, and the 16
   // shadow word gates and one working table gate of each partition
@@ -25,6 +28,7 @@ module srp_tb_bound_context;
   int bank_checkers = 0;
   int shadow_checkers = 0;
   int copy_checkers = 0;
+  int last_weight_checkers = 0;
 
   initial begin
     for (int p = 0; p < PARTS; p++) begin
@@ -163,12 +167,20 @@ module srp_tb_bound_context;
         end
       end
     end
-    $display("%s: %0d buffer reads, %0d cache bank reads and %0d table writes checked at the pins",
-             srp_tb.test_name, buffer_reads, bank_reads, writes);
+    $display("%s: %0d buffer reads, %0d cache bank reads and %0d table writes checked at the pins, %s",
+             srp_tb.test_name, buffer_reads, bank_reads, writes,
+             $sformatf("and %0d last weight loads and %0d stray weights in the scheduler", last_weight_loads,
+                       last_weight_strays));
     if (buffer_checkers != 8 * PARTS || bank_checkers != 8 || shadow_checkers != 16 * PARTS
-        || copy_checkers != PARTS) begin
-      $display("BENCH ERROR [%s] pin checks on %0d buffer macros, %0d banks, %0d shadow gates and %0d copy gates",
-               srp_tb.test_name, buffer_checkers, bank_checkers, shadow_checkers, copy_checkers);
+        || copy_checkers != PARTS || last_weight_checkers != PARTS) begin
+      $display("BENCH ERROR [%s] pin checks on %0d buffer macros, %0d banks, %0d shadow gates, %s",
+               srp_tb.test_name, buffer_checkers, bank_checkers, shadow_checkers,
+               $sformatf("%0d copy gates and %0d schedulers", copy_checkers, last_weight_checkers));
+      misses++;
+    end
+    if (last_weight_loads != srp_tb.checked_decisions) begin
+      $display("BENCH ERROR [%s] %0d last weight loads checked for %0d decisions on the ports", srp_tb.test_name,
+               last_weight_loads, srp_tb.checked_decisions);
       misses++;
     end
     if (misses != 0) begin
@@ -299,6 +311,69 @@ module srp_tb_gate_check (
 
 endmodule
 
+// The scheduler's last weight (Interface, Decisions). Every decided weight loads it, and a stray
+// weight leaves it as it was. A weight taken at the syndrome port is decided if a decision leaves
+// the port two cycles later, which the bench's own checks hold to the model. The register has no
+// reset, so from a core reset on it is judged again only after the next decision.
+module srp_tb_last_weight_check (
+  input logic        clk,
+  input logic [15:0] last_weight
+);
+
+  import srp_model_pkg::*;
+
+  string path;
+  int part = -1;
+  bit known = 1'b0;
+  logic [15:0] expected;
+  logic [15:0] seen_before;
+  bit [1:0] taken = 2'b00;
+  logic [15:0] taken_weight [2];
+
+  initial begin
+    path = $sformatf("%m");
+    part = srp_tb.u_bound.path_index(path, "g_part[");
+    if (part >= 0 && part < PARTS) begin
+      srp_tb.u_bound.last_weight_checkers++;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (srp_tb.core_in_reset || srp_tb.rst_n !== 1'b1) begin
+      known = 1'b0;
+      taken = 2'b00;
+    end else if (part >= 0 && part < PARTS) begin
+      if (taken[1] && srp_tb.dec_valid[part] === 1'b1) begin
+        srp_tb.u_bound.last_weight_loads++;
+        if (last_weight !== taken_weight[1]) begin
+          srp_tb.report_error($sformatf("%s: last weight %0d after the decided weight %0d", path, last_weight,
+                                        taken_weight[1]));
+        end
+        expected = taken_weight[1];
+        known = 1'b1;
+      end else if (taken[1]) begin
+        if (known) begin
+          srp_tb.u_bound.last_weight_strays++;
+          if (last_weight !== expected) begin
+            srp_tb.report_error($sformatf("%s: last weight %0d after the stray weight %0d, expected %0d", path,
+                                          last_weight, taken_weight[1], expected));
+          end
+        end
+      end else if (known && last_weight !== seen_before && last_weight !== expected) begin
+        srp_tb.report_error($sformatf("%s: last weight went from %0d to %0d with no weight taken", path,
+                                      seen_before, last_weight));
+      end
+
+      // weights taken at the port, two cycles deep
+      taken = {taken[0], srp_tb.syn_valid[part] === 1'b1 && srp_tb.syn_ready[part] === 1'b1};
+      taken_weight[1] = taken_weight[0];
+      taken_weight[0] = srp_tb.syn_weight[part];
+    end
+    seen_before = last_weight;
+  end
+
+endmodule
+
 bind srp_tb srp_tb_bound_context u_bound ();
 
 bind fakeram_256x64 srp_tb_buffer_check u_enable_check (
@@ -318,4 +393,9 @@ bind fakeram_256x128 srp_tb_bank_check u_enable_check (
 bind ICGx1_ASAP7_75t_R srp_tb_gate_check u_access_check (
   .clk    (CLK),
   .enable (ENA)
+);
+
+bind srp_top_sched srp_tb_last_weight_check u_last_weight_check (
+  .clk         (clk),
+  .last_weight (last_weight)
 );
