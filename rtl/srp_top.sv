@@ -169,6 +169,7 @@ module srp_top (
   logic [15:0]        stop_threshold;
   logic [15:0]        nbr_threshold;
   logic [3:0]         pass_limit_next;
+  logic               stall_stop;
   logic [3:0][15:0]   stray_weights;
   logic [3:0][15:0]   fill_drops;
   logic [3:0]         nbr_start;
@@ -542,6 +543,7 @@ module srp_top (
       .stop_threshold  (stop_threshold),
       .nbr_threshold   (nbr_threshold),
       .pass_limit_next (pass_limit_next),
+      .stall_stop      (stall_stop),
       .cmd_valid       (cmd_valid[2 * p +: 2]),
       .cmd_ready       (cmd_ready[2 * p +: 2]),
       .cmd_op          (cmd_op[2 * p +: 2]),
@@ -608,7 +610,8 @@ module srp_top (
     .fill_drops      (fill_drops),
     .stop_threshold  (stop_threshold),
     .nbr_threshold   (nbr_threshold),
-    .pass_limit_next (pass_limit_next)
+    .pass_limit_next (pass_limit_next),
+    .stall_stop      (stall_stop)
   );
 
   // Ring order is node 0, nw, sw, se, ne, which is part_id 0, 1, 3, 2.

@@ -11,7 +11,8 @@ module srp_top_regs (
   input  logic [3:0][15:0] fill_drops,
   output logic [15:0]      stop_threshold,
   output logic [15:0]      nbr_threshold,
-  output logic [3:0]       pass_limit_next
+  output logic [3:0]       pass_limit_next,
+  output logic             stall_stop
 );
 
   logic        reg_valid;
@@ -48,6 +49,9 @@ module srp_top_regs (
     if (write && reg_addr == 9'h001) begin
       nbr_threshold <= reg_wdata;
     end
+    if (write && reg_addr == 9'h002) begin
+      stall_stop <= reg_wdata[4];
+    end
     pass_limit <= pass_limit_d;
   end
 
@@ -63,7 +67,7 @@ module srp_top_regs (
     case (reg_addr)
       9'h000: reg_rdata = stop_threshold;
       9'h001: reg_rdata = nbr_threshold;
-      9'h002: reg_rdata = {12'd0, pass_limit};
+      9'h002: reg_rdata = {11'd0, stall_stop, pass_limit};
       9'h004: reg_rdata = stray_weights[0];
       9'h005: reg_rdata = stray_weights[1];
       9'h006: reg_rdata = stray_weights[2];

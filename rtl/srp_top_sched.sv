@@ -21,6 +21,7 @@ module srp_top_sched (
   input  logic [15:0]      stop_threshold,
   input  logic [15:0]      nbr_threshold,
   input  logic [3:0]       pass_limit_next,
+  input  logic             stall_stop,
 
   // sense commands, even and odd channel
   output logic [1:0]       cmd_valid,
@@ -50,12 +51,14 @@ module srp_top_sched (
 
   logic             weight_valid;
   logic [15:0]      weight;
+  logic [15:0]      last_weight;
   logic             accepts;
   logic [3:0]       pass_count;
   logic             nbr_used;
   logic             limit_reached;
   logic             row_stop;
   logic             row_nbr;
+  logic             row_stall;
   logic             accepted;
   logic             stray;
   logic [1:0]       code;
@@ -91,11 +94,23 @@ module srp_top_sched (
     weight       <= syn_weight;
   end
 
+  // last decided weight, east edge
+  always_ff @(posedge clk) begin
+    if (accepted) begin
+      last_weight <= weight;
+    end
+  end
+
   // decision
   assign row_stop = weight <= stop_threshold;
   assign row_nbr  = (weight >= nbr_threshold) & ~nbr_used;
   assign accepted = weight_valid & accepts;
   assign stray    = weight_valid & ~accepts;
+
+  // A codeword holds a last weight once a decision has left it open, which is exactly when a pass
+  // has been counted or the neighbor page read, so no flag is kept for it. The stall row comes
+  // after the neighbor row, so a rising weight still gets its neighbor read.
+  assign row_stall = stall_stop & ((pass_count != 4'd0) | nbr_used) & (weight >= last_weight);
 
   always_comb begin
     if (row_stop) begin
@@ -104,6 +119,8 @@ module srp_top_sched (
       code = CodeGiveUp;
     end else if (row_nbr) begin
       code = CodeNbr;
+    end else if (row_stall) begin
+      code = CodeGiveUp;
     end else begin
       code = CodeSoft;
     end
@@ -280,7 +297,12 @@ module srp_top_sched (
   // checks
   a_one_row : assert property (@(posedge clk) disable iff (rst_pin_n !== 1'b1 || rst_n !== 1'b1)
     accepted |-> $onehot({row_stop, ~row_stop & limit_reached, ~row_stop & ~limit_reached & row_nbr,
-                          ~row_stop & ~limit_reached & ~row_nbr}));
+                          ~row_stop & ~limit_reached & ~row_nbr & row_stall,
+                          ~row_stop & ~limit_reached & ~row_nbr & ~row_stall}));
+
+  a_stall : assert property (@(posedge clk) disable iff (rst_pin_n !== 1'b1 || rst_n !== 1'b1)
+    accepted && code == CodeGiveUp && !limit_reached |->
+      stall_stop && (pass_count != 4'd0 || nbr_used) && weight >= last_weight);
 
   a_decided : assert property (@(posedge clk) disable iff (rst_pin_n !== 1'b1 || rst_n !== 1'b1)
     dec_valid == $past(accepted));
