@@ -33,4 +33,3 @@ srp_top_eco-diff:
 	  || { tail -5 $(ECO_DIFF_DIR)/run.log; exit 1; }
 	python3 $(PROJECT_ROOT)/tools/eco_diff.py $(ECO_DIFF_DIR)/report.json $(ECO_DIFF_DIR)/new_registers.txt \
 	  $(ECO_WORK)/eco/changed_registers.txt
-include $(PROJECT_ROOT)/tools/eco_prove.mk

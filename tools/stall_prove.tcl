@@ -1,5 +1,5 @@
 # gatesyn script for the pass scheduler alone, with the top's libraries and register settings,
-# run by eco_prove.mk
+# run by stall_prove.mk
 
 foreach lib $::env(PROVE_LIBS) {
   read_liberty $lib
