@@ -13,6 +13,7 @@ export FLOW_HOME
 include flow/srp_top/flow.mk
 include flow/srp_top_eco/flow.mk
 include scripts/checks.mk
+include tools/stall_prove.mk
 
 .PHONY: ci ci-function ci-layout ci-early ci-floorplan bench
 
@@ -44,7 +45,7 @@ ci-layout: srp_part-ci
 # SLVT share, and each of them failing on its planted fault
 ci-checks: srp_part-ci
 	$(MAKE) check-scan-srp_part check-xprop check-slvt-srp_part check-cases-own
-	$(MAKE) bench-bound bench-bound-eco prove-eco-nbr-used
+	$(MAKE) bench-bound prove-stall-nbr-used
 
 ci: ci-function ci-layout ci-checks
 

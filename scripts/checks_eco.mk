@@ -10,17 +10,12 @@ ECO_CHECK_NETLIST = $(ECO_CHECKS)/srp_top/6_final.v
 ECO_PART_NETLIST = $(ECO_CHECKS)/srp_part/6_final.v
 
 OWN_CHECKS_ECO = check-scan-eco check-cases-scan-eco check-slvt-eco flat-checks-eco \
-  srp_top_eco-hold-table ir-probes-eco compare-eco-clocks bench-bound-eco prove-eco-nbr-used
+  srp_top_eco-hold-table ir-probes-eco compare-eco-clocks
 
 .PHONY: own-checks-eco $(OWN_CHECKS_ECO) eco-netlists srp_top_eco-ir-probe
 
 own-checks-eco:
 	$(MAKE) -k $(OWN_CHECKS_ECO)
-
-# the pin-level and last weight checks on every run of the patched bench, and each planted fault
-bench-bound-eco:
-	$(MAKE) eco-src
-	$(MAKE) -f $(ECO_SRC)/tb/bound.mk check-bench-bound check-cases-bench check-cases-eco
 
 # scan shift through every chain of the top, with each chain's length against Interface, Scan
 ECO_RELEASE = Release 1.1

@@ -8,10 +8,10 @@ ifndef SIMULATE
 include $(PROJECT_ROOT)/tools/tools.mk
 endif
 
-BOUND_WORK = $(PROJECT_ROOT)/build/tb_bound
-BENCH_CASES = $(PROJECT_ROOT)/build/tb_cases
+BOUND_WORK ?= $(PROJECT_ROOT)/build/tb_bound
+BENCH_CASES ?= $(PROJECT_ROOT)/build/tb_cases
 BENCH_RUNS = workload core_reset ring_reset backpressure registers decisions neighbor table ring_release \
-  commit_search
+  commit_search stall stall_workload
 BENCH_ARGS_backpressure = +seed=2
 
 .PHONY: check-bench-bound check-cases-bench
@@ -37,8 +37,21 @@ CASE_bank_enable_idle = tb_bank_enable_idle workload bound read with no neighbor
 CASE_access_doubled_gate = tb_ring_access_doubled workload bound enabled in two cycles in a row
 CASE_access_doubled_commit = tb_ring_access_doubled commit_search ports read 1 after the copy that its pass used
 CASE_table_select_held = tb_table_select_held table bound enable is x
+
+# the stall row and STALL_STOP
+CASE_stall_above_neighbor = stall_above_neighbor stall ports first example on partition 0: codes 1 3, expected 1 2 3
+CASE_stall_first_weight = stall_first_weight stall ports first weight equal to the last one of the codeword before
+CASE_stall_last_weight_from_stray = stall_last_weight_from_stray stall ports higher stray weight in a pass on partition 1: codes 1 1, expected 1 3
+CASE_stall_last_weight_when_set = stall_last_weight_when_set stall ports STALL_STOP set in mid-codeword on partition 2: codes 1, expected 3
+CASE_stall_compare_greater = stall_compare_greater stall ports neighbor read ordered by the first weight on partition 2: codes 2 1, expected 2 3
+CASE_stall_compare_signed = stall_compare_signed stall ports higher weight across bit 15 on partition 1: codes 1 1, expected 1 3
+CASE_stall_stop_not_read = stall_stop_not_read registers ports node 0 register 002 reads 0009, expected 0019
+CASE_stall_last_weight_open_only = stall_last_weight_open_only stall bound last weight 320 after the decided weight 330
+
 BENCH_CASE_NAMES = buffer_enable_idle buffer_enable_in_pass buffer_read_in_pass_zero bank_enable_idle \
-  access_doubled_gate access_doubled_commit table_select_held
+  access_doubled_gate access_doubled_commit table_select_held \
+  stall_above_neighbor stall_first_weight stall_last_weight_from_stray stall_last_weight_when_set \
+  stall_compare_greater stall_compare_signed stall_stop_not_read stall_last_weight_open_only
 
 check-cases-bench: $(addprefix bench-case-,$(BENCH_CASE_NAMES))
 	@echo "check-cases-bench: every planted fault was found"
