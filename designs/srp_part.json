@@ -69,7 +69,9 @@
       "+test=neighbor",
       "+test=table",
       "+test=ring_release",
-      "+test=commit_search"
+      "+test=commit_search",
+      "+test=stall",
+      "+test=stall_workload"
     ],
     "timescale": "1ns/1ps"
   },

@@ -56,8 +56,10 @@ load_ff = 5.0
 name = "fakeram_256x64"
 model = ["tb/models/fakeram_256x64.v"]
 
+# Two runs are named *workload*, so the activity run is named.
 [power]
 macro_mw.fakeram_256x64 = 2.0
+workload = "test=workload"
 
 [[inserted]]
 hold = { scan_en = 0 }

@@ -29,6 +29,10 @@ lef = "build/srp_part/views/srp_part.lef"
 gds = "build/srp_part/results/asap7/srp_part/base/6_final.gds"
 lib = { slow = "build/srp_part/views/srp_part_SS.lib", typical = "build/srp_part/views/srp_part_TT.lib", fast = "build/srp_part/views/srp_part_FF.lib" }
 
+# Two runs are named *workload*, so the activity run is named.
+[power]
+workload = "test=workload"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
