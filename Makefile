@@ -11,22 +11,18 @@ include flow/srp_part/flow.mk
 # scripts run outside the flow read the flow's folder too
 export FLOW_HOME
 include flow/srp_top/flow.mk
-include flow/srp_top_eco/flow.mk
 include scripts/checks.mk
 include tools/stall_prove.mk
 
 .PHONY: ci ci-function ci-layout ci-early ci-floorplan bench
 
-# function: lock, design and bench of both levels; coverage and mutants of the whole RTL at the top,
-# for release 1.0 and for release 1.1 (the patched copy)
+# function: lock, design and bench of both levels, and coverage and mutants of the whole RTL at
+# the top
 ci-function:
 	$(SIGNOFF) run signoff/srp_top.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants \
 	  --out build/signoff_ci/srp_top_function
 	$(SIGNOFF) run signoff/srp_part.toml -j $(SIGNOFF_JOBS) --only lock,design,bench \
 	  --out build/signoff_ci/srp_part_function
-	$(MAKE) eco-src
-	$(SIGNOFF) run signoff/srp_top_eco.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants \
-	  --out build/signoff_ci/srp_top_eco_function
 
 bench:
 	$(SIGNOFF) run signoff/srp_top.toml -j $(SIGNOFF_JOBS) --only design,bench \
@@ -42,7 +38,8 @@ ci-layout: srp_part-ci
 	  --out build/signoff_ci/srp_top.early
 
 # own checks: scan shift through the placed partition's chains, the four-state reset run, the
-# SLVT share, and each of them failing on its planted fault
+# SLVT share, and each of them failing on its planted fault; the pin-level bench checks and the
+# proof on the stall row's term u
 ci-checks: srp_part-ci
 	$(MAKE) check-scan-srp_part check-xprop check-slvt-srp_part check-cases-own
 	$(MAKE) bench-bound prove-stall-nbr-used
@@ -50,10 +47,9 @@ ci-checks: srp_part-ci
 ci: ci-function ci-layout ci-checks
 
 include scripts/timing.mk
-include scripts/checks_eco.mk
 
-# Every level from a clean checkout to GDS, the release 1.1 ECO on the 1.0 top, the sign-off
-# command on each of the three, then the project's own checks on the final layouts. A level with open items ends SIGNOFF OPEN and the run goes on.
+# Every level from a clean checkout to GDS, the sign-off command on each, then the project's own
+# checks on the final layouts. A level with open items ends SIGNOFF OPEN and the run goes on.
 FINAL_CHECKS = CHECK_STAGE=6_final
 
 .PHONY: signoff own-checks handoff
@@ -68,18 +64,15 @@ signoff:
 	$(MAKE) srp_top-synth
 	$(MAKE) srp_top-final
 	$(SIGNOFF) run signoff/srp_top.toml -j $(SIGNOFF_JOBS) || touch $(SIGNOFF_STATUS)/srp_top.failed
-	$(MAKE) srp_top_eco
-	$(SIGNOFF) run signoff/srp_top_eco.toml -j $(SIGNOFF_JOBS) || touch $(SIGNOFF_STATUS)/srp_top_eco.failed
 	$(MAKE) own-checks || touch $(SIGNOFF_STATUS)/own-checks.failed
-	$(MAKE) own-checks-eco || touch $(SIGNOFF_STATUS)/own-checks-eco.failed
 	@if ls $(SIGNOFF_STATUS)/*.failed > /dev/null 2>&1; then \
 	  echo "signoff: failed: $$(cd $(SIGNOFF_STATUS) && ls *.failed | sed 's/.failed//' | tr '\n' ' ')"; exit 1; fi
-	@echo "signoff: both levels, the release 1.1 ECO and the own checks passed"
+	@echo "signoff: both levels and the own checks passed"
 
 # The own checks on the final layouts; with -k every one runs, and any that fails fails the target.
 OWN_CHECKS = check-scan-srp_part check-scan-srp_top check-slvt-srp_part check-slvt-srp_top \
   check-xprop check-cases-own bench-bound flat-timing check-budgets check-clocks check-top-floorplan \
-  check-cases-timing check-cases-clocks srp_top-hold-table ir-probes
+  check-cases-timing check-cases-clocks srp_top-hold-table ir-probes prove-stall-nbr-used
 own-checks:
 	$(MAKE) -k $(FINAL_CHECKS) $(OWN_CHECKS)
 
