@@ -89,3 +89,6 @@ check-cases-own: check-netlist-srp_part
 	! $(SLVT_SHARE) --level slvt_heavy=$(PROJECT_ROOT)/tests/cases/slvt_heavy.v > $(CASES_OWN)/slvt.txt 2>&1
 	grep -q 'SLVT share 40.00% .*FAIL' $(CASES_OWN)/slvt.txt || { echo "slvt share missed the heavy netlist"; exit 1; }
 	@echo "check-cases-own: every planted fault was found"
+
+# scan order and spare cells
+include $(PROJECT_ROOT)/scripts/scan.mk

@@ -1,0 +1,94 @@
+# Scan order by clock leaf after the tree, and the spare cells of the final layout, at each level
+
+SCAN_THREADS ?= 2
+SCAN_ROUTER = $(OPENROAD_EXE) -threads $(SCAN_THREADS) -exit -no_init
+SCAN_PLATFORM = $(FLOW_HOME)/platforms/asap7
+SCAN_PART_RESULTS ?= $(PROJECT_ROOT)/build/srp_part/results/asap7/srp_part/base
+SCAN_TOP_RESULTS ?= $(PROJECT_ROOT)/build/srp_top/results/asap7/srp_top/base
+SCAN_PART_VIEW_FF ?= $(PROJECT_ROOT)/build/srp_part/views/srp_part_FF.lib
+
+# Leaves are compared at FF, with every flavour of the cells, and the macros' typical views.
+SCAN_FF_CELLS = $(foreach vt,LVT RVT SLVT,$(addprefix $(SCAN_PLATFORM)/lib/NLDM/asap7sc7p5t_, \
+  AO_$(vt)_FF_nldm_211120.lib.gz INVBUF_$(vt)_FF_nldm_220122.lib.gz OA_$(vt)_FF_nldm_211120.lib.gz \
+  SEQ_$(vt)_FF_nldm_220123.lib SIMPLE_$(vt)_FF_nldm_211120.lib.gz))
+SCAN_LIBERTY_PART = $(SCAN_FF_CELLS) $(SCAN_PLATFORM)/lib/NLDM/fakeram_256x64.lib
+SCAN_LIBERTY_TOP = $(SCAN_FF_CELLS) $(SCAN_PLATFORM)/lib/NLDM/fakeram_256x128.lib $(SCAN_PART_VIEW_FF)
+SCAN_SDC_PART = $(PROJECT_ROOT)/constraints/srp_part_func.sdc
+SCAN_SDC_TOP = $(PROJECT_ROOT)/constraints/srp_top_func.sdc
+
+# The order check reads a database after the tree: the stage of the other checks, or 4_cts while
+# they are on the placed design. Chain members come from the placed database beside it.
+SCAN_ORDER_STAGE ?= $(if $(filter 3_place,$(CHECK_STAGE)),4_cts,$(CHECK_STAGE))
+SCAN_ORDER_PART_ODB ?= $(SCAN_PART_RESULTS)/$(SCAN_ORDER_STAGE).odb
+SCAN_ORDER_TOP_ODB ?= $(SCAN_TOP_RESULTS)/$(SCAN_ORDER_STAGE).odb
+SCAN_ORDER_PART_PLACED ?= $(dir $(SCAN_ORDER_PART_ODB))3_place.odb
+SCAN_ORDER_TOP_PLACED ?= $(dir $(SCAN_ORDER_TOP_ODB))3_place.odb
+SCAN_ORDER_TOLERANCE ?= 5
+SCAN_ORDER_BOUND ?= 0
+SCAN_ORDER_SUMMARY = /^Scan order/p;/^Database/p;/^Parasitics/p;/^Hops/p;/^chain  /,/^\(later/p;/^FAIL/p;/^PASS/p;/^ORDER /p;/^scan_order/p
+
+# A final database is read with the flow's own SPEF if that is not older, else with the
+# placement estimate.
+scan_parasitics = spef=$(basename $(1)).spef; \
+  if [ -f $$spef ] && [ ! $(1) -nt $$spef ]; then echo $$spef; else echo estimate; fi
+
+scan_order_env = ORDER_LEVEL=$(1) ORDER_LIBERTY="$(SCAN_LIBERTY_$(LEVEL_$(1)))" \
+  ORDER_SDC=$(SCAN_SDC_$(LEVEL_$(1))) PROJECT_ROOT=$(PROJECT_ROOT) PLATFORM_DIR=$(SCAN_PLATFORM) \
+  ORDER_TOLERANCE=$(SCAN_ORDER_TOLERANCE) ORDER_BOUND=$(SCAN_ORDER_BOUND)
+
+.PHONY: check-scan-order-srp_part check-scan-order-srp_top check-cases-scan-order
+
+check-scan-order-srp_part check-scan-order-srp_top: check-scan-order-%:
+	@test -n "$(OPENROAD_EXE)" || { echo "FAIL: no router to read the database"; exit 1; }
+	@for odb in $(SCAN_ORDER_$(LEVEL_$*)_ODB) $(SCAN_ORDER_$(LEVEL_$*)_PLACED); do \
+	  test -f $$odb || { echo "FAIL $*: no database $$odb"; exit 1; }; done
+	@rm -rf $(CHECKS)/$*/scan_order && mkdir -p $(CHECKS)/$*/scan_order
+	@ORDER_LEVEL=$* ORDER_ODB=$(SCAN_ORDER_$(LEVEL_$*)_PLACED) \
+	  ORDER_WRITE_MEMBERS=$(CHECKS)/$*/scan_order/placed_members.txt \
+	  $(SCAN_ROUTER) $(PROJECT_ROOT)/scripts/scan_order.tcl > $(CHECKS)/$*/scan_order/placed_members.log 2>&1 \
+	  || { grep '^FAIL' $(CHECKS)/$*/scan_order/placed_members.log || tail -5 $(CHECKS)/$*/scan_order/placed_members.log; exit 1; }
+	@$(call scan_order_env,$*) ORDER_ODB=$(SCAN_ORDER_$(LEVEL_$*)_ODB) \
+	  ORDER_PARASITICS=$$($(call scan_parasitics,$(SCAN_ORDER_$(LEVEL_$*)_ODB))) \
+	  ORDER_MEMBERS=$(CHECKS)/$*/scan_order/placed_members.txt \
+	  $(SCAN_ROUTER) $(PROJECT_ROOT)/scripts/scan_order.tcl > $(CHECKS)/$*/scan_order/scan_order.txt 2>&1; \
+	  status=$$?; sed -En '$(SCAN_ORDER_SUMMARY)' $(CHECKS)/$*/scan_order/scan_order.txt; \
+	  grep -q '^scan_order: ' $(CHECKS)/$*/scan_order/scan_order.txt || tail -5 $(CHECKS)/$*/scan_order/scan_order.txt; \
+	  exit $$status
+
+# The order check must pass on a partition re-stitched by leaf with lockups (tests/cases) and
+# fail on the same with a bypassed and a misclocked lockup, a chain in name order, a flop moved
+# between chains and a ring chain cut.
+SCAN_CASES = $(CHECKS)/cases/scan_order
+SCAN_CASE_ODB ?= $(SCAN_PART_RESULTS)/4_cts.odb
+SCAN_CASE_PLACED ?= $(dir $(SCAN_CASE_ODB))3_place.odb
+scan_case_check = $(call scan_order_env,srp_part) ORDER_PARASITICS=estimate \
+  ORDER_MEMBERS=$(SCAN_CASES)/placed_members.txt ORDER_ODB=$(SCAN_CASES)/$(1).odb \
+  $(SCAN_ROUTER) $(PROJECT_ROOT)/scripts/scan_order.tcl > $(SCAN_CASES)/$(1).txt 2>&1
+check-cases-scan-order:
+	@test -n "$(OPENROAD_EXE)" || { echo "FAIL: no router to read the database"; exit 1; }
+	@for odb in $(SCAN_CASE_ODB) $(SCAN_CASE_PLACED); do \
+	  test -f $$odb || { echo "FAIL: no database $$odb"; exit 1; }; done
+	@rm -rf $(SCAN_CASES) && mkdir -p $(SCAN_CASES)
+	@for source in placed:$(SCAN_CASE_PLACED) case:$(SCAN_CASE_ODB); do \
+	  ORDER_LEVEL=srp_part ORDER_ODB=$${source#*:} ORDER_WRITE_MEMBERS=$(SCAN_CASES)/$${source%%:*}_members.txt \
+	    $(SCAN_ROUTER) $(PROJECT_ROOT)/scripts/scan_order.tcl > $(SCAN_CASES)/$${source%%:*}_members.log 2>&1 \
+	    || { tail -5 $(SCAN_CASES)/$${source%%:*}_members.log; exit 1; }; \
+	done
+	@for case in by_leaf: faulty:1; do \
+	  $(call scan_order_env,srp_part) CASE_ODB=$(SCAN_CASE_ODB) CASE_MEMBERS=$(SCAN_CASES)/case_members.txt \
+	    CASE_OUT=$(SCAN_CASES)/$${case%:*}.odb CASE_FAULTS=$${case#*:} \
+	    $(SCAN_ROUTER) $(PROJECT_ROOT)/tests/cases/scan_order_restitch.tcl > $(SCAN_CASES)/$${case%:*}.log 2>&1 \
+	    || { tail -5 $(SCAN_CASES)/$${case%:*}.log; exit 1; }; \
+	done
+	@$(call scan_case_check,by_leaf) || { sed -En '/^(FAIL|scan_order)/p' $(SCAN_CASES)/by_leaf.txt; \
+	  echo "scan order failed on the chains stitched by leaf"; exit 1; }
+	@grep -q '^PASS chain_0: .* [1-9][0-9]* onto a later leaf through a lockup' $(SCAN_CASES)/by_leaf.txt \
+	  || { echo "scan order saw no lockup on chain 0 stitched by leaf"; exit 1; }
+	@echo "by_leaf: passed as it should, $$(grep '^ORDER' $(SCAN_CASES)/by_leaf.txt)"
+	@! $(call scan_case_check,faulty)
+	@for item in 'chain_0: .* [1-9][0-9]* onto a later leaf without one' 'chain_0: .*lockup scan_lockup_0_1 clocked from' \
+	    'chain_1: .* [1-9][0-9]* onto a later leaf without one' 'chain_1: .*1 flops not on the placed chain' \
+	    'chain_2: .*1 flops of the placed chain missing' 'chain_3: broken' chain_balance chain_cover; do \
+	  grep -q "^FAIL $$item" $(SCAN_CASES)/faulty.txt || { echo "scan order missed $$item"; exit 1; }; \
+	done; echo "faulty: failed as it should, $$(grep -c '^FAIL' $(SCAN_CASES)/faulty.txt) items"
+	@echo "check-cases-scan-order: every planted fault was found"
