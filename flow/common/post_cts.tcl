@@ -3,6 +3,10 @@
 set ::clock_tree_built 1
 read_sdc $::env(BUDGET_SDC_FILE)
 estimate_parasitics -placement
+
+# The chains follow the tree's leaves before hold repair sees their hops.
+source $::env(COMMON_FLOW)/scan_restitch.tcl
+estimate_parasitics -placement
 repair_timing_helper
 detailed_placement
 check_placement -verbose

@@ -11,6 +11,7 @@ set db [ord::get_db]
 if {[catch {global_placement -density $::env(PLACE_DENSITY)} message]} {
   error "scan stitch: first global placement failed: $message"
 }
+source $::env(COMMON_FLOW)/spares.tcl
 
 proc stitch_clock_of {net} {
   # The clock port behind a flop's clock net, through clock gates and buffers.

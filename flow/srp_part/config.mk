@@ -59,10 +59,18 @@ export MAX_ROUTING_LAYER = M5
 export PLACE_DENSITY = 0.60
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(COMMON_FLOW)/scan_stitch.tcl
 
+# spare cells
+# 19 groups of ten cells, 1% of the placed cells, two fifths of them among the control and
+# register cells
+export SPARE_GROUPS = 19
+export SPARE_NEAR = ^u_(control|registers)\.
+export SPARE_NEAR_SHARE = 0.4
+
 # clock tree and repair
 # Hold is repaired with 10 ps to spare, for the flat timing of the top.
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(COMMON_FLOW)/post_cts.tcl
+export SCAN_LEAF_WINDOW = 8
 export BUDGET_SDC_FILE = $(SDC_FILE)
 export HOLD_SLACK_MARGIN = 10
 

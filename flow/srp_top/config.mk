@@ -74,6 +74,13 @@ export MAX_ROUTING_LAYER = M7
 export PLACE_DENSITY = 0.50
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(TOP_FLOW)/scan_stitch.tcl
 
+# spare cells
+# 41 groups of ten cells, 1% of the placed cells, two fifths of them among the scheduler and
+# register decode cells
+export SPARE_GROUPS = 41
+export SPARE_NEAR = (\.u_sched|^u_regs)\.
+export SPARE_NEAR_SHARE = 0.4
+
 # clock tree and repair
 # The tree builder takes each partition's clock latency from its view (max_clock_tree_path) and
 # reaches the partition's clock pin that much earlier; partition_clocks.tcl then brings each
@@ -85,6 +92,7 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(TOP_FLOW)/scan_stitch.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(TOP_FLOW)/pre_cts.tcl
 export POST_CTS_TCL = $(TOP_FLOW)/post_cts.tcl
+export SCAN_LEAF_WINDOW = 8
 export BUDGET_SDC_FILE = $(SDC_FILE)
 export HOLD_SLACK_MARGIN = 10
 export SETUP_SLACK_MARGIN = 20

@@ -183,6 +183,15 @@ hold_registers syndrome_registers \
   [list [expr {$east_x + $part_width - 24.0}] $channel_low $core_urx $channel_high] \
   {^g_part\[\d\]\.u_sched\.(weight|weight_valid|syn_ready|dec_valid|dec_code)(\[\d+\])?\$} [expr {4 * 21}]
 
+# stall registers
+# The stall row compares each weight with the codeword's last one within the decision's cycle,
+# so last_weight sits in the box next to the weight registers, west of them in the same channel.
+# Left in the spine by the scheduler, the weight bits crossed 170 um and came back, and the
+# decision outputs lost up to 89 ps.
+hold_registers stall_registers \
+  [list [expr {$east_x + $part_width - 44.0}] $channel_low [expr {$east_x + $part_width - 24.0}] $channel_high] \
+  {^g_part\[\d\]\.u_sched\.last_weight(\[\d+\])?\$} [expr {4 * 16}]
+
 # command registers
 # The command slices and the sent flags face the cmd pins at the west end of the west channel,
 # as the decision reaches them two cycles after the east edge. Placed freely they sit at the

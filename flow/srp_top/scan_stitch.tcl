@@ -4,6 +4,7 @@
 # RTL and are not touched here.
 
 set block [ord::get_db_block]
+source $::env(COMMON_FLOW)/spares.tcl
 
 # The flop's clock port, followed back through clock gates, buffers and inverters.
 proc clock_source {iterm} {
