@@ -204,8 +204,9 @@ which Interface, Host rules and Ring reset give in full:
   rises. After a ring reset the host writes again every register of a partition
   that was in core reset at the time.
 - Configuration registers and tables have no reset. After power-up the host
-  writes ``STOP_THRESHOLD``, ``NBR_THRESHOLD``, ``PASS_LIMIT``, the four tables
-  and a commit for each, before the decoder sends its first weight.
+  writes ``STOP_THRESHOLD``, ``NBR_THRESHOLD``, ``PASS_LIMIT`` with
+  ``STALL_STOP`` in bit 4, the four tables and a commit for each, before the
+  decoder sends its first weight.
 
 Scan
 ----
@@ -558,13 +559,13 @@ Hand-off views
 --------------
 
 ``make handoff`` writes the views of both levels from their final databases
-into ``build/handoff/srp_part`` and ``build/handoff/srp_top``, the release 1.1
-top's into ``build/handoff/srp_top_1.1`` (see Release 1.1), and the latency
+into ``build/handoff/srp_part`` and ``build/handoff/srp_top``, and the latency
 record (doc/latency.rst) and ``SHA256SUMS`` of every file into
 ``build/handoff``. It lays out nothing itself, so ``make signoff``, or the
-layout stages that it runs, must have built both levels and the ECO first. The
-partition's views are written first, because the top's are timed with them. No
-run of it is recorded in runs/.
+layout stages that it runs, must have built both levels first. The
+partition's views are written first, because the top's are timed with them.
+The views of an earlier release are written in a checkout of its commit (see
+Releases). No run of it is recorded in runs/.
 
 .. list-table::
    :header-rows: 1
@@ -638,13 +639,16 @@ checksums, and it fails on a missing, empty or unreadable view.
 partition's views (a cut LEF, a Liberty view without one pin, a cut GDS and an
 empty SPEF) and on a cut LEF of the release 1.1 top.
 
-Release 1.1
------------
+Releases
+--------
 
-Release 1.1 adds the stall give-up of the pass scheduler (Interface,
-Decisions). It is made as an ECO on the release 1.0 top's final layout, and the
-partitions are those of release 1.0, layout and views alike. For the chip the
-changes are these:
+Release 1.0 is the first. Release 1.1 adds the stall give-up of the pass
+scheduler (Interface, Decisions), made as an ECO on the release 1.0 top's final
+layout, with the partitions of release 1.0, layout and views alike. Release 1.2
+has the function of release 1.1 with change 1 in the sources, and both levels
+are laid out again from the RTL with the outline, partition placements and
+orientations, pins, pin order, port delays and partition budgets of release
+1.0. For the chip the changes are these:
 
 .. list-table::
    :header-rows: 1
@@ -652,30 +656,40 @@ changes are these:
    * - Item
      - Release 1.0
      - Release 1.1
+     - Release 1.2
    * - ``PASS_LIMIT`` (node 0, 0x002)
      - bits 3:0
      - bits 4:0, bit 4 ``STALL_STOP``
+     - as release 1.1
    * - ``PASS_LIMIT`` after a write of 0xFFF9
      - reads 0x0009
+     - reads 0x0019
      - reads 0x0019
    * - Top's scan chains 0, 1 and 2
      - 2751, 2751 and 2752 flip-flops
      - 2773 flip-flops each
+     - those of its own layout (Interface, Scan)
    * - Test patterns
      - release 1.0
      - generated again for release 1.1
+     - generated again for release 1.2
+   * - Layout
+     - both levels
+     - the 1.0 partitions, and the 1.0 top with the ECO
+     - both levels, built again
 
 ``STALL_STOP`` has no reset, like the other configuration bits, so the host
 writes it with ``PASS_LIMIT`` after power-up. With it clear the block behaves as
 release 1.0, cycle for cycle, in functional mode. A host written for release
 1.0 keeps that behavior as long as it writes bit 4 as 0, and one that checks its
-writes by reading them back must expect bit 4. The top's chain 3 and the
-partitions' chains keep their lengths, but the release 1.0 patterns shift
-through chains 0 to 2 too, so they cannot be used on release 1.1.
+writes by reading them back must expect bit 4. Test patterns shift through the
+chains of one layout, so those of one release cannot be used on another.
 
-No pin, port, latency or port budget changes. The top keeps its outline and
-every pin, and the constraints are the same files. ``make handoff-check-ports``
-compares the release 1.1 top's hand-off with release 1.0's: the pins of the
+The rest of this section is about release 1.1, whose views a checkout of its
+commit d9d33d5 writes. No pin, port, latency or port budget changes. The top
+keeps its outline and every pin, and the constraints are the same files.
+``make handoff-check-ports`` at that commit compares the release 1.1 top's
+hand-off with release 1.0's: the pins of the
 abstract with their shapes, the pin order, the budget table and every port
 delay of both modes must be the same, and the clock must reach the reference
 register of each clock within 1 ps of its release 1.0 arrival, which is the
@@ -691,13 +705,13 @@ router routes that net again, and its coupling grows from 2.9 to 14.0 fF. The
 the top's registers by 1.4 ps (run record "Release 1.1 ECO: the stall give-up on
 the 1.0 top", section "Clock of the branch above the new leaves"). The port budgets
 themselves are met in all four placements on the ECO layout
-(``make own-checks-eco``).
+(``make own-checks-eco`` in clean-4).
 
 Inside those budgets the decision outputs are later. The new give-up row lies
 on the path to ``dec_code`` and ``dec_valid``, so their setup slack against the
 port delays at SS fell from 114 to 119 ps in release 1.0 to 25.5, 45.9, 53.5 and
-107.4 ps (partitions 2, 0, 1 and 3; ``make compare-eco-clocks`` in clean-4).
-Their clock-to-output arcs in the SS Liberty of clean-4's hand-off, read at the
+107.4 ps (partitions 2, 0, 1 and 3; ``make compare-eco-clocks`` at d9d33d5 in
+clean-4). Their clock-to-output arcs in the SS Liberty of clean-4's hand-off, read at the
 tables' smallest transition and load, are 1.4 to 120.1 ps later than in release
 1.0 (``dec2_valid`` from 617.3 to 737.4 ps, ``dec0_code[1]`` from 644.2 to
 718.5 ps). The largest clock to output of the whole view at SS went from 755.3 to
@@ -714,7 +728,7 @@ The views for a release 1.1 chip are these:
      - Release
      - Folder
    * - The top's GDS, abstract, Liberty, netlist, SPEF, SDC, pin order, budgets
-       and reference arrivals, written from the ECO's final layout
+       and reference arrivals, written from the ECO's final layout at d9d33d5
      - 1.1
      - ``build/handoff/srp_top_1.1``
    * - The partition's views

@@ -7,14 +7,27 @@ This page gives what is seen at the ports and registers of ``srp_top`` and
 a word on a rising edge at which both valid and ready are high. A valid, once
 high, stays high with its data stable until the transfer.
 
-The page covers releases 1.0 and 1.1. Release 1.1 adds a second way for the
-pass scheduler to give up, on a weight that has stopped improving, which the
-host enables with ``STALL_STOP`` (bit 4 of ``PASS_LIMIT``). With ``STALL_STOP``
-clear, release 1.1 behaves exactly as release 1.0, cycle for cycle, on every
-port in functional mode. The only visible difference is the read-back of bit 4
-of ``PASS_LIMIT``. No port, pin, latency or port budget changes. Text that
-starts with "Release 1.1:" or is tagged "(release 1.1)" applies to release 1.1
-only, and the rest applies to both.
+Releases 1.1 and 1.2 have the same function, which this page gives. The pass
+scheduler can give up on a weight that has stopped improving, which the host
+enables with ``STALL_STOP`` (bit 4 of ``PASS_LIMIT``). With ``STALL_STOP``
+clear, the block behaves exactly as release 1.0, cycle for cycle, on every port
+in functional mode, and the only visible difference is the read-back of bit 4
+of ``PASS_LIMIT``. The releases have the same ports, pins, latencies and port
+budgets.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Release
+     - Seen at the ports and registers
+   * - 1.0
+     - ``PASS_LIMIT`` has bits 3:0 and no stall row
+   * - 1.1
+     - ``STALL_STOP`` and the stall row (Decisions); the top's scan chains 0
+       to 2 are longer (Scan)
+   * - 1.2
+     - the function of release 1.1; both levels are laid out again, so the
+       chain lengths are those of its own layout (Scan)
 
 Data formats
 ------------
@@ -181,7 +194,7 @@ are taken in order and the first that holds gives the code.
      - neighbor command, wait for the slot to fill, then soft pass ``n``
        with the neighbor page
    * - 3
-     - stop, given up (stalled) (release 1.1)
+     - stop, given up (stalled)
      - ``STALL_STOP``, ``n`` not 0 or ``u``, and ``weight >= last_weight``
      - codeword closed, partition idle
    * - 1
@@ -202,7 +215,7 @@ no decision and increments ``STRAY_WEIGHTS[p]``. ``syn_ready`` is high at all
 times except during a core reset. Threshold and limit writes take effect from
 the next decision.
 
-Release 1.1: the scheduler keeps for each partition the last decided weight of
+The scheduler keeps for each partition the last decided weight of
 the open codeword (``last_weight``, 16 bits). Every decided weight loads it,
 whatever its code, and a weight that is ignored (stray) leaves it unchanged. It
 is not visible on the ring and has no reset. The codeword holds a last weight
@@ -231,8 +244,8 @@ the next weight is compared with the weight that ordered it. For example, with
      - 1, 1, 3
      - 200 is not below the last weight, 200
 
-The stop decision stays one cycle from the registered weight to the registered
-decision in release 1.1.
+The stop decision takes one cycle from the registered weight to the registered
+decision, with or without ``STALL_STOP``.
 
 Fill port
 ~~~~~~~~~
@@ -490,9 +503,9 @@ Registers
 
 Registers are 16 bits. Configuration registers have no reset: they keep their
 values through core and ring resets, and the host must write them after power
-up. Unmapped addresses read 0 and ignore writes. Bits 15:4 of ``PASS_LIMIT``
-(bits 15:5 in release 1.1) read 0 and ignore writes, so a write of 0xFFF9 reads
-back as 0x0009 in release 1.0 and as 0x0019 in release 1.1.
+up. Unmapped addresses read 0 and ignore writes. Bits 15:5 of ``PASS_LIMIT`` read
+0 and ignore writes, so a write of 0xFFF9 reads back as 0x0019 (release 1.0,
+which has no bit 4, reads 0x0009).
 
 Node 0 (top)
 ~~~~~~~~~~~~
@@ -517,11 +530,11 @@ Node 0 (top)
      - weight at or above which a neighbor read is ordered
    * - 0x002
      - ``PASS_LIMIT``
-     - RW, bits 3:0; bits 4:0 (release 1.1)
+     - RW, bits 4:0
      - none
      - bits 3:0 soft passes allowed per codeword; values above 8 act as 8.
-       Bit 4 ``STALL_STOP`` (release 1.1), set to give up on a stalled weight
-       (see Decisions)
+       Bit 4 ``STALL_STOP``, set to give up on a stalled weight (see
+       Decisions)
    * - 0x004 + p
      - ``STRAY_WEIGHTS[p]``
      - RO
@@ -641,7 +654,9 @@ Chains do not mix clocks.
 In the RTL the scan outputs are tied low. Chains are stitched in the layout.
 The chain lengths below are flip-flops per chain. Those of release 1.0 were
 counted by the scan flush of the clean run clean-1, and those of release 1.1 by
-the flush of the ECO layout in the clean run clean-2 (runs/runs.csv).
+the flush of the ECO layout in the clean run clean-2 (runs/runs.csv). Release
+1.2 stitches the chains of both levels again in its own layout, so its lengths
+follow neither column, and the scan flush of that layout counts them.
 
 .. list-table::
    :header-rows: 1
@@ -687,11 +702,11 @@ the flush of the ECO layout in the clean run clean-2 (runs/runs.csv).
      - as chain ``k`` of ``srp_part``
      - as chain ``k`` of ``srp_part``
 
-Release 1.1: the partitions are unchanged. The top gains 65 flip-flops on
-``clk``, the four 16-bit ``last_weight`` registers and the ``STALL_STOP`` bit.
-They are stitched into the top's chains 0 to 2 near the east edge, 22, 22 and 21
-of them, so the three chains stay balanced at 2773. Chain 3 and the partitions'
-chains ``4 + 4p + k`` are unchanged. Because the top's chains 0 to 2 are longer,
-the release 1.0 test patterns do not apply to release 1.1, and its patterns are
-generated again. The statement that release 1.1 changes nothing at the ports
-with ``STALL_STOP`` clear holds in functional mode only.
+In release 1.1 the partitions were those of release 1.0. The top gained 65
+flip-flops on ``clk``, the four 16-bit ``last_weight`` registers and the
+``STALL_STOP`` bit, stitched into the top's chains 0 to 2 near the east edge,
+22, 22 and 21 of them, so the three chains stayed balanced at 2773. Chain 3 and
+the partitions' chains ``4 + 4p + k`` kept their lengths. Test patterns belong
+to the layout whose chains they were generated for, so those of one release do
+not apply to another. The statement that ``STALL_STOP`` clear changes nothing
+at the ports holds in functional mode only.

@@ -220,15 +220,18 @@ because each side of the syndrome interface has only 356 ps (see Budgets). The
 commands leave at the west edge, so a decision reaches them through a register
 in the spine and an output register at the west edge, two cycles later.
 
-Release 1.1 adds a stall give-up. In release 1.0 a codeword whose weight stops
-improving still takes soft passes up to ``PASS_LIMIT``, and each of them holds
-both channels of the partition for a 512-cycle pass (about 570 ns) and the
-decoder for an iteration. With ``STALL_STOP`` set, the scheduler closes the
-codeword with code 3 as soon as a weight is no lower than the weight it decided
-last for the same codeword. For this it keeps a 16-bit ``last_weight`` for each
-partition beside the weight register at the east edge. The row sits below the
-neighbor read, so a rising weight still gets its neighbor page first. With
-``STALL_STOP`` clear the scheduler behaves as in release 1.0.
+The scheduler can also give up on a codeword whose weight has stopped
+improving. Without that, such a codeword takes soft passes up to
+``PASS_LIMIT``, and each of them holds both channels of the partition for a
+512-cycle pass (about 570 ns) and the decoder for an iteration. With
+``STALL_STOP`` set, the scheduler closes the codeword with code 3 as soon as a
+weight is no lower than the weight it decided last for the same codeword. For
+this it keeps a 16-bit ``last_weight`` for each partition beside the weight
+register at the east edge, loaded by every decided weight. The stall row sits
+below the neighbor read, so a rising weight still gets its neighbor page first.
+A codeword holds a last weight exactly when its pass count is not 0 or its
+neighbor page has been read, so no flag is kept for it. With ``STALL_STOP``
+clear the scheduler decides as release 1.0 did.
 
 Register ring
 ~~~~~~~~~~~~~
@@ -564,8 +567,11 @@ Each partition's request slice and select register sit beside its aggressor
 pins in all four placements, so the farthest bank is about 320 um of wire away.
 The fill logic is at the north end of the crossbar channel and the scheduler's
 state in its middle. The weight and decision registers are at the east end of
-the channel between the east partitions, and the command registers at the west
-end of the channel between the west partitions.
+the channel between the east partitions, with the ``last_weight`` registers
+and their compare beside the weight registers in a region that the floorplan
+script gives them, and the command registers are at the west end of the channel
+between the west partitions. If that channel cannot take the stall logic, it
+goes to the east end of the spine nearest it.
 
 Partitions route M1 to M5 and keep power on M5, so the top routes over them on
 M6 and M7. The west pair's LLR ports cross the spine and an east partition to
@@ -620,13 +626,14 @@ register's setup bring it to about 750 ps of the 1,078 ps, leaving about 330 ps.
 This figure is an estimate until it is measured after placement.
 
 The stop decision takes the registered weight at the east edge, compares it
-with two 16-bit thresholds, compares the pass count with the limit and selects
-the code in fixed order. The thresholds and the pass count come from registers
-in the spine's middle, about 170 um away. Two compares and a select fit well
-within 1,078 ps, so no multicycle path is needed. The thresholds are timed as
-ordinary single-cycle paths. Release 1.1 adds a third 16-bit compare, of the
-weight with ``last_weight``. The two registers sit side by side, so the
-decision still takes one cycle.
+with two 16-bit thresholds and with ``last_weight``, compares the pass count
+with the limit and selects the code in fixed order. The thresholds and the pass
+count come from registers in the spine's middle, about 170 um away. The weight
+and ``last_weight`` registers sit side by side, and the select sits with the
+decision registers, so only the threshold and pass count wires cross the
+distance, as they did before the stall row. Three compares and a select fit
+well within 1,078 ps, so no multicycle path is needed. The thresholds are timed
+as ordinary single-cycle paths.
 
 Power
 -----
@@ -711,9 +718,34 @@ partitions and passes. ``FIGURE agg_latency_cycles`` is the longest aggressor
 latency over every request of the run, and ``FIGURE
 agg_latency_spread_cycles`` the longest less the shortest.
 
+Releases
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Release
+     - What changed
+   * - 1.0
+     - The first release, both levels built from the RTL of ca3802e.
+   * - 1.1
+     - Change 1, the stall give-up (``STALL_STOP``, bit 4 of ``PASS_LIMIT``),
+       made as an ECO on the 1.0 top's final layout. The RTL, model and
+       testbench changes were patches applied to a copy of the 1.0 sources,
+       and the partitions stayed those of 1.0.
+   * - 1.2
+     - Change 1 in the sources (RTL, model and testbench), with the function
+       of release 1.1. Both levels are built again from the RTL with the 1.0
+       flow, outline, placements, pins and budgets, and the rebuild orders
+       the scan chains by clock leaf and adds spare cells at both levels.
+
+The README's Releases section names the commit of each release and how it is
+rebuilt.
+
 RTL freeze
 ----------
 
-The RTL of both levels is frozen at commit ca3802e. A later RTL change needs a
-reason from a sign-off report, a review finding or a failing test, named in its
-commit message.
+The RTL of both levels was frozen at commit ca3802e for release 1.0. Change 1
+entered it at commit b0ef03c for release 1.2, as the release 1.1 patch had it.
+A later RTL change needs a reason from a sign-off report, a review finding or a
+failing test, named in its commit message.
