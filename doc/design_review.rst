@@ -9,7 +9,9 @@ plan (now the Specification) was changed, and the test or run that covers the
 fix with its result. Rows S1 to S4 come from a second review of the changed
 plan. Rows L1 to L4 are faults that the layout runs and the testbench showed
 later, with the change that each led to. Rows E1 to E5 come from the review
-of release 1.1's change plan (the stall give-up).
+of release 1.1's change plan (the stall give-up), and rows from V1 on from the
+review of release 1.2's revision plan (change 1 in the sources, scan order by
+clock leaf, spare cells).
 
 Tests are named as the testbench runs them (``+test=NAME``, see
 tb/README.rst). Every bench run passes on the RTL of ca3802e, and on the
@@ -325,9 +327,9 @@ runs/runs.csv.
        routing. Slew, load, fanout and setup are repaired on the new cells at
        placement, the changed nets are routed, and the repair on extracted
        parasitics routes its own cells before fill.
-     - The ECO configuration's frozen, routing, parasitics and slack checks,
-       and the figures cells_added, cells_removed, cells_moved and
-       nets_rerouted against their goals (runs/eco_release_1_1.rst).
+     - The ECO configuration's frozen, routing, parasitics and slack checks
+       at d9d33d5, and the figures cells_added, cells_removed, cells_moved
+       and nets_rerouted against their goals (runs/eco_release_1_1.rst).
      - pass in the clean run clean-4: frozen, routing, parasitics and slack
        pass (setup +9.1 ps, hold +8.7 ps), with 1,227 cells added, 171
        removed, 0 resized, 0 moved and 3,106 nets rerouted, each within its
@@ -341,7 +343,7 @@ runs/runs.csv.
      - The stall row sits below the neighbor row (Interface, Decisions).
      - ``+test=stall``: both example sequences (250, 320, 330 give 1, 2, 3;
        250, 200, 200 give 1, 1, 3), each code checked by value and against the
-       model; tests/cases/eco_stall_above_neighbor.patch fails that run.
+       model; tests/cases/stall_above_neighbor.patch fails that run.
      - pass
    * - E3
      - medium
@@ -355,7 +357,7 @@ runs/runs.csv.
        not the weight registers'.
      - ``make compare-eco-clocks`` (syndrome and decision registers' arrival
        and skew, decision outputs' slack, 1.0 beside 1.1) and the clock check
-       in ``make own-checks-eco``.
+       in ``make own-checks-eco``, both at d9d33d5.
      - pass in clean-4: the syndrome and decision registers' clock moved
        by 1.5 ps at most and the clock check passes (skew 82.5 ps); the
        decision outputs' setup slack fell from 114 to 119 ps to 25 to 107 ps.
@@ -371,7 +373,7 @@ runs/runs.csv.
        65 flops go to chains 0 to 2 as 22, 22 and 21, which gives 2773 flops
        on each (Interface, Scan).
      - Scan flush through every chain of the ECO top, each chain's length
-       compared with Interface, Scan (``make own-checks-eco``).
+       compared with Interface, Scan (``make own-checks-eco`` at d9d33d5).
      - pass
    * - E5
      - low
@@ -380,14 +382,13 @@ runs/runs.csv.
        of 0xFFF9 as 0x0009 fails once bit 4 exists.
      - ``last_weight`` loads on every decided weight, from the local weight
        register and accept flag. The register run reads 0x0019.
-     - ``+test=registers``; the ECO configuration's mutant check; the last
-       weight check of the release 1.1 pin-level checks, which holds
-       ``last_weight`` to every decided weight and stray weight
-       (``make -f build/srp_top_eco/src/tb/bound.mk check-bench-bound``), with
-       tests/cases/eco_last_weight_open_only.patch failing ``+test=stall``
-       in ``check-cases-eco`` (eco/README.rst). For the term ``u`` of the
-       same row, ``make prove-eco-nbr-used`` (eco/README.rst, The term
-       ``u``).
+     - ``+test=registers``; the top's mutant check; the last weight check of
+       the pin-level checks, which holds ``last_weight`` to every decided
+       weight and stray weight (``make -f tb/bound.mk check-bench-bound``),
+       with tests/cases/stall_last_weight_open_only.patch failing
+       ``+test=stall`` in ``check-cases-bench`` (tb/README.rst). For the
+       term ``u`` of the same row, ``make prove-stall-nbr-used``
+       (tb/README.rst, The term ``u``).
      - the register run and the mutant check pass. The E5 fault passes
        ``stall``, ``stall_workload``, ``registers`` and ``decisions`` at the
        ports and is caught only by the last weight check, at the first close
@@ -396,6 +397,24 @@ runs/runs.csv.
        1.1 on every decision, and differs only on ``dec_code`` while
        ``dec_valid`` is low, which Interface leaves open; the same proof
        finds the planted fault without ``n``.
+   * - V5
+     - low
+     - Release 1.1's bench patch pointed tb/bound.mk at the patched copy in
+       the build folder, and the proof on the stall row's term ``u`` made
+       that copy first. With change 1 in rtl/ and the ECO gone, the pin-level
+       checks and the only check that covers the mutant without ``u`` would
+       fail or stop running.
+     - tb/bound.mk runs all twelve runs on rtl/, the planted faults of
+       tests/cases are patched onto rtl/, and ``make prove-stall-nbr-used``
+       proves the scheduler of rtl/. ``make ci`` runs both in ``ci-checks``,
+       and ``make own-checks`` runs both on the final layouts.
+     - ``make bench-bound`` (``check-bench-bound`` and ``check-cases-bench``)
+       and ``make prove-stall-nbr-used``.
+     - pass on the RTL of b0ef03c: all twelve runs with the pin-level checks
+       (905 last weight loads), all 15 planted faults found, and the four
+       proof jobs with their verdicts (without ``u`` not equal at the ports,
+       first on ``dec_code``, and equal on every decision; the fault without
+       ``n`` not equal), in about 10 s.
 
 The bench's mutants and its known weak catches are described in
 tb/README.rst.
