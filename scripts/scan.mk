@@ -52,7 +52,7 @@ check-scan-order-srp_part check-scan-order-srp_top: check-scan-order-%:
 	  ORDER_MEMBERS=$(CHECKS)/$*/scan_order/placed_members.txt \
 	  $(SCAN_ROUTER) $(PROJECT_ROOT)/scripts/scan_order.tcl > $(CHECKS)/$*/scan_order/scan_order.txt 2>&1; \
 	  status=$$?; sed -En '$(SCAN_ORDER_SUMMARY)' $(CHECKS)/$*/scan_order/scan_order.txt; \
-	  grep -q '^scan_order: ' $(CHECKS)/$*/scan_order/scan_order.txt || tail -5 $(CHECKS)/$*/scan_order/scan_order.txt; \
+	  grep -Eq '^(scan_order: |FAIL input)' $(CHECKS)/$*/scan_order/scan_order.txt || tail -5 $(CHECKS)/$*/scan_order/scan_order.txt; \
 	  exit $$status
 
 # The order check must pass on a partition re-stitched by leaf with lockups (tests/cases) and
@@ -92,3 +92,46 @@ check-cases-scan-order:
 	  grep -q "^FAIL $$item" $(SCAN_CASES)/faulty.txt || { echo "scan order missed $$item"; exit 1; }; \
 	done; echo "faulty: failed as it should, $$(grep -c '^FAIL' $(SCAN_CASES)/faulty.txt) items"
 	@echo "check-cases-scan-order: every planted fault was found"
+
+# spare cells of the final layout, with their table
+SPARES_PART_ODB ?= $(SCAN_PART_RESULTS)/6_final.odb
+SPARES_TOP_ODB ?= $(SCAN_TOP_RESULTS)/6_final.odb
+SPARES_SUMMARY = /^(PASS|FAIL|check_spares)/p
+
+.PHONY: check-spares-srp_part check-spares-srp_top check-cases-spares
+check-spares-srp_part check-spares-srp_top: check-spares-%:
+	@test -n "$(OPENROAD_EXE)" || { echo "FAIL: no router to read the database"; exit 1; }
+	@test -f $(SPARES_$(LEVEL_$*)_ODB) || { echo "FAIL $*: no database $(SPARES_$(LEVEL_$*)_ODB)"; exit 1; }
+	@rm -rf $(CHECKS)/$*/spares && mkdir -p $(CHECKS)/$*/spares
+	@SPARES_ODB=$(SPARES_$(LEVEL_$*)_ODB) SPARES_LEVEL=$* SPARES_TABLE=$(CHECKS)/$*/spares/spares.csv \
+	  $(SCAN_ROUTER) $(PROJECT_ROOT)/scripts/check_spares.tcl > $(CHECKS)/$*/spares/check_spares.txt 2>&1; \
+	  status=$$?; sed -En '/^(PASS|FAIL|  spare_|SPARE|      name|spare table|check_spares)/p' \
+	  $(CHECKS)/$*/spares/check_spares.txt; \
+	  grep -Eq '^(check_spares: |FAIL input)' $(CHECKS)/$*/spares/check_spares.txt || tail -5 $(CHECKS)/$*/spares/check_spares.txt; \
+	  exit $$status
+
+# The spare check must pass on a final partition with spares (its own, or groups added to one
+# without them) and fail on the same with a bad input of each kind (tests/cases).
+SPARES_CASES = $(CHECKS)/cases/spares
+SPARES_CASE_ODB ?= $(SPARES_PART_ODB)
+SPARES_CASE_GROUPS ?= 19
+spares_case = CASE_ODB=$(SPARES_CASE_ODB) CASE_GROUPS=$(SPARES_CASE_GROUPS) CASE_OUT=$(SPARES_CASES)/$(1).odb \
+  CASE_FAULTS=$(2) $(SCAN_ROUTER) $(PROJECT_ROOT)/tests/cases/spares_add.tcl > $(SPARES_CASES)/$(1).log 2>&1 \
+  || { tail -5 $(SPARES_CASES)/$(1).log; exit 1; }; \
+  SPARES_ODB=$(SPARES_CASES)/$(1).odb SPARES_LEVEL=srp_part \
+  $(SCAN_ROUTER) $(PROJECT_ROOT)/scripts/check_spares.tcl > $(SPARES_CASES)/$(1).txt 2>&1
+check-cases-spares:
+	@test -n "$(OPENROAD_EXE)" || { echo "FAIL: no router to read the database"; exit 1; }
+	@test -f $(SPARES_CASE_ODB) || { echo "FAIL: no database $(SPARES_CASE_ODB)"; exit 1; }
+	@rm -rf $(SPARES_CASES) && mkdir -p $(SPARES_CASES)
+	@$(call spares_case,good,) || { sed -En '$(SPARES_SUMMARY)' $(SPARES_CASES)/good.txt; \
+	  echo "spare check failed on good spares"; exit 1; }
+	@echo "good: passed as it should, $$(grep '^PASS spare_count' $(SPARES_CASES)/good.txt)"
+	@! { $(call spares_case,faulty,1); }
+	@for item in 'spare_inputs spare_g00_nand2_0/B on' 'spare_outputs spare_g01_buf/Y drives' \
+	    'spare_flops spare_g02_flop/D on' 'spare_dont_touch spare_g03_nor2_1 not dont_touch' \
+	    'spare_placement spare_g03_nor2_1 is PLACED' 'spare_placement spare_g04_aoi22 at .* on no site' \
+	    'spare_flops spare_g05_flop/QN loads' 'spare_placement spare_g06_inv_1 overlaps'; do \
+	  grep -q "^  $$item" $(SPARES_CASES)/faulty.txt || { echo "spare check missed $$item"; exit 1; }; \
+	done; echo "faulty: failed as it should, $$(grep -c '^FAIL' $(SPARES_CASES)/faulty.txt) items"
+	@echo "check-cases-spares: every planted fault was found"
