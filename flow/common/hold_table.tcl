@@ -1,5 +1,5 @@
-# Hold buffers of a stage (REPORT_STAGE), grouped by where their paths start and end, with the
-# clock arrivals at the fast corner on each side. Writes REPORTS_DIR/REPORT_STAGE_hold.rpt.
+# Hold buffers of a stage (REPORT_STAGE) of either level, grouped by where their paths start and
+# end, with the clock arrivals at the fast corner on each side. Writes REPORTS_DIR/REPORT_STAGE_hold.rpt.
 set stage $::env(REPORT_STAGE)
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design $stage.odb $stage.sdc
@@ -9,12 +9,49 @@ if {[string match 5_* $stage] || [string match 6_* $stage]} {
   estimate_parasitics -placement
 }
 set block [ord::get_db_block]
+set top [expr {[$block getName] eq "srp_top"}]
 
 proc hold_cell {inst} {
   return [string match hold* [$inst getName]]
 }
 
-# kind of a path's start or end, from the timer's names
+# A lockup latch on a scan chain passes the previous flop's output on to the next scan input, so
+# a path that ends at its data pin is a scan hop like one that ends at a scan input. Hold buffers
+# may sit between the latch and that scan input.
+proc lockup_latch {name kind} {
+  if {![string match *latch* $kind]} {
+    return 0
+  }
+  set inst [[ord::get_db_block] findInst $name]
+  if {$inst eq "NULL"} {
+    return 0
+  }
+  set queue [list $inst]
+  while {[llength $queue]} {
+    set cell [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    foreach iterm [$cell getITerms] {
+      if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+        continue
+      }
+      foreach load [[$iterm getNet] getITerms] {
+        if {![$load isInputSignal]} {
+          continue
+        }
+        if {[[$load getMTerm] getName] eq "SI"} {
+          return 1
+        }
+        if {[hold_cell [$load getInst]]} {
+          lappend queue [$load getInst]
+        }
+      }
+    }
+  }
+  return 0
+}
+
+# kind of a path's start or end, from the timer's names: the partitions' pins and the banks at
+# the top, the LLR buffer macros in the partition
 proc side_class {name kind pin side} {
   if {[string match *port* $kind]} {
     if {[string match scan* $name]} {
@@ -22,16 +59,17 @@ proc side_class {name kind pin side} {
     }
     return "$side port"
   }
-  if {[string match u_part_* $name]} {
+  if {$::top && [string match u_part_* $name]} {
     return [expr {$side eq "input" ? "partition output" : "partition input"}]
   }
   if {[string match *u_ram* $name]} {
-    return [expr {$side eq "input" ? "bank output" : "bank input"}]
+    set macro [expr {$::top ? "bank" : "macro"}]
+    return [expr {$side eq "input" ? "$macro output" : "$macro input"}]
   }
-  if {$side eq "output" && [string match */SI $pin]} {
+  if {$side eq "output" && ([string match */SI $pin] || [lockup_latch $name $kind])} {
     return "register scan input"
   }
-  return "top register"
+  return [expr {$::top ? "top register" : "register"}]
 }
 
 # start, end and the clock arrivals of the worst hold path through a pin
@@ -137,7 +175,10 @@ proc mean {values} {
 set report $::env(REPORTS_DIR)/${stage}_hold.rpt
 set stream [open $report w]
 puts $stream "Hold buffers at $stage: $total, in [tcl::mathop::+ {*}[lmap {key group} $groups {dict get $group chains}]] chains"
-puts $stream "Capture minus launch clock arrival (pessimism credit taken) and hold slack after repair: mean over the chains, ps at FF.\nA partition side counts at its clock pin, without the partition's own latency."
+puts $stream "Capture minus launch clock arrival (pessimism credit taken) and hold slack after repair: mean over the chains, ps at FF."
+if {$top} {
+  puts $stream "A partition side counts at its clock pin, without the partition's own latency."
+}
 puts $stream [format "%-44s %8s %7s %9s %9s" "start -> end" "buffers" "chains" "capture" "slack"]
 foreach key [lsort [dict keys $groups]] {
   dict with groups $key {
