@@ -87,3 +87,4 @@ ir-probes:
 
 # hand-off views of both levels, with pin orders, port budgets and the latency record
 include scripts/handoff.mk
+include scripts/goals.mk
