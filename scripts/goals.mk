@@ -1,5 +1,6 @@
 # Goals of release 1.2 against release 1.0: hold buffers by group at both levels, the decision
-# outputs' setup slack and flat setup, and the reference files that they compare with
+# outputs' setup slack and flat setup, and the reference files that they and the hand-off check
+# compare with
 
 PROJECT_ROOT ?= $(CURDIR)
 FLOW_HOME ?= /opt/orfs/flow
@@ -65,8 +66,8 @@ check-decision-goals:
 	  --reference $(REFERENCE_1_0)/decision_slack_srp_top.txt
 
 # reference files of release 1.0
-# Written from a complete 1.0 build (REFERENCE_BUILD: its srp_part/, srp_top/ and flat/
-# folders), named by the run that made it (REFERENCE_RUN). The hold tables run on copies
+# Written from a complete 1.0 build (REFERENCE_BUILD: its handoff/, srp_part/, srp_top/ and
+# flat/ folders), named by the run that made it (REFERENCE_RUN). The hold tables run on copies
 # of the final databases in REFERENCE_WORK, since the flow writes its reports beside them.
 REFERENCE_BUILD ?=
 REFERENCE_RUN ?=
@@ -74,18 +75,26 @@ REFERENCE_WORK ?= $(PROJECT_ROOT)/build/reference_1_0
 REFERENCE_FLAT_REPORT ?= $(REFERENCE_BUILD)/flat/timing_func_SS.txt
 reference_results = $(REFERENCE_BUILD)/$(1)/results/asap7/$(1)/base
 
-.PHONY: reference-1.0 reference-1.0-hold reference-1.0-decisions reference-1.0-inputs
+.PHONY: reference-1.0 reference-1.0-handoff reference-1.0-hold reference-1.0-decisions reference-1.0-inputs
 
-reference-1.0: reference-1.0-hold reference-1.0-decisions
+reference-1.0: reference-1.0-handoff reference-1.0-hold reference-1.0-decisions
 
 reference-1.0-inputs:
 	@test -n "$(REFERENCE_BUILD)" -a -n "$(REFERENCE_RUN)" || \
 	  { echo "FAIL reference: name the 1.0 build (REFERENCE_BUILD) and its run (REFERENCE_RUN)"; exit 1; }
-	@for file in $(call reference_results,srp_part)/6_final.odb $(call reference_results,srp_top)/6_final.odb \
+	@for file in $(REFERENCE_BUILD)/handoff/srp_part/srp_part.lef $(REFERENCE_BUILD)/handoff/srp_top/srp_top.lef \
+	    $(call reference_results,srp_part)/6_final.odb $(call reference_results,srp_top)/6_final.odb \
 	    $(REFERENCE_BUILD)/srp_part/views/srp_part_FF.lib $(REFERENCE_FLAT_REPORT); do \
 	  test -s $$file || { echo "FAIL reference: no $$file"; exit 1; }; \
 	done
 	mkdir -p $(REFERENCE_1_0) $(REFERENCE_WORK)
+
+reference-1.0-handoff: reference-1.0-inputs
+	for level in srp_part srp_top; do \
+	  python3 $(PROJECT_ROOT)/scripts/handoff_reference.py write --views $(REFERENCE_BUILD)/handoff/$$level \
+	    --name $$level --modes $(HANDOFF_MODES) --out $(REFERENCE_1_0) \
+	    --source "the release 1.0 hand-off views of $$level, $(REFERENCE_RUN)" || exit 1; \
+	done
 
 reference-1.0-hold: reference-1.0-inputs
 	for level in srp_part srp_top; do \

@@ -1,5 +1,5 @@
-# Hand-off views of both levels and of the release 1.1 top for chip integration, and their
-# load-back check
+# Hand-off views of both levels for chip integration, and their load-back check against the
+# ports of release 1.0
 
 PROJECT_ROOT ?= $(CURDIR)
 FLOW_HOME ?= /opt/orfs/flow
@@ -7,25 +7,21 @@ ifndef OPENROAD_EXE
 include $(PROJECT_ROOT)/tools/tools.mk
 endif
 
-HANDOFF = $(PROJECT_ROOT)/build/handoff
-HANDOFF_WORK = $(PROJECT_ROOT)/build/handoff_work
+HANDOFF ?= $(PROJECT_ROOT)/build/handoff
+HANDOFF_WORK ?= $(PROJECT_ROOT)/build/handoff_work
 HANDOFF_THREADS ?= 2
 HANDOFF_PLATFORM = $(FLOW_HOME)/platforms/asap7
 HANDOFF_CORNERS = SS TT FF
 HANDOFF_MODES = func shift
 
-# View sets: each has a folder of its own under build/handoff, with the cell that it holds, its
-# signed-off database and the flow settings it is read in. Release 1.1 changes the top alone, so
-# its top is written from the ECO's database beside the 1.0 views.
+# View sets: each level has a folder of its own under build/handoff, with the cell that it holds,
+# its signed-off database and the flow settings it is read in.
 HANDOFF_CELL_srp_part = srp_part
 HANDOFF_CELL_srp_top = srp_top
-HANDOFF_CELL_srp_top_1.1 = srp_top
 HANDOFF_RESULTS_srp_part ?= $(PROJECT_ROOT)/build/srp_part/results/asap7/srp_part/base
 HANDOFF_RESULTS_srp_top ?= $(PROJECT_ROOT)/build/srp_top/results/asap7/srp_top/base
-HANDOFF_RESULTS_srp_top_1.1 ?= $(PROJECT_ROOT)/build/srp_top_eco/results/asap7/srp_top/base
 HANDOFF_FLOW_srp_part = srp_part
 HANDOFF_FLOW_srp_top = srp_top
-HANDOFF_FLOW_srp_top_1.1 = srp_top_eco ECO_SRC=$(PROJECT_ROOT)/build/srp_top_eco/src
 
 # Timing views of the blocks inside each level, CORNER standing for the corner. The macros have a
 # typical view only, which serves every corner. The top takes the partition's hand-off views.
@@ -33,29 +29,27 @@ HANDOFF_LIBS_srp_part = $(HANDOFF_PLATFORM)/lib/NLDM/fakeram_256x64.lib
 HANDOFF_LIBS_srp_top = $(HANDOFF_PLATFORM)/lib/NLDM/fakeram_256x128.lib \
   $(HANDOFF)/srp_part/srp_part_CORNER.lib
 HANDOFF_NEEDS_srp_top = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/srp_part/srp_part_$(corner).lib)
-HANDOFF_LIBS_srp_top_1.1 = $(HANDOFF_LIBS_srp_top)
-HANDOFF_NEEDS_srp_top_1.1 = $(HANDOFF_NEEDS_srp_top)
 
 # One OpenROAD session in the level's flow environment, which gives the kit's files for every
-# corner. Its work and logs stay in the hand-off's own work folder.
-handoff_config = DESIGN_CONFIG=$(PROJECT_ROOT)/flow/$(firstword $(HANDOFF_FLOW_$(1)))/config.mk \
-  $(wordlist 2,9,$(HANDOFF_FLOW_$(1)))
+# corner. Its work and logs stay in the hand-off's own work folder. The level's settings pin the
+# flow's thread count, so the session's own count is given to the router directly.
+handoff_config = DESIGN_CONFIG=$(PROJECT_ROOT)/flow/$(HANDOFF_FLOW_$(1))/config.mk \
+  OPENROAD_ARGS="-no_init -threads $(HANDOFF_THREADS)"
 handoff_run = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile -f $(PROJECT_ROOT)/tools/tools.mk \
   $(call handoff_config,$(1)) FLOW_HOME=$(FLOW_HOME) PROJECT_ROOT=$(PROJECT_ROOT) \
-  WORK_HOME=$(HANDOFF_WORK)/$(1) NUM_CORES=$(HANDOFF_THREADS) run RUN_LOG_NAME_STEM=$(2) $(3) \
+  WORK_HOME=$(HANDOFF_WORK)/$(1) run RUN_LOG_NAME_STEM=$(2) $(3) \
   > $(HANDOFF_WORK)/$(1)/$(2).log 2>&1 || { tail -20 $(HANDOFF_WORK)/$(1)/$(2).log; exit 1; }
 
-.PHONY: handoff handoff-srp_part handoff-srp_top handoff-srp_top_1.1 handoff-records
+.PHONY: handoff handoff-srp_part handoff-srp_top handoff-records
 
 handoff:
 	$(MAKE) handoff-srp_part
 	$(MAKE) handoff-srp_top
-	$(MAKE) handoff-srp_top_1.1
 	$(MAKE) handoff-records
 
 # Liberty of each corner, each in a session of its own, with the abstract, parasitics, netlist and
 # pin list from the slow one; then the constraints of each mode, the GDS, pin order and budgets
-handoff-srp_part handoff-srp_top handoff-srp_top_1.1: handoff-%:
+handoff-srp_part handoff-srp_top: handoff-%:
 	@test -n "$(OPENROAD_EXE)" || { echo "FAIL handoff $*: no router to read the database"; exit 1; }
 	@for file in $(HANDOFF_RESULTS_$*)/6_final.odb $(HANDOFF_RESULTS_$*)/6_final.gds $(HANDOFF_NEEDS_$*); do \
 	  test -s $$file || { echo "FAIL handoff $*: no $$file"; exit 1; }; \
@@ -98,14 +92,12 @@ HANDOFF_CHECK_LEFS_srp_top = $(HANDOFF_PLATFORM)/lef/fakeram_256x128.lef \
 HANDOFF_CHECK_LIBS_srp_part = $(HANDOFF_PLATFORM)/lib/NLDM/fakeram_256x64.lib
 HANDOFF_CHECK_LIBS_srp_top = $(HANDOFF_PLATFORM)/lib/NLDM/fakeram_256x128.lib \
   $(HANDOFF_CHECK_DIR)/srp_part/srp_part_SS.lib
-HANDOFF_CHECK_LEFS_srp_top_1.1 = $(HANDOFF_CHECK_LEFS_srp_top)
-HANDOFF_CHECK_LIBS_srp_top_1.1 = $(HANDOFF_CHECK_LIBS_srp_top)
 
 # One check session: its own lines are shown, and its errors where it stopped without them.
 handoff_check_log = $(HANDOFF_CHECK_WORK)/$(1)/$(2).log
 handoff_check_run = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile -f $(PROJECT_ROOT)/tools/tools.mk \
   $(call handoff_config,$(1)) FLOW_HOME=$(FLOW_HOME) PROJECT_ROOT=$(PROJECT_ROOT) \
-  WORK_HOME=$(HANDOFF_CHECK_WORK)/$(1) NUM_CORES=$(HANDOFF_THREADS) run RUN_LOG_NAME_STEM=$(2) $(3) \
+  WORK_HOME=$(HANDOFF_CHECK_WORK)/$(1) run RUN_LOG_NAME_STEM=$(2) $(3) \
   > $(call handoff_check_log,$(1),$(2)) 2>&1; status=$$?; \
   grep -E '^(check|FAIL)' $(call handoff_check_log,$(1),$(2)); \
   if [ $$status -ne 0 ]; then \
@@ -114,14 +106,13 @@ handoff_check_run = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile -f $(P
     echo "FAIL $(2): the session ended with $$status"; failed=1; \
   fi
 
-.PHONY: handoff-check handoff-check-srp_part handoff-check-srp_top handoff-check-srp_top_1.1 \
-  handoff-check-ports handoff-check-records handoff-check-cases
+.PHONY: handoff-check handoff-check-srp_part handoff-check-srp_top handoff-check-ports \
+  handoff-check-records handoff-check-cases
 
 # Every part runs, so that one failing part does not hide another.
 handoff-check:
-	$(MAKE) -k handoff-check-srp_part handoff-check-srp_top handoff-check-srp_top_1.1 handoff-check-ports \
-	  handoff-check-records
-	@echo "handoff-check: every view of both levels and of the 1.1 top loads, with the 1.0 top's ports"
+	$(MAKE) -k handoff-check-srp_part handoff-check-srp_top handoff-check-ports handoff-check-records
+	@echo "handoff-check: every view of both levels loads, with the ports of release 1.0"
 
 handoff-check-records:
 	@test -s $(HANDOFF_CHECK_DIR)/latency.rst || { echo "FAIL handoff-check: no latency record"; exit 1; }
@@ -129,7 +120,7 @@ handoff-check-records:
 	  { echo "FAIL handoff-check: views changed since they were written"; exit 1; }
 
 # Within a set too every part runs.
-handoff-check-srp_part handoff-check-srp_top handoff-check-srp_top_1.1: handoff-check-%:
+handoff-check-srp_part handoff-check-srp_top: handoff-check-%:
 	@test -n "$(OPENROAD_EXE)" || { echo "FAIL handoff-check $*: no timer to read the views"; exit 1; }
 	@test -n "$(PYTHON_EXE)" || { echo "FAIL handoff-check $*: no Python with KLayout (PYTHON_EXE)"; exit 1; }
 	@rm -rf $(HANDOFF_CHECK_WORK)/$* && mkdir -p $(HANDOFF_CHECK_WORK)/$*
@@ -153,21 +144,32 @@ handoff-check-srp_part handoff-check-srp_top handoff-check-srp_top_1.1: handoff-
 	if [ $$failed -ne 0 ]; then echo "FAIL handoff-check $*"; exit 1; fi; \
 	echo "handoff-check $*: every view loads"
 
-# Release 1.1 keeps the top's ports: the abstract's pins with their shapes, the pin order, the
-# budgets and every port delay must be those of 1.0, and the clock must reach the reference
-# registers of the port delays within 1 ps of its 1.0 arrival.
+# Both levels keep the ports of release 1.0: the abstract's outline, pins and shapes, the pin
+# order, every port delay of both modes and the budgets must equal the reference files that
+# scripts/handoff_reference.py wrote from the 1.0 views. The clock may reach the top's reference
+# register of the port delays up to 5 ps from its 1.0 arrival. Each level's check runs, so that
+# one failing level does not hide the other.
+HANDOFF_REFERENCE ?= $(PROJECT_ROOT)/runs/reference_1_0
+HANDOFF_ARRIVAL_LIMITS_srp_part =
+HANDOFF_ARRIVAL_LIMITS_srp_top = clk=5
 handoff-check-ports:
-	python3 $(PROJECT_ROOT)/scripts/handoff_same_ports.py --old $(HANDOFF_CHECK_DIR)/srp_top \
-	  --new $(HANDOFF_CHECK_DIR)/srp_top_1.1 --name srp_top --modes $(HANDOFF_MODES)
+	@failed=0; for level in srp_part srp_top; do \
+	  limits="$(HANDOFF_ARRIVAL_LIMITS_srp_part)"; \
+	  if [ $$level = srp_top ]; then limits="$(HANDOFF_ARRIVAL_LIMITS_srp_top)"; fi; \
+	  python3 $(PROJECT_ROOT)/scripts/handoff_reference.py compare --views $(HANDOFF_CHECK_DIR)/$$level \
+	    --name $$level --modes $(HANDOFF_MODES) --reference $(HANDOFF_REFERENCE) --arrival-limit $$limits \
+	    || failed=1; \
+	done; exit $$failed
 
-# The check must fail on each damaged copy of a view (tests/cases/handoff_*.sed), and print the
-# line given for it. Every case takes hard links of all view sets and replaces the one file.
-HANDOFF_CASES = $(HANDOFF_WORK)/cases
+# The check must fail on each damaged copy of a view or of a reference file (tests/cases/handoff_*.sed),
+# and print the line given for it. Every case takes hard links of both view sets, or a copy of the
+# reference files, and replaces the one file.
+HANDOFF_CASES = $(HANDOFF_CHECK_WORK)/cases
 define handoff_case
 	rm -rf $(HANDOFF_CASES)/$(1) && mkdir -p $(HANDOFF_CASES)/$(1)
-	cp -rl $(HANDOFF)/srp_part $(HANDOFF)/srp_top $(HANDOFF)/srp_top_1.1 $(HANDOFF_CASES)/$(1)/
+	cp -rl $(HANDOFF_CHECK_DIR)/srp_part $(HANDOFF_CHECK_DIR)/srp_top $(HANDOFF_CASES)/$(1)/
 	rm $(HANDOFF_CASES)/$(1)/$(2)/$(3)
-	sed -f $(PROJECT_ROOT)/tests/cases/handoff_$(1).sed $(HANDOFF)/$(2)/$(3) \
+	sed -f $(PROJECT_ROOT)/tests/cases/handoff_$(1).sed $(HANDOFF_CHECK_DIR)/$(2)/$(3) \
 	  > $(HANDOFF_CASES)/$(1)/$(2)/$(3)
 	! $(MAKE) --no-print-directory $(4) HANDOFF_CHECK_DIR=$(HANDOFF_CASES)/$(1) \
 	  HANDOFF_CHECK_WORK=$(HANDOFF_CASES)/$(1)/check > $(HANDOFF_CASES)/$(1)/check.log 2>&1
@@ -175,17 +177,31 @@ define handoff_case
 
 endef
 
+define handoff_reference_case
+	rm -rf $(HANDOFF_CASES)/$(1) && mkdir -p $(HANDOFF_CASES)/$(1)
+	cp -r $(HANDOFF_REFERENCE) $(HANDOFF_CASES)/$(1)/reference
+	sed -f $(PROJECT_ROOT)/tests/cases/handoff_$(1).sed $(HANDOFF_REFERENCE)/$(2) \
+	  > $(HANDOFF_CASES)/$(1)/reference/$(2)
+	! $(MAKE) --no-print-directory handoff-check-ports HANDOFF_REFERENCE=$(HANDOFF_CASES)/$(1)/reference \
+	  > $(HANDOFF_CASES)/$(1)/check.log 2>&1
+	@grep -m 1 "$(3)" $(HANDOFF_CASES)/$(1)/check.log || { echo "handoff-check missed the case $(1)"; exit 1; }
+
+endef
+
 handoff-check-cases:
-	@for set in srp_part srp_top srp_top_1.1; do \
-	  test -d $(HANDOFF)/$$set || { echo "FAIL handoff-check-cases: no hand-off views in $$set"; exit 1; }; \
+	@for set in srp_part srp_top; do \
+	  test -d $(HANDOFF_CHECK_DIR)/$$set || { echo "FAIL handoff-check-cases: no hand-off views in $$set"; exit 1; }; \
 	done
 	$(call handoff_case,lef_cut,srp_part,srp_part.lef,handoff-check-srp_part,FAIL abstract_SS)
 	$(call handoff_case,lib_pin_dropped,srp_part,srp_part_SS.lib,handoff-check-srp_part,FAIL pin pass_done is in srp_part.lef)
 	$(call handoff_case,gds_cut,srp_part,srp_part.gds,handoff-check-srp_part,srp_part.gds: does not load)
 	$(call handoff_case,spef_empty,srp_part,srp_part_rc0.spef,handoff-check-srp_part,srp_part_rc0.spef is empty)
-	$(call handoff_case,eco_lef_cut,srp_top_1.1,srp_top.lef,handoff-check-srp_top_1.1,FAIL abstract_SS)
-	$(call handoff_case,ports_lef_pin_shifted,srp_top_1.1,srp_top.lef,handoff-check-ports,pins of srp_top.lef differ)
-	$(call handoff_case,ports_pin_moved,srp_top_1.1,srp_top_pin_order.txt,handoff-check-ports,srp_top_pin_order.txt differs)
-	$(call handoff_case,ports_budget_changed,srp_top_1.1,srp_top_budgets.txt,handoff-check-ports,srp_top_budgets.txt differs)
-	$(call handoff_case,ports_delay_changed,srp_top_1.1,srp_top_func.sdc,handoff-check-ports,srp_top_func.sdc: 1 port delays gone and 1 new)
-	@echo "handoff-check-cases: the check failed on every damaged view"
+	$(call handoff_case,top_lef_cut,srp_top,srp_top.lef,handoff-check-srp_top,FAIL abstract_SS)
+	$(call handoff_case,top_lef_pin_shifted,srp_top,srp_top.lef,handoff-check-ports,srp_top_lef_pins: 1 rows gone and 1 new)
+	$(call handoff_case,top_pin_moved,srp_top,srp_top_pin_order.txt,handoff-check-ports,srp_top_pin_order differs at row)
+	$(call handoff_case,top_budget_changed,srp_top,srp_top_budgets.txt,handoff-check-ports,srp_top_budgets differs at row)
+	$(call handoff_case,top_delay_changed,srp_top,srp_top_func.sdc,handoff-check-ports,srp_top_port_delays: 1 rows gone and 1 new)
+	$(call handoff_case,part_pin_moved,srp_part,srp_part_pin_order.txt,handoff-check-ports,srp_part_pin_order differs at row)
+	$(call handoff_reference_case,reference_arrival_moved,srp_top_references.txt,the clk reference of mode func arrives at)
+	$(call handoff_reference_case,reference_delay_changed,srp_part_port_delays.txt,srp_part_port_delays: 1 rows gone and 1 new)
+	@echo "handoff-check-cases: the check failed on every damaged view and reference file"

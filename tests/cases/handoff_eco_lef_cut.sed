@@ -1,2 +1,0 @@
-# srp_top.lef of release 1.1 cut off in the middle of its pin list, with no end of macro or library
-/^  PIN dec0_valid$/,$d

@@ -1,2 +1,0 @@
-# srp_top_budgets.txt of release 1.1 with 50 ps taken from the outside share of the decisions
-/^dec0_code/s/ 722 / 672 /
