@@ -266,7 +266,9 @@ foreach net [$block getNets] {
 }
 verdict supply_layers [expr {![llength $high]}] "[llength [lsort -unique $high]] supply shapes above $top_layer"
 
-# scan chains: traced from each scan_in through SI and QN (and any buffers) to its scan_out
+# scan chains: traced from each scan_in through SI and QN (and any buffers and lockup latches)
+# to its scan_out. Lockups are not flops and are not counted in a chain's length.
+set ::lockups {}
 proc loads_through_buffers {net} {
   set found {}
   set queue [list $net]
@@ -280,6 +282,12 @@ proc loads_through_buffers {net} {
       set master [[$inst getMaster] getName]
       if {[regexp {^(BUF|INV|HB)} $master]} {
         set output [$inst findITerm Y]
+        if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+          lappend queue [$output getNet]
+        }
+      } elseif {[regexp {^DLLx} $master] && [[$iterm getMTerm] getName] eq "D"} {
+        lappend ::lockups $inst
+        set output [$inst findITerm Q]
         if {$output ne "NULL" && [$output getNet] ne "NULL"} {
           lappend queue [$output getNet]
         }
@@ -334,6 +342,7 @@ foreach k {0 1 2 3} {
   set length 0
   set problem ""
   set last ""
+  set ::lockups {}
   while {$problem eq ""} {
     set loads [loads_through_buffers $net]
     set next {}
@@ -371,7 +380,14 @@ foreach k {0 1 2 3} {
   if {$problem eq "" && $last ne "" && [regexp {(^|\.)stage1(\\?\[|\$|$)} [$last getName]]} {
     set problem "ends on the synchronizer stage [$last getName]"
   }
-  verdict chain_$k [expr {$problem eq "" && $length > 0}] "$length flops on $want $problem"
+  foreach latch [lsort -unique $::lockups] {
+    set clock [clock_port [[$latch findITerm CLK] getNet]]
+    if {$problem eq "" && $clock ne $want} {
+      set problem "lockup [$latch getName] on $clock"
+    }
+  }
+  verdict chain_$k [expr {$problem eq "" && $length > 0}] \
+    "$length flops on $want, [llength [lsort -unique $::lockups]] lockups[expr {$problem eq "" ? "" : ", $problem"}]"
   incr on_chains $length
   lappend lengths $length
 }

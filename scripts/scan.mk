@@ -57,8 +57,14 @@ check-scan-order-srp_part check-scan-order-srp_top: check-scan-order-%:
 
 # The order check must pass on a partition re-stitched by leaf with lockups (tests/cases) and
 # fail on the same with a bypassed and a misclocked lockup, a chain in name order, a flop moved
-# between chains and a ring chain cut.
-SCAN_CASES = $(CHECKS)/cases/scan_order
+# between chains and a ring chain cut. The scan flush must shift through the lockups, and fail on
+# a lockup clocked by ring_clk and on a latch open while its clock is high.
+SCAN_CASES = $(CHECKS)/scan_order_cases
+# The floorplan check runs in the partition flow's settings, with its logs in the cases folder.
+SCAN_PART_FLOW_RUN = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile -f $(PROJECT_ROOT)/tools/tools.mk \
+  DESIGN_CONFIG=$(PROJECT_ROOT)/flow/srp_part/config.mk FLOW_HOME=$(FLOW_HOME) PROJECT_ROOT=$(PROJECT_ROOT) \
+  WORK_HOME=$(SCAN_CASES)/flow OPENROAD_ARGS="-no_init -threads $(SCAN_THREADS)" run \
+  RUN_SCRIPT=$(PROJECT_ROOT)/scripts/check_floorplan.tcl CHECK_STAGE=placed
 SCAN_CASE_ODB ?= $(SCAN_PART_RESULTS)/4_cts.odb
 SCAN_CASE_PLACED ?= $(dir $(SCAN_CASE_ODB))3_place.odb
 scan_case_check = $(call scan_order_env,srp_part) ORDER_PARASITICS=estimate \
@@ -91,6 +97,34 @@ check-cases-scan-order:
 	    'chain_2: .*1 flops of the placed chain missing' 'chain_3: broken' chain_balance chain_cover; do \
 	  grep -q "^FAIL $$item" $(SCAN_CASES)/faulty.txt || { echo "scan order missed $$item"; exit 1; }; \
 	done; echo "faulty: failed as it should, $$(grep -c '^FAIL' $(SCAN_CASES)/faulty.txt) items"
+	@NETLIST_ODB=$(SCAN_CASES)/by_leaf.odb NETLIST_FILE=$(SCAN_CASES)/by_leaf.v \
+	  $(SCAN_ROUTER) $(PROJECT_ROOT)/flow/common/write_netlist.tcl > $(SCAN_CASES)/by_leaf_netlist.log 2>&1 \
+	  || { tail -5 $(SCAN_CASES)/by_leaf_netlist.log; exit 1; }
+	@$(SCAN_FLUSH) --top srp_part --netlist $(SCAN_CASES)/by_leaf.v --ring-chains 3 \
+	  --work $(SCAN_CASES)/flush_by_leaf > $(SCAN_CASES)/flush_by_leaf.txt 2>&1 \
+	  || { grep '^chain\|FAIL' $(SCAN_CASES)/flush_by_leaf.txt; echo "scan flush failed on the chains stitched by leaf"; exit 1; }
+	@grep -q '^chain  0: .*, [1-9][0-9]* lockups, .*: PASS' $(SCAN_CASES)/flush_by_leaf.txt \
+	  || { echo "scan flush saw no lockup on chain 0"; exit 1; }
+	@echo "flush_by_leaf: passed as it should, $$(grep -c 'lockups, .*PASS$$' $(SCAN_CASES)/flush_by_leaf.txt) chains"
+	@CASE_ODB=$(SCAN_CASES)/by_leaf.odb CASE_NETLIST=$(SCAN_CASES)/lockup_damaged.v CASE_OUT=$(SCAN_CASES)/lockup_damaged.odb \
+	  $(SCAN_ROUTER) $(PROJECT_ROOT)/tests/cases/scan_lockup_damaged.tcl > $(SCAN_CASES)/lockup_damage.log 2>&1 \
+	  || { tail -5 $(SCAN_CASES)/lockup_damage.log; exit 1; }
+	@! $(SCAN_FLUSH) --top srp_part --netlist $(SCAN_CASES)/lockup_damaged.v --ring-chains 3 \
+	  --work $(SCAN_CASES)/flush_lockup_damaged > $(SCAN_CASES)/flush_lockup_damaged.txt 2>&1
+	@for item in 'chain  1: .*lockups clocked by ring_clk' 'chain  2: broken'; do \
+	  grep -q "^$$item.*FAIL" $(SCAN_CASES)/flush_lockup_damaged.txt || { echo "scan flush missed $$item"; exit 1; }; \
+	done; echo "flush_lockup_damaged: failed as it should"
+	@$(SCAN_PART_FLOW_RUN) RUN_LOG_NAME_STEM=floorplan_by_leaf CHECK_ODB=$(SCAN_CASES)/by_leaf.odb \
+	  > $(SCAN_CASES)/floorplan_by_leaf.txt 2>&1; \
+	  for k in 0 1 2 3; do grep -q "^PASS chain_$$k: .* [0-9]* lockups$$" $(SCAN_CASES)/floorplan_by_leaf.txt \
+	    || { grep chain $(SCAN_CASES)/floorplan_by_leaf.txt; echo "floorplan check failed chain $$k stitched by leaf"; exit 1; }; \
+	  done; grep -q '^PASS chain_cover' $(SCAN_CASES)/floorplan_by_leaf.txt || { echo "floorplan check: no chain cover"; exit 1; }
+	@echo "floorplan_by_leaf: chain items passed as they should"
+	@! $(SCAN_PART_FLOW_RUN) RUN_LOG_NAME_STEM=floorplan_lockup_damaged CHECK_ODB=$(SCAN_CASES)/lockup_damaged.odb \
+	  > $(SCAN_CASES)/floorplan_lockup_damaged.txt 2>&1
+	@for item in 'chain_1: .*lockup scan_lockup_1_0 on ring_clk' 'chain_2: .*0 SI pins after'; do \
+	  grep -q "^FAIL $$item" $(SCAN_CASES)/floorplan_lockup_damaged.txt || { echo "floorplan check missed $$item"; exit 1; }; \
+	done; echo "floorplan_lockup_damaged: failed as it should"
 	@echo "check-cases-scan-order: every planted fault was found"
 
 # spare cells of the final layout, with their table
@@ -112,7 +146,7 @@ check-spares-srp_part check-spares-srp_top: check-spares-%:
 
 # The spare check must pass on a final partition with spares (its own, or groups added to one
 # without them) and fail on the same with a bad input of each kind (tests/cases).
-SPARES_CASES = $(CHECKS)/cases/spares
+SPARES_CASES = $(CHECKS)/spares_cases
 SPARES_CASE_ODB ?= $(SPARES_PART_ODB)
 SPARES_CASE_GROUPS ?= 19
 spares_case = CASE_ODB=$(SPARES_CASE_ODB) CASE_GROUPS=$(SPARES_CASE_GROUPS) CASE_OUT=$(SPARES_CASES)/$(1).odb \

@@ -2,6 +2,7 @@
 """Scan shift through every chain of a stitched netlist, traced and then simulated."""
 
 import argparse
+import gzip
 import os
 import re
 import shlex
@@ -36,9 +37,30 @@ def pattern(chain):
     return prbs(chain * 17 + 5, PRBS_BITS) + walking_one + walking_zero
 
 
+def lockup_cells(paths):
+    """Latches open while CLK is low with data on D and output Q, which may pass a scan hop."""
+    found = set()
+    for path in paths:
+        opener = gzip.open if path.endswith(".gz") else open
+        with opener(path, "rt") as handle:
+            text = handle.read()
+        for latch in re.finditer(r"\blatch\s*\([^)]*\)\s*\{([^}]*)\}", text):
+            cells = list(re.finditer(r'\bcell\s*\(\s*"?([^")\s]+)"?\s*\)', text[:latch.start()]))
+            if not cells:
+                continue
+            body = latch.group(1)
+            data = re.search(r'data_in\s*:\s*"?([^";]+)"?\s*;', body)
+            enable = re.search(r'enable\s*:\s*"?([^";]+)"?\s*;', body)
+            if data and enable and data.group(1).strip() == "D" and \
+                    enable.group(1).replace(" ", "") in ("!CLK", "CLK'"):
+                found.add(cells[-1].group(1))
+    return found
+
+
 class Design:
-    def __init__(self, flat, cells, black_boxes):
+    def __init__(self, flat, cells, black_boxes, lockups=()):
         self.flat = flat
+        self.lockups = set(lockups)
         self.kinds = []
         self.drivers = {}
         unknown = set()
@@ -108,31 +130,35 @@ class Design:
         fail(f"{cell.name}: output does not follow SI")
 
     def forward(self, net):
-        """Scan inputs and top outputs reached from a net through buffers and inverters."""
+        """Scan inputs and top outputs reached from a net through buffers, inverters and lockups."""
         reached = []
-        queue = [(self.flat.find(net), 0, 0)]
+        queue = [(self.flat.find(net), 0, 0, ())]
         seen = set()
         while queue:
-            net, inversions, buffers = queue.pop()
+            net, inversions, buffers, lockups = queue.pop()
             if net in seen:
                 continue
             seen.add(net)
             for bit in self.scan_outputs:
                 if self.flat.find(bit) == net:
-                    reached.append((None, bit, inversions, buffers))
+                    reached.append((None, bit, inversions, buffers, lockups))
             for index, pin, bit in self.flat.pins_of.get(net, []):
                 cell = self.kinds[index]
                 if cell is None or cell.directions.get(pin) != "input":
                     continue
                 if pin == "SI" and self.scan_inversion(cell) is not None:
-                    reached.append((index, pin, inversions, buffers))
+                    reached.append((index, pin, inversions, buffers, lockups))
+                    continue
+                if pin == "D" and cell.name in self.lockups:
+                    for out_net in self.flat.leaves[index][2].get("Q", []):
+                        queue.append((self.flat.find(out_net), inversions, buffers, lockups + (index,)))
                     continue
                 inversion = self.single_input(cell)
                 if inversion is None:
                     continue
                 output = cell.outputs()[0]
                 for out_net in self.flat.leaves[index][2].get(output, []):
-                    queue.append((self.flat.find(out_net), inversions + inversion, buffers + 1))
+                    queue.append((self.flat.find(out_net), inversions + inversion, buffers + 1, lockups))
         return reached
 
     def clock_of(self, index):
@@ -159,25 +185,30 @@ class Design:
 
 
 def trace(design, chain, in_port, out_port):
+    """A chain's flops, inversions, buffers and lockup latches, which are not counted as flops."""
     flat = design.flat
     net = in_port
     members = []
+    lockups = []
     inversions = 0
     buffers = 0
     visited = set()
     while True:
         reached = design.forward(net)
         if len(reached) != 1:
-            names = ", ".join(flat.leaves[i][1] if i is not None else p for i, p, _, _ in reached)
+            names = ", ".join(flat.leaves[i][1] if i is not None else p for i, p, _, _, _ in reached)
             where = flat.leaves[members[-1]][1] if members else in_port
             return None, f"{len(reached)} scan loads after {where} ({names or 'none'})"
-        index, pin, path_inversions, path_buffers = reached[0]
+        index, pin, path_inversions, path_buffers, path_lockups = reached[0]
         inversions += path_inversions
         buffers += path_buffers
+        lockups += path_lockups
+        if path_lockups and not members:
+            return None, f"lockup {flat.leaves[path_lockups[0]][1]} ahead of the first flop"
         if index is None:
             if pin != out_port:
                 return None, f"ends on {pin}, not {out_port}"
-            return (members, inversions, buffers), None
+            return (members, inversions, buffers, lockups), None
         if index in visited:
             return None, f"loops at {flat.leaves[index][1]}"
         visited.add(index)
@@ -241,7 +272,7 @@ def expected_lengths(path, release, top, count):
 
 
 def harness(top, module, chains):
-    width = len(chains)
+    width = len(module.bits("scan_in"))
     lines = ["`timescale 1ns/1ps", "module scan_flush_tb;", "",
              "  logic clk = 1'b0;", f"  logic [{width - 1}:0] scan_in = '0;",
              f"  wire [{width - 1}:0] scan_out;", ""]
@@ -327,7 +358,7 @@ def main():
             fail(f"no module {arguments.top} in {' '.join(arguments.netlist)}")
         flat = Flat(modules, arguments.top)
         cells = read_liberty(arguments.liberty)
-        design = Design(flat, cells, arguments.black_box)
+        design = Design(flat, cells, arguments.black_box, lockup_cells(arguments.liberty))
     except ParseError as error:
         fail(str(error))
 
@@ -354,19 +385,24 @@ def main():
             print(f"chain {k:2d}: broken, {problem}: FAIL")
             failed = True
             continue
-        members, inversions, buffers = found
+        members, inversions, buffers, lockups = found
         clocks = {}
         for index in members:
             clocks.setdefault(design.clock_of(index), []).append(index)
+        lockup_clocks = {design.clock_of(index) for index in lockups}
         covered.update(members)
         chains.append({"chain": k, "length": len(members), "inversions": inversions,
-                       "buffers": buffers, "clocks": clocks})
+                       "buffers": buffers, "lockups": len(lockups), "clocks": clocks,
+                       "lockup_clocks": lockup_clocks})
     for chain in chains:
         wrong = {c: len(m) for c, m in chain["clocks"].items() if c != expected_clocks[chain["chain"]]}
         if wrong:
             chain["structure"] = "clock " + ", ".join(f"{c} on {n} flops" for c, n in wrong.items())
         elif not chain["length"]:
             chain["structure"] = "no flops"
+        elif chain["lockup_clocks"] - {expected_clocks[chain["chain"]]}:
+            wrong = chain["lockup_clocks"] - {expected_clocks[chain["chain"]]}
+            chain["structure"] = "lockups clocked by " + ", ".join(sorted(wrong))
     uncovered = scan_flops - covered
     print(f"scan flops: {len(scan_flops)}, on chains: {len(covered & scan_flops)}")
     if uncovered:
@@ -436,8 +472,8 @@ def main():
             note += f", {expected[k]} flops expected"
         failed |= verdict == "FAIL"
         print(f"chain {k:2d}: length {chain['length']:5d}, inversions {chain['inversions']:5d} "
-              f"({chain['buffers']} buffers and inverters between flops), clock {clocks}, "
-              f"{note}: {verdict}")
+              f"({chain['buffers']} buffers and inverters between flops), {chain['lockups']} lockups, "
+              f"clock {clocks}, {note}: {verdict}")
     print("scan_flush: FAIL" if failed else f"scan_flush: PASS, {len(chains)} chains")
     sys.exit(1 if failed else 0)
 

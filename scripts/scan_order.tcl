@@ -335,6 +335,7 @@ puts [format "%-6s %-9s %6s %8s %7s %8s %6s %9s %13s %11s %10s" chain clock flop
 set totals [dict create flops 0 lockups 0 changes 0 later 0 no_later 0 later_lockup 0 later_bare 0]
 set lengths {}
 set results {}
+set bare_hops {}
 for {set k 0} {$k < 4} {incr k} {
   if {![dict exists $chains $k]} {
     continue
@@ -407,6 +408,8 @@ for {set k 0} {$k < 4} {incr k} {
         dict incr counts later_lockup
       } else {
         dict incr counts later_bare
+        lappend bare_hops [format "chain %d from %s (%s, %.1f ps) to %s (%s, %.1f ps), %+.1f ps" $k $previous \
+          $from [dict get $leaf_arrival $from] $name $leaf [dict get $leaf_arrival $leaf] $step]
         if {$worst eq "" || $step > [lindex $worst 0]} {
           set worst [list $step $previous $name]
         }
@@ -479,6 +482,11 @@ for {set k 0} {$k < 4} {incr k} {
   dict set results $k [list $counts $problems $worst $leaves]
 }
 puts [format "(later: changes onto a later leaf by any amount; no_later: later by at most %.1f ps)" $tolerance]
+puts ""
+
+foreach hop $bare_hops {
+  puts "BARE $hop"
+}
 puts ""
 
 # verdicts

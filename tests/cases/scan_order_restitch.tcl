@@ -1,7 +1,7 @@
 # A level's database after the tree with chains 0 to 2 stitched again by clock leaf, as the scan
-# order check wants them: each chain's leaves from the latest to the earliest at FF, except that
-# chain 0 runs through its leaves three times over (every third leaf each time), and each hop onto
-# a later leaf goes through a lockup latch. Each chain keeps its flops and its last flop.
+# order check wants them: each chain runs through its leaves from the latest to the earliest at
+# FF, chain 0 three times over (every third leaf each time) and chains 1 and 2 twice, and each hop
+# onto a later leaf goes through a lockup latch. Each chain keeps its flops and its last flop.
 # With CASE_FAULTS set, faults are planted on top: chain 0 has its first lockup bypassed and its
 # second clocked from the wrong leaf, chain 1 is stitched in name order with no lockups and takes
 # a flop of chain 2, and chain 3 is cut at one scan input.
@@ -27,6 +27,18 @@ while {[gets $channel line] >= 0} {
   dict lappend members $k $name
 }
 close $channel
+
+# Lockups already in chains 0 to 2 go before the leaves are timed, since every hop is made again
+# and a lockup loads the leaf it hangs on.
+foreach inst [$block getInsts] {
+  if {[regexp {^scan_lockup_[012]_} [$inst getName]]} {
+    set q [[$inst findITerm Q] getNet]
+    odb::dbInst_destroy $inst
+    if {$q ne "NULL"} {
+      odb::dbNet_destroy $q
+    }
+  }
+}
 
 set sdc [file normalize $::env(ORDER_SDC)]
 cd $::env(PROJECT_ROOT)
@@ -121,17 +133,6 @@ proc stitch {block k order start lockups} {
   return $made
 }
 
-# lockups already in chains 0 to 2 go, since every hop is made again
-foreach inst [$block getInsts] {
-  if {[regexp {^scan_lockup_[012]_} [$inst getName]]} {
-    set q [[$inst findITerm Q] getNet]
-    odb::dbInst_destroy $inst
-    if {$q ne "NULL"} {
-      odb::dbNet_destroy $q
-    }
-  }
-}
-
 set starts {}
 foreach k {0 1 2} {
   dict set starts $k [[[case_inst $block [lindex [dict get $members $k] 0]] findITerm SI] getNet]
@@ -143,7 +144,7 @@ foreach k {0 1 2} {
   if {$faults && $k == 2} {
     set names [lsearch -all -inline -exact -not $names $moved]
   }
-  set order [leaf_order [lrange $names 0 end-1] [expr {$k == 0 ? 3 : 1}]]
+  set order [leaf_order [lrange $names 0 end-1] [expr {$k == 0 ? 3 : 2}]]
   lappend order [lindex $names end]
   if {$faults && $k == 1} {
     continue

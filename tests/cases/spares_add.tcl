@@ -204,6 +204,13 @@ if {!$count} {
 }
 
 if {$faults} {
+  # The flow may mark the tie nets dont_touch too.
+  foreach net [$block getNets] {
+    if {[regexp {^spare_g\d+_tie_lo$} [$net getName]]} {
+      $net setDoNotTouch 0
+    }
+  }
+
   # a functional net and a functional gate input
   set gates {}
   foreach inst [$block getInsts] {
