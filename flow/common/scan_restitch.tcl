@@ -1,7 +1,7 @@
 # Scan chains again, by clock leaf, once the tree is built and before hold repair
 # Each chain keeps its flops and ports. The flops of one leaf follow each other, and at a change
 # of leaf the chain goes on to a leaf that is clocked no later at FF, picked among the next
-# SCAN_LEAF_WINDOW leaves in the old chain's order. Where none of them is, it goes to the latest
+# SCAN_LEAF_WINDOW leaves in a serpentine over the leaves' middles. Where none of them is, it goes to the latest
 # of them through a lockup latch, which is clocked by the leaf it leaves and open while that
 # clock is low. Only scan inputs are moved.
 
@@ -121,27 +121,36 @@ for {set chain 0} {[$block findBTerm "scan_in\[$chain\]"] ne "NULL"} {incr chain
     error "scan restitch: chain $chain ends on [$last getName], not on its last flop"
   }
 
-  # leaves in the order the chain first meets them, each with its flops and mean arrival
-  set leaves {}
+  # leaves, each with its flops, mean arrival and middle, in serpentine order of their middles
+  # in bands SCAN_LEAF_BAND um high
   set flops {}
   set sums {}
   foreach inst $members {
     set leaf [[[$inst findITerm CLK] getNet] getName]
-    if {![dict exists $flops $leaf]} {
-      lappend leaves $leaf
-    }
     dict lappend flops $leaf $inst
-    dict set arrivals [$inst getName] [restitch_arrival $inst]
-    dict lappend sums $leaf [dict get $arrivals [$inst getName]]
+    dict lappend sums $leaf [restitch_arrival $inst]
   }
+  set band [ord::microns_to_dbu $::env(SCAN_LEAF_BAND)]
+  set placed {}
   set leaf_arrival {}
-  foreach leaf $leaves {
+  dict for {leaf insts} $flops {
     set values [dict get $sums $leaf]
     dict set leaf_arrival $leaf [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+    set x 0
+    set y 0
+    foreach inst $insts {
+      lassign [$inst getLocation] fx fy
+      incr x $fx
+      incr y $fy
+    }
+    set x [expr {$x / [llength $insts]}]
+    set row [expr {$y / [llength $insts] / $band}]
+    lappend placed [list $row [expr {$row % 2 ? -$x : $x}] $leaf]
   }
+  set leaves [lmap entry [lsort -integer -index 0 [lsort -integer -index 1 $placed]] {lindex $entry 2}]
 
   # leaf order
-  # From the next leaves of the old order, the latest one that is no later than the current
+  # From the next leaves of the serpentine, the latest one that is no later than the current
   # leaf; failing that, the latest of them, through a lockup.
   set pending $leaves
   set order [list [lindex $pending 0]]
@@ -185,10 +194,39 @@ for {set chain 0} {[$block findBTerm "scan_in\[$chain\]"] ne "NULL"} {incr chain
   }
   dict set flops $last_leaf [concat $settled $others]
 
+  # Within a leaf each flop goes on to the nearest one left, from the flop nearest the one
+  # before the leaf.
   set sequence {}
   set lockup_after {}
+  set here [[lindex $members 0] getLocation]
   foreach leaf $order hop [concat $hops 0] {
-    lappend sequence {*}[dict get $flops $leaf]
+    set left [dict get $flops $leaf]
+    set last_flop [expr {$leaf eq $last_leaf ? [lindex $left end] : ""}]
+    if {$last_flop ne ""} {
+      set left [lrange $left 0 end-1]
+    }
+    while {[llength $left]} {
+      lassign $here hx hy
+      set best 0
+      set best_distance -1
+      set index 0
+      foreach inst $left {
+        lassign [$inst getLocation] x y
+        set distance [expr {abs($x - $hx) + abs($y - $hy)}]
+        if {$best_distance < 0 || $distance < $best_distance} {
+          set best $index
+          set best_distance $distance
+        }
+        incr index
+      }
+      set inst [lindex $left $best]
+      lappend sequence $inst
+      set here [$inst getLocation]
+      set left [lreplace $left $best $best]
+    }
+    if {$last_flop ne ""} {
+      lappend sequence $last_flop
+    }
     if {$hop} {
       dict set lockup_after [[lindex $sequence end] getName] 1
     }
@@ -217,9 +255,8 @@ for {set chain 0} {[$block findBTerm "scan_in\[$chain\]"] ne "NULL"} {incr chain
       [$latch findITerm D] connect $net
       [$latch findITerm CLK] connect [[$previous findITerm CLK] getNet]
       set net [restitch_output $block $latch]
-      lassign [$previous getLocation] x0 y0
-      lassign [$inst getLocation] x1 y1
-      $latch setLocation [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]
+      # beside the flop it follows, on whose leaf it is clocked, so that its clock wire is short
+      $latch setLocation {*}[$previous getLocation]
       $latch setPlacementStatus PLACED
       incr lockups
       incr index

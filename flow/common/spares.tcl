@@ -1,4 +1,4 @@
-# Spare cells, after the first global placement and before the chains are stitched
+# Spare cells, after global placement and before the chains are stitched
 # SPARE_GROUPS groups, SPARE_NEAR_SHARE of them among the cells whose names match SPARE_NEAR and
 # the rest spread over the rows. A group is one row run of gates for a small fix and one scan
 # flop, with a tie cell that holds every input low.
@@ -79,13 +79,14 @@ proc spare_fits {start width taken} {
   return 1
 }
 
-# The nearest site run of the group's width to a point, in the nearest rows first.
+# The nearest site run of the group's width to a point, in the nearest row segments first.
 proc spare_slot {x y width} {
   set order {}
   set index 0
   foreach entry $::rows {
     set box [lindex $entry 1]
-    lappend order [list [expr {abs(([$box yMin] + [$box yMax]) / 2 - $y)}] $index]
+    set outside [expr {max(0, [$box xMin] - $x, $x - [$box xMax])}]
+    lappend order [list [expr {abs(([$box yMin] + [$box yMax]) / 2 - $y) + $outside}] $index]
     incr index
   }
   foreach pick [lrange [lsort -integer -index 0 $order] 0 11] {
@@ -153,27 +154,59 @@ for {set index 0} {$index < [llength $near_points]} {incr index $step} {
 }
 set targets [spread $near_candidates $near_count {}]
 
+# candidates for the rest on a grid of about 6 x 5.4 um over the rows
 set row_candidates {}
+set row_step [expr {max(1, [ord::microns_to_dbu 5.4] / $::row_height)}]
+set index 0
 foreach entry $::rows {
   lassign $entry row box
-  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set y [$box yMin]
+  if {($y - [[lindex $::rows 0 1] yMin]) / $::row_height % $row_step} {
+    continue
+  }
   for {set x [expr {[$box xMin] + $group_width}]} {$x < [$box xMax] - $group_width} \
       {incr x [ord::microns_to_dbu 6.0]} {
-    lappend row_candidates [list $x $y]
+    lappend row_candidates [list $x [expr {$y + $::row_height / 2}]]
   }
 }
-set step [expr {max(1, [llength $row_candidates] / 1500)}]
-set thinned {}
-for {set index 0} {$index < [llength $row_candidates]} {incr index $step} {
-  lappend thinned [lindex $row_candidates $index]
-}
+set thinned $row_candidates
 set targets [concat $targets [spread $thinned [expr {$group_count - $near_count}] $targets]]
+
+# Each group goes beside the nearest flop on the clock port's own net, so that the tree takes
+# its flop into a leaf that is there already. Placed alone, the 19 spare flops of the
+# partition cost the tree 108 buffers, and 85 beside flops behind clock gates.
+set clock [[$block findBTerm clk] getNet]
+set flop_places {}
+foreach iterm [$clock getITerms] {
+  set inst [$iterm getInst]
+  if {[$inst findITerm SI] ne "NULL"} {
+    lappend flop_places [$inst getLocation]
+  }
+}
+if {![llength $flop_places]} {
+  error "spares: no flop on the clock port's net"
+}
+set snapped {}
+foreach target $targets {
+  lassign $target x y
+  set best $target
+  set best_distance -1
+  foreach place $flop_places {
+    lassign $place fx fy
+    set distance [expr {abs($fx - $x) + abs($fy - $y)}]
+    if {$best_distance < 0 || $distance < $best_distance} {
+      set best $place
+      set best_distance $distance
+    }
+  }
+  lappend snapped $best
+}
+set targets $snapped
 
 # the groups
 set vdd [$block findNet VDD]
 set vss [$block findNet VSS]
 set scan_enable [[$block findBTerm scan_en] getNet]
-set clock [[$block findBTerm clk] getNet]
 if {$vdd eq "NULL" || $vss eq "NULL" || $scan_enable eq "NULL" || $clock eq "NULL"} {
   error "spares: supply, scan_en or clk net missing"
 }

@@ -71,6 +71,7 @@ export SPARE_NEAR_SHARE = 0.4
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(COMMON_FLOW)/post_cts.tcl
 export SCAN_LEAF_WINDOW = 8
+export SCAN_LEAF_BAND = 10
 export BUDGET_SDC_FILE = $(SDC_FILE)
 export HOLD_SLACK_MARGIN = 10
 

@@ -192,6 +192,96 @@ hold_registers stall_registers \
   [list [expr {$east_x + $part_width - 44.0}] $channel_low [expr {$east_x + $part_width - 24.0}] $channel_high] \
   {^g_part\[\d\]\.u_sched\.last_weight(\[\d+\])?\$} [expr {4 * 16}]
 
+# The compare and the load select join the registers. Left out, they gathered just west of the
+# box, and the 128 nets of the registers' inputs and outputs crossed its edge, 24 to 33 tracks
+# over capacity at placement. The compare is every gate whose inputs all come from the weight
+# and last_weight registers, from inverters of them or from such gates; the load select drives
+# each register's D.
+set stall_group [$block findGroup stall_registers]
+set sources {}
+foreach inst [$block getInsts] {
+  if {[regexp {^g_part\[\d\]\.u_sched\.(last_)?weight(\[\d+\])?\$} [string map {\\ {}} [$inst getName]]]} {
+    dict set sources $inst 1
+  }
+}
+set inverters {}
+foreach inst [dict keys $sources] {
+  foreach load [[[$inst findITerm QN] getNet] getITerms] {
+    set candidate [$load getInst]
+    if {[$load isInputSignal] && [regexp {^(INV|BUF)} [[$candidate getMaster] getName]]} {
+      dict set inverters $candidate 1
+    }
+  }
+}
+set cone {}
+foreach inst [dict keys $sources] {
+  if {[string match *last_weight* [$inst getName]]} {
+    set driver [[[$inst findITerm D] getNet] getFirstOutput]
+    if {$driver ne "NULL" && ![dict exists $sources [$driver getInst]]} {
+      dict set cone [$driver getInst] 1
+    }
+  }
+}
+proc stall_driver_inside {input sources inverters cone} {
+  if {[$input getNet] eq "NULL" || [[$input getNet] getFirstOutput] eq "NULL"} {
+    return 0
+  }
+  set driver [[[$input getNet] getFirstOutput] getInst]
+  return [expr {[dict exists $sources $driver] || [dict exists $inverters $driver] || [dict exists $cone $driver]}]
+}
+set frontier [concat [lmap inst [dict keys $sources] {expr {[string match *last_weight* [$inst getName]] ? $inst : [continue]}}] \
+  [dict keys $inverters]]
+while {[llength $frontier]} {
+  set next {}
+  foreach inst $frontier {
+    foreach output [$inst getITerms] {
+      if {![$output isOutputSignal] || [$output getNet] eq "NULL"} {
+        continue
+      }
+      foreach load [[$output getNet] getITerms] {
+        set candidate [$load getInst]
+        if {![$load isInputSignal] || [dict exists $sources $candidate] || [dict exists $cone $candidate]
+            || [dict exists $inverters $candidate] || [[$candidate getMaster] isSequential]} {
+          continue
+        }
+        set inside 1
+        set from_last 0
+        foreach input [$candidate getITerms] {
+          if {![$input isInputSignal]} {
+            continue
+          }
+          if {![stall_driver_inside $input $sources $inverters $cone]} {
+            set inside 0
+            break
+          }
+          set driver [[[$input getNet] getFirstOutput] getInst]
+          if {[dict exists $cone $driver] || [string match *last_weight* [$driver getName]]} {
+            set from_last 1
+          }
+        }
+        if {$inside && $from_last} {
+          dict set cone $candidate 1
+          lappend next $candidate
+        }
+      }
+    }
+  }
+  set frontier $next
+}
+# inverters of the weights that feed the compare
+foreach inst [dict keys $inverters] {
+  foreach load [[[$inst findITerm Y] getNet] getITerms] {
+    if {[dict exists $cone [$load getInst]]} {
+      dict set cone $inst 1
+      break
+    }
+  }
+}
+foreach inst [dict keys $cone] {
+  $stall_group addInst $inst
+}
+utl::report "Region stall_registers: [dict size $cone] gates of the compare and load select"
+
 # command registers
 # The command slices and the sent flags face the cmd pins at the west end of the west channel,
 # as the decision reaches them two cycles after the east edge. Placed freely they sit at the

@@ -16,7 +16,7 @@ TOP_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile -f $(PROJECT_RO
   -o $(TOP_RESULTS)/1_2_yosys.v -o $(TOP_RESULTS)/1_2_yosys.sdc
 TOP_RUN = $(TOP_FLOW) run
 
-.PHONY: srp_top-views srp_top-synth srp_top-place srp_top-report srp_top-cts srp_top-report-cts srp_top-hold-table srp_top-ir-probe \
+.PHONY: srp_top-congestion srp_top-views srp_top-synth srp_top-place srp_top-report srp_top-cts srp_top-report-cts srp_top-hold-table srp_top-ir-probe \
   srp_top-route srp_top-report-route srp_top-final srp_top-sources srp_top-picture
 
 # Provisional partition views from the partition's floorplan and port budgets
@@ -115,3 +115,22 @@ srp_top-ir-probe:
 	  $(IR_EXE) -threads 4 -exit -no_init $(PROJECT_ROOT)/flow/srp_top/ir_probe.tcl \
 	  > $(TOP_LOGS)/ir_probe_$(IR_SOURCES).log 2>&1 || { tail -5 $(TOP_LOGS)/ir_probe_$(IR_SOURCES).log; exit 1; }
 	grep -E 'IR probe|^Net|Percentage drop' $(TOP_LOGS)/ir_probe_$(IR_SOURCES).log
+
+# Congestion map of a stage (CONGESTION_STAGE), from a global route of every net in a scratch
+# session, by region: the channels between the partitions and the spine. The map's reader must
+# fail on a report line that it does not understand.
+CONGESTION_STAGE ?= 3_place
+TOP_CONGESTION = $(TOP_REPORTS)/congestion
+srp_top-congestion:
+	mkdir -p $(TOP_CONGESTION)
+	NUM_CORES=8 MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=M7 MIN_CLK_ROUTING_LAYER=M4 \
+	  CONGESTION_ODB=$(TOP_RESULTS)/$(CONGESTION_STAGE).odb CONGESTION_REPORT=$(TOP_CONGESTION)/$(CONGESTION_STAGE).rpt \
+	  $(OPENROAD_EXE) -exit -no_init $(PROJECT_ROOT)/flow/srp_top/congestion.tcl \
+	  > $(TOP_CONGESTION)/$(CONGESTION_STAGE).log 2>&1 || { tail -5 $(TOP_CONGESTION)/$(CONGESTION_STAGE).log; exit 1; }
+	$(PYTHON_EXE) $(PROJECT_ROOT)/flow/srp_top/congestion_map.py --out $(TOP_CONGESTION)/$(CONGESTION_STAGE).txt \
+	  --placement '$(CONGESTION_STAGE)=$(TOP_CONGESTION)/$(CONGESTION_STAGE).rpt=$(TOP_CONGESTION)/$(CONGESTION_STAGE).log'
+	sed 's/capacity:/capacity /' $(TOP_CONGESTION)/$(CONGESTION_STAGE).rpt > $(TOP_CONGESTION)/damaged.rpt
+	! $(PYTHON_EXE) $(PROJECT_ROOT)/flow/srp_top/congestion_map.py --out $(TOP_CONGESTION)/damaged.txt \
+	  --placement 'damaged=$(TOP_CONGESTION)/damaged.rpt=$(TOP_CONGESTION)/$(CONGESTION_STAGE).log' \
+	  > $(TOP_CONGESTION)/damaged.out
+	grep -q '^FAIL congestion_map: .*line not understood' $(TOP_CONGESTION)/damaged.out
