@@ -61,6 +61,23 @@ model = ["tb/models/fakeram_256x64.v"]
 macro_mw.fakeram_256x64 = 2.0
 workload = "test=workload"
 
+# Release 1.2 goals: the partition's logic is that of 1.0, so its power may grow only by the
+# spare flops on the tree (1.0's 40.14 mW and 0.25 mW), and its area only by the spares' own
+# 19 x 1.181 um2.
+[[goal]]
+figure = "power_mw"
+max = 40.4
+
+[[goal]]
+figure = "cell_area_um2"
+max = 3328.53
+
+# scan lockup latches
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches of the scan chains, at hops onto a clock leaf that is clocked later; each is open while the clock of the leaf it leaves is low, and carries scan data only"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]

@@ -39,6 +39,22 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and chained after global placement"
 
+# Release 1.2 goals: the function is that of release 1.1, so power at the workload and cell
+# area must come out below 1.1's 224.66 mW and 6,221.24 um2.
+[[goal]]
+figure = "power_mw"
+max = 224.65
+
+[[goal]]
+figure = "cell_area_um2"
+max = 6221.23
+
+# scan lockup latches
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches of the scan chains, at hops onto a clock leaf that is clocked later; each is open while the clock of the leaf it leaves is low, and carries scan data only"
+
 # constant command op of the odd channels
 [[allow]]
 what = "constant_output"
