@@ -4,7 +4,11 @@ set ::clock_tree_built 1
 read_sdc $::env(BUDGET_SDC_FILE)
 estimate_parasitics -placement
 
-# The chains follow the tree's leaves before hold repair sees their hops.
+# The spare flops go on the tree's leaves, and the chains follow the leaves before hold repair
+# sees their hops.
+source $::env(COMMON_FLOW)/spares_clock.tcl
+spares_clock_on
+estimate_parasitics -placement
 source $::env(COMMON_FLOW)/scan_restitch.tcl
 estimate_parasitics -placement
 repair_timing_helper

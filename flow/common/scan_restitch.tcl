@@ -9,6 +9,9 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 set lockup_master [$db findMaster DLLx1_ASAP7_75t_L]
 set window $::env(SCAN_LEAF_WINDOW)
+# Arrivals here come from placement estimates, which routing moved by up to 5.4 ps on a hop of
+# the first top. A leaf counts as no later only if it is SCAN_LEAF_GUARD ps ahead.
+set guard $::env(SCAN_LEAF_GUARD)
 set_propagated_clock [all_clocks]
 
 proc restitch_is_buffer {inst} {
@@ -39,7 +42,8 @@ proc restitch_scan_loads {net} {
 }
 
 # The pin that takes a chain's end to its scan_out port: the port itself, or the input of the
-# first buffer of the port's own net.
+# first buffer of a run that serves the port alone. A buffer or inverter whose output also
+# feeds the logic is left where it is, since moving its input would move the logic too.
 proc restitch_tail {block chain} {
   set port [$block findBTerm "scan_out\[$chain\]"]
   set net [$port getNet]
@@ -55,13 +59,35 @@ proc restitch_tail {block chain} {
       error "scan restitch: scan_out\[$chain\] has no driver"
     }
     set inst [$driver getInst]
-    if {![restitch_is_buffer $inst]} {
-      return [list $pin $inst]
+    set loads [expr {[llength [$net getITerms]] - 1 + [llength [$net getBTerms]]}]
+    if {![restitch_is_buffer $inst] || $loads != 1} {
+      return [list $pin [restitch_source $net]]
     }
     set pin [$inst findITerm A]
     set net [$pin getNet]
   }
   error "scan restitch: scan_out\[$chain\] is behind too many buffers"
+}
+
+# The flop or latch behind a net, through buffers and inverters
+proc restitch_source {net} {
+  for {set depth 0} {$depth < 16} {incr depth} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    set inst [$driver getInst]
+    if {![restitch_is_buffer $inst]} {
+      return $inst
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+  return ""
 }
 
 proc restitch_arrival {inst} {
@@ -90,7 +116,8 @@ proc restitch_first_stage {inst} {
 set lockups 0
 set vdd [$block findNet VDD]
 set vss [$block findNet VSS]
-for {set chain 0} {[$block findBTerm "scan_in\[$chain\]"] ne "NULL"} {incr chain} {
+# The level's own chains 0 to 3; the top's later chains run through the partitions.
+for {set chain 0} {$chain < 4} {incr chain} {
   # the chain as it stands, with old lockups dropped
   set head [[$block findBTerm "scan_in\[$chain\]"] getNet]
   set net $head
@@ -150,8 +177,8 @@ for {set chain 0} {[$block findBTerm "scan_in\[$chain\]"] ne "NULL"} {incr chain
   set leaves [lmap entry [lsort -integer -index 0 [lsort -integer -index 1 $placed]] {lindex $entry 2}]
 
   # leaf order
-  # From the next leaves of the serpentine, the latest one that is no later than the current
-  # leaf; failing that, the latest of them, through a lockup.
+  # From the next leaves of the serpentine, the latest one that is clocked at least the guard
+  # ahead of the current leaf; failing that, the latest of them, through a lockup.
   set pending $leaves
   set order [list [lindex $pending 0]]
   set pending [lrange $pending 1 end]
@@ -163,7 +190,7 @@ for {set chain 0} {[$block findBTerm "scan_in\[$chain\]"] ne "NULL"} {incr chain
     set end [expr {min($window, [llength $pending]) - 1}]
     for {set index 0} {$index <= $end} {incr index} {
       set value [dict get $leaf_arrival [lindex $pending $index]]
-      if {$value <= $current && ($best < 0 || $value > [dict get $leaf_arrival [lindex $pending $best]])} {
+      if {$value <= $current - $guard && ($best < 0 || $value > [dict get $leaf_arrival [lindex $pending $best]])} {
         set best $index
       }
       if {$latest < 0 || $value > [dict get $leaf_arrival [lindex $pending $latest]]} {

@@ -172,9 +172,8 @@ foreach entry $::rows {
 set thinned $row_candidates
 set targets [concat $targets [spread $thinned [expr {$group_count - $near_count}] $targets]]
 
-# Each group goes beside the nearest flop on the clock port's own net, so that the tree takes
-# its flop into a leaf that is there already. Placed alone, the 19 spare flops of the
-# partition cost the tree 108 buffers, and 85 beside flops behind clock gates.
+# Each group goes beside the nearest flop on the clock port's own net, so that a leaf of that
+# net's tree is at hand for its flop (spares_clock.tcl).
 set clock [[$block findBTerm clk] getNet]
 set flop_places {}
 foreach iterm [$clock getITerms] {

@@ -69,9 +69,11 @@ export SPARE_NEAR_SHARE = 0.4
 # clock tree and repair
 # Hold is repaired with 10 ps to spare, for the flat timing of the top.
 export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL = $(COMMON_FLOW)/pre_cts.tcl
 export POST_CTS_TCL = $(COMMON_FLOW)/post_cts.tcl
 export SCAN_LEAF_WINDOW = 8
 export SCAN_LEAF_BAND = 10
+export SCAN_LEAF_GUARD = 2
 export BUDGET_SDC_FILE = $(SDC_FILE)
 export HOLD_SLACK_MARGIN = 10
 

@@ -33,7 +33,7 @@ foreach inst [$block getInsts] {
     continue
   }
   set net [[$inst findITerm CLK] getNet]
-  if {[dict exists $leaves [$net getName]]} {
+  if {$net eq "NULL" || [dict exists $leaves [$net getName]]} {
     continue
   }
   if {[tree_source $net] ne "clk"} {

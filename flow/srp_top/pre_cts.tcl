@@ -15,3 +15,5 @@ if {[llength $::bank_clock_pins] != 8} {
   error "pre cts: [llength $::bank_clock_pins] bank clock pins taken off, 8 expected"
 }
 utl::report "Took [llength $::bank_clock_pins] bank clock pins off the clock net"
+
+source $::env(COMMON_FLOW)/pre_cts.tcl
