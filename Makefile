@@ -39,10 +39,14 @@ ci-layout: srp_part-ci
 
 # own checks: scan shift through the placed partition's chains, the four-state reset run, the
 # SLVT share, and each of them failing on its planted fault; the pin-level bench checks and the
-# proof on the stall row's term u
+# proof on the stall row's term u; the partition's tree, so that the chains' order by clock leaf
+# is checked, with the order check and the goal checks failing on their planted inputs
 ci-checks: srp_part-ci
 	$(MAKE) check-scan-srp_part check-xprop check-slvt-srp_part check-cases-own
 	$(MAKE) bench-bound prove-stall-nbr-used
+	$(MAKE) srp_part-cts
+	$(MAKE) check-scan-order-srp_part CHECK_STAGE=4_cts
+	$(MAKE) check-cases-scan-order check-cases-goals
 
 ci: ci-function ci-layout ci-checks
 
@@ -72,9 +76,17 @@ signoff:
 # The own checks on the final layouts; with -k every one runs, and any that fails fails the target.
 OWN_CHECKS = check-scan-srp_part check-scan-srp_top check-slvt-srp_part check-slvt-srp_top \
   check-xprop check-cases-own bench-bound flat-timing check-budgets check-clocks check-top-floorplan \
-  check-cases-timing check-cases-clocks srp_top-hold-table ir-probes prove-stall-nbr-used
+  check-cases-timing check-cases-clocks srp_top-hold-table ir-probes prove-stall-nbr-used \
+  check-scan-order-srp_part check-scan-order-srp_top check-cases-scan-order \
+  check-spares-srp_part check-spares-srp_top check-cases-spares \
+  check-hold-goals-srp_part check-hold-goals-srp_top check-decision-goals check-cases-goals
 own-checks:
 	$(MAKE) -k $(FINAL_CHECKS) $(OWN_CHECKS)
+
+# release 1.2 goals, each on the report that it reads
+check-hold-goals-srp_part: hold-table-srp_part
+check-hold-goals-srp_top: srp_top-hold-table
+check-decision-goals: decision-slack flat-timing
 
 .PHONY: bench-bound ir-probes
 bench-bound:

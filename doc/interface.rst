@@ -653,10 +653,12 @@ Chains do not mix clocks.
 
 In the RTL the scan outputs are tied low. Chains are stitched in the layout.
 The chain lengths below are flip-flops per chain. Those of release 1.0 were
-counted by the scan flush of the clean run clean-1, and those of release 1.1 by
-the flush of the ECO layout in the clean run clean-2 (runs/runs.csv). Release
-1.2 stitches the chains of both levels again in its own layout, so its lengths
-follow neither column, and the scan flush of that layout counts them.
+counted by the scan flush of the clean run clean-1, those of release 1.1 by the
+flush of the ECO layout in the clean run clean-2, and those of release 1.2 by
+the flush of its own layout (runs/runs.csv). In release 1.2 the spare flip-flops
+(19 a partition, 41 at the top) are chain members like any other, and the scan
+lockup latches at hops onto a later clock leaf are not counted, since they
+hold no state of their own between shifts.
 
 .. list-table::
    :header-rows: 1
@@ -665,40 +667,50 @@ follow neither column, and the scan flush of that layout counts them.
      - Chain
      - Release 1.0
      - Release 1.1
+     - Release 1.2
    * - ``srp_part``
      - 0
      - 1775
      - 1775
+     - 1782
    * - ``srp_part``
      - 1
      - 1776
      - 1776
+     - 1782
    * - ``srp_part``
      - 2
      - 1776
      - 1776
+     - 1782
    * - ``srp_part``
      - 3
+     - 83
      - 83
      - 83
    * - ``srp_top``
      - 0
      - 2751
      - 2773
+     - 2786
    * - ``srp_top``
      - 1
      - 2751
      - 2773
+     - 2787
    * - ``srp_top``
      - 2
      - 2752
      - 2773
+     - 2787
    * - ``srp_top``
      - 3
      - 106
      - 106
+     - 106
    * - ``srp_top``
      - ``4 + 4p + k``
+     - as chain ``k`` of ``srp_part``
      - as chain ``k`` of ``srp_part``
      - as chain ``k`` of ``srp_part``
 

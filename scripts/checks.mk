@@ -49,15 +49,17 @@ check-netlist-srp_part check-netlist-srp_top: check-netlist-%:
 	  > $(CHECK_$(LEVEL_$*)_NETLIST).log 2>&1 || { tail -5 $(CHECK_$(LEVEL_$*)_NETLIST).log; exit 1; }
 
 # scan shift through every chain
+# Chain lengths are held to Interface, Scan.
+SCAN_LENGTHS = --lengths $(PROJECT_ROOT)/doc/interface.rst --release "Release 1.2"
 check-scan-srp_part: check-netlist-srp_part
-	$(SCAN_FLUSH) --top srp_part --netlist $(CHECK_PART_NETLIST) --ring-chains 3 \
+	$(SCAN_FLUSH) --top srp_part --netlist $(CHECK_PART_NETLIST) --ring-chains 3 $(SCAN_LENGTHS) \
 	  --work $(CHECKS)/srp_part/scan_flush
 
 # The partition's netlist is linked into the top's, so its chains are shifted through the
 # partition's own flops.
 check-scan-srp_top: check-netlist-srp_part check-netlist-srp_top
 	$(SCAN_FLUSH) --top srp_top --netlist $(CHECK_TOP_NETLIST) --netlist $(CHECK_PART_NETLIST) \
-	  --ring-chains 3,7,11,15,19 --work $(CHECKS)/srp_top/scan_flush
+	  --ring-chains 3,7,11,15,19 $(SCAN_LENGTHS) --work $(CHECKS)/srp_top/scan_flush
 
 # control outputs known after reset
 check-xprop:
@@ -82,6 +84,10 @@ check-cases-own: check-netlist-srp_part
 	for item in 'bits wrong' 'clock ring_clk on 1 flops' 'broken' 'on no chain'; do \
 	  grep -q "$$item.*FAIL\|FAIL.*$$item" $(CASES_OWN)/scan_flush.txt || { echo "scan flush missed: $$item"; exit 1; }; \
 	done
+	! $(SCAN_FLUSH) --top srp_part --netlist $(CHECK_PART_NETLIST) --ring-chains 3 \
+	  --lengths $(PROJECT_ROOT)/doc/interface.rst --release "Release 1.0" \
+	  --work $(CASES_OWN)/scan_lengths > $(CASES_OWN)/scan_lengths.txt 2>&1
+	grep -q 'chain  0: length  1782, .*1775 flops expected: FAIL' $(CASES_OWN)/scan_lengths.txt || { echo "scan flush missed the 1.0 lengths"; exit 1; }
 	cp -r $(PROJECT_ROOT)/rtl $(CASES_OWN)/rtl
 	patch -p1 -d $(CASES_OWN) < $(PROJECT_ROOT)/tests/cases/xprop_skid_no_reset.patch
 	! $(XPROP) --rtl-root $(CASES_OWN) --work $(CASES_OWN)/xprop > $(CASES_OWN)/xprop.txt 2>&1
