@@ -41,13 +41,14 @@ synth-netlist:
 # Equivalence of the globally placed netlist with the RTL. eqcheck refuses paths through the
 # build folder's link and inputs beside its job, so it runs in the real folder with the inputs
 # one folder below. Scan is held off, and the scan outputs leave both sides.
-EQCHECK_DIR = $(realpath $(WORK_HOME))/eqcheck
+EQCHECK_STAGE ?= 3_place
+EQCHECK_DIR = $(realpath $(WORK_HOME))/eqcheck_$(EQCHECK_STAGE)
 EQCHECK_LIBS = $(SYNTH_LIB_FILES)
 
 .PHONY: placed-equivalence
 placed-equivalence:
 	rm -rf $(EQCHECK_DIR) && mkdir -p $(EQCHECK_DIR)/in
-	NETLIST_ODB=$(RESULTS_DIR)/3_place.odb NETLIST_FILE=$(EQCHECK_DIR)/in/placed_full.v \
+	NETLIST_ODB=$(RESULTS_DIR)/$(EQCHECK_STAGE).odb NETLIST_FILE=$(EQCHECK_DIR)/in/placed_full.v \
 	  $(OPENROAD_EXE) -exit -no_init $(PROJECT_ROOT)/flow/common/write_netlist.tcl > $(EQCHECK_DIR)/netlist.log 2>&1
 	sed -e 's/^\(\s*\)output \(\[[0-9]*:0\] \)\?scan_out;/\1wire \2scan_out;/' \
 	  -e '/^module $(DESIGN_NAME)/,/);/s/\<scan_out\>,\?//' \
