@@ -40,12 +40,13 @@ ci-layout: srp_part-ci
 # own checks: scan shift through the placed partition's chains, the four-state reset run, the
 # SLVT share, and each of them failing on its planted fault; the pin-level bench checks and the
 # proof on the stall row's term u; the partition's tree, so that the chains' order by clock leaf
-# is checked, with the order check and the goal checks failing on their planted inputs
+# is checked, with an equivalence proof after it, and the order check and the goal checks failing
+# on their planted inputs
 ci-checks: srp_part-ci
 	$(MAKE) check-scan-srp_part check-xprop check-slvt-srp_part check-cases-own
 	$(MAKE) bench-bound prove-stall-nbr-used
 	$(MAKE) srp_part-cts
-	$(MAKE) check-scan-order-srp_part CHECK_STAGE=4_cts
+	$(MAKE) srp_part-equivalence-cts check-scan-order-srp_part CHECK_STAGE=4_cts
 	$(MAKE) check-cases-scan-order check-cases-goals
 
 ci: ci-function ci-layout ci-checks

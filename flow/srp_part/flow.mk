@@ -25,7 +25,7 @@ PART_SOURCES = $(wildcard $(PROJECT_ROOT)/rtl/srp_part*.sv $(PROJECT_ROOT)/rtl/s
   $(PROJECT_ROOT)/flow/srp_part/config.mk
 
 .PHONY: srp_part-synth srp_part-place srp_part-report srp_part-picture srp_part-check \
-  srp_part-equivalence srp_part-early srp_part-check-cases srp_part-ci srp_part-cts srp_part-report-cts \
+  srp_part-equivalence srp_part-equivalence-cts srp_part-early srp_part-check-cases srp_part-ci srp_part-cts srp_part-report-cts \
   srp_part-route srp_part-report-route srp_part-final srp_part-views
 
 # synthesis
@@ -58,6 +58,19 @@ srp_part-check: srp_part-place
 # the placed netlist against the RTL
 srp_part-equivalence: srp_part-place
 	$(PART_FLOW) placed-equivalence
+
+# The netlist after the tree, whose scan inputs the chains' order by leaf moved, against the RTL;
+# it must fail on a copy with one input rewired (tests/cases).
+srp_part-equivalence-cts: srp_part-cts
+	$(PART_FLOW) placed-equivalence EQCHECK_STAGE=4_cts
+	CASE_ODB=$(PART_RESULTS)/4_cts.odb CASE_OUT=$(PART_RESULTS)/4_cts_rewired.odb \
+	  $(OPENROAD_EXE) -exit -no_init $(PROJECT_ROOT)/tests/cases/cts_rewired.tcl > $(PART_LOGS)/4_9_rewired.log 2>&1 \
+	  || { tail -5 $(PART_LOGS)/4_9_rewired.log; exit 1; }
+	! $(PART_FLOW) placed-equivalence EQCHECK_STAGE=4_cts_rewired > $(PART_LOGS)/4_9_rewired_equivalence.log 2>&1
+	grep -q 'Verdict: NOT-EQUIVALENT' $(PART_LOGS)/4_9_rewired_equivalence.log \
+	  || { tail -5 $(PART_LOGS)/4_9_rewired_equivalence.log; echo "equivalence missed the rewired inverter"; exit 1; }
+	rm -f $(PART_RESULTS)/4_cts_rewired.odb
+	@echo "srp_part-equivalence-cts: equal after the tree, and the rewired copy fails"
 
 # the sign-off command's early checks on the placed DEF
 srp_part-early: srp_part-place
