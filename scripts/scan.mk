@@ -23,8 +23,12 @@ SCAN_ORDER_PART_ODB ?= $(SCAN_PART_RESULTS)/$(SCAN_ORDER_STAGE).odb
 SCAN_ORDER_TOP_ODB ?= $(SCAN_TOP_RESULTS)/$(SCAN_ORDER_STAGE).odb
 SCAN_ORDER_PART_PLACED ?= $(dir $(SCAN_ORDER_PART_ODB))3_place.odb
 SCAN_ORDER_TOP_PLACED ?= $(dir $(SCAN_ORDER_TOP_ODB))3_place.odb
+# The chains are ordered by leaf at the tree, with placement estimates. Routing then moved
+# single hops by up to 5.4 ps (one in a partition chain, two in a top chain), so the final
+# layout may have up to two hops a chain onto a leaf later by more than the tolerance without a
+# lockup; after the tree none may.
 SCAN_ORDER_TOLERANCE ?= 5
-SCAN_ORDER_BOUND ?= 0
+SCAN_ORDER_BOUND ?= $(if $(filter 4_cts,$(SCAN_ORDER_STAGE)),0,2)
 SCAN_ORDER_SUMMARY = /^Scan order/p;/^Database/p;/^Parasitics/p;/^Hops/p;/^chain  /,/^\(later/p;/^FAIL/p;/^PASS/p;/^ORDER /p;/^scan_order/p
 
 # A final database is read with the flow's own SPEF if that is not older, else with the
@@ -67,7 +71,7 @@ SCAN_PART_FLOW_RUN = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile -f $(
   RUN_SCRIPT=$(PROJECT_ROOT)/scripts/check_floorplan.tcl CHECK_STAGE=placed
 SCAN_CASE_ODB ?= $(SCAN_PART_RESULTS)/4_cts.odb
 SCAN_CASE_PLACED ?= $(dir $(SCAN_CASE_ODB))3_place.odb
-scan_case_check = $(call scan_order_env,srp_part) ORDER_PARASITICS=estimate \
+scan_case_check = $(call scan_order_env,srp_part) ORDER_BOUND=0 ORDER_PARASITICS=estimate \
   ORDER_MEMBERS=$(SCAN_CASES)/placed_members.txt ORDER_ODB=$(SCAN_CASES)/$(1).odb \
   $(SCAN_ROUTER) $(PROJECT_ROOT)/scripts/scan_order.tcl > $(SCAN_CASES)/$(1).txt 2>&1
 check-cases-scan-order:

@@ -9,8 +9,10 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 set lockup_master [$db findMaster DLLx1_ASAP7_75t_L]
 set window $::env(SCAN_LEAF_WINDOW)
-# Arrivals here come from placement estimates, which routing moved by up to 5.4 ps on a hop of
-# the first top. A leaf counts as no later only if it is SCAN_LEAF_GUARD ps ahead.
+# A leaf counts as no later only if it is SCAN_LEAF_GUARD ps ahead. Arrivals here come from
+# placement estimates, which routing moved by up to 5.4 ps on a hop of the first top, but a
+# guard of 2 ps took the partition from 19 lockups to 162, since many neighbouring leaves lie
+# within 2 ps of each other, so it is 0.
 set guard $::env(SCAN_LEAF_GUARD)
 set_propagated_clock [all_clocks]
 

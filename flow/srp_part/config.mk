@@ -73,7 +73,7 @@ export PRE_CTS_TCL = $(COMMON_FLOW)/pre_cts.tcl
 export POST_CTS_TCL = $(COMMON_FLOW)/post_cts.tcl
 export SCAN_LEAF_WINDOW = 8
 export SCAN_LEAF_BAND = 10
-export SCAN_LEAF_GUARD = 2
+export SCAN_LEAF_GUARD = 0
 export BUDGET_SDC_FILE = $(SDC_FILE)
 export HOLD_SLACK_MARGIN = 10
 

@@ -72,9 +72,11 @@ export MAX_ROUTING_LAYER = M7
 
 # placement
 export PLACE_DENSITY = 0.50
-# Spares and chains go in after the placement with pins, since the first one leaves the pins
-# out and gathers the cells in the middle.
-export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW)/scan_stitch.tcl
+# Spares and chains go in after the first placement, as the chains did in release 1.0. Put in
+# after the placement with pins instead, three tops came out of the tree with the LLR outputs
+# 300 to 470 ps short, and repair rebuilt their buffers into the east channel, which then failed
+# global routing.
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(TOP_FLOW)/scan_stitch.tcl
 
 # spare cells
 # 41 groups of ten cells, 1% of the placed cells, two fifths of them among the scheduler and
@@ -96,7 +98,7 @@ export PRE_CTS_TCL = $(TOP_FLOW)/pre_cts.tcl
 export POST_CTS_TCL = $(TOP_FLOW)/post_cts.tcl
 export SCAN_LEAF_WINDOW = 8
 export SCAN_LEAF_BAND = 10
-export SCAN_LEAF_GUARD = 2
+export SCAN_LEAF_GUARD = 0
 export BUDGET_SDC_FILE = $(SDC_FILE)
 export HOLD_SLACK_MARGIN = 10
 export SETUP_SLACK_MARGIN = 20

@@ -185,18 +185,18 @@ hold_registers syndrome_registers \
 
 # stall registers
 # The stall row compares each weight with the codeword's last one within the decision's cycle,
-# so last_weight sits in the box next to the weight registers, west of them in the same channel.
-# Left in the spine by the scheduler, the weight bits crossed 170 um and came back, and the
-# decision outputs lost up to 89 ps.
+# so last_weight sits in a box of its own beside the weight registers, west of them in the same
+# channel. Left to the scheduler in the spine's middle, the weight bits crossed 170 um and came
+# back, and the decision outputs lost up to 89 ps.
 hold_registers stall_registers \
   [list [expr {$east_x + $part_width - 44.0}] $channel_low [expr {$east_x + $part_width - 24.0}] $channel_high] \
   {^g_part\[\d\]\.u_sched\.last_weight(\[\d+\])?\$} [expr {4 * 16}]
 
-# The compare and the load select join the registers. Left out, they gathered just west of the
-# box, and the 128 nets of the registers' inputs and outputs crossed its edge, 24 to 33 tracks
-# over capacity at placement. The compare is every gate whose inputs all come from the weight
-# and last_weight registers, from inverters of them or from such gates; the load select drives
-# each register's D.
+# The compare and the load select join the registers. Left out, they gathered at the box's
+# edge, and the 128 nets of the registers' inputs and outputs crossed it, 24 to 33 tracks over
+# capacity at placement. The compare is every gate whose inputs all come from the weight and
+# last_weight registers, from inverters of them or from such gates; the load select drives each
+# register's D.
 set stall_group [$block findGroup stall_registers]
 set sources {}
 foreach inst [$block getInsts] {

@@ -1,4 +1,4 @@
-# srp_top scan chains 0 to 3, stitched by location after global placement
+# srp_top scan chains 0 to 3, stitched by location after the first global placement
 # Chains 0 to 2 take the clk flops in three equal parts of one serpentine through the spine and
 # channels, chain 3 the ring_clk flops. The partitions' chains are wired to their ports in the
 # RTL and are not touched here.
