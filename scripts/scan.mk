@@ -23,12 +23,13 @@ SCAN_ORDER_PART_ODB ?= $(SCAN_PART_RESULTS)/$(SCAN_ORDER_STAGE).odb
 SCAN_ORDER_TOP_ODB ?= $(SCAN_TOP_RESULTS)/$(SCAN_ORDER_STAGE).odb
 SCAN_ORDER_PART_PLACED ?= $(dir $(SCAN_ORDER_PART_ODB))3_place.odb
 SCAN_ORDER_TOP_PLACED ?= $(dir $(SCAN_ORDER_TOP_ODB))3_place.odb
-# The chains are ordered by leaf at the tree, with placement estimates. Routing then moved
-# single hops by up to 5.4 ps (one in a partition chain, two in a top chain), so the final
-# layout may have up to two hops a chain onto a leaf later by more than the tolerance without a
-# lockup; after the tree none may.
+# The chains are ordered by leaf at the tree, with placement estimates, and after the tree no
+# hop may go onto a later leaf without a lockup. Routing then moves leaves' arrivals: one hop of
+# a partition chain by 5.4 ps, and 14 hops of the top's chains 0 and 1 by up to 11.8 ps, as the
+# clock wires were routed. So the final layout may have up to ten such hops a chain (1.0
+# had 205 at the top and 127 in the partition); the scan-hop hold buffers have their own goal.
 SCAN_ORDER_TOLERANCE ?= 5
-SCAN_ORDER_BOUND ?= $(if $(filter 4_cts,$(SCAN_ORDER_STAGE)),0,2)
+SCAN_ORDER_BOUND ?= $(if $(filter 4_cts,$(SCAN_ORDER_STAGE)),0,10)
 SCAN_ORDER_SUMMARY = /^Scan order/p;/^Database/p;/^Parasitics/p;/^Hops/p;/^chain  /,/^\(later/p;/^FAIL/p;/^PASS/p;/^ORDER /p;/^scan_order/p
 
 # A final database is read with the flow's own SPEF if that is not older, else with the
