@@ -2,35 +2,37 @@ name,figure,value
 srp_part,bench_agg_latency_cycles,5
 srp_part,bench_agg_latency_spread_cycles,0
 srp_part,bench_sense_bits_per_cycle,63.5
-srp_part,cell_area_um2,3306.09
+srp_part,bench_stall_passes_saved,72
+srp_part,cell_area_um2,3219.93
 srp_part,core_area_um2,15977.7
 srp_part,die_area_um2,16490.1
 srp_part,excepted_endpoints,553
 srp_part,exceptions,8
-srp_part,hold_slack_ns,0.008809
+srp_part,hold_slack_ns,0.010833
 srp_part,max_delays_ns,11.111
 srp_part,period_ns,1.111
-srp_part,power_mw,40.141
-srp_part,setup_slack_ns,0.025206
+srp_part,power_mw,40.1204
+srp_part,setup_slack_ns,0.026496
 srp_part,synth_cells,13630
-srp_part,timed_endpoints,28934
-srp_part,wire_length_um,148904
+srp_part,timed_endpoints,29029
+srp_part,wire_length_um,155633
 srp_top,bench_agg_latency_cycles,5
 srp_top,bench_agg_latency_spread_cycles,0
 srp_top,bench_sense_bits_per_cycle,63.5
-srp_top,cell_area_um2,6114.53
+srp_top,bench_stall_passes_saved,72
+srp_top,cell_area_um2,6173.46
 srp_top,core_area_um2,115173
 srp_top,die_area_um2,119000
 srp_top,excepted_endpoints,514
 srp_top,exceptions,18
-srp_top,hold_slack_ns,0.008723
+srp_top,hold_slack_ns,0.009023
 srp_top,max_delays_ns,11.111
 srp_top,period_ns,1.111
-srp_top,power_mw,224.513
-srp_top,setup_slack_ns,0.039284
-srp_top,synth_cells,31021
-srp_top,timed_endpoints,48093
-srp_top,wire_length_um,868945
+srp_top,power_mw,224.57
+srp_top,setup_slack_ns,0.020795
+srp_top,synth_cells,31349
+srp_top,timed_endpoints,48587
+srp_top,wire_length_um,916272
 srp_top_eco,bench_agg_latency_cycles,5
 srp_top_eco,bench_agg_latency_spread_cycles,0
 srp_top_eco,bench_sense_bits_per_cycle,63.5
