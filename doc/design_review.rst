@@ -397,6 +397,67 @@ runs/runs.csv.
        1.1 on every decision, and differs only on ``dec_code`` while
        ``dec_valid`` is low, which Interface leaves open; the same proof
        finds the planted fault without ``n``.
+   * - V1
+     - high
+     - "With the scheduler" is the spine's middle, 170 um from the weight and
+       decision registers: the 1.1 ECO's cones there left the decision
+       outputs 25 ps where 1.0 had 114 to 119 ps, and flat setup +4.2 ps.
+     - ``last_weight`` has a region beside the weight registers in the east
+       channel, and the compare and load select are put into it; the
+       channel's congestion map is read at placement.
+     - ``make srp_top-congestion`` at placement, ``make check-decision-goals``
+       (each decision output within 20 ps of 1.0's, flat setup at least
+       +26.4 ps) on the final top (runs/release_1_2.rst).
+     - the channel was 5 tracks over capacity at placement (1.1's trial
+       there: 14); the decision outputs kept 164.8 ps and more, 30 ps and
+       more above their bounds. Flat setup is +17.8 ps, short of +26.4 ps:
+       the syndrome weight inputs, whose registers are clocked 73 ps before
+       the reference register, are the 40 worst ends. Three tops were tried
+       (runs/release_1_2.rst); this goal stays open.
+   * - V2
+     - high
+     - Chains in placement order change leaf about 3,000 times at the top,
+       half onto a later leaf, so the scan-hop hold buffers could not fall
+       far; the partition's power bound sat below 1.0's.
+     - After the tree each chain is ordered by leaf, onto a leaf clocked no
+       later at FF where the next eight leaves allow it, else through a
+       lockup latch; goals by hold group and a partition power bound of
+       40.4 mW.
+     - ``make check-scan-order-srp_part`` and ``-srp_top`` (in CI on the
+       partition's tree), ``make check-hold-goals-srp_part`` and
+       ``-srp_top``, the sign-off goals on power.
+     - scan hops fell from 1,921 to 146 in the partition and from 1,004 to
+       about 40 at the top, with 19 and 26 lockups. The partition's power
+       is 40.12 mW. Other groups grew where the 1.0 scan-hop buffers had
+       also mended functional paths (partition registers 81 to 344,
+       macro inputs 395 to 496; the top's partition outputs 0 to 44), so
+       those goals stay open (runs/release_1_2.rst).
+   * - V3
+     - medium
+     - With change 1 in rtl/ the hand-off check had no 1.0 views to compare
+       with, so a top whose clock reference moved would pass.
+     - 1.0's pins, pin order, port delays, budgets and reference arrivals
+       are committed as text from clean-4 (runs/reference_1_0/), and the
+       check holds the top's ``clk`` reference within 5 ps of 488.5 ps.
+     - ``make handoff-check`` on the 1.2 views, and
+       ``make handoff-check-cases`` with a changed reference file.
+     - pins, pin order, port delays and budgets equal 1.0's; the reference
+       arrival is 522.1 ps at SS, 33.6 ps later, so that item fails. The
+       tree reaches the partitions 37 ps later than in 1.0 with the new
+       netlist and placement (a top without spares did the same); three
+       ways of building it were tried (runs/release_1_2.rst).
+   * - V4
+     - medium
+     - A spare flop left off the chains fails the scan flush, and the
+       balance rule cannot hold for the ``ring_clk`` chain.
+     - Spare flops are scan flops stitched into the ``clk`` chains, with D
+       tied, counted in Interface, Scan; the balance rule covers the
+       ``clk`` chains.
+     - ``make check-scan-srp_part`` and ``-srp_top`` with the lengths of
+       Interface, Scan; ``make check-spares-srp_part`` and ``-srp_top``.
+     - the flush shifts through every chain of both levels with the 1.2
+       lengths (1,782 and 2,786 to 2,787 on ``clk``); 190 and 410 spares,
+       1.0% of each level's placed cells.
    * - V5
      - low
      - Release 1.1's bench patch pointed tb/bound.mk at the patched copy in

@@ -239,6 +239,199 @@ and 19 with ``ring_clk`` and the others with ``clk``.
 The partitions' chains pass between the top's scan pins and the partition pins
 with no register of the top's in between.
 
+From release 1.2 each chain is ordered by clock leaf once the tree is built.
+The flip-flops of one leaf follow each other, and at a change of leaf the chain
+goes on to a leaf that the clock reaches at least 2 ps earlier at FF. Where no
+neighbouring leaf allows that, a lockup latch (``scan_lockup_<chain>_<n>``, a
+``DLLx1`` open while the clock is low) clocked by the leaf being left takes the
+hop. The latches hold no state between shifts and are not counted in the chain
+lengths of Interface, Scan. Test patterns must be generated on the release 1.2
+netlists, whose chain order no earlier release shares.
+
+Spare cells
+-----------
+
+Both levels of release 1.2 carry spare cells for metal-only changes, about 1%
+of each level's placed cells. They are placed in groups, each a single row run
+of nine gates, one scan flip-flop and a tie cell:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Cell
+     - Connection
+   * - ``spare_gNN_nand2_0``, ``_nand2_1``
+     - ``NAND2x1_ASAP7_75t_R``
+     - inputs on the group's tie net, output open
+   * - ``spare_gNN_nor2_0``, ``_nor2_1``
+     - ``NOR2x1_ASAP7_75t_R``
+     - inputs on the group's tie net, output open
+   * - ``spare_gNN_inv_0``, ``_inv_1``
+     - ``INVx1_ASAP7_75t_R``
+     - input on the group's tie net, output open
+   * - ``spare_gNN_buf``
+     - ``BUFx2_ASAP7_75t_R``
+     - input on the group's tie net, output open
+   * - ``spare_gNN_aoi21``, ``spare_gNN_aoi22``
+     - ``AOI21x1_ASAP7_75t_R``, ``AOI22x1_ASAP7_75t_R``
+     - inputs on the group's tie net, output open
+   * - ``spare_gNN_flop``
+     - ``SDFHx1_ASAP7_75t_L``
+     - D on the tie net, ``SE`` on ``scan_en``, ``CLK`` on a leaf of ``clk``,
+       ``SI`` and ``QN`` in a scan chain
+   * - ``spare_gNN_tie``
+     - ``TIELOx1_ASAP7_75t_R``
+     - drives the net ``spare_gNN_tie_lo``
+
+Gates, tie cells and tie nets are dont_touch and placed fixed. The flip-flops
+are ordinary chain members and are clocked by the tree like their neighbours. A
+metal-only change finds the spares by name, for example with
+``get_cells spare_g*_nand2_*`` in the timer or by the ``spare_g`` prefix of the
+database's instances, picks a group near the logic it changes, takes the gate's
+inputs off its tie net and wires its output. A spare flip-flop is used by moving
+its D (and, if the change needs it, its ``CLK``) and wiring ``QN``; it stays on
+its chain, so its ``QN`` keeps the scan input it drives. The partition has 19
+groups, eight of them among the control and register cells; the top has 41, 16
+among the scheduler and register decode cells. The groups and their places are
+listed below, from the final layouts of the working builds r12-p3 and r12-t-B
+(runs/release_1_2.rst); ``make check-spares-srp_part`` and
+``check-spares-srp_top`` write the table of every cell, and
+scripts/spare_groups.py wrote these two tables from them. Each group's eleven
+cells sit side by side in one row, eastward from the place given.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - West end in ``srp_part`` (x, y um)
+   * - ``spare_g00``
+     - 82.350, 151.740
+   * - ``spare_g01``
+     - 65.070, 43.740
+   * - ``spare_g02``
+     - 75.924, 88.290
+   * - ``spare_g03``
+     - 96.174, 153.360
+   * - ``spare_g04``
+     - 63.450, 136.890
+   * - ``spare_g05``
+     - 58.482, 144.450
+   * - ``spare_g06``
+     - 88.452, 143.640
+   * - ``spare_g07``
+     - 75.816, 138.780
+   * - ``spare_g08``
+     - 29.106, 96.930
+   * - ``spare_g09``
+     - 23.220, 7.830
+   * - ``spare_g10``
+     - 24.030, 64.530
+   * - ``spare_g11``
+     - 40.986, 133.650
+   * - ``spare_g12``
+     - 68.472, 1.890
+   * - ``spare_g13``
+     - 38.232, 130.680
+   * - ``spare_g14``
+     - 45.414, 110.430
+   * - ``spare_g15``
+     - 95.040, 109.350
+   * - ``spare_g16``
+     - 29.376, 93.420
+   * - ``spare_g17``
+     - 71.334, 115.020
+   * - ``spare_g18``
+     - 45.360, 133.650
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - West end in ``srp_top`` (x, y um)
+   * - ``spare_g00``
+     - 231.984, 177.120
+   * - ``spare_g01``
+     - 122.742, 303.750
+   * - ``spare_g02``
+     - 17.550, 169.830
+   * - ``spare_g03``
+     - 117.234, 161.460
+   * - ``spare_g04``
+     - 230.742, 280.800
+   * - ``spare_g05``
+     - 319.410, 172.260
+   * - ``spare_g06``
+     - 171.180, 173.070
+   * - ``spare_g07``
+     - 104.868, 258.390
+   * - ``spare_g08``
+     - 217.674, 312.930
+   * - ``spare_g09``
+     - 279.072, 179.550
+   * - ``spare_g10``
+     - 219.834, 189.810
+   * - ``spare_g11``
+     - 103.788, 177.390
+   * - ``spare_g12``
+     - 189.702, 179.820
+   * - ``spare_g13``
+     - 39.906, 175.770
+   * - ``spare_g14``
+     - 220.428, 266.490
+   * - ``spare_g15``
+     - 295.272, 169.560
+   * - ``spare_g16``
+     - 150.174, 78.300
+   * - ``spare_g17``
+     - 217.782, 65.880
+   * - ``spare_g18``
+     - 109.296, 76.950
+   * - ``spare_g19``
+     - 151.254, 94.230
+   * - ``spare_g20``
+     - 166.698, 342.090
+   * - ``spare_g21``
+     - 150.714, 251.370
+   * - ``spare_g22``
+     - 230.688, 53.190
+   * - ``spare_g23``
+     - 186.732, 77.760
+   * - ``spare_g24``
+     - 169.344, 272.700
+   * - ``spare_g25``
+     - 214.272, 131.220
+   * - ``spare_g26``
+     - 168.750, 77.760
+   * - ``spare_g27``
+     - 109.134, 339.120
+   * - ``spare_g28``
+     - 186.678, 244.890
+   * - ``spare_g29``
+     - 121.338, 76.950
+   * - ``spare_g30``
+     - 104.922, 113.130
+   * - ``spare_g31``
+     - 228.744, 223.020
+   * - ``spare_g32``
+     - 122.742, 223.830
+   * - ``spare_g33``
+     - 186.300, 93.690
+   * - ``spare_g34``
+     - 228.420, 96.930
+   * - ``spare_g35``
+     - 189.324, 130.410
+   * - ``spare_g36``
+     - 179.874, 311.310
+   * - ``spare_g37``
+     - 229.392, 338.850
+   * - ``spare_g38``
+     - 174.042, 212.490
+   * - ``spare_g39``
+     - 150.876, 157.950
+   * - ``spare_g40``
+     - 154.548, 78.300
+
 Port timing
 -----------
 

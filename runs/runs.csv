@@ -55,3 +55,9 @@ clean-4,srp_top_eco,da6b765,signoff,9.1,0,8.7,,0,,42583,72.6,clean_signoff_1_1.r
 clean-5,srp_part,ca3802e,signoff,25,0,8.8,,0,,18676,56.3,clean_signoff_1_1.rst
 clean-5,srp_top,ca3802e,signoff,39,0,8.7,,0,,41527,72.5,clean_signoff_1_1.rst
 clean-5,srp_top_eco,da6b765,signoff,9.1,0,8.7,,0,,42583,72.6,clean_signoff_1_1.rst
+r12-p1,srp_part,2deaa48,signoff,31.9,0,9.9,,0,3235.6,17320,,release_1_2.rst
+r12-p3,srp_part,242e104,signoff,26.5,0,10.8,,0,3219.9,17355,55.7,release_1_2.rst
+r12-t1,srp_top,2deaa48,placed,-107,-129,,54,,,,,release_1_2.rst
+r12-t2,srp_top,e3d1647,placed,-32,-74,,62,,,,,release_1_2.rst
+r12-t-A,srp_top,242e104,routed,17.4,0,,,,,,,release_1_2.rst
+r12-t-B,srp_top,242e104,signoff,20.8,0,9.0,,0,6173.5,41287,72.6,release_1_2.rst

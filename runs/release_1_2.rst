@@ -1,0 +1,194 @@
+Release 1.2: both levels rebuilt with spares, chains by clock leaf and the stall logic in rtl/
+=========================================================================================
+
+Release 1.2 builds both levels again from the RTL, with change 1 in rtl/, spare cells at both
+levels and the scan chains ordered by clock leaf after the tree (Revision 1.2 of the design
+review, findings V1 to V5). The outline, partition placements, pins, pin order, port delays and
+budgets are those of release 1.0. This record covers the layout runs of the revision that
+decided something. No clean run of release 1.2 has been made yet. The runs below were made in
+working folders with the flow of commits 2deaa48 to a17a883 (runs/runs.csv), the partition's
+layout flow taking about three minutes and the top's about six.
+
+Partition
+---------
+
+r12-p1 put the spares in after the partition's first placement and left the spare flops on the
+clock net for the tree builder. Sign-off failed ``clocks`` on four pins: the lockup latches had
+been placed halfway between the two flops of their hop, and the longest clock wire, from the leaf
+being left, gave 98.4 ps of slew at TT (limit 60). The latches now sit beside the flop whose leaf
+clocks them.
+
+The same run showed that the spare flops disturb the tree. With the 19 spare flops on the clock
+net the tree took 424 clock buffers and 317 leaves, against 299 to 358 buffers and 253 leaves
+without them on the same placement, and the registers' hold buffers rose by a third with the
+wider skew between leaves. r12-p2 takes the spare flops off the clock net while the tree is
+built and hangs each on the nearest leaf of clk's own tree afterwards (flow/common/spares_clock.tcl).
+
+r12-p2 then failed ``equiv``, ``rtl`` and ``gatesim``: two LLR slice registers
+(``place_data[0][33]`` and ``[1][33]``) read another flop's bit. The stitch by leaf had moved the
+end of chain 1 to its new last flop by reconnecting the first inverter on the way to the scan_out
+buffer, and that inverter pair also fed the logic. The chain's end now moves only along buffers
+that serve the port alone. ``make srp_part-equivalence-cts`` now proves the netlist after the tree
+in CI, and fails on a copy with one inverter input moved (tests/cases/cts_rewired.tcl).
+
+r12-p3, with both fixes, passed every check of sign-off but ``record`` (the recorded figures
+were 1.0's) and every own check on the partition. A guard of 2 ps on the leaf order (a leaf
+counts as no later only if it is 2 ps ahead) was tried against the 5.4 ps by which routing moved
+one hop after the stitch; it took the lockups from 19 to 162 and was dropped. Leaving the spare
+gates movable while the tree is built, which helps the top (below), made the partition's tree
+30 ps slower (latency 331 to 342 ps against 298 to 315), so in the partition they stay fixed.
+
+.. list-table:: Partition, release 1.0 (clean-4) and r12-p3
+   :header-rows: 1
+
+   * - Figure
+     - 1.0
+     - r12-p3
+   * - Clock buffers of the tree
+     - 358
+     - 299
+   * - Hold buffers (6_final table)
+     - 2,752
+     - 1,367
+   * - Scan-hop hold buffers (goal at most 384)
+     - 1,921
+     - 146
+   * - Lockup latches
+     - 0
+     - 19
+   * - Leaf changes onto a later leaf without a lockup (more than 5 ps, final)
+     - 127
+     - 1
+   * - Power at the workload (goal at most 40.4 mW)
+     - 40.14 mW
+     - 40.12 mW
+   * - Cell area (goal at most 3,328.53 um2)
+     - 3,306.09 um2
+     - 3,219.9 um2
+   * - Setup and hold, sign-off
+     - +25.2 and +8.8 ps
+     - +26.5 and +10.8 ps
+
+Top
+---
+
+The top's first placements put the stall logic's registers in a region beside the weight
+registers. Read with ``make srp_top-congestion`` at placement, the east channel was 33 tracks
+over capacity, all on the gcell edges at the region's west side: the compare and the load select
+had gathered outside the region and the 128 nets of the registers crossed its edge. With the
+compare and load select put into the region too (246 to 257 gates), the channel came to 5 to 11
+tracks at placement, against 0 for release 1.0's placement and 14 for the 1.1 ECO's trial there.
+
+Three tops built with the spares and chains put in after the placement with pins (rather than
+after the first placement, as in 1.0) left the tree with the LLR outputs 300 to 470 ps short of
+setup. The tree's repair then removed and inserted 3,400 to 4,900 buffers, most of them into the
+east channel, through which every east-edge port passes, and two of the three failed global
+routing with 1,770 to 1,830 nets across the channel's east half. With the chains and spares
+after the first placement again, two tops, one with the stall region at the mouth of the channel
+in the spine's east end (r12-t-A) and one in the channel (r12-t-B), left the tree with 86 and
+126 ps to mend, which resizing alone did, and both routed.
+
+.. list-table:: Stall region at placement and after routing
+   :header-rows: 1
+
+   * - Run
+     - Stall region
+     - East channel overflow at placement
+     - Decision outputs' setup slack, flat at SS
+     - Top setup, flow
+   * - r12-t-A
+     - spine, east end
+     - 0
+     - 117.8 ps and more
+     - +17.4 ps
+   * - r12-t-B
+     - channel, beside the weight registers
+     - 5
+     - 164.8 ps and more
+     - +20.9 ps
+
+The channel kept its place (V1). r12-t-B's flat timing gave setup +17.8 ps at SS, below the
+goal of +26.4 ps: the 40 worst ends are the syndrome weight inputs, whose registers are
+clocked 73 ps before the reference register that the input delays count from, and some of
+which carry hold buffers. r12-t-G gave the syndrome, decision and stall registers' clock pins
+a buffer of their own on each of their six leaves, to move them later together. The worst
+slack stayed at +20.0 ps, since the inputs then took more hold buffers (767 on input ports
+against 568), and the change was dropped.
+
+The clock reference arrival of r12-t-B is 522.1 ps at SS (release 1.0: 488.5 ps). The tree's
+earliest sinks, the partitions' clock pins, are reached at 247 ps against 210 ps in 1.0, and
+the top registers, which the tree balances with the partitions' registers, follow. Built on the
+same placement with the spare gates removed the earliest sinks came at 224 ps; with them left
+movable while the tree is built (r12-t-C), also at 224 ps, and the mean arrival at SS of the
+top's registers was 506.6 ps. Sink clusters of 20 (r12-t-D) made it later (251 ps), and a slew
+aim of 55 ps changed nothing. A top without any spares (r12-t-F) also reached its partitions at
+251 ps, so the later tree comes with the new netlist and placement, not with the spares.
+
+r12-t-C, which left the spare gates movable while the tree was built, had the better clock
+reference (506.6 ps) and flat setup (+69.9 ps), but its decision outputs fell to 78.0 to
+87.4 ps on six ports, below their goal, and its hold buffers rose to 988 with 148 on the
+partitions' outputs. r12-t-B was kept: it meets the decision goal of V1, and the reference
+arrival misses by 33.6 ps in both.
+
+Results of r12-p3 and r12-t-B
+-----------------------------
+
+``signoff run`` gave SIGNOFF PASS on the partition with its record renewed, and on the top
+every check passed in its whole ``--record`` run but ``levels``, which found the partition's
+report missing while that level's own record run was still going; ``--only levels,power
+--record`` then passed ``levels`` and renewed the top's power, which the first run had counted
+without the partitions (64.09 mW). ``make own-checks`` on both layouts:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - Scan flush, both levels and flat, lengths of Interface, Scan
+     - pass, 4 and 20 chains
+   * - Scan order (final layout, at most ten hops a chain later by more than 5 ps)
+     - pass after the bound was stated: 1 such hop in the partition, 14 at the top (at the tree
+       none); before, with a bound of two, the top failed
+   * - Spare cells
+     - pass: 190 in the partition (1.09%), 410 at the top (1.01%)
+   * - Flat timing, budgets, clocks, floorplan, SLVT, four-state reset, drop probes, bench
+     - pass; flat clock skew 78.7 ps and insertion 519.9 ps at SS
+   * - Hold goals, partition
+     - fail: register to register 344 (bound 89), macro inputs 496 (434), scan port to register
+       6 (2); scan hops 146 (384) and input ports 373 (379) meet theirs
+   * - Hold goals, top
+     - fail: partition outputs 63 (0), scan port to register 7 (4); scan hops 30 (200), input
+       ports 704 (837), banks 100 (132) and registers 147 (198) meet theirs (1,055 in all)
+   * - Decision goals
+     - every output within its bound (164.8 ps and more); flat setup +17.8 ps against +26.4 ps
+       fails
+
+Power by group at the workload (mW, sign-off), against release 1.0 and 1.1 (runs/revision_1_2_baseline.rst):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Clock tree
+     - Registers
+     - Logic
+     - Macros
+     - Total (goal)
+   * - partition, r12-p3
+     - 1.25
+     - 2.10
+     - 0.37
+     - 36.40
+     - 40.12 (at most 40.4)
+   * - top, r12-t-B, partitions counted in macros
+     - 4.25
+     - 8.41
+     - 2.99
+     - 208.92
+     - 224.57 (below 224.66)
+
+Cell area is 3,219.9 um2 in the partition (goal at most 3,328.53) and 6,173.5 um2 at the top
+(below 6,221.24), with 17,355 and 41,287 placed cells.
+
+The hold goals of V2 and the flat setup and reference arrival of V1 and V3 are missed, each
+after the attempts above, and are listed in the README.
