@@ -18,3 +18,8 @@ set stream [open $eco_log w]
 puts $stream "ECO on the routed database\nbefore:\n$before\nafter:\n$after"
 close $stream
 utl::report [exec cat $eco_log]
+
+# a level's own step after the repair, on the same routed database (ECO_FOLLOW_TCL)
+if {[info exists ::env(ECO_FOLLOW_TCL)]} {
+  source $::env(ECO_FOLLOW_TCL)
+}
