@@ -96,10 +96,31 @@ export SPARE_NEAR_SHARE = 0.4
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(TOP_FLOW)/pre_cts.tcl
 export POST_CTS_TCL = $(TOP_FLOW)/post_cts.tcl
+# The partitions' clock trunk (clock_trunk.tcl): an inverter every 50 um, an even count a chain;
+# INVx11 reached the far partitions 67 ps sooner than BUFx16f on one trunk, and sooner than
+# smaller and larger inverters. The top registers' mean clock arrival at SS, estimated at the
+# tree, is aimed at release 1.0's clock reference of 488.5 ps less 1.7 ps, the mean of what
+# repair and routing then added on three tops built so (+3.3, +5.9 and -4.0 ps); on the routed
+# database clock_reference_eco.tcl sets the root delay's threshold flavours to bring the
+# extracted mean nearest to 488.5 ps.
+export CLOCK_TRUNK_CELL = INVx11_ASAP7_75t_R
+export CLOCK_TRUNK_SPACING = 50
+export CLOCK_REFERENCE_TARGET = 486.8
+export CLOCK_REFERENCE_FINAL = 488.5
 export SCAN_LEAF_WINDOW = 8
 export SCAN_LEAF_BAND = 10
 export SCAN_LEAF_GUARD = 0
+# The repair after the tree sizes cells and neither adds nor takes out buffers. Its buffer
+# rebuilds go into the east channel, through which every east-edge port passes: with the
+# partitions' own trunk one such repair took out 5,455 buffers and put in 5,541, and global
+# routing failed with 1,790 nets across the channel's 1,719 tracks, as three earlier tops did.
+# Sizing alone took the same start (-127 ps on the LLR outputs) to +73.6 ps on r12-t-B.
+export POST_CTS_REPAIR_ARGS = -skip_buffering -skip_buffer_removal
 export BUDGET_SDC_FILE = $(SDC_FILE)
+export FLOW_SDC_MARGINS = $(TOP_FLOW)/flow_margins.tcl
+export INPUT_HOLD_MARGIN = 12
+export DECISION_REFERENCE = $(PROJECT_ROOT)/runs/reference_1_0/decision_slack_srp_top.txt
+export DECISION_AIM = 10
 export HOLD_SLACK_MARGIN = 10
 export SETUP_SLACK_MARGIN = 20
 
@@ -112,6 +133,7 @@ export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/tools/route_noise.tcl
 
 # ECO stage on the routed database, before fill and the final report
 export POST_DETAIL_ROUTE_TCL = $(PROJECT_ROOT)/tools/eco.tcl
+export ECO_FOLLOW_TCL = $(TOP_FLOW)/clock_reference_eco.tcl
 
 # final stage
 # M8 and M9 carry only the mesh and have no resistance in the platform, which stops the final

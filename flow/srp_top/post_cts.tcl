@@ -94,5 +94,10 @@ foreach name $::bank_clock_pins {
     $name [$parent getName] $best]
 }
 
+# The partitions' own trunk, and the register tree's root delay to the clock reference
+source $::env(TOP_FLOW)/clock_trunk.tcl
+partition_trunk_on
+register_root_delay
+
 source $::env(TOP_FLOW)/partition_clocks.tcl
 source $::env(COMMON_FLOW)/post_cts.tcl

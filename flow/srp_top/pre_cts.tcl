@@ -17,3 +17,8 @@ if {[llength $::bank_clock_pins] != 8} {
 utl::report "Took [llength $::bank_clock_pins] bank clock pins off the clock net"
 
 source $::env(COMMON_FLOW)/pre_cts.tcl
+
+# Partition clock pins leave the clock net too, and get a trunk of their own after the tree
+# (clock_trunk.tcl).
+source $::env(TOP_FLOW)/clock_trunk.tcl
+partition_clocks_off

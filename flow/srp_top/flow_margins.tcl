@@ -1,0 +1,43 @@
+# Flow-only margin on the top's clk inputs, read after the constraints at the tree and written
+# into every later stage's constraints; sign-off reads constraints/ alone.
+# In shift mode the reference register of the port delays is clocked about 10 ps earlier at FF
+# than in func mode (9.7 ps on the first top with the partitions' own trunk), and the flow
+# repairs hold in func mode only. There the syndrome weight inputs met hold in func mode by 6 ps
+# and missed it by 3.7 ps in shift mode. So the clk inputs are repaired as if they came
+# INPUT_HOLD_MARGIN ps sooner than the constraints' 0 ps.
+set margin $::env(INPUT_HOLD_MARGIN)
+foreach name {west_in syn_in fill_in core_scan_in core} {
+  if {![info exists ::$name]} {
+    error "flow margins: the constraints set no $name"
+  }
+}
+foreach ports [list $::west_in [get_ports llr*_ready] $::syn_in $::fill_in $::core_scan_in] {
+  set_input_delay {*}$::core -min [expr {-$margin}] $ports
+}
+utl::report "flow margins: clk inputs repaired for hold $margin ps ahead of their constraint"
+
+# Decision outputs: release 1.2 keeps each within 20 ps of its setup slack in release 1.0 (Design
+# review, finding V1), which lies above the repair's own margin, so the flow leaves them as they
+# come. Here each one's maximum output delay is raised by its goal less the flow's setup margin,
+# plus DECISION_AIM ps for what extraction and flat timing take, so that the repair works on it.
+# The goals are read from the release 1.0 reference (runs/reference_1_0, scripts/release_goals.py).
+set reference [open $::env(DECISION_REFERENCE)]
+set raised 0
+while {[gets $reference line] >= 0} {
+  if {![regexp {^SLACK (\S+) ([-0-9.]+) ps} $line -> port slack]} {
+    continue
+  }
+  set ports [get_ports -quiet $port]
+  if {![llength $ports]} {
+    error "flow margins: no port $port of the decision reference"
+  }
+  set goal [expr {$slack - 20.0}]
+  set delay [expr {722.0 + $goal - $::env(SETUP_SLACK_MARGIN) + $::env(DECISION_AIM)}]
+  set_output_delay {*}$::core -max $delay $ports
+  incr raised
+}
+close $reference
+if {$raised != 12} {
+  error "flow margins: $raised decision outputs in $::env(DECISION_REFERENCE), 12 expected"
+}
+utl::report "flow margins: $raised decision outputs aimed at their release 1.0 slack less 20 ps, plus $::env(DECISION_AIM) ps"
