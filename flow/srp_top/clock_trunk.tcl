@@ -50,15 +50,15 @@ proc trunk_arrival {pin} {
   return [expr {($early + $late) / 2.0}]
 }
 
-# Mean arrival of clk at SS over the top's registers, partitions left out
-proc top_register_mean {} {
+# Mean arrival of clk over the top's registers, partitions left out, at SS or at another scene
+proc top_register_mean {{scene slow}} {
   set sum 0.0
   set count 0
   foreach pin [all_registers -clock_pins -rise_clock clk -edge_triggered] {
     if {[string match u_part_* [get_full_name $pin]]} {
       continue
     }
-    with_output_to_variable text {report_arrival -scene slow $pin}
+    with_output_to_variable text {report_arrival -scene $scene $pin}
     if {[regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
       set sum [expr {$sum + ($early + $late) / 2.0}]
       incr count
