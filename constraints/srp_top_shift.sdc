@@ -19,10 +19,17 @@ set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeram_256x128]
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 set_load 5 [all_outputs]
 
-# Budgets count from the mean clock arrival at the registers once the tree is built.
+# Budgets count from the mean clock arrival at the registers once the tree is built. Flat
+# timing links the partitions' registers in, which would move that mean, so it brings a
+# reference of its own that counts the top's registers alone, as in mode func.
 source /opt/signoff/sdc.tcl
-set core [at_mean_arrival clk]
-set ring [at_mean_arrival ring_clk]
+if {[llength [info procs ::top_port_reference]]} {
+  set core [::top_port_reference clk]
+  set ring [::top_port_reference ring_clk]
+} else {
+  set core [at_mean_arrival clk]
+  set ring [at_mean_arrival ring_clk]
+}
 
 # every port, 40% of the period
 # Chain 3 of every level and the ring ports are on ring_clk, all other ports on clk. scan_en is
