@@ -118,7 +118,6 @@ export SCAN_LEAF_GUARD = 0
 export POST_CTS_REPAIR_ARGS = -skip_buffering -skip_buffer_removal
 export BUDGET_SDC_FILE = $(SDC_FILE)
 export FLOW_SDC_MARGINS = $(TOP_FLOW)/flow_margins.tcl
-export INPUT_HOLD_MARGIN = 12
 export DECISION_REFERENCE = $(PROJECT_ROOT)/runs/reference_1_0/decision_slack_srp_top.txt
 export DECISION_AIM = 10
 export HOLD_SLACK_MARGIN = 10

@@ -1,21 +1,6 @@
-# Flow-only margin on the top's clk inputs, read after the constraints at the tree and written
-# into every later stage's constraints; sign-off reads constraints/ alone.
-# In shift mode the reference register of the port delays is clocked about 10 ps earlier at FF
-# than in func mode (9.7 ps on the first top with the partitions' own trunk), and the flow
-# repairs hold in func mode only. There the syndrome weight inputs met hold in func mode by 6 ps
-# and missed it by 3.7 ps in shift mode. So the clk inputs are repaired as if they came
-# INPUT_HOLD_MARGIN ps sooner than the constraints' 0 ps.
-set margin $::env(INPUT_HOLD_MARGIN)
-foreach name {west_in syn_in fill_in core_scan_in core} {
-  if {![info exists ::$name]} {
-    error "flow margins: the constraints set no $name"
-  }
-}
-foreach ports [list $::west_in [get_ports llr*_ready] $::syn_in $::fill_in $::core_scan_in] {
-  set_input_delay {*}$::core -min [expr {-$margin}] $ports
-}
-utl::report "flow margins: clk inputs repaired for hold $margin ps ahead of their constraint"
-
+# Flow-only margins on the top's constraints, read after them at the tree and written into every
+# later stage's constraints; sign-off, flat timing and the hand-off views read constraints/ alone.
+#
 # Decision outputs: release 1.2 keeps each within 20 ps of its setup slack in release 1.0 (Design
 # review, finding V1), which lies above the repair's own margin, so the flow leaves them as they
 # come. Here each one's maximum output delay is raised by its goal less the flow's setup margin,
