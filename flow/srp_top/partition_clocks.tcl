@@ -61,14 +61,6 @@ proc mean {values} {
   return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
 }
 
-# With the partitions on a trunk of their own (clock_trunk.tcl), the top registers on the ports
-# that the search below finds first came 10 to 30 ps ahead of the top's registers as a whole at
-# FF, among them the LLR skid registers that the partitions' outputs feed, and 290 hold buffers
-# went onto partition outputs. So no partition's registers stay ahead of the top registers' mean
-# at FF either.
-set top_mean [top_register_mean fast]
-utl::report [format "Top registers' mean clock arrival at FF: %.1f ps" $top_mean]
-
 foreach part {u_part_nw u_part_sw u_part_ne u_part_se} {
   set registers {}
   foreach pin [get_pins $part/*] {
@@ -92,8 +84,7 @@ foreach part {u_part_nw u_part_sw u_part_ne u_part_se} {
     error "partition clocks: only [llength $registers] top registers found on the ports of $part"
   }
   set arrivals [lmap register $registers {launch_arrival $register}]
-  set port_mean [mean [lsearch -all -inline -not $arrivals {}]]
-  set target [expr {max($port_mean, $top_mean)}]
+  set target [mean [lsearch -all -inline -not $arrivals {}]]
 
   # buffers onto the clock pin until the partition's registers reach the target
   set pin [[$block findInst $part] findITerm clk]
@@ -108,6 +99,6 @@ foreach part {u_part_nw u_part_sw u_part_ne u_part_se} {
     estimate_parasitics -placement
     set inside [expr {[launch_arrival $part] + $latency}]
   }
-  utl::report [format "%s: port registers at %.1f ps at FF (%d), target %.1f, partition registers %.1f -> %.1f ps with %d buffers" \
-    $part $port_mean [llength $registers] $target $before $inside $added]
+  utl::report [format "%s: port registers at %.1f ps at FF (%d), partition registers %.1f -> %.1f ps with %d buffers" \
+    $part $target [llength $registers] $before $inside $added]
 }
