@@ -56,6 +56,7 @@ export CORE_AREA = 2.052 3.51 337.932 346.41
 export MAKE_TRACKS = $(PLATFORM_DIR)/openRoad/make_tracks.tcl
 export POST_FLOORPLAN_TCL = $(TOP_FLOW)/floorplan.tcl
 export IO_CONSTRAINTS = $(TOP_FLOW)/pins.tcl
+export TOP_PIN_REFERENCE = $(PROJECT_ROOT)/runs/reference_1_0/srp_top_lef_pins.txt
 export MACRO_ROWS_HALO_X = 1.08
 export MACRO_ROWS_HALO_Y = 0.54
 export PDN_TCL = $(TOP_FLOW)/pdn.tcl

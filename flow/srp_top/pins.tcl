@@ -62,3 +62,46 @@ set_io_pin_constraint -region top:[span [expr {$spine_left + 2}] [expr {$spine_l
   -pin_names [ports_matching {ring_in|ring_out}]
 set_io_pin_constraint -region top:[span [expr {$spine_left + 2}] [expr {$spine_left + 24}]] \
   -pin_names [ports_matching {scan_en|scan_in|scan_out}]
+
+# Release 1.0's pins
+# The constraints above leave the pin placer free within each group, and with release 1.2's
+# netlist it placed 1,386 of the 1,667 signal pins elsewhere in their groups than release 1.0
+# did, which the hand-off check fails. So every signal pin is placed where release 1.0's hand-off
+# abstract has it (TOP_PIN_REFERENCE, written by scripts/handoff_reference.py from the views of
+# clean-4), with its layer and shape, and the placer places none.
+if {[info exists ::env(TOP_PIN_REFERENCE)] && $::env(TOP_PIN_REFERENCE) ne ""} {
+  set stream [open $::env(TOP_PIN_REFERENCE)]
+  set placed 0
+  while {[gets $stream line] >= 0} {
+    if {![regexp {^pin (\S+) (INPUT|OUTPUT|INOUT) SIGNAL (M\d+) ([-0-9.]+) ([-0-9.]+) ([-0-9.]+) ([-0-9.]+)$} \
+        $line -> name direction layer x_low y_low x_high y_high]} {
+      continue
+    }
+    if {[$block findBTerm $name] eq "NULL"} {
+      error "pins: reference pin $name is no port of the top"
+    }
+    # the shape as it stands, since place_pin rounds a pin's size (0.069 um to 0.070 um)
+    set bterm [$block findBTerm $name]
+    foreach old [$bterm getBPins] {
+      odb::dbBPin_destroy $old
+    }
+    set bpin [odb::dbBPin_create $bterm]
+    set units [$block getDefUnits]
+    odb::dbBox_create $bpin [[ord::get_db_tech] findLayer $layer] \
+      [expr {round($x_low * $units)}] [expr {round($y_low * $units)}] \
+      [expr {round($x_high * $units)}] [expr {round($y_high * $units)}]
+    $bpin setPlacementStatus FIRM
+    incr placed
+  }
+  close $stream
+  set signals 0
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] ni {POWER GROUND}} {
+      incr signals
+    }
+  }
+  if {$placed != $signals} {
+    error "pins: $placed pins in $::env(TOP_PIN_REFERENCE), $signals signal ports"
+  }
+  utl::report "pins: $placed signal pins placed as in release 1.0"
+}
