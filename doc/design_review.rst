@@ -409,11 +409,11 @@ runs/runs.csv.
        (each decision output within 20 ps of 1.0's, flat setup at least
        +26.4 ps) on the final top (runs/release_1_2.rst).
      - the channel was 5 tracks over capacity at placement (1.1's trial
-       there: 14); the decision outputs kept 164.8 ps and more, 30 ps and
-       more above their bounds. Flat setup is +17.8 ps, short of +26.4 ps:
-       the syndrome weight inputs, whose registers are clocked 73 ps before
-       the reference register, are the 40 worst ends. Three tops were tried
-       (runs/release_1_2.rst); this goal stays open.
+       there: 14). On clean-9's top the decision outputs keep 155.8 ps and
+       more, each above its bound, and flat setup is +68.6 ps, above
+       +26.4 ps: the layout flow aims each decision output at its goal
+       plus 10 ps (flow/srp_top/flow_margins.tcl). Met; the earlier tops
+       that missed one or the other are in runs/release_1_2.rst.
    * - V2
      - high
      - Chains in placement order change leaf about 3,000 times at the top,
@@ -427,11 +427,14 @@ runs/runs.csv.
        partition's tree), ``make check-hold-goals-srp_part`` and
        ``-srp_top``, the sign-off goals on power.
      - scan hops fell from 1,921 to 146 in the partition and from 1,004 to
-       about 40 at the top, with 19 and 26 lockups. The partition's power
-       is 40.12 mW. Other groups grew where the 1.0 scan-hop buffers had
-       also mended functional paths (partition registers 81 to 344,
-       macro inputs 395 to 496; the top's partition outputs 0 to 44), so
-       those goals stay open (runs/release_1_2.rst).
+       48 at the top (clean-9), with 19 and 25 lockups, and all hold
+       buffers from 2,752 to 1,367 and from 2,078 to 1,043. The
+       partition's power is 40.12 mW. Other groups grew where the 1.0
+       scan-hop buffers had also mended functional paths (partition
+       registers 81 to 344, macro inputs 395 to 496) and where the LLR
+       skid registers are clocked after the partitions' earliest
+       registers (the top's partition outputs 0 to 305, bank inputs 120
+       to 168), so those goals stay open (runs/clean_signoff_1_2.rst).
    * - V3
      - medium
      - With change 1 in rtl/ the hand-off check had no 1.0 views to compare
@@ -441,11 +444,16 @@ runs/runs.csv.
        check holds the top's ``clk`` reference within 5 ps of 488.5 ps.
      - ``make handoff-check`` on the 1.2 views, and
        ``make handoff-check-cases`` with a changed reference file.
-     - pins, pin order, port delays and budgets equal 1.0's; the reference
-       arrival is 522.1 ps at SS, 33.6 ps later, so that item fails. The
-       tree reaches the partitions 37 ps later than in 1.0 with the new
-       netlist and placement (a top without spares did the same); three
-       ways of building it were tried (runs/release_1_2.rst).
+     - on clean-9's views the ``clk`` reference arrival is 487.7 ps at SS,
+       0.8 ps from 1.0's, and port delays and budgets equal 1.0's, but the
+       top's pins and pin order did not: the pin placer had chosen them
+       anew within their groups. From 1fa915e the top's pins are placed
+       from 1.0's abstract; its clean run is clean-10
+       (runs/clean_signoff_1_2.rst). The tree builder had reached the partitions 37 ps
+       later than in 1.0 and every top register with them (522.1 ps);
+       the partitions now get chains of their own and the register tree's
+       root is delayed to the reference (flow/srp_top/clock_trunk.tcl,
+       runs/release_1_2.rst).
    * - V4
      - medium
      - A spare flop left off the chains fails the scan flush, and the

@@ -104,6 +104,20 @@ clock reaches the partitions' pins at other times than these. ``make
 check-clocks`` measures the insertion delay of the final tree against its bound
 of half the period.
 
+Release 1.2 builds the top's ``clk`` tree otherwise (Specification, Clock tree):
+the partitions' clock pins get chains of inverters of their own from the
+``clk`` pin, and the root of the top's register tree is delayed so that the
+mean arrival at the top's registers, from which the port delays count, stays at
+release 1.0's 488.5 ps at SS. The chains reach the partitions' pins 210 to 218
+ps after the ``clk`` pin at SS, and the registers of the four copies come 477 to
+489 ps after it on average, against 486.0 ps for the top's own (flat, on the
+working build r12-t-P of commit 1fa915e). ``make handoff-check`` holds the
+reference within 5 ps of release 1.0's. From that commit the top's pins are
+placed from release 1.0's hand-off abstract, shape for shape
+(``flow/srp_top/pins.tcl``). ``ring_clk`` is built as before; the mean arrival
+at the top's ring registers is 282.8 ps at SS, 12 ps later than in release 1.0,
+which no budget counts, since every ring path has 4 ns.
+
 Resets
 ------
 

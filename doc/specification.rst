@@ -360,9 +360,13 @@ Clock tree
 ~~~~~~~~~~
 
 Each clock enters at the top's pin and reaches a partition's registers through
-the top's tree and then the partition's own. The top's tree reaches each
-partition's clock pin early by the latency of the partition's timing view, so
-that the registers of the top and of the four copies share one mean arrival.
+the top's tree and then the partition's own, so that the registers of the top
+and of the four copies share one mean arrival. For ``ring_clk`` the tree builder
+reaches each partition's clock pin early by the latency of the partition's
+timing view. For ``clk`` that made the partitions set the whole tree's insertion
+delay, and from release 1.2 the top is built otherwise (see below), so that the
+mean arrival at the top's registers, from which the top's port delays count,
+stays at release 1.0's 488.5 ps at SS (Integration, Clocks).
 The port budgets (see Budgets) count each side of a partition pin from the mean
 arrival at its own level's registers and keep no share for skew, so skew and
 insertion delay are bounded as shares of the period.
@@ -403,15 +407,40 @@ partition's and both levels' extracted parasitics. Flops and SRAMs count as
 registers, and clock gates do not. ``make check-clocks`` measures them at both
 corners, and fails on any bound that is exceeded.
 
-At the top the tree builder's result is changed in two places before hold is
+At the top the partitions' ``clk`` pins are off the clock net while the tree
+builder runs, so that it balances the top's registers alone. Afterwards
+(``flow/srp_top/clock_trunk.tcl``) a buffer at the clock pin drives one chain of
+INVx11 inverters to each partition's clock pin, an even number of them, one every
+50 um or less along the spine between the bank columns; the chains to the nearer
+partitions are padded until every partition pin is reached within 10 ps of the
+farthest. The register tree's root is then delayed at the clock pin until the
+mean arrival at the top's registers at SS reaches the reference less what
+repair and routing later add on average, and on the routed database
+(``flow/srp_top/clock_reference_eco.tcl``) the root delay's buffers take the
+threshold flavour, on the same footprint, that brings the extracted mean nearest
+to 488.5 ps. The tree builder's fastest way to the partitions had taken 247 ps
+in release 1.2, through shared stages of 50 to 57 ps, and every top register
+came 29 ps later with it (run record "Release 1.2: both levels rebuilt with
+spares, chains by clock leaf and the stall logic in rtl/", section "The top's
+clock: a trunk of the partitions' own").
+
+The tree builder's result is changed in two more places before hold is
 repaired. Each bank is hung two levels ahead of the leaf nearest its clock pin,
 through a buffer of its own, so that it is clocked a little ahead of that
 leaf's registers, which its 50 ps hold time needs. On the leaf itself it came
 one buffer later than they did. Each partition's clock pin then gets buffers
 until the partition's registers are within a few ps of the top's registers on
-its ports at FF (``flow/srp_top/partition_clocks.tcl``). Without them the
-partition's registers came 20 to 60 ps ahead, which cost hold buffers on every
-partition output.
+its ports at FF (``flow/srp_top/partition_clocks.tcl``). Without them the partition's registers
+came 20 to 60 ps ahead, which cost hold buffers on every partition output.
+
+The repair after the top's tree sizes cells and adds or removes no buffer, since
+its buffer rebuilds went into the east channel, through which every east-edge
+port passes, and global routing then failed. The layout flow also aims each
+decision output at its release 1.2 goal (its release 1.0 setup slack less 20
+ps, Design review, finding V1) plus 10 ps, by a larger output delay in the
+flow's own copy of the constraints (``flow/srp_top/flow_margins.tcl``); the
+repair leaves paths alone above its own margin of 20 ps. Sign-off, flat timing
+and the hand-off views read the constraints as written.
 
 Hold repair keeps a margin of 10 ps after the tree. After global routing the
 margin is just under 0, because with any margin the repair pads ends that
@@ -424,8 +453,12 @@ With these steps the top's hold buffers fell from 9,508 at the tree stage, about
 The top's inputs have a minimum delay of 0 from the mean clock arrival, the
 least that the sign-off limits allow, and their registers sit on leaves about
 40 ps after the mean at FF. The hops of the scan chains join neighbors about
-20 ps apart, to which the scan input's hold time adds. The timing of the clean
-run is in the targets table of README.rst.
+20 ps apart, to which the scan input's hold time adds. From release 1.2 the
+chains follow the clock leaves (Interface, Scan), and the hold buffers fell to
+1,367 in the partition and 1,043 at the top, about 50 of the top's on scan
+hops; the largest groups left are the top's inputs and the partitions' outputs
+into the LLR skid registers. The timing of the clean run is in the targets
+table of README.rst.
 
 Size
 ----
@@ -737,7 +770,9 @@ Releases
      - Change 1 in the sources (RTL, model and testbench), with the function
        of release 1.1. Both levels are built again from the RTL with the 1.0
        flow, outline, placements, pins and budgets, and the rebuild orders
-       the scan chains by clock leaf and adds spare cells at both levels.
+       the scan chains by clock leaf and adds spare cells at both levels. The
+       top's ``clk`` tree gives the partitions a trunk of their own and holds
+       the clock reference of release 1.0 (Clock tree).
 
 The README's Releases section names the commit of each release and how it is
 rebuilt.

@@ -192,3 +192,115 @@ Cell area is 3,219.9 um2 in the partition (goal at most 3,328.53) and 6,173.5 um
 
 The hold goals of V2 and the flat setup and reference arrival of V1 and V3 are missed, each
 after the attempts above, and are listed in the README.
+
+The top's clock: a trunk of the partitions' own
+-----------------------------------------------
+
+r12-t-B missed the clock reference by 33.6 ps. Its tree was read at the tree stage (placement
+estimates, SS, mean of early and late arrival): the top registers' mean was 524.8 ps against
+495.5 ps on release 1.0's top, and the partitions' clock pins were reached at 243 to 249 ps
+against 218 to 240 ps. The paths differ in the three trunk stages that every sink shares: 1.0
+drove them with an inverter pair (43, 37 ps), 1.2 with buffers of 51 and 57 ps. Probes at the
+tree stage, each on r12-t-B's placement:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Probe
+     - Tree (latency at the tree stage)
+     - Reading
+   * - Buffer list with inverters given to the builder
+     - 273.7 to 626.7 ps
+     - later by 66 ps
+   * - Longest distance between tree cells 60 um
+     - 320.4 to 651.4 ps
+     - later
+   * - Partitions' clock pins off the net
+     - 367.9 to 421.1 ps, skew 53.2 ps
+     - the partitions set the tree's insertion delay: without them the register tree is about
+       140 ps shorter
+   * - Chains of BUFx16f to the partitions built before the tree, every 50 um
+     - 272.7 to 592.9 ps
+     - the builder put two stages ahead of the chains and waited for them
+   * - Three shared trunk buffers sized to BUFx24
+     - mean 539.3 ps (+14.5)
+     - larger inputs slow the stage ahead
+   * - Shared trunk stages 1 and 2 as an inverter pair
+     - mean 514.5 ps (-10.3)
+     - right direction, not enough
+
+The partitions' pins are therefore taken off the clock net while the tree is built and get a
+trunk of their own afterwards (flow/srp_top/clock_trunk.tcl): a head buffer at the clock port,
+one chain of inverters a partition every 50 um or less (an even count), the nearer chains
+padded after their first stage, and the register tree's root delayed at the port to the clock
+reference. On one trunk INVx11 reached the far partitions in 222.4 ps where BUFx16f took
+289.3 ps; INVx8, INVx13 and the CKINVDC cells were 4 to 17 ps slower than INVx11.
+
+.. list-table:: Tops with the partitions' own trunk (flow of c77502b to 1f15ac5)
+   :header-rows: 1
+
+   * - Run
+     - Change
+     - Result
+   * - r12-t-H
+     - trunk and root delay, target 493.4 ps at the tree
+     - the repair after the tree removed 5,455 buffers and put in 5,541 to mend -127 ps on the LLR
+       outputs, and global routing failed: 1,790 nets across the east channel's 1,719 tracks.
+       r12-t-B had mended the same start by sizing alone.
+   * - r12-t-I
+     - repair after the tree sizes only; clk inputs repaired for hold 12 ps ahead of their
+       constraint
+     - routed; flat setup +81.4 ps; reference 497.8 ps in the hand-off views (4.3 ps over the
+       limit); 8 decision outputs below their goal (84.4 to 143.4 ps)
+   * - r12-t-J
+     - decision outputs aimed by the flow at their goal plus 10 ps (flow/srp_top/flow_margins.tcl);
+       target 485.2 ps
+     - decisions 159.4 to 206.2 ps; flat setup +54.8 ps; reference 492.3 ps
+   * - r12-t-K
+     - target 482.6 ps
+     - reference 481.8 ps: repair and routing moved the mean by +3.3, +5.9 and -4.0 ps from the
+       tree's estimate on I, J and K
+   * - r12-t-L
+     - target 486.8 ps, and on the routed database the root delay buffers take the threshold
+       flavour that brings the extracted mean nearest to 488.5 ps (clock_reference_eco.tcl)
+     - reference 486.8 ps; flat setup +56.9 ps, hold +8.5 ps; 1,211 hold buffers, 290 of them on
+       partition outputs. ``signoff run`` on it passed every check that ran before it was
+       stopped but ``exceptions``, whose constraint file was edited during the run (its lines
+       had moved); drc, mutants and levels did not run.
+   * - r12-t-M
+     - partitions' registers no earlier than the top registers' mean at FF
+       (partition_clocks.tcl); the port registers that it found first were 10 to 30 ps ahead of
+       that mean
+     - 1,116 hold buffers, 183 on partition outputs; flat timing in mode shift showed -11.9 ps of
+       hold on two decision outputs, from a reference over the partitions' registers that the
+       shift constraints took in flat timing (mended in b7e1105)
+   * - r12-t-M2
+     - no extra hold margin on the clk inputs, whose reason had been that same flat reference
+     - 869 hold buffers; flat setup +71.6 ps, hold +2.2 ps at FF in both modes; decisions meet
+       their goals; reference 488.8 ps at SS. Built again from a clean checkout as clean-7
+       (1f15ac5): SIGNOFF PASS on the partition; the top failed ``record`` alone (setup +99.8
+       ps against the recorded +20.8 ps, hold +0.2 ps), and ``make check-clocks`` failed at SS:
+       u_part_nw's registers came 52 ps after the top's (insertion 558.1 ps against 556, skew
+       122.3 ps against 111, pairs across its pins 70.4 ps against 56). The floor of r12-t-M is
+       set at FF, and the trunk's inverters and pads slow more from FF to SS than the top's tree.
+   * - r12-t-N
+     - r12-t-M2 without that floor: partitions in step with the top registers on their ports at
+       FF, as before (58d12a3)
+     - clock bounds met at SS and FF (skew 94.7 and 56.9 ps, insertion 529.5 and 297.0 ps);
+       flat setup +68.6 ps, hold +8.9 ps at FF in both modes; decisions 159 ps and more;
+       reference 487.8 ps at SS; 1,043 hold buffers, 305 on partition outputs. ``--record`` run
+       of the checks that give the top's figures: setup +73.5 ps, hold +6.2 ps, 224.62 mW,
+       6,165.9 um2 (runs/signoff.csv). Built again from a clean checkout of cd9d45e as clean-9:
+       the same figures, SIGNOFF PASS on both levels, and ``signoff run --release`` passed on
+       both. ``make handoff-check`` then failed on the top's pins and pin order: the pin
+       placer, free within each group, had put 1,386 of the 1,667 signal pins elsewhere than
+       release 1.0 did. The reference arrival there was 487.7 ps (-0.8 ps), and the partition's
+       views passed every item.
+   * - r12-t-P
+     - every top pin placed where release 1.0's hand-off abstract has it, shape for shape
+       (flow/srp_top/pins.tcl, 1fa915e); ``place_pin`` had rounded 0.069 um pins to 0.070 um,
+       so the shapes are written into the database as they stand
+     - all 1,667 pins equal 1.0's at placement; clock bounds met (skew 75.2 and 53.5 ps,
+       insertion 511.7 and 286.4 ps at SS and FF); flat setup +67.8 ps, hold +1.1 ps at FF in
+       both modes; decisions 175.7 ps and more; reference 486.0 ps flat; ``ring_clk``'s top
+       mean 282.8 ps (1.0: 270.9); 778 hold buffers at the top

@@ -61,3 +61,15 @@ r12-t1,srp_top,2deaa48,placed,-107,-129,,54,,,,,release_1_2.rst
 r12-t2,srp_top,e3d1647,placed,-32,-74,,62,,,,,release_1_2.rst
 r12-t-A,srp_top,242e104,routed,17.4,0,,,,,,,release_1_2.rst
 r12-t-B,srp_top,242e104,signoff,20.8,0,9.0,,0,6173.5,41287,72.6,release_1_2.rst
+r12-t-H,srp_top,c77502b,cts,52.2,0,,71,,,,,release_1_2.rst
+r12-t-I,srp_top,c77502b,routed,71.5,0,8.2,,,,,,release_1_2.rst
+r12-t-J,srp_top,c77502b,routed,41.0,0,8.6,,,,,,release_1_2.rst
+r12-t-K,srp_top,c77502b,routed,38.0,0,8.6,,,,,,release_1_2.rst
+r12-t-L,srp_top,c77502b,routed,44.3,0,8.5,,,,,,release_1_2.rst
+r12-t-M,srp_top,d4e296c,routed,40.0,0,9.6,,,,,,release_1_2.rst
+r12-t-M2,srp_top,1f15ac5,routed,79.8,0,9.6,,,,,,release_1_2.rst
+clean-7,srp_top,1f15ac5,signoff,99.8,0,0.2,,0,6110.7,,,release_1_2.rst
+r12-t-N,srp_top,58d12a3,signoff,73.5,0,6.2,,,6165.9,,,release_1_2.rst
+clean-9,srp_part,cd9d45e,signoff,26.5,0,10.8,,0,3219.9,17355,,clean_signoff_1_2.rst
+clean-9,srp_top,cd9d45e,signoff,73.5,0,6.2,,0,6165.9,41334,,clean_signoff_1_2.rst
+r12-t-P,srp_top,1fa915e,routed,60.0,0,7.1,,,,,,release_1_2.rst

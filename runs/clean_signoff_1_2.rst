@@ -1,0 +1,125 @@
+Release 1.2: clean runs
+=======================
+
+Each clean run below is ``make signoff`` on a fresh clone of main with an empty build folder and
+an empty home folder, on this machine (15 cores, 48 GB), followed by ``make handoff`` and ``make
+handoff-check`` in the same clone. Logs stayed on the machine; the excerpts here are copied from
+them.
+
+clean-7 (1f15ac5)
+-----------------
+
+SIGNOFF PASS on ``srp_part``. ``srp_top`` passed every check but ``record``: setup +99.8 ps
+against the recorded +20.8 ps (tolerance 22.2 ps); hold +0.2 ps. ``make check-clocks`` failed at
+SS on insertion (558.1 ps, bound 556), skew (122.3 ps, bound 111) and the pairs across
+u_part_nw's pins (70.4 ps, bound 56). The cause and the change that followed are in the run
+record "Release 1.2: both levels rebuilt with spares, chains by clock leaf and the stall logic in
+rtl/", section "The top's clock: a trunk of the partitions' own" (r12-t-M2 and r12-t-N).
+
+clean-9 (cd9d45e)
+-----------------
+
+::
+
+    SIGNOFF PASS srp_part: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS srp_top: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+    signoff: failed: own-checks
+
+Every own check passed but the hold goals of both levels (below). ``signoff run --release`` then
+passed on both levels in the same clone (same verdict lines). ``make handoff-check`` failed on
+the top's pins and pin order (1,386 of 1,667 signal pins elsewhere than in release 1.0); the
+partition's views, the port delays, the budgets and the top's ``clk`` reference (487.7 ps at SS
+against 488.5 ps, limit 5 ps) passed. So clean-9 is not the release: 1fa915e places the top's
+pins from release 1.0's abstract.
+
+Figures of clean-9, against release 1.0 (clean-4) and the 1.1 top (clean-4), from the sign-off
+reports, ``make own-checks`` and runs/revision_1_2_baseline.rst:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 1.0
+     - 1.1 top
+     - 1.2, clean-9
+   * - Partition: power (clock tree, registers, logic, macros)
+     - 40.14 mW (1.29, 2.07, 0.38, 36.40)
+     - unchanged
+     - 40.12 mW (1.25, 2.10, 0.37, 36.40)
+   * - Top: power, partitions counted as macros
+     - 224.51 mW (4.35, 8.27, 2.89, 209.00)
+     - 224.66 mW (4.40, 8.34, 2.92, 209.00)
+     - 224.62 mW (4.39, 8.41, 2.90, 208.92)
+   * - Cell area, partition and top
+     - 3,306.09 and 6,114.53 um2
+     - 6,221.24 um2 (top)
+     - 3,219.9 and 6,165.9 um2
+   * - Placed cells, partition and top
+     - 18,676 and 41,527
+     - 42,583 (top)
+     - 17,355 and 41,334
+   * - Spares, partition and top
+     - none
+     - none
+     - 190 (1.09%) and 410 (0.99%)
+   * - Hold buffers, partition and top
+     - 2,752 and 2,078
+     - 2,320 (top)
+     - 1,367 and 1,043
+   * - Scan-hop hold buffers, partition and top
+     - 1,921 and 1,004
+     -
+     - 146 and 48
+   * - Leaf changes onto a later leaf without a lockup (more than 5 ps), partition and top
+     - 127 and 205
+     -
+     - 1 and 1, with 19 and 25 lockups
+   * - Setup and hold at sign-off, partition
+     - +25.2 and +8.8 ps
+     - unchanged
+     - +26.5 and +10.8 ps
+   * - Setup and hold at sign-off, top
+     - +39.3 and +8.7 ps
+     - +9.1 and +8.7 ps
+     - +73.5 and +6.2 ps
+   * - Flat setup at SS, hold at FF, both modes
+     - +36.4 and +8.7 ps
+     - +4.2 and +8.7 ps
+     - +68.6 and +8.9 ps
+   * - Decision outputs' setup slack, flat
+     - 114 to 157 ps
+     - 25 ps and more
+     - 155.8 ps and more, each within its goal
+   * - ``clk`` reference arrival at SS (hand-off views)
+     - 488.5 ps
+     - 489.9 ps
+     - 487.7 ps
+
+Hold goals by group (``make check-hold-goals-srp_part`` and ``-srp_top``), buffers against
+release 1.0 and the bound (1.0's and a tenth, or a fifth of 1.0's on scan hops):
+
+::
+
+    srp_part: 1367 against 2752
+    input port -> register                          345    379    373  ok
+    register -> macro input                         395    434    496  FAIL
+    register -> register                             81     89    344  FAIL
+    register -> register scan input                1921    384    146  ok (a fifth of 1.0's)
+    scan port -> register                             2      2      6  FAIL
+    scan port -> register scan input                  8      8      2  ok
+    srp_top: 1043 against 2078
+    input port -> scan port                           0      0      6  FAIL
+    input port -> top register                      761    837    484  ok
+    partition output -> top register                  0      0    305  FAIL
+    scan port -> partition input                      7      7      4  ok
+    scan port -> register scan input                  2      2      1  ok
+    scan port -> top register                         4      4      5  FAIL
+    top register -> bank input                      120    132    168  FAIL
+    top register -> register scan input            1004    200     48  ok (a fifth of 1.0's)
+    top register -> top register                    180    198     22  ok
+
+clean-10 (1fa915e)
+------------------
+
+Started on 1fa915e with the top's pins placed from release 1.0's abstract; its verdicts follow
+when it ends.
