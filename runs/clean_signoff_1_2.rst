@@ -121,5 +121,24 @@ release 1.0 and the bound (1.0's and a tenth, or a fifth of 1.0's on scan hops):
 clean-10 (1fa915e)
 ------------------
 
-Started on 1fa915e with the top's pins placed from release 1.0's abstract; its verdicts follow
-when it ends.
+::
+
+    SIGNOFF PASS srp_part: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+    SIGNOFF FAIL srp_top (not signed off): 27 passed; failed: crossings, goals; not applicable: lock, frozen, antenna, rebuilt, faults
+
+The top of 1fa915e, with its pins placed from release 1.0's abstract, is not signed off:
+
+- ``crossings``: the first stage of the core reset's synchronizer
+  (``u_reset.u_core_sync.stage1``) feeds a lockup latch of scan chain 2 besides its second stage,
+  in both modes. The chain order by clock leaf put a leaf change through a lockup right after
+  it; the stitch by leaf keeps a first stage off a chain's end but not off the end of a leaf.
+- ``goals``: power at the workload 224.73 mW, above the goal of 224.65 mW (1.1's 224.66 mW).
+  clean-9's top, with the pins of the pin placer, had 224.62 mW.
+- The scan flush fails on the top's ``clk`` chains: 2,781, 2,782 and 2,782 flops against the
+  2,786, 2,787 and 2,787 of Interface, Scan, so the top's chains hold 15 fewer flops than on
+  clean-9's layout. The cause was not found in this session.
+
+``record`` passed (setup +67.6 ps, hold +1.8 ps, 6,145.0 um2), and so did every other check of
+sign-off. Flat timing gave setup +67.8 ps at SS and hold +1.1 ps at FF in both modes, and the
+clock bounds were met at SS and FF. The remaining own checks and ``make handoff-check`` had not
+ended when this record was written. ``signoff run --release`` was not run on clean-10.

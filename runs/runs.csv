@@ -73,3 +73,5 @@ r12-t-N,srp_top,58d12a3,signoff,73.5,0,6.2,,,6165.9,,,release_1_2.rst
 clean-9,srp_part,cd9d45e,signoff,26.5,0,10.8,,0,3219.9,17355,,clean_signoff_1_2.rst
 clean-9,srp_top,cd9d45e,signoff,73.5,0,6.2,,0,6165.9,41334,,clean_signoff_1_2.rst
 r12-t-P,srp_top,1fa915e,routed,60.0,0,7.1,,,,,,release_1_2.rst
+clean-10,srp_part,1fa915e,signoff,26.5,0,10.8,,0,3219.9,17355,,clean_signoff_1_2.rst
+clean-10,srp_top,1fa915e,signoff,67.6,0,1.8,,0,6145.0,,,clean_signoff_1_2.rst
