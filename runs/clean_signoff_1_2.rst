@@ -144,5 +144,7 @@ The top of 1fa915e, with its pins placed from release 1.0's abstract, is not sig
 
 ``record`` passed (setup +67.6 ps, hold +1.8 ps, 6,145.0 um2), and so did every other check of
 sign-off. Flat timing gave setup +67.8 ps at SS and hold +1.1 ps at FF in both modes, and the
-clock bounds were met at SS and FF. The remaining own checks and ``make handoff-check`` had not
-ended when this record was written. ``signoff run --release`` was not run on clean-10.
+clock bounds were met at SS and FF. ``make handoff-check`` then passed on both levels: every
+pin, the pin order, the port delays and the budgets equal release 1.0's, and the top's ``clk``
+reference arrival is 485.9 ps at SS (-2.6 ps, limit 5 ps). ``signoff run --release`` was not
+run on clean-10.
