@@ -134,6 +134,9 @@ proc spread {candidates count chosen} {
     lappend picked $best
     set candidates [lsearch -all -inline -not -exact $candidates $best]
   }
+  if {[llength $picked] < $count} {
+    error "spares: [llength $picked] distinct places for $count groups"
+  }
   return $picked
 }
 
@@ -246,5 +249,8 @@ foreach target $targets {
 }
 foreach inst $untouched {
   $inst setDoNotTouch 1
+}
+if {$group != $group_count} {
+  error "spares: $group groups placed, not $group_count"
 }
 utl::report "spares: $group groups, $near_count of them near '$near_pattern'"

@@ -4,6 +4,15 @@
 # RTL and are not touched here.
 
 set block [ord::get_db_block]
+# Every pin is placed by the floorplan (pins.tcl), so the flow skipped its placement without the
+# pins; the spares and the chains need the cells' places, so that placement runs here.
+if {[all_pins_placed]} {
+  if {[catch {global_placement -skip_io -density [place_density_with_lb_addon] \
+      -pad_left $::env(CELL_PAD_IN_SITES_GLOBAL_PLACEMENT) \
+      -pad_right $::env(CELL_PAD_IN_SITES_GLOBAL_PLACEMENT)} message]} {
+    error "scan stitch: first global placement failed: $message"
+  }
+}
 source $::env(COMMON_FLOW)/spares.tcl
 
 # The flop's clock port, followed back through clock gates, buffers and inverters.
