@@ -206,17 +206,36 @@ for {set chain 0} {$chain < 4} {incr chain} {
     set pending [lreplace $pending $pick $pick]
   }
 
+  # A chain must not end on a synchronizer's first stage, so such flops go to the front of the
+  # last leaf.
+  set last_leaf [lindex $order end]
+  set settled {}
+  set others {}
+  foreach inst [dict get $flops $last_leaf] {
+    if {[restitch_first_stage $inst]} {
+      lappend settled $inst
+    } else {
+      lappend others $inst
+    }
+  }
+  if {![llength $others]} {
+    error "scan restitch: chain $chain ends on a leaf of synchronizer first stages only"
+  }
+  dict set flops $last_leaf [concat $settled $others]
+
   # Within a leaf each flop goes on to the nearest one left, from the flop nearest the one
   # before the leaf. A synchronizer's first stage is meant to feed its second stage alone for a
-  # whole cycle, so it never ends the chain and is never followed by a lockup latch: where a leaf
-  # that ends the chain or a lockup hop would end on one, the last other flop of the leaf is
-  # moved to the leaf's end.
+  # whole cycle, so it is never followed by a lockup latch either: where a leaf change through a
+  # lockup would come right after one, the last other flop of the leaf is moved to the leaf's end.
   set sequence {}
   set lockup_after {}
   set here [[lindex $members 0] getLocation]
-  set last_leaf [lindex $order end]
   foreach leaf $order hop [concat $hops 0] {
     set left [dict get $flops $leaf]
+    set last_flop [expr {$leaf eq $last_leaf ? [lindex $left end] : ""}]
+    if {$last_flop ne ""} {
+      set left [lrange $left 0 end-1]
+    }
     set begin [llength $sequence]
     while {[llength $left]} {
       lassign $here hx hy
@@ -237,7 +256,10 @@ for {set chain 0} {$chain < 4} {incr chain} {
       set here [$inst getLocation]
       set left [lreplace $left $best $best]
     }
-    if {($hop || $leaf eq $last_leaf) && [restitch_first_stage [lindex $sequence end]]} {
+    if {$last_flop ne ""} {
+      lappend sequence $last_flop
+    }
+    if {$hop && [restitch_first_stage [lindex $sequence end]]} {
       set moved -1
       for {set index [expr {[llength $sequence] - 1}]} {$index >= $begin} {incr index -1} {
         if {![restitch_first_stage [lindex $sequence $index]]} {
