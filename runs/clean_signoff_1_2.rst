@@ -137,10 +137,11 @@ The top of 1fa915e, with its pins placed from release 1.0's abstract, is not sig
 - The scan flush fails on the top's ``clk`` chains: 2,781, 2,782 and 2,782 flops against the
   2,786, 2,787 and 2,787 of Interface, Scan. The missing 15 flops are spare flops: the spare
   script placed 26 groups at the top instead of 41 (``spares: 26 groups`` in the placement log,
-  and the spare check failed at 0.63% of the placed cells, against 0.80% to 1.25%). Its spread
-  of the groups away from the scheduler ran out of candidate points with the pins of release
-  1.0, and the script does not stop when it places fewer groups than SPARE_GROUPS; both are to
-  be mended.
+  and the spare check failed at 0.63% of the placed cells, against 0.80% to 1.25%). The cause,
+  read later in the placement log: with every pin placed, the flow skipped its placement
+  without the pins, so the spares were placed among cells that had no places yet, and the
+  script did not stop when it placed fewer groups than SPARE_GROUPS (both mended in 6aed811;
+  runs/release_1_2.rst, section "After the pins").
 
 ``record`` passed (setup +67.6 ps, hold +1.8 ps, 6,145.0 um2), and so did every other check of
 sign-off. Flat timing gave setup +67.8 ps at SS and hold +1.1 ps at FF in both modes, and the

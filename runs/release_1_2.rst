@@ -304,3 +304,89 @@ reference. On one trunk INVx11 reached the far partitions in 222.4 ps where BUFx
        insertion 511.7 and 286.4 ps at SS and FF); flat setup +67.8 ps, hold +1.1 ps at FF in
        both modes; decisions 175.7 ps and more; reference 486.0 ps flat; ``ring_clk``'s top
        mean 282.8 ps (1.0: 270.9); 778 hold buffers at the top
+
+After the pins: the spares, the lockup rule and power
+-----------------------------------------------------
+
+clean-10 (runs/clean_signoff_1_2.rst) failed the top on a lockup after the core reset
+synchronizer's first stage and on power, and its top had 26 spare groups of 41. Reading the
+placement log gave the cause of the spares: with every pin placed by the floorplan (r12-t-P),
+the flow skips its placement without the pins ("All pins are placed. Skipping global placement
+without IOs"), so the spare script and the stitch by location ran on cells that had no places
+yet. Every "near" point stood in one spot, the spread kept one of them, and 1 + 25 groups were
+placed; the chains were cut by location on the same unplaced cells and only the order by leaf
+after the tree put them right. The top's stitch script now runs that placement itself when the
+pins are all placed, as the partition's already did, and the spare script stops when it places
+fewer groups than asked or finds fewer distinct places than groups (6aed811).
+
+Tops rebuilt from the floorplan of 1fa915e, each with the partition named; figures from
+``signoff run --only`` on each (``power,slack`` and others) unless a whole run is named:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Change
+     - Result
+   * - r12-t-R (partition of clean-10)
+     - placement before the spares and chains; the re-stitch moves a flop in front of a
+       lockup hop or the chain's end where a first stage would stand there, in every leaf
+     - 41 spare groups, ``clk`` chains of 2,786, 2,787 and 2,787 flops; crossings pass;
+       224.59 mW; setup +37.0 ps, hold +10.4 ps
+   * - r12-p-R
+     - the partition again with that re-stitch, which reorders its last leaves too
+     - SIGNOFF PASS in a whole run (record passed: setup +26.1 ps, hold +10.1 ps, 40.12 mW);
+       its timing views differ from clean-10's
+   * - r12-t-S (partition r12-p-R)
+     - the top placed again on r12-p-R's views
+     - whole ``--record`` run: every check passed but ``goals``, power 224.82 mW against
+       224.65 mW; setup +74.4 ps, hold +8.9 ps, 6,153.7 um2. The tree builder made 661 buffers
+       where r12-t-R had 358 (clock power 4.56 against 4.39 mW): 28 of its upper buffers drive
+       one load each and pad branches to a latency of 413 to 438 ps (r12-t-R: 330 to 360 ps).
+       Own checks on S and r12-p-R passed but the hold goals (listed below)
+   * - r12-t-T
+     - S with leaves of at most 28 sinks (the builder's -sink_clustering_size)
+     - 463 buffers, latency still 413 to 438 ps; 224.74 mW, setup +66.6 ps
+   * - r12-t-U
+     - T with area recovery in the ECO stage after routing (margin 5 ps)
+     - 224.55 mW, but the routed setup slack fell to +6.3 ps, below what flat setup's goal of
+       +26.4 ps needs
+   * - r12-t-V
+     - U with a margin of 35 ps
+     - the recovery (38.9 ps, area -2.6%) was taken back by the repair: unchanged from T
+   * - r12-t-W
+     - S with the skew limit at 60 ps, which the builder reports as the limit that leaves room
+       for its routing reserve (about 60 to 69 ps on every top; at 30 it reserves 48 to 57 ps
+       and pads)
+     - 455 buffers, latency 352 to 377 ps, clock power 4.40 mW; 224.67 mW, setup +76.8 ps
+   * - r12-t-X, r12-t-Y
+     - W with power recovery after the tree at margins of 50 and 35 ps
+     - both taken back by the repair (the decision outputs bind at 36.8 ps in the flow's aimed
+       constraints); 224.69 and 224.68 mW
+   * - r12-t-Z, r12-t-Z2
+     - W with the ECO stage's recovery at 35 and 45 ps, kept on any gain
+     - taken back again (a small TNS); unchanged from W
+   * - r12-p-W
+     - the partition's tree with a skew limit of 60 ps
+     - 351 tree buffers against 299, latency unchanged; stopped at the tree stage
+   * - r12-t-R2 (partition of clean-10)
+     - the re-stitch as in clean-10 at the chain's end, and the move in front of a lockup hop
+       kept (e1e7a51)
+     - the partition rebuilds bit for bit as clean-10's (views and DEF equal); crossings pass;
+       224.61 mW (clock tree 4.39, registers 8.42, logic 2.87 mW), setup +48.9 ps, hold +8.8 ps.
+       Whole ``--record`` run: SIGNOFF PASS, 29 checks, goals included (6,131.7 um2), with
+       runs/signoff.csv renewed from it. ``make own-checks`` with clean-10's partition: every
+       check passed but the hold goals (partition 496, 344 and 6 buffers against 434, 89 and 2;
+       top 3, 120 and 136 against 0, 0 and 132); flat setup +47.8 ps at SS, hold +9.0 ps at FF in
+       both modes; ``clk`` skew 60.1 ps and insertion 504.2 ps at SS; 833 hold buffers at the top,
+       35 on scan hops
+
+Every top above has the same netlist, floorplan, pins and spares; they differ in placement,
+which follows the partition's timing views, and in the tree that the builder makes on it. The
+tree's size moved clock power by up to 0.17 mW from one placement to the next, against the
+goal's margin of a few hundredths of a milliwatt over release 1.1, and none of the settings
+tried (leaf size, skew limit, recovery after the tree or after routing) held power below the
+goal on the top of r12-p-R. r12-t-R2 keeps the partition of clean-10 and meets it; the flow is
+repeatable at its pinned thread count, so a clean run rebuilds the same layouts. That the goal
+is met by a margin of 0.04 mW, inside the spread that placement alone gives, is listed as a
+weakness in the README.

@@ -75,3 +75,12 @@ clean-9,srp_top,cd9d45e,signoff,73.5,0,6.2,,0,6165.9,41334,,clean_signoff_1_2.rs
 r12-t-P,srp_top,1fa915e,routed,60.0,0,7.1,,,,,,release_1_2.rst
 clean-10,srp_part,1fa915e,signoff,26.5,0,10.8,,0,3219.9,17355,,clean_signoff_1_2.rst
 clean-10,srp_top,1fa915e,signoff,67.6,0,1.8,,0,6145.0,,,clean_signoff_1_2.rst
+r12-t-R,srp_top,6aed811,signoff,37.0,0,10.4,,,,,,release_1_2.rst
+r12-p-R,srp_part,6aed811,signoff,26.1,0,10.1,,0,3219.2,,,release_1_2.rst
+r12-t-S,srp_top,6aed811,signoff,74.4,0,8.9,,0,6153.7,,,release_1_2.rst
+r12-t-T,srp_top,6aed811,signoff,66.6,0,9.0,,,,,,release_1_2.rst
+r12-t-U,srp_top,6aed811,routed,6.3,0,8.6,,,,,,release_1_2.rst
+r12-t-W,srp_top,6aed811,signoff,76.8,0,8.1,,,,,,release_1_2.rst
+r12-t-X,srp_top,6aed811,routed,62.5,0,9.1,,,,,,release_1_2.rst
+r12-t-Y,srp_top,6aed811,routed,47.9,0,9.1,,,,,,release_1_2.rst
+r12-t-R2,srp_top,e1e7a51,signoff,48.9,0,8.8,,,,,,release_1_2.rst

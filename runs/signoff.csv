@@ -20,19 +20,19 @@ srp_top,bench_agg_latency_cycles,5
 srp_top,bench_agg_latency_spread_cycles,0
 srp_top,bench_sense_bits_per_cycle,63.5
 srp_top,bench_stall_passes_saved,72
-srp_top,cell_area_um2,6165.91
+srp_top,cell_area_um2,6131.74
 srp_top,core_area_um2,115173
 srp_top,die_area_um2,119000
 srp_top,excepted_endpoints,514
 srp_top,exceptions,18
-srp_top,hold_slack_ns,0.006205
+srp_top,hold_slack_ns,0.008824
 srp_top,max_delays_ns,11.111
 srp_top,period_ns,1.111
-srp_top,power_mw,224.621
-srp_top,setup_slack_ns,0.073545
+srp_top,power_mw,224.608
+srp_top,setup_slack_ns,0.048933
 srp_top,synth_cells,31349
-srp_top,timed_endpoints,48591
-srp_top,wire_length_um,919923
+srp_top,timed_endpoints,48593
+srp_top,wire_length_um,921455
 srp_top_eco,bench_agg_latency_cycles,5
 srp_top_eco,bench_agg_latency_spread_cycles,0
 srp_top_eco,bench_sense_bits_per_cycle,63.5
