@@ -409,8 +409,8 @@ runs/runs.csv.
        (each decision output within 20 ps of 1.0's, flat setup at least
        +26.4 ps) on the final top (runs/release_1_2.rst).
      - the channel was 5 tracks over capacity at placement (1.1's trial
-       there: 14). On clean-9's top the decision outputs keep 155.8 ps and
-       more, each above its bound, and flat setup is +68.6 ps, above
+       there: 14). On clean-11's top the decision outputs keep 213.6 ps and
+       more, each above its bound, and flat setup is +47.8 ps, above
        +26.4 ps: the layout flow aims each decision output at its goal
        plus 10 ps (flow/srp_top/flow_margins.tcl). Met; the earlier tops
        that missed one or the other are in runs/release_1_2.rst.
@@ -427,14 +427,16 @@ runs/runs.csv.
        partition's tree), ``make check-hold-goals-srp_part`` and
        ``-srp_top``, the sign-off goals on power.
      - scan hops fell from 1,921 to 146 in the partition and from 1,004 to
-       48 at the top (clean-9), with 19 and 25 lockups, and all hold
-       buffers from 2,752 to 1,367 and from 2,078 to 1,043. The
-       partition's power is 40.12 mW. Other groups grew where the 1.0
+       35 at the top (clean-11), with 19 and 26 lockups, and all hold
+       buffers from 2,752 to 1,367 and from 2,078 to 833. The
+       partition's power is 40.12 mW and the top's 224.61 mW, under
+       their goals (the top's by 0.04 mW, less than placement alone moves
+       it: runs/release_1_2.rst). Other groups grew where the 1.0
        scan-hop buffers had also mended functional paths (partition
        registers 81 to 344, macro inputs 395 to 496) and where the LLR
        skid registers are clocked after the partitions' earliest
-       registers (the top's partition outputs 0 to 305, bank inputs 120
-       to 168), so those goals stay open (runs/clean_signoff_1_2.rst).
+       registers (the top's partition outputs 0 to 120, bank inputs 120
+       to 136), so those goals stay open (runs/clean_signoff_1_2.rst).
    * - V3
      - medium
      - With change 1 in rtl/ the hand-off check had no 1.0 views to compare
@@ -448,7 +450,9 @@ runs/runs.csv.
        0.8 ps from 1.0's, and port delays and budgets equal 1.0's, but the
        top's pins and pin order did not: the pin placer had chosen them
        anew within their groups. From 1fa915e the top's pins are placed
-       from 1.0's abstract; its clean run is clean-10
+       from 1.0's abstract, and on clean-11's views every item passes:
+       pins, pin order, port delays and budgets equal 1.0's, and the
+       ``clk`` reference is 487.5 ps at SS (-1.0 ps)
        (runs/clean_signoff_1_2.rst). The tree builder had reached the partitions 37 ps
        later than in 1.0 and every top register with them (522.1 ps);
        the partitions now get chains of their own and the register tree's
@@ -464,8 +468,10 @@ runs/runs.csv.
      - ``make check-scan-srp_part`` and ``-srp_top`` with the lengths of
        Interface, Scan; ``make check-spares-srp_part`` and ``-srp_top``.
      - the flush shifts through every chain of both levels with the 1.2
-       lengths (1,782 and 2,786 to 2,787 on ``clk``); 190 and 410 spares,
-       1.0% of each level's placed cells.
+       lengths (1,782 and 2,786 to 2,787 on ``clk``) on clean-11; 190 and
+       410 spares, 1.0% of each level's placed cells. On clean-10 the top's
+       spare script placed 26 groups of 41 and the flush and the spare
+       check both failed; the script now stops on a shortfall (6aed811).
    * - V5
      - low
      - Release 1.1's bench patch pointed tb/bound.mk at the patched copy in

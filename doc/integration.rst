@@ -108,14 +108,14 @@ Release 1.2 builds the top's ``clk`` tree otherwise (Specification, Clock tree):
 the partitions' clock pins get chains of inverters of their own from the
 ``clk`` pin, and the root of the top's register tree is delayed so that the
 mean arrival at the top's registers, from which the port delays count, stays at
-release 1.0's 488.5 ps at SS. The chains reach the partitions' pins 210 to 218
-ps after the ``clk`` pin at SS, and the registers of the four copies come 477 to
-489 ps after it on average, against 486.0 ps for the top's own (flat, on the
-working build r12-t-P of commit 1fa915e). ``make handoff-check`` holds the
+release 1.0's 488.5 ps at SS. The registers of the four copies come 475.6 to
+485.0 ps after the ``clk`` pin on average at SS, against 487.5 ps for the top's
+own (flat, ``make check-clocks`` on the clean run clean-11). ``make handoff-check`` holds the
 reference within 5 ps of release 1.0's. From that commit the top's pins are
 placed from release 1.0's hand-off abstract, shape for shape
 (``flow/srp_top/pins.tcl``). ``ring_clk`` is built as before; the mean arrival
-at the top's ring registers is 282.8 ps at SS, 12 ps later than in release 1.0,
+at the top's ring registers is 306.0 ps at SS (clean-11), 35 ps later than in
+release 1.0,
 which no budget counts, since every ring path has 4 ns.
 
 Resets
@@ -308,8 +308,8 @@ its D (and, if the change needs it, its ``CLK``) and wiring ``QN``; it stays on
 its chain, so its ``QN`` keeps the scan input it drives. The partition has 19
 groups, eight of them among the control and register cells; the top has 41, 16
 among the scheduler and register decode cells. The groups and their places are
-listed below, from the final layouts of the working builds r12-p3 and r12-t-B
-(runs/release_1_2.rst); ``make check-spares-srp_part`` and
+listed below, from the final layouts of the clean run clean-11
+(runs/clean_signoff_1_2.rst); ``make check-spares-srp_part`` and
 ``check-spares-srp_top`` write the table of every cell, and
 scripts/spare_groups.py wrote these two tables from them. Each group's eleven
 cells sit side by side in one row, eastward from the place given.
@@ -364,87 +364,87 @@ cells sit side by side in one row, eastward from the place given.
    * - Group
      - West end in ``srp_top`` (x, y um)
    * - ``spare_g00``
-     - 231.984, 177.120
+     - 231.822, 177.930
    * - ``spare_g01``
-     - 122.742, 303.750
+     - 104.868, 331.290
    * - ``spare_g02``
-     - 17.550, 169.830
+     - 17.766, 169.830
    * - ``spare_g03``
-     - 117.234, 161.460
+     - 230.742, 332.910
    * - ``spare_g04``
-     - 230.742, 280.800
+     - 333.450, 170.910
    * - ``spare_g05``
-     - 319.410, 172.260
+     - 117.180, 163.350
    * - ``spare_g06``
-     - 171.180, 173.070
+     - 215.784, 270.810
    * - ``spare_g07``
-     - 104.868, 258.390
+     - 177.012, 174.420
    * - ``spare_g08``
-     - 217.674, 312.930
+     - 284.634, 178.200
    * - ``spare_g09``
-     - 279.072, 179.550
+     - 122.526, 302.670
    * - ``spare_g10``
-     - 219.834, 189.810
+     - 104.868, 285.660
    * - ``spare_g11``
-     - 103.788, 177.390
+     - 218.538, 189.000
    * - ``spare_g12``
-     - 189.702, 179.820
+     - 230.742, 258.390
    * - ``spare_g13``
-     - 39.906, 175.770
+     - 313.794, 179.280
    * - ``spare_g14``
-     - 220.428, 266.490
+     - 150.336, 173.880
    * - ``spare_g15``
-     - 295.272, 169.560
+     - 103.788, 177.120
    * - ``spare_g16``
-     - 150.174, 78.300
+     - 222.804, 56.430
    * - ``spare_g17``
-     - 217.782, 65.880
+     - 108.972, 76.680
    * - ``spare_g18``
-     - 109.296, 76.950
+     - 173.826, 81.810
    * - ``spare_g19``
-     - 151.254, 94.230
+     - 230.526, 98.010
    * - ``spare_g20``
-     - 166.698, 342.090
+     - 157.680, 251.370
    * - ``spare_g21``
-     - 150.714, 251.370
+     - 166.698, 342.090
    * - ``spare_g22``
-     - 230.688, 53.190
+     - 119.124, 92.610
    * - ``spare_g23``
-     - 186.732, 77.760
+     - 150.552, 83.430
    * - ``spare_g24``
-     - 169.344, 272.700
+     - 122.742, 241.650
    * - ``spare_g25``
-     - 214.272, 131.220
+     - 163.080, 96.930
    * - ``spare_g26``
-     - 168.750, 77.760
+     - 183.492, 296.190
    * - ``spare_g27``
-     - 109.134, 339.120
+     - 176.634, 237.870
    * - ``spare_g28``
-     - 186.678, 244.890
+     - 186.300, 81.810
    * - ``spare_g29``
-     - 121.338, 76.950
+     - 214.272, 142.020
    * - ``spare_g30``
-     - 104.922, 113.130
+     - 229.014, 54.810
    * - ``spare_g31``
-     - 228.744, 223.020
+     - 53.622, 172.260
    * - ``spare_g32``
-     - 122.742, 223.830
+     - 108.810, 122.580
    * - ``spare_g33``
-     - 186.300, 93.690
+     - 156.546, 83.160
    * - ``spare_g34``
-     - 228.420, 96.930
+     - 229.662, 214.650
    * - ``spare_g35``
-     - 189.324, 130.410
+     - 187.110, 102.600
    * - ``spare_g36``
-     - 179.874, 311.310
+     - 170.208, 200.880
    * - ``spare_g37``
-     - 229.392, 338.850
+     - 158.490, 314.280
    * - ``spare_g38``
-     - 174.042, 212.490
+     - 214.272, 309.150
    * - ``spare_g39``
-     - 150.876, 157.950
+     - 218.052, 71.820
    * - ``spare_g40``
-     - 154.548, 78.300
+     - 120.366, 261.090
 
 Port timing
 -----------

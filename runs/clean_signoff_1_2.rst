@@ -149,3 +149,129 @@ clock bounds were met at SS and FF. ``make handoff-check`` then passed on both l
 pin, the pin order, the port delays and the budgets equal release 1.0's, and the top's ``clk``
 reference arrival is 485.9 ps at SS (-2.6 ps, limit 5 ps). ``signoff run --release`` was not
 run on clean-10.
+
+clean-11 (8784773), the release
+-------------------------------
+
+::
+
+    SIGNOFF PASS srp_part: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS srp_top: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+    signoff: failed: own-checks
+
+Both levels signed off, goals included (top: power 224.61 mW against at most 224.65 mW, cell
+area 6,131.7 um2 below 6,221.24 um2; partition 40.12 mW against at most 40.4 mW). The
+partition's figures equal clean-10's (its layout is the same, bit for bit), and the top's equal
+those of the working build r12-t-R2 that renewed the record (runs/release_1_2.rst). Every own
+check passed but the hold goals of both levels: the scan flush through every chain of both
+levels and flat (``clk`` chains of 1,782 and of 2,786, 2,787 and 2,787 flops), the spare check
+(190 spares, 1.09%, and 410, 1.01%), the scan order (8 hops at the top and 1 in the partition
+onto a leaf more than 5 ps later without a lockup, at most 5 a chain), flat timing (setup
++47.8 ps at SS, hold +24.9 ps at SS and +9.0 ps at FF in both modes), the budgets in all four
+placements, the clock bounds (``clk`` skew 60.1 ps and insertion 504.2 ps at SS; 50.9 and
+285.4 ps at FF), SLVT (1.06% flat), the decision goals (213.6 ps and more on every output),
+the four-state reset run, the pin-level bench checks, the drop probes and the proof on ``u``.
+
+Hold goals by group, as the three-attempt rule leaves them listed (buffers: 1.0, bound, now):
+
+::
+
+    srp_part: 1367 against 2752
+    input port -> register                          345    379    373  ok
+    register -> macro input                         395    434    496  FAIL
+    register -> register                             81     89    344  FAIL
+    register -> register scan input                1921    384    146  ok (a fifth of 1.0's)
+    scan port -> register                             2      2      6  FAIL
+    scan port -> register scan input                  8      8      2  ok
+    srp_top: 833 against 2078
+    input port -> scan port                           0      0      3  FAIL
+    input port -> top register                      761    837    520  ok
+    partition output -> top register                  0      0    120  FAIL
+    scan port -> partition input                      7      7      4  ok
+    scan port -> register scan input                  2      2      0  ok
+    scan port -> top register                         4      4      3  ok
+    top register -> bank input                      120    132    136  FAIL
+    top register -> register scan input            1004    200     35  ok (a fifth of 1.0's)
+    top register -> top register                    180    198     12  ok
+
+In the same clone, ``signoff run --release`` gave on the partition:
+
+::
+
+    SIGNOFF PASS srp_part: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+and on the top:
+
+::
+
+    SIGNOFF PASS srp_top: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+
+with ``record`` passing 19 of 19 figures against runs/signoff.csv. ``make handoff`` wrote the views of both levels and ``make
+handoff-check`` passed: every view loads, and the pins, pin order, port delays and budgets of
+both levels equal release 1.0's; the top's ``clk`` reference arrival is 487.5 ps at SS against
+488.5 ps (-1.0 ps, limit 5 ps), its ``ring_clk`` reference 306.0 against 270.9 ps (not held).
+
+Figures of release 1.2 (clean-11), against release 1.0 and the 1.1 top (both clean-4):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 1.0
+     - 1.1 top
+     - 1.2, clean-11
+   * - Partition: power (clock tree, registers, logic, macros)
+     - 40.14 mW (1.29, 2.07, 0.38, 36.40)
+     - unchanged
+     - 40.12 mW (1.25, 2.10, 0.37, 36.40)
+   * - Top: power, partitions counted as macros (clock tree, registers, logic, macros)
+     - 224.51 mW (4.35, 8.27, 2.89, 209.00)
+     - 224.66 mW (4.40, 8.34, 2.92, 209.00)
+     - 224.61 mW (4.39, 8.42, 2.87, 208.93)
+   * - Cell area, partition and top
+     - 3,306.09 and 6,114.53 um2
+     - 6,221.24 um2 (top)
+     - 3,219.9 and 6,131.7 um2
+   * - Placed cells, partition and top
+     - 18,676 and 41,527
+     - 42,583 (top)
+     - 17,355 and 40,686
+   * - Spares, partition and top
+     - none
+     - none
+     - 190 (1.09%) and 410 (1.01%)
+   * - Hold buffers, partition and top
+     - 2,752 and 2,078
+     - 2,320 (top)
+     - 1,367 and 833
+   * - Scan-hop hold buffers, partition and top
+     - 1,921 and 1,004
+     -
+     - 146 and 35
+   * - Leaf changes onto a later leaf without a lockup (more than 5 ps), partition and top
+     - 127 and 205
+     -
+     - 1 and 8, with 19 and 26 lockups
+   * - Setup and hold at sign-off, partition
+     - +25.2 and +8.8 ps
+     - unchanged
+     - +26.5 and +10.8 ps
+   * - Setup and hold at sign-off, top
+     - +39.3 and +8.7 ps
+     - +9.1 and +8.7 ps
+     - +48.9 and +8.8 ps
+   * - Flat setup at SS, hold at FF, both modes
+     - +36.4 and +8.7 ps
+     - +4.2 and +8.7 ps
+     - +47.8 and +9.0 ps
+   * - Decision outputs' setup slack, flat
+     - 114 to 157 ps
+     - 25 ps and more
+     - 213.6 ps and more, each within its goal
+   * - ``clk`` reference arrival at SS (hand-off views)
+     - 488.5 ps
+     - 489.9 ps
+     - 487.5 ps
+
+The routed top is runs/clean_top_routed_1_2.png, drawn from clean-11's final DEF by ``make
+srp_top-picture``.

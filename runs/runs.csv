@@ -84,3 +84,5 @@ r12-t-W,srp_top,6aed811,signoff,76.8,0,8.1,,,,,,release_1_2.rst
 r12-t-X,srp_top,6aed811,routed,62.5,0,9.1,,,,,,release_1_2.rst
 r12-t-Y,srp_top,6aed811,routed,47.9,0,9.1,,,,,,release_1_2.rst
 r12-t-R2,srp_top,e1e7a51,signoff,48.9,0,8.8,,,,,,release_1_2.rst
+clean-11,srp_part,8784773,signoff,26.5,0,10.8,,0,3219.9,17355,,clean_signoff_1_2.rst
+clean-11,srp_top,8784773,signoff,48.9,0,8.8,,0,6131.7,,,clean_signoff_1_2.rst
