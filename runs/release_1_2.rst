@@ -1,5 +1,5 @@
 Release 1.2: both levels rebuilt with spares, chains by clock leaf and the stall logic in rtl/
-=========================================================================================
+==============================================================================================
 
 Release 1.2 builds both levels again from the RTL, with change 1 in rtl/, spare cells at both
 levels and the scan chains ordered by clock leaf after the tree (Revision 1.2 of the design
