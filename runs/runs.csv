@@ -86,3 +86,8 @@ r12-t-Y,srp_top,6aed811,routed,47.9,0,9.1,,,,,,release_1_2.rst
 r12-t-R2,srp_top,e1e7a51,signoff,48.9,0,8.8,,,,,,release_1_2.rst
 clean-11,srp_part,8784773,signoff,26.5,0,10.8,,0,3219.9,17355,,clean_signoff_1_2.rst
 clean-11,srp_top,8784773,signoff,48.9,0,8.8,,0,6131.7,,,clean_signoff_1_2.rst
+r12-x-base,srp_part,086a037,routed,28.8,0,11.3,,,,,,closing_notes_1_2.rst
+r12-x-A0,srp_part,086a037,routed,26.3,0,10.6,,,,,,closing_notes_1_2.rst
+r12-x-A1,srp_part,086a037,routed,,,,,,,,,closing_notes_1_2.rst
+r12-x-A2,srp_part,086a037,routed,,,,,,,,,closing_notes_1_2.rst
+r12-x-B,srp_part,086a037,routed,28.8,0,11.3,,,,,,closing_notes_1_2.rst
