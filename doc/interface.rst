@@ -275,9 +275,115 @@ into the slot or dropped and counted in ``FILL_DROPS[slot]``.
      - dropped and counted
 
 A slot's full mark is cleared and its expected word set to 0 when the
-scheduler sends that partition's neighbor command. A fill word meets no
+scheduler sends that partition's neighbor command. From release 1.3 a skip
+taken for partition ``p`` (Neighbor skip) ends slot ``p``'s wait as well: the
+slot is then idle, so its later words are dropped and counted until the next
+neighbor command of the partition, and the words written before the skip stay
+in the banks until the next page overwrites them. A fill word meets no
 partition read on its bank, since fill writes use only banks that no partition
 owns in that cycle. A word waits at most one cycle for such a bank.
+
+Neighbor skip
+~~~~~~~~~~~~~
+
+Release 1.3 adds ``NBR_SKIP`` (node 0, address 0x003), by which the host ends
+one partition's wait for a neighbor page that the read-data fabric has given
+up, without a core reset. Releases 1.0 to 1.2 leave such a wait only by a core
+reset, which also drops the other three partitions' work. With ``NBR_SKIP``
+never written the block behaves as release 1.2 cycle for cycle on every port,
+except that address 0x003 reads the waiting bits and the counts below where
+release 1.2 reads 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Read
+     - Write
+   * - 3:0
+     - bit ``p`` is 1 while partition ``p`` waits for its neighbor page with
+       its neighbor command already sent
+     - a 1 in bit ``p`` requests a skip of partition ``p``'s neighbor page; a
+       0 does nothing
+   * - ``2p+5:2p+4``
+     - partition ``p``'s neighbor command count: 2 bits, advanced by every
+       neighbor command of the partition (wrapping from 3 to 0), 0 after a
+       core reset
+     - the count that a skip of partition ``p`` must carry
+   * - 15:12
+     - 0
+     - ignored
+
+Partition ``p`` waits for its page from the second cycle after its neighbor
+command is taken on ``cmd_valid[2p]`` and ``cmd_ready[2p]`` until the cycle in
+which its next soft pass is ordered (the cycle in which the slot is seen full,
+or the skip is taken). Its waiting bit is 1 in exactly those cycles. A read
+returns the bits and counts of the cycle in which the read is performed.
+
+**Request.** A write of ``NBR_SKIP`` is performed in the core domain one cycle
+after it arrives there: if the write's request is first seen by the core in
+cycle ``A``, it is performed in cycle ``A+1``. For each partition ``p`` whose
+bit is 1, the skip is requested only if the count written in bits
+``2p+5:2p+4`` equals the partition's count in cycle ``A+1``. A requested skip
+is held in a request register for one cycle and is taken or ignored in cycle
+``A+2``, by the partition's state in that cycle:
+
+- it is taken if the partition waits for its page in cycle ``A+2`` (its
+  waiting bit is 1) and slot ``p`` is not full in that cycle;
+- otherwise it is ignored, and nothing remembers it.
+
+So a skip is ignored by a partition that is idle, runs a pass, waits for a
+weight, or still holds its neighbor command for ``cmd_ready``, by one whose
+slot is already full (the pass then starts with the page), and whenever the
+written count is stale. One write may skip several partitions, each by its own
+bit and count.
+
+**A skip taken** in cycle ``A+2`` acts as if the page had arrived in that
+cycle, except that the pass starts without it: in cycle ``A+3`` the partition
+is in state command for soft pass ``n``, ``pass_nbr`` of that pass is 0, ``u``
+is cleared, and ``n`` is then incremented as for any pass. The sense commands
+go out on both channels and the decoder gets the pass's 512 LLR words as
+usual, so it sees a pass without a neighbor page. In effect the weight that
+ordered the read is decided as code 1, one neighbor command later. Since ``u``
+is clear, a later weight of the codeword can order the neighbor read again,
+and each skip costs a pass, so the pass limit still bounds the codeword. Slot
+``p`` is idle from cycle ``A+3``: a word for it that is taken from the fill
+port's input register in cycle ``A+3`` or later is dropped and counted in
+``FILL_DROPS[p]``, until the partition's next neighbor command clears the slot.
+
+**Cycle rules.**
+
+- *The page's last word.* Slot ``p`` turns full in the cycle after word 511 is
+  written into its bank. That is three cycles after the word is taken on the
+  fill port at the earliest, and one cycle later for each cycle that the word
+  waits for the write register or for its bank. A skip taken before the slot is seen full wins: the pass
+  starts without the page, and the full mark that follows stays unused until
+  the next neighbor command clears it. From the cycle in which the slot is
+  full, the skip is ignored and the pass starts with the page.
+- *A held neighbor command.* Until the neighbor command has been taken and the
+  waiting bit is 1, the partition does not wait for its page and the skip is
+  ignored. The count a skip must carry already counts that command from the
+  cycle after the decision that ordered it.
+- *A weight.* A weight taken while the partition waits for its page is stray
+  (Decisions), whether or not a skip is taken in the same cycle. The first
+  weight that can be decided is the one after the skipped pass's last LLR
+  word.
+- *A core reset.* The counts and the request register are cleared by the core
+  reset. A request held in cycle ``A+2`` while the core reset is low has no
+  effect: the reset clears the state that the skip would have changed. A write
+  is never performed while the core reset is low (Resets), and after it the
+  partitions are idle, so a skip in the first cycles after a core reset is
+  ignored.
+- *A ring reset.* A ring reset does not clear the counts or a request. A
+  crossing that was performing the write finishes it, so the skip may have
+  been performed although its frame never returned (Ring reset).
+
+**The count.** The count makes a skip that is performed twice harmless. The
+host reads ``NBR_SKIP``, and for each partition to skip writes back what it read
+with that partition's bit set. If the ring is reset before the write's frame
+returns, the host sends the same write again. Should the first write have been
+performed and the partition have sent another neighbor command since, the
+counts differ and the second write is ignored, so the new page is used.
 
 srp_part ports
 --------------
@@ -503,7 +609,8 @@ Registers
 
 Registers are 16 bits. Configuration registers have no reset: they keep their
 values through core and ring resets, and the host must write them after power
-up. Unmapped addresses read 0 and ignore writes. Bits 15:5 of ``PASS_LIMIT`` read
+up. Unmapped addresses read 0 and ignore writes (release 1.2 and earlier read 0x003
+as unmapped). Bits 15:5 of ``PASS_LIMIT`` read
 0 and ignore writes, so a write of 0xFFF9 reads back as 0x0019 (release 1.0,
 which has no bit 4, reads 0x0009).
 
@@ -535,6 +642,15 @@ Node 0 (top)
      - bits 3:0 soft passes allowed per codeword; values above 8 act as 8.
        Bit 4 ``STALL_STOP``, set to give up on a stalled weight (see
        Decisions)
+   * - 0x003
+     - ``NBR_SKIP`` (release 1.3)
+     - R bits 11:0, W bits 11:0
+     - counts 0 on core reset
+     - read: bit ``p`` partition ``p`` waits for its neighbor page, bits
+       ``2p+5:2p+4`` its neighbor command count. Write: a 1 in bit ``p``
+       requests a skip of partition ``p``'s neighbor page, carrying the count
+       in bits ``2p+5:2p+4``. Bits 15:12 read 0 and ignore writes. See
+       Neighbor skip
    * - 0x004 + p
      - ``STRAY_WEIGHTS[p]``
      - RO

@@ -205,7 +205,9 @@ decision. The codes and their order are in Interface, Decisions.
    * - fill
      - the neighbor page is being written
      - the slot is full. The next soft pass is then ordered with the neighbor
-       page (command)
+       page (command). From release 1.3 the host can also end this state by a
+       skip (``NBR_SKIP``), which orders the pass without the page and clears
+       ``u``
    * - pass
      - the partition runs a pass
      - ``pass_done`` (wait)
@@ -232,6 +234,23 @@ below the neighbor read, so a rising weight still gets its neighbor page first.
 A codeword holds a last weight exactly when its pass count is not 0 or its
 neighbor page has been read, so no flag is kept for it. With ``STALL_STOP``
 clear the scheduler decides as release 1.0 did.
+
+Neighbor skip
+~~~~~~~~~~~~~
+
+Release 1.3 lets the host end one partition's wait for a neighbor page that the
+read-data fabric has given up, which releases 1.0 to 1.2 end only by a core
+reset. Node 0's register ``NBR_SKIP`` reads, for each partition, whether it
+waits for its page with the neighbor command sent and a 2-bit count of its
+neighbor commands. A write requests a skip for each partition whose bit is set,
+and counts only where it carries that partition's count, so a write performed
+twice across a ring reset is harmless. Each scheduler registers the request
+beside itself and takes it in the next cycle only if the partition waits for
+its page and the slot is not full. A skip enters the scheduler as its own fill
+pass: pass ``n`` starts with ``pass_nbr`` 0, ``u`` is cleared and the slot
+stops waiting, so its later words are dropped and counted. Function and cycle
+rules are in Interface, Neighbor skip. The change is made in release 1.3 as a
+metal-only ECO on the release 1.2 top from its spare cells.
 
 Register ring
 ~~~~~~~~~~~~~
