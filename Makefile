@@ -11,6 +11,7 @@ include flow/srp_part/flow.mk
 # scripts run outside the flow read the flow's folder too
 export FLOW_HOME
 include flow/srp_top/flow.mk
+include flow/srp_top_eco/flow.mk
 include scripts/checks.mk
 include tools/stall_prove.mk
 
@@ -52,9 +53,11 @@ ci-checks: srp_part-ci
 ci: ci-function ci-layout ci-checks
 
 include scripts/timing.mk
+-include scripts/checks_eco.mk
 
-# Every level from a clean checkout to GDS, the sign-off command on each, then the project's own
-# checks on the final layouts. A level with open items ends SIGNOFF OPEN and the run goes on.
+# Every level from a clean checkout to GDS, the release 1.3 ECO on the 1.2 top, the sign-off
+# command on each of the three, then the project's own checks on the final layouts. A level with
+# open items ends SIGNOFF OPEN and the run goes on.
 FINAL_CHECKS = CHECK_STAGE=6_final
 
 .PHONY: signoff own-checks handoff
@@ -69,10 +72,13 @@ signoff:
 	$(MAKE) srp_top-synth
 	$(MAKE) srp_top-final
 	$(SIGNOFF) run signoff/srp_top.toml -j $(SIGNOFF_JOBS) || touch $(SIGNOFF_STATUS)/srp_top.failed
+	$(MAKE) srp_top_eco
+	$(SIGNOFF) run signoff/srp_top_eco.toml -j $(SIGNOFF_JOBS) || touch $(SIGNOFF_STATUS)/srp_top_eco.failed
 	$(MAKE) own-checks || touch $(SIGNOFF_STATUS)/own-checks.failed
+	$(MAKE) own-checks-eco || touch $(SIGNOFF_STATUS)/own-checks-eco.failed
 	@if ls $(SIGNOFF_STATUS)/*.failed > /dev/null 2>&1; then \
 	  echo "signoff: failed: $$(cd $(SIGNOFF_STATUS) && ls *.failed | sed 's/.failed//' | tr '\n' ' ')"; exit 1; fi
-	@echo "signoff: both levels and the own checks passed"
+	@echo "signoff: both levels, the release 1.3 ECO and the own checks passed"
 
 # The own checks on the final layouts; with -k every one runs, and any that fails fails the target.
 OWN_CHECKS = check-scan-srp_part check-scan-srp_top check-slvt-srp_part check-slvt-srp_top \

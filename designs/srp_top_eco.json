@@ -1,0 +1,110 @@
+{
+  "top": "srp_top",
+  "files": [
+    "build/srp_top_eco/src/rtl/srp_sync.sv",
+    "build/srp_top_eco/src/rtl/srp_skid.sv",
+    "build/srp_top_eco/src/rtl/srp_clock_gate.sv",
+    "build/srp_top_eco/src/rtl/srp_sram_256x64.sv",
+    "build/srp_top_eco/src/rtl/srp_ring_access.sv",
+    "build/srp_top_eco/src/rtl/srp_ring_node.sv",
+    "build/srp_top_eco/src/rtl/srp_part_aggressor.sv",
+    "build/srp_top_eco/src/rtl/srp_part_control.sv",
+    "build/srp_top_eco/src/rtl/srp_part_lane_half.sv",
+    "build/srp_top_eco/src/rtl/srp_part_llr_buffer.sv",
+    "build/srp_top_eco/src/rtl/srp_part_registers.sv",
+    "build/srp_top_eco/src/rtl/srp_part.sv",
+    "build/srp_top_eco/src/rtl/srp_reset_sync.sv",
+    "build/srp_top_eco/src/rtl/srp_sram_256x128.sv",
+    "build/srp_top_eco/src/rtl/srp_top_cache.sv",
+    "build/srp_top_eco/src/rtl/srp_top_fill.sv",
+    "build/srp_top_eco/src/rtl/srp_top_regs.sv",
+    "build/srp_top_eco/src/rtl/srp_top_reset.sv",
+    "build/srp_top_eco/src/rtl/srp_top_sched.sv",
+    "build/srp_top_eco/src/rtl/srp_top.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 1.111,
+      "target_ns": 1.111
+    },
+    {
+      "port": "ring_clk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "ring_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "srp_tb",
+    "files": [
+      "build/srp_top_eco/src/tb/models/ICGx1_ASAP7_75t_R.v",
+      "build/srp_top_eco/src/model/srp_model_pkg.sv",
+      "build/srp_top_eco/src/tb/srp_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 10,
+    "plusargs": [
+      "+test=workload",
+      "+test=core_reset",
+      "+test=ring_reset",
+      "+test=backpressure +seed=2",
+      "+test=registers",
+      "+test=decisions",
+      "+test=neighbor",
+      "+test=table",
+      "+test=ring_release",
+      "+test=commit_search",
+      "+test=stall",
+      "+test=stall_workload"
+    ],
+    "timescale": "1ns/1ps"
+  },
+  "spec": "doc/interface.rst",
+  "model": "build/srp_top_eco/src/model/srp_model_pkg.sv",
+  "macros": [
+    {
+      "name": "fakeram_256x64",
+      "model": [
+        "tb/models/fakeram_256x64.v"
+      ]
+    },
+    {
+      "name": "fakeram_256x128",
+      "model": [
+        "tb/models/fakeram_256x128.v"
+      ]
+    },
+    {
+      "name": "srp_part"
+    }
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/srp_top_eco/config.mk",
+    "sdc": [
+      "constraints/srp_top_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
