@@ -5,8 +5,10 @@ Release 1.3 adds ``NBR_SKIP`` (Interface, Neighbor skip) as a metal-only ECO on 
 1.2 top: every 1.2 cell keeps its master and place, and the new logic is made of the top's spare
 cells by changing pin connections only. The ECO script is flow/srp_top_eco/eco_edits.tcl, run
 by flow/srp_top_eco/eco.tcl on a copy of the 1.2 top's final database (``make srp_top_eco``).
-The layouts below are working builds from the top of 9612cd8 on the 1.2 databases rebuilt from
-main; none of them is signed off, and the ECO is not closed. This record says where it stands
+The layouts below are working builds on the 1.2 databases rebuilt from main, with the RTL patch
+of 23078fe. e13-1 and e13-2 ran earlier drafts of the script, which differ from the committed one
+in the steps that the table names, and e13-3 is the script of 9612cd8. None of them is signed
+off, and the ECO is not closed. This record says where it stands
 and why.
 
 The patch

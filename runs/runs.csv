@@ -91,6 +91,6 @@ r12-x-A0,srp_part,086a037,routed,26.3,0,10.6,,,,,,closing_notes_1_2.rst
 r12-x-A1,srp_part,086a037,routed,,,,,,,,,closing_notes_1_2.rst
 r12-x-A2,srp_part,086a037,routed,,,,,,,,,closing_notes_1_2.rst
 r12-x-B,srp_part,086a037,routed,28.8,0,11.3,,,,,,closing_notes_1_2.rst
-e13-1,srp_top_eco,9612cd8,stopped in routing,,,,,197161,,,,eco_release_1_3.rst
-e13-2,srp_top_eco,9612cd8,routed,-1373.4,-30139.4,9.0,275,0,,,,eco_release_1_3.rst
-e13-3,srp_top_eco,9612cd8,routed,-2729.5,-84429.6,9.0,1187,0,,,,eco_release_1_3.rst
+e13-1,srp_top_eco,23078fe,stopped in routing,,,,,197161,,,,eco_release_1_3.rst
+e13-2,srp_top_eco,23078fe,routed,-1373.4,-30139.4,9.0,275,0,,,,eco_release_1_3.rst
+e13-3,srp_top_eco,23078fe,routed,-2729.5,-84429.6,9.0,1187,0,,,,eco_release_1_3.rst
