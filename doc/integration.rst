@@ -186,8 +186,13 @@ of the neighbor page to slot ``p`` (``fill_addr[10:9]``), in word order, with
 word, and ``fill_ready`` never depends on the slot. A word out of order,
 repeated, sent to a slot with no neighbor read outstanding, or with a wrong
 ``fill_last`` is taken, dropped and counted in ``FILL_DROPS``. The block has no
-time-out on a page, so a page that is cut short leaves its partition waiting
-until the next core reset.
+time-out on a page. Up to release 1.2 a page that is cut short leaves its
+partition waiting until the next core reset. From release 1.3 the host can end
+that wait with ``NBR_SKIP`` (Interface, Neighbor skip), and then the fabric must
+send no further word of the page it gave up. The block cannot tell a late word
+of a skipped page from a word of the partition's next page, so the fabric must
+drop the rest of a read once it has reported it given up, and the host writes a
+skip only for a read that the fabric has reported given up.
 
 Decoder
 ~~~~~~~
@@ -217,6 +222,14 @@ which Interface, Host rules and Ring reset give in full:
 - Only idle words (0x0000) for the first 16 ring cycles after ``ring_rst_n``
   rises. After a ring reset the host writes again every register of a partition
   that was in core reset at the time.
+- From release 1.3, a skip (``NBR_SKIP``) only for a neighbor read that the
+  fabric has given up. The host reads ``NBR_SKIP`` and, for each partition to
+  skip, writes back the value it read with that partition's bit set, so the
+  write carries the partition's neighbor command count. If the ring is reset
+  before the write's frame returns, the host sends the same write again,
+  unchanged: should the first one have been performed and the partition have
+  sent another neighbor command since, the count no longer matches and the
+  second write is ignored.
 - Configuration registers and tables have no reset. After power-up the host
   writes ``STOP_THRESHOLD``, ``NBR_THRESHOLD``, ``PASS_LIMIT`` with
   ``STALL_STOP`` in bit 4, the four tables and a commit for each, before the

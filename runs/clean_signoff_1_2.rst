@@ -166,7 +166,7 @@ those of the working build r12-t-R2 that renewed the record (runs/release_1_2.rs
 check passed but the hold goals of both levels: the scan flush through every chain of both
 levels and flat (``clk`` chains of 1,782 and of 2,786, 2,787 and 2,787 flops), the spare check
 (190 spares, 1.09%, and 410, 1.01%), the scan order (8 hops at the top and 1 in the partition
-onto a leaf more than 5 ps later without a lockup, at most 5 a chain), flat timing (setup
+onto a leaf more than 5 ps later without a lockup, at most ten a chain at the final layout), flat timing (setup
 +47.8 ps at SS, hold +24.9 ps at SS and +9.0 ps at FF in both modes), the budgets in all four
 placements, the clock bounds (``clk`` skew 60.1 ps and insertion 504.2 ps at SS; 50.9 and
 285.4 ps at FF), SLVT (1.06% flat), the decision goals (213.6 ps and more on every output),
