@@ -223,9 +223,16 @@ which Interface, Host rules and Ring reset give in full:
   rises. After a ring reset the host writes again every register of a partition
   that was in core reset at the time.
 - From release 1.3, a skip (``NBR_SKIP``) only for a neighbor read that the
-  fabric has given up. The host reads ``NBR_SKIP`` and, for each partition to
-  skip, writes back the value it read with that partition's bit set, so the
-  write carries the partition's neighbor command count. If the ring is reset
+  fabric has given up. The host reads ``NBR_SKIP`` and writes back the counts
+  it read (bits 11:4) with the bit of each partition to skip set and the other
+  bits of 3:0 clear, so the write carries the partition's neighbor command
+  count and skips no other waiting partition. The count has 2 bits, so a write
+  sent again after a ring reset is told apart from the first only while the
+  partition has sent fewer than four neighbor commands since. The host sends
+  it again as soon as the ring may carry frames (16 ring cycles after
+  ``ring_rst_n`` rises), and each neighbor command of a partition is followed
+  by a pass of 512 LLR words before the next can be ordered, so no more than
+  one can come between. If the ring is reset
   before the write's frame returns, the host sends the same write again,
   unchanged: should the first one have been performed and the partition have
   sent another neighbor command since, the count no longer matches and the

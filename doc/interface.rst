@@ -379,8 +379,9 @@ port's input register in cycle ``A+3`` or later is dropped and counted in
   been performed although its frame never returned (Ring reset).
 
 **The count.** The count makes a skip that is performed twice harmless. The
-host reads ``NBR_SKIP``, and for each partition to skip writes back what it read
-with that partition's bit set. If the ring is reset before the write's frame
+host reads ``NBR_SKIP`` and writes back the counts it read (bits 11:4) with the
+bit of each partition to skip set and every other bit of 3:0 clear, since the
+value read also has the waiting bits of partitions that must not be skipped. If the ring is reset before the write's frame
 returns, the host sends the same write again. Should the first write have been
 performed and the partition have sent another neighbor command since, the
 counts differ and the second write is ignored, so the new page is used.
