@@ -75,6 +75,20 @@ handoff-srp_part handoff-srp_top: handoff-%:
 	python3 $(PROJECT_ROOT)/scripts/handoff_budgets.py --sdc $(HANDOFF)/$*/$(HANDOFF_CELL_$*)_func.sdc \
 	  --name $(HANDOFF_CELL_$*) --out $(HANDOFF)/$*/$(HANDOFF_CELL_$*)_budgets.txt
 
+# Release 1.3: the top's views from the ECO's final layout, with the partition's written from its
+# release 1.2 database as before, in a folder of their own
+HANDOFF_ECO ?= $(PROJECT_ROOT)/build/handoff_eco/views
+HANDOFF_ECO_WORK ?= $(PROJECT_ROOT)/build/handoff_eco/work
+HANDOFF_ECO_RESULTS ?= $(or $(ECO_RESULTS),$(PROJECT_ROOT)/build/srp_top_eco/results/asap7/srp_top/base)
+
+.PHONY: handoff-eco handoff-check-eco handoff-check-cases-eco
+handoff-eco:
+	$(MAKE) --no-print-directory handoff HANDOFF=$(HANDOFF_ECO) HANDOFF_WORK=$(HANDOFF_ECO_WORK) \
+	  HANDOFF_RESULTS_srp_top=$(HANDOFF_ECO_RESULTS)
+
+handoff-check-eco handoff-check-cases-eco: %-eco:
+	$(MAKE) --no-print-directory $* HANDOFF_CHECK_DIR=$(HANDOFF_ECO) HANDOFF_CHECK_WORK=$(HANDOFF_ECO_WORK)/check
+
 # latency record and the checksums of every view
 handoff-records:
 	cp $(PROJECT_ROOT)/doc/latency.rst $(HANDOFF)/latency.rst
@@ -109,9 +123,12 @@ handoff_check_run = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile -f $(P
 .PHONY: handoff-check handoff-check-srp_part handoff-check-srp_top handoff-check-ports \
   handoff-check-records handoff-check-cases
 
-# Every part runs, so that one failing part does not hide another.
+# Every part runs, so that one failing part does not hide another. The top's reference arrivals
+# of both clocks are repeated at the end beside release 1.0's.
 handoff-check:
 	$(MAKE) -k handoff-check-srp_part handoff-check-srp_top handoff-check-ports handoff-check-records
+	@sed -n 's/^  reference arrival \(func\|shift\) \([a-z_]*\) /handoff-check: srp_top \2 reference, mode \1: /p' \
+	  $(HANDOFF_CHECK_WORK)/ports_srp_top.txt
 	@echo "handoff-check: every view of both levels loads, with the ports of release 1.0"
 
 handoff-check-records:
@@ -147,18 +164,21 @@ handoff-check-srp_part handoff-check-srp_top: handoff-check-%:
 # Both levels keep the ports of release 1.0: the abstract's outline, pins and shapes, the pin
 # order, every port delay of both modes and the budgets must equal the reference files that
 # scripts/handoff_reference.py wrote from the 1.0 views. The clock may reach the top's reference
-# register of the port delays up to 5 ps from its 1.0 arrival. Each level's check runs, so that
-# one failing level does not hide the other.
+# register of the port delays up to 5 ps from its 1.0 arrival. ring_clk's arrival is printed
+# beside 1.0's and not held, since every ring path has 4 ns. Each level's check runs, so that one
+# failing level does not hide the other.
 HANDOFF_REFERENCE ?= $(PROJECT_ROOT)/runs/reference_1_0
 HANDOFF_ARRIVAL_LIMITS_srp_part =
 HANDOFF_ARRIVAL_LIMITS_srp_top = clk=5
 handoff-check-ports:
+	@mkdir -p $(HANDOFF_CHECK_WORK)
 	@failed=0; for level in srp_part srp_top; do \
 	  limits="$(HANDOFF_ARRIVAL_LIMITS_srp_part)"; \
 	  if [ $$level = srp_top ]; then limits="$(HANDOFF_ARRIVAL_LIMITS_srp_top)"; fi; \
 	  python3 $(PROJECT_ROOT)/scripts/handoff_reference.py compare --views $(HANDOFF_CHECK_DIR)/$$level \
 	    --name $$level --modes $(HANDOFF_MODES) --reference $(HANDOFF_REFERENCE) --arrival-limit $$limits \
-	    || failed=1; \
+	    > $(HANDOFF_CHECK_WORK)/ports_$$level.txt 2>&1 || failed=1; \
+	  cat $(HANDOFF_CHECK_WORK)/ports_$$level.txt; \
 	done; exit $$failed
 
 # The check must fail on each damaged copy of a view or of a reference file (tests/cases/handoff_*.sed),
@@ -183,7 +203,7 @@ define handoff_reference_case
 	sed -f $(PROJECT_ROOT)/tests/cases/handoff_$(1).sed $(HANDOFF_REFERENCE)/$(2) \
 	  > $(HANDOFF_CASES)/$(1)/reference/$(2)
 	! $(MAKE) --no-print-directory handoff-check-ports HANDOFF_REFERENCE=$(HANDOFF_CASES)/$(1)/reference \
-	  > $(HANDOFF_CASES)/$(1)/check.log 2>&1
+	  HANDOFF_CHECK_WORK=$(HANDOFF_CASES)/$(1)/check > $(HANDOFF_CASES)/$(1)/check.log 2>&1
 	@grep -m 1 "$(3)" $(HANDOFF_CASES)/$(1)/check.log || { echo "handoff-check missed the case $(1)"; exit 1; }
 
 endef

@@ -136,6 +136,13 @@ check-cases-scan-order:
 SPARES_PART_ODB ?= $(SCAN_PART_RESULTS)/6_final.odb
 SPARES_TOP_ODB ?= $(SCAN_TOP_RESULTS)/6_final.odb
 SPARES_SUMMARY = /^(PASS|FAIL|check_spares)/p
+# An ECO that builds logic from spares names the map of those it used (spare,function); without
+# one every spare must be unused. An ECO that may move no cell also names the spare table of the
+# layout it started from, and every spare must keep its master and place.
+SPARES_PART_MAP ?=
+SPARES_TOP_MAP ?=
+SPARES_PART_BASE ?=
+SPARES_TOP_BASE ?=
 
 .PHONY: check-spares-srp_part check-spares-srp_top check-cases-spares
 check-spares-srp_part check-spares-srp_top: check-spares-%:
@@ -143,8 +150,10 @@ check-spares-srp_part check-spares-srp_top: check-spares-%:
 	@test -f $(SPARES_$(LEVEL_$*)_ODB) || { echo "FAIL $*: no database $(SPARES_$(LEVEL_$*)_ODB)"; exit 1; }
 	@rm -rf $(CHECKS)/$*/spares && mkdir -p $(CHECKS)/$*/spares
 	@SPARES_ODB=$(SPARES_$(LEVEL_$*)_ODB) SPARES_LEVEL=$* SPARES_TABLE=$(CHECKS)/$*/spares/spares.csv \
+	  SPARES_MAP=$(SPARES_$(LEVEL_$*)_MAP) SPARES_USED_TABLE=$(CHECKS)/$*/spares/spares_used.csv \
+	  SPARES_BASE_TABLE=$(SPARES_$(LEVEL_$*)_BASE) \
 	  $(SCAN_ROUTER) $(PROJECT_ROOT)/scripts/check_spares.tcl > $(CHECKS)/$*/spares/check_spares.txt 2>&1; \
-	  status=$$?; sed -En '/^(PASS|FAIL|  spare_|SPARE|      name|spare table|check_spares)/p' \
+	  status=$$?; sed -En '/^(PASS|FAIL|  spare_|SPARE|USED|      name|      spare|spare table|used spare table|check_spares)/p' \
 	  $(CHECKS)/$*/spares/check_spares.txt; \
 	  grep -Eq '^(check_spares: |FAIL input)' $(CHECKS)/$*/spares/check_spares.txt || tail -5 $(CHECKS)/$*/spares/check_spares.txt; \
 	  exit $$status
@@ -174,3 +183,52 @@ check-cases-spares:
 	  grep -q "^  $$item" $(SPARES_CASES)/faulty.txt || { echo "spare check missed $$item"; exit 1; }; \
 	done; echo "faulty: failed as it should, $$(grep -c '^FAIL' $(SPARES_CASES)/faulty.txt) items"
 	@echo "check-cases-spares: every planted fault was found"
+
+# With a map, the spare check must pass on a final top whose logic uses a few spares, all wired
+# and listed, and fail on the same with a used AOI21 left with B on its tie net, on a map that
+# misses a used spare and names an unused one, on two spares that swapped places, and without a
+# map (tests/cases/spares_used_tied.tcl). Each is held to the spare table of the top it came from.
+SPARES_USED_CASES = $(CHECKS)/spares_used_cases
+SPARES_USED_CASE_ODB ?= $(SPARES_TOP_ODB)
+spares_used_case = CASE_ODB=$(SPARES_USED_CASE_ODB) CASE_OUT=$(SPARES_USED_CASES)/$(1).odb \
+  CASE_MAP=$(SPARES_USED_CASES)/$(1).csv CASE_FAULTS=$(2) \
+  $(SCAN_ROUTER) $(PROJECT_ROOT)/tests/cases/spares_used_tied.tcl > $(SPARES_USED_CASES)/$(1).log 2>&1 \
+  || { tail -5 $(SPARES_USED_CASES)/$(1).log; exit 1; }; \
+  SPARES_ODB=$(SPARES_USED_CASES)/$(1).odb SPARES_LEVEL=srp_top SPARES_MAP=$(SPARES_USED_CASES)/$(3).csv \
+  SPARES_BASE_TABLE=$(SPARES_USED_CASES)/base.csv \
+  $(SCAN_ROUTER) $(PROJECT_ROOT)/scripts/check_spares.tcl > $(SPARES_USED_CASES)/$(1).txt 2>&1
+spares_used_expect = grep -Eq "^$(1)" $(SPARES_USED_CASES)/$(2).txt || { echo "spare check missed $(1) in $(2)"; exit 1; }
+
+.PHONY: check-cases-spares-used
+check-cases-spares-used:
+	@test -n "$(OPENROAD_EXE)" || { echo "FAIL: no router to read the database"; exit 1; }
+	@test -f $(SPARES_USED_CASE_ODB) || { echo "FAIL: no database $(SPARES_USED_CASE_ODB)"; exit 1; }
+	@rm -rf $(SPARES_USED_CASES) && mkdir -p $(SPARES_USED_CASES)
+	@SPARES_ODB=$(SPARES_USED_CASE_ODB) SPARES_LEVEL=srp_top SPARES_TABLE=$(SPARES_USED_CASES)/base.csv \
+	  $(SCAN_ROUTER) $(PROJECT_ROOT)/scripts/check_spares.tcl > $(SPARES_USED_CASES)/base.txt 2>&1 \
+	  || { sed -En '$(SPARES_SUMMARY)' $(SPARES_USED_CASES)/base.txt; echo "spare check failed on the top itself"; exit 1; }
+	@$(call spares_used_case,good,,good) || { sed -En '$(SPARES_SUMMARY)' $(SPARES_USED_CASES)/good.txt; \
+	  echo "spare check failed on spares used and mapped"; exit 1; }
+	@$(call spares_used_expect,PASS spare_used: 3 spares used .2 gates. 1 flops.,good)
+	@$(call spares_used_expect,PASS spare_kept: ,good)
+	@$(call spares_used_expect,USED spare_g00_aoi21 +aoi21 +case: aoi21 on logic. all inputs,good)
+	@$(call spares_used_expect,USED spare_g04_flop +flop +case: flop on logic,good)
+	@echo "good: passed as it should, $$(grep '^PASS spare_used' $(SPARES_USED_CASES)/good.txt)"
+	@! { $(call spares_used_case,tied,tied,tied); }
+	@$(call spares_used_expect,[ ]+spare_used spare_g01_aoi21/B on its group's tie net,tied)
+	@test $$(grep -c '^  spare_' $(SPARES_USED_CASES)/tied.txt) = 1 \
+	  || { grep '^  spare_' $(SPARES_USED_CASES)/tied.txt; echo "tied: more than the tied input failed"; exit 1; }
+	@echo "tied: failed as it should, $$(grep '^FAIL' $(SPARES_USED_CASES)/tied.txt)"
+	@! { $(call spares_used_case,map,map,map); }
+	@for item in 'spare_g02_nand2_0 is used but not in the map' 'spare_g03_inv_0 is in the map but not used'; do \
+	  grep -q "^  spare_map $$item" $(SPARES_USED_CASES)/map.txt || { echo "spare check missed: $$item"; exit 1; }; \
+	done; echo "map: failed as it should, $$(grep -c '^  spare_map' $(SPARES_USED_CASES)/map.txt) rows"
+	@! { $(call spares_used_case,moved,moved,moved); }
+	@for name in spare_g05_inv_0 spare_g05_inv_1; do \
+	  grep -q "^  spare_kept $$name now INVx1_ASAP7_75t_R at " $(SPARES_USED_CASES)/moved.txt \
+	    || { echo "spare check missed the move of $$name"; exit 1; }; \
+	done; echo "moved: failed as it should, $$(grep -c '^  spare_kept' $(SPARES_USED_CASES)/moved.txt) rows"
+	@! { $(call spares_used_case,unmapped,,none); }
+	@$(call spares_used_expect,FAIL input: no map of used spares,unmapped)
+	@echo "unmapped: failed as it should"
+	@echo "check-cases-spares-used: every planted fault was found"
