@@ -18,12 +18,17 @@ include tools/stall_prove.mk
 .PHONY: ci ci-function ci-layout ci-early ci-floorplan bench
 
 # function: lock, design and bench of both levels, and coverage and mutants of the whole RTL at
-# the top
+# the top, then release 1.3's lock, design and bench on the patched copy and the skip mutants
 ci-function:
 	$(SIGNOFF) run signoff/srp_top.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants \
 	  --out build/signoff_ci/srp_top_function
 	$(SIGNOFF) run signoff/srp_part.toml -j $(SIGNOFF_JOBS) --only lock,design,bench \
 	  --out build/signoff_ci/srp_part_function
+
+	$(MAKE) eco-src
+	$(SIGNOFF) run signoff/srp_top_eco.toml -j $(SIGNOFF_JOBS) --only lock,design,bench \
+	  --out build/signoff_ci/srp_top_eco_function
+	$(MAKE) -f tests/skip_mutants.mk check-skip-mutants
 
 bench:
 	$(SIGNOFF) run signoff/srp_top.toml -j $(SIGNOFF_JOBS) --only design,bench \

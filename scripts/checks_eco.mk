@@ -110,12 +110,18 @@ check-cases-xprop-eco: eco-netlists
 # project's root on the 1.2 RTL and pass, so a dry run shows where it goes first.
 ECO_BENCH = $(MAKE) --no-print-directory -f $(ECO_SRC)/tb/bound.mk SOURCE_ROOT=$(ECO_SRC) \
   BOUND_WORK=$(ECO_CHECKS)/tb_bound BENCH_CASES=$(ECO_CHECKS)/tb_cases
+
+# The 1.2 patch of stall_stop_not_read no longer applies once 0x003 is decoded, so the copy's
+# case takes the release 1.3 patch by a command-line override of its line.
+ECO_STALL_STOP_CASE = 'CASE_stall_stop_not_read=stall_stop_not_read_eco registers ports node 0 register 002 reads 0009, expected 0019'
 bench-bound-eco:
 	$(ECO_MAKE) eco-src
 	@test -f $(ECO_SRC)/tb/bound.mk || { echo "FAIL bench-bound-eco: no $(ECO_SRC)/tb/bound.mk"; exit 1; }
 	@$(ECO_BENCH) -n check-bench-bound | grep -qF 'cd $(ECO_SRC) ' \
 	  || { echo "FAIL bench-bound-eco: $(ECO_SRC)/tb/bound.mk does not run the bench in the patched copy"; exit 1; }
-	$(ECO_BENCH) check-bench-bound check-cases-bench
+	@$(ECO_BENCH) -n bench-case-stall_stop_not_read $(ECO_STALL_STOP_CASE) | grep -qF stall_stop_not_read_eco.patch \
+	  || { echo "FAIL bench-bound-eco: the case stall_stop_not_read does not take the release 1.3 patch"; exit 1; }
+	$(ECO_BENCH) check-bench-bound check-cases-bench $(ECO_STALL_STOP_CASE)
 
 check-slvt-eco: eco-inputs
 	$(ECO_MAKE) $(ECO_CHECK_VARS) check-slvt-srp_top
