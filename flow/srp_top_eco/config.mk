@@ -14,3 +14,8 @@ export VERILOG_FILES := $(patsubst $(PROJECT_ROOT)/rtl/%,$(ECO_SRC)/rtl/%,$(VERI
 export ECO_SCRIPTS = $(PROJECT_ROOT)/flow/srp_top_eco
 export ECO_TOOL_TCL = $(PROJECT_ROOT)/tools/eco_route.tcl
 export ECO_SPARES_CSV = $(REPORTS_DIR)/eco_spares.csv
+
+# Routing of the changed nets: every other net's wire fixed, and the router held below M6,
+# which the frozen check keeps unchanged (runs/eco_release_1_3.rst, e13-4 to e13-9).
+export ECO_FIX_WIRES = all
+export ECO_TOP_LAYER = M5

@@ -31,17 +31,28 @@ foreach net [$block getNets] {
     lappend held $net
   }
 }
-set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-set low_nets {}
-foreach name [dict keys $::eco_nets] {
-  if {$name ni $::eco_high_nets} {
-    lappend low_nets $name
+set fixed {}
+set fix_mode [expr {[info exists ::env(ECO_FIX_WIRES)] ? $::env(ECO_FIX_WIRES) : "none"}]
+if {$fix_mode ne "none"} {
+  foreach net $held {
+    if {[$net getWire] ne "NULL" && [$net getWireType] eq "ROUTED" && ($fix_mode eq "all" || [high_wire $net])} {
+      $net setWireType FIXED
+      lappend fixed $net
+    }
   }
+  utl::report "eco: [llength $fixed] held nets' wires fixed for the route"
 }
-set_net_routing -layers $::env(MIN_ROUTING_LAYER)-M5 [get_nets $low_nets]
+# With every other wire fixed, the global layer range binds the changed nets alone.
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-M5
+# A touched net that already has wire on M6 and above keeps it: the router goes on from the
+# old wires, and its new parts, like every other changed net, stay below M6.
+set_net_routing -layers $::env(MIN_ROUTING_LAYER)-M5 [get_nets [dict keys $::eco_nets]]
 eco_route
 foreach net $held {
   $net setDoNotTouch 0
+}
+foreach net $fixed {
+  $net setWireType ROUTED
 }
 
 foreach {inst status} $start_status {

@@ -36,16 +36,21 @@ proc center {inst} {
 }
 
 proc microns {dbu} {
-  return [format %.1f [ord::dbu_to_microns $dbu]]
+  return [format %.1f [ord::dbu_to_microns [expr {round($dbu)}]]]
 }
 
 # Free spares by kind. Groups in the floorplan are spare_gNN_<role>; the tie cells stay tied.
 set ::spare_free [dict create]
+set ::spare_all [dict create]
 foreach inst [$block getInsts] {
   if {![regexp {^spare_g\d+_(nand2|nor2|inv|buf|aoi21|aoi22|flop)(_\d)?$} [$inst getName] -> kind]} {
     continue
   }
   dict lappend ::spare_free $kind $inst
+  dict lappend ::spare_all $kind $inst
+  if {$kind eq "flop"} {
+    set ::start_loads([$inst getName]) [lmap iterm [[[$inst findITerm QN] getNet] getITerms] {$iterm getId}]
+  }
 }
 dict for {kind insts} $::spare_free {
   note "[llength $insts] free spares of kind $kind"
@@ -85,6 +90,9 @@ proc take_spare {kind point function} {
   set free [dict get $::spare_free $kind]
   dict set ::spare_free $kind [lsearch -all -inline -not -exact $free $best]
   lappend ::eco_spares [list [$best getName] $kind $::function $function [microns $best_distance]]
+  if {$kind eq "flop"} {
+    set ::logic_kind([$best getName]) flop
+  }
   return $best
 }
 
@@ -157,8 +165,14 @@ proc high_wire {net} {
   }
   set decoder [odb::dbWireDecoder]
   $decoder begin $wire
-  while {[$decoder next] != $odb::dbWireDecoder_END_DECODE} {
+  while {[set op [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
     set layer [$decoder getLayer]
+    # a via counts by its top layer
+    if {$op == $odb::dbWireDecoder_TECH_VIA} {
+      set layer [[$decoder getTechVia] getTopLayer]
+    } elseif {$op == $odb::dbWireDecoder_VIA} {
+      set layer [[$decoder getVia] getTopLayer]
+    }
     if {$layer ne "NULL" && [regexp {^(M[6-9]|V[5-9]|Pad)$} [$layer getName]]} {
       return 1
     }
@@ -197,19 +211,43 @@ proc output_nets {net polarity {depth 0}} {
   return $found
 }
 
-# A register of 1.2, by its instance name: the first net of each polarity that has no wire on M6
-# and above. Where none has, a spare flop on the same D net copies the register.
-proc register {signal inst_name} {
+# A register of 1.2, by its instance name: for each polarity the net without wire on M6 and above
+# whose driver is nearest to where the change reads it. A flop's own QN counts 20 um further,
+# since a load added there slows the 1.2 paths that start at the flop. Where no net qualifies, a
+# spare flop on the same D net copies the register.
+proc register {signal inst_name point} {
   set inst [find_inst $inst_name]
   set net [[$inst findITerm QN] getNet]
   if {$net eq "NULL"} {
     error "eco: $inst_name has no QN net"
   }
+  lassign $point x y
+  set best(true) ""
+  set best(inverted) ""
   foreach entry [output_nets $net 0] {
     lassign $entry candidate polarity
     set side [expr {$polarity ? "true" : "inverted"}]
-    if {![info exists ::${side}($signal)] && ![high_wire $candidate]} {
-      set ::${side}($signal) $candidate
+    if {[high_wire $candidate]} {
+      continue
+    }
+    set driver ""
+    foreach iterm [$candidate getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    lassign [center $driver] dx dy
+    set distance [expr {abs($dx - $x) + abs($dy - $y)}]
+    if {[[$driver getMaster] isSequential]} {
+      incr distance [ord::microns_to_dbu 20]
+    }
+    if {$best($side) eq "" || $distance < [lindex $best($side) 1]} {
+      set best($side) [list $candidate $distance]
+    }
+  }
+  foreach side {true inverted} {
+    if {$best($side) ne ""} {
+      set ::${side}($signal) [lindex $best($side) 0]
     }
   }
   if {![info exists ::true($signal)] && ![info exists ::inverted($signal)]} {
@@ -242,6 +280,7 @@ proc gate {kind function inputs point} {
   foreach pin $pins net $inputs {
     connect_pin $inst $pin $net
   }
+  set ::logic_kind([$inst getName]) $kind
   set out [new_net $function]
   set held [$inst isDoNotTouch]
   $inst setDoNotTouch 0
@@ -272,7 +311,8 @@ proc inverted_of {signal} {
   return $::inverted($signal)
 }
 
-# AND of signals, inverted where a name starts with !, as the cheapest tree of NANDs and NORs:
+# AND of signals, inverted where a name starts with !, as the cheapest tree of NANDs and NORs, and
+# of the cheapest the shallowest:
 # a NOR of complements gives an AND true, a NAND of true values gives it inverted, and a leaf
 # whose polarity does not exist yet costs an inverter. want is the polarity that the reader
 # needs (1 true, 0 inverted).
@@ -314,7 +354,7 @@ proc tree_cost {mask polarity} {
   }
   if {[llength $bits] == 1} {
     set leaf [lindex $tree_leaves [lindex $bits 0]]
-    set plans [list [list [expr {[has $leaf $polarity] ? 0 : 1}] leaf]]
+    set plans [list [list [expr {[has $leaf $polarity] ? 0 : 1}] [expr {[has $leaf $polarity] ? 0 : 1}] leaf]]
   } else {
     set plans {}
     set low [expr {1 << [lindex $bits 0]}]
@@ -325,9 +365,11 @@ proc tree_cost {mask polarity} {
       set first [expr {$sub | $low}]
       set second [expr {$mask & ~$first}]
       if {$second} {
-        set cost [expr {1 + [lindex [tree_cost $first [expr {!$polarity}]] 0] \
-          + [lindex [tree_cost $second [expr {!$polarity}]] 0]}]
-        lappend plans [list $cost split $first $second]
+        set one [tree_cost $first [expr {!$polarity}]]
+        set two [tree_cost $second [expr {!$polarity}]]
+        set cost [expr {1 + [lindex $one 0] + [lindex $two 0]}]
+        set depth [expr {1 + max([lindex $one 1], [lindex $two 1])}]
+        lappend plans [list $cost $depth split $first $second]
       }
       if {$sub == 0} {
         break
@@ -335,14 +377,15 @@ proc tree_cost {mask polarity} {
       set sub [expr {($sub - 1) & $rest}]
     }
   }
-  set best [lindex [lsort -integer -index 0 $plans] 0]
+  # fewest gates, and of those the shallowest tree
+  set best [lindex [lsort -integer -index 0 [lsort -integer -index 1 $plans]] 0]
   dict set tree_memo $mask,$polarity $best
   return $best
 }
 
 proc tree_build {result mask polarity point} {
   global tree_leaves
-  lassign [tree_cost $mask $polarity] cost kind first second
+  lassign [tree_cost $mask $polarity] cost depth kind first second
   if {$kind eq "leaf"} {
     for {set index 0} {!($mask & (1 << $index))} {incr index} {}
     set leaf [lindex $tree_leaves $index]
@@ -576,7 +619,29 @@ proc loads_toward {net pattern polarity {depth 0}} {
   return $result
 }
 
-# Moves load pins found by loads_toward onto a new signal, each to the polarity that it read.
+# The same signal on a net without wire on M6 and above: back through the buffers and inverters
+# that drive a long net, with the polarity against it (1 the same).
+proc low_equivalent {net} {
+  set polarity 1
+  set current $net
+  while {[high_wire $current]} {
+    set driver ""
+    foreach iterm [$current getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || !([is_buffer $driver] || [is_inverter $driver])} {
+      error "eco: no net without wire on M6 and above carries [$net getName]"
+    }
+    if {[is_inverter $driver]} {
+      set polarity [expr {!$polarity}]
+    }
+    set current [[$driver findITerm A] getNet]
+  }
+  return [list $current $polarity]
+}
+
 # Moves load pins found by loads_toward onto a new signal, each to the polarity that it read. A
 # pin on a net with wire on M6 and above stays: an OR gate that reads the complement there has
 # its output ANDed instead with "not (extra and none of its other inputs)", which is the same as
@@ -604,20 +669,26 @@ proc move_loads {loads signal extra} {
     set index 0
     foreach other [$inst getITerms] {
       if {[$other isInputSignal] && $other ne $iterm} {
-        set ::true(${prefix}_input[incr index]) [$other getNet]
-        touched [$other getNet]
+        lassign [low_equivalent [$other getNet]] net polarity
+        set side [expr {$polarity ? "true" : "inverted"}]
+        set ::${side}(${prefix}_input[incr index]) $net
+        touched $net
         lappend idle !${prefix}_input$index
       }
     }
     set where [center $inst]
+    set readers {}
+    foreach reader [$out getITerms] {
+      if {[$reader isInputSignal]} {
+        lappend readers $reader
+      }
+    }
     and_all ${prefix}_idle $idle 1 $where
     set ::true(${prefix}_old) $out
     touched $out
     and_all ${prefix}_new [list ${prefix}_old !${prefix}_idle] 1 $where
-    foreach reader [$out getITerms] {
-      if {[$reader isInputSignal]} {
-        move_pin $reader $::true(${prefix}_new)
-      }
+    foreach reader $readers {
+      move_pin $reader $::true(${prefix}_new)
     }
     note "$name reads the slot's full mark on a net with wire on M6 and above; its output is gated"
     incr count
@@ -629,25 +700,30 @@ set ::or_rewrites 0
 ## Node 0: the access that the ring node performs, and the decode of 0x003
 
 set access u_regs.u_ring_node.u_access
-register pulse "$access.access_pulse\$_DFF_P_"
-register spine_reset_n "u_reset.spine_rst_n\$_DFF_P_"
-register reg_write "$access.reg_write\$_DFFE_PP_"
+set node0 [center [find_inst "$access.access_pulse\$_DFF_P_"]]
+register pulse "$access.access_pulse\$_DFF_P_" $node0
+register spine_reset_n "u_reset.spine_rst_n\$_DFF_P_" $node0
+register reg_write "$access.reg_write\$_DFFE_PP_" $node0
 for {set bit 0} {$bit < 9} {incr bit} {
-  register addr$bit "$access.reg_addr\[$bit\]\$_DFFE_PP_"
+  register addr$bit "$access.reg_addr\[$bit\]\$_DFFE_PP_" $node0
 }
 for {set bit 0} {$bit < 12} {incr bit} {
-  register wdata$bit "$access.reg_wdata\[$bit\]\$_DFFE_PP_"
+  register wdata$bit "$access.reg_wdata\[$bit\]\$_DFFE_PP_" $node0
 }
-set node0 [center [find_inst "$access.access_pulse\$_DFF_P_"]]
 
 # reg_valid and address 0x003
 set ::function "decode of 0x003"
-and_all access_3 {pulse spine_reset_n !addr8 !addr7 !addr6 !addr5 !addr4 !addr3 !addr2 addr1 addr0} 1 $node0
-and_all write_3 {access_3 reg_write} 0 $node0
+# The upper address bits are shared; the access and the write each take the rest in a tree of
+# their own, so that neither waits for the other.
+and_all address_high {!addr8 !addr7 !addr6 !addr5 !addr4 !addr3 !addr2} 1 $node0
+and_all access_low {pulse spine_reset_n addr1 addr0} 1 $node0
+and_all write_low {pulse spine_reset_n addr1 addr0 reg_write} 1 $node0
+and_all access_3 {address_high access_low} 1 $node0
+and_all write_3 {address_high write_low} 0 $node0
 note "node 0: decode of 0x003 built"
 
 # The read-back gates sit beside the read data registers, so their spares are set aside before
-# the schedulers take theirs. access_3 reaches them through buffers, one for each 40 um.
+# the schedulers take theirs. access_3 reaches them through buffers, one for each 60 um.
 set ::function "read-back of 0x003"
 set read_back_bits {0 1 2 3 4 5 6 7 8 9 10 11}
 foreach bit $read_back_bits {
@@ -661,7 +737,7 @@ foreach bit $read_back_bits {
   lassign [center $aoi] x y
   set copy ""
   foreach {net cx cy} $access_copies {
-    if {abs($cx - $x) + abs($cy - $y) < [ord::microns_to_dbu 40]} {
+    if {abs($cx - $x) + abs($cy - $y) < [ord::microns_to_dbu 60]} {
       set copy $net
       break
     }
@@ -678,14 +754,15 @@ foreach bit $read_back_bits {
 set read_back {}
 for {set p 0} {$p < 4} {incr p} {
   set sched "g_part\[$p\].u_sched"
-  register fill_wait$p "$sched.fill_wait\$_DFF_P_"
-  register cmd_busy$p "$sched.cmd_busy\[0\]\$_DFF_P_"
-  register dec_valid$p "$sched.dec_valid\$_DFF_P_"
-  register dec_code0_$p "$sched.dec_code\[0\]\$_DFF_P_"
-  register dec_code1_$p "$sched.dec_code\[1\]\$_DFF_P_"
-  register slot_full$p "u_fill.slot_full\[$p\]\$_DFFE_PP_"
-  register core_reset_n$p "u_reset.core_rst_n\[$p\]\$_DFF_P_"
   set here [center [find_inst "$sched.fill_wait\$_DFF_P_"]]
+  set ::function "scheduler state p$p"
+  register fill_wait$p "$sched.fill_wait\$_DFF_P_" $here
+  register cmd_busy$p "$sched.cmd_busy\[0\]\$_DFF_P_" $here
+  register dec_valid$p "$sched.dec_valid\$_DFF_P_" $here
+  register dec_code0_$p "$sched.dec_code\[0\]\$_DFF_P_" $here
+  register dec_code1_$p "$sched.dec_code\[1\]\$_DFF_P_" $here
+  register slot_full$p "u_fill.slot_full\[$p\]\$_DFFE_PP_" $here
+  register core_reset_n$p "u_reset.core_rst_n\[$p\]\$_DFF_P_" $here
 
   # the neighbor command, as the scheduler's decision gives it
   set ::function "neighbor command count p$p"
@@ -714,8 +791,9 @@ for {set p 0} {$p < 4} {incr p} {
   set ::function "skip request p$p"
   xor2 count_miss0_$p wdata$low count0_$p 0 $here
   xor2 count_miss1_$p wdata$high count1_$p 0 $here
-  and_all skip_write$p [list write_3 wdata$p] 0 $node0
-  and_all request_next$p [list core_reset_n$p skip_write$p !count_miss0_$p !count_miss1_$p] 1 $here
+  # the write's decode comes last, one gate ahead of the request register
+  and_all skip_terms$p [list core_reset_n$p wdata$p !count_miss0_$p !count_miss1_$p] 0 $here
+  and_all request_next$p [list write_3 skip_terms$p] 1 $here
   set request [spare_register skip_request$p skip_request$p [true_of request_next$p] $here]
   dict set ::eco_registers [$request getName] "$sched.skip_request"
 
@@ -763,6 +841,331 @@ foreach {bit signal} $read_back {
   move_pin $pin [true_of rdata_next$bit]
 }
 note "node 0: read-back of 0x003 on bits 11:0"
+
+## Spare assignment, improved
+
+# The nearest free spare at the time a gate is built is not the best once the whole change
+# stands: the first functions take the spares beside the schedulers and the last ones go far.
+# So each used spare's function is swapped with another spare of its kind, used or free,
+# wherever that shortens the wires to the pins it joins, for a few rounds.
+
+proc tie_net {inst} {
+  regexp {^(spare_g\d+)_} [$inst getName] -> group
+  return [[ord::get_db_block] findNet ${group}_tie_lo]
+}
+
+# A spare may stand in for a gate of another kind: a NAND2 or NOR2 with both inputs on one net
+# for an inverter, an AOI22 with both B inputs on one net for an AOI21. Each logical pin of a
+# function goes to these physical pins.
+proc physical_kind {inst} {
+  regexp {^spare_g\d+_(nand2|nor2|inv|buf|aoi21|aoi22|flop)} [$inst getName] -> kind
+  return $kind
+}
+
+proc pin_map {logic physical} {
+  switch -- $logic,$physical {
+    inv,inv - buf,buf {return {A}}
+    inv,nand2 - inv,nor2 {return {{A B}}}
+    nand2,nand2 - nor2,nor2 {return {A B}}
+    aoi21,aoi21 {return {A1 A2 B}}
+    aoi21,aoi22 {return {A1 A2 {B1 B2}}}
+    aoi22,aoi22 {return {A1 A2 B1 B2}}
+    flop,flop {return {D}}
+  }
+  return ""
+}
+
+proc can_host {physical logic} {
+  return [expr {$logic eq "" || [pin_map $logic $physical] ne ""}]
+}
+
+# the change's pins of a spare: its function's kind, the nets of its logical inputs, the
+# gate's output, a flop's new loads; an unused spare has none
+proc spare_pins {inst} {
+  set name [$inst getName]
+  if {![info exists ::logic_kind($name)]} {
+    return [list "" {} "" {}]
+  }
+  set logic $::logic_kind($name)
+  set inputs {}
+  foreach pins [pin_map $logic [physical_kind $inst]] {
+    lappend inputs [[$inst findITerm [lindex $pins 0]] getNet]
+  }
+  set output ""
+  set loads {}
+  if {$logic eq "flop"} {
+    foreach load [[[$inst findITerm QN] getNet] getITerms] {
+      if {[$load isInputSignal] && [$load getId] ni $::start_loads($name)} {
+        lappend loads $load
+      }
+    }
+  } else {
+    set output [[$inst findITerm Y] getNet]
+    if {$output eq "NULL"} {
+      set output ""
+    }
+  }
+  return [list $logic $inputs $output $loads]
+}
+
+proc spare_cost {pins point skip} {
+  lassign $pins logic inputs output loads
+  lassign $point x y
+  set nets $inputs
+  if {$output ne ""} {
+    lappend nets $output
+  }
+  set cost 0
+  foreach net $nets {
+    set xs 0
+    set ys 0
+    set count 0
+    set weight 1
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {$inst in $skip} {
+        continue
+      }
+      # a wire added to a 1.2 net loads 1.2 paths, so it weighs three times
+      if {![string match spare_* [$inst getName]]} {
+        set weight 3
+      }
+
+      lassign [center $inst] px py
+      incr xs $px
+      incr ys $py
+      incr count
+    }
+    if {[dict exists $::net_weight [$net getName]]} {
+      set weight [expr {$weight * [dict get $::net_weight [$net getName]]}]
+    }
+    if {$count} {
+      set cost [expr {$cost + $weight * (abs($x - $xs / $count) + abs($y - $ys / $count))}]
+    }
+  }
+  foreach load $loads {
+    lassign [center [$load getInst]] px py
+    set cost [expr {$cost + abs($x - $px) + abs($y - $py)}]
+  }
+  return $cost
+}
+
+proc unplug {inst pins} {
+  lassign $pins logic inputs output loads
+  set tie [tie_net $inst]
+  $inst setDoNotTouch 0
+  $tie setDoNotTouch 0
+  foreach iterm [$inst getITerms] {
+    set pin [[$iterm getMTerm] getName]
+    if {[$iterm isInputSignal] && $pin ni {CLK SE SI} && [$iterm getNet] ne $tie} {
+      touched [$iterm getNet]
+      $iterm disconnect
+      $iterm connect $tie
+    }
+  }
+  if {$output ne ""} {
+    [$inst findITerm Y] disconnect
+  }
+  $tie setDoNotTouch 1
+  $inst setDoNotTouch 1
+  touched $tie
+  unset -nocomplain ::logic_kind([$inst getName])
+}
+
+proc plug {inst pins} {
+  lassign $pins logic inputs output loads
+  if {$logic eq ""} {
+    return
+  }
+  set tie [tie_net $inst]
+  $inst setDoNotTouch 0
+  $tie setDoNotTouch 0
+  foreach physical [pin_map $logic [physical_kind $inst]] net $inputs {
+    foreach pin $physical {
+      set iterm [$inst findITerm $pin]
+      $iterm disconnect
+      $iterm connect $net
+    }
+  }
+  if {$output ne ""} {
+    [$inst findITerm Y] connect $output
+  }
+  if {[llength $loads]} {
+    set qn [[$inst findITerm QN] getNet]
+    foreach load $loads {
+      move_pin $load $qn
+    }
+    touched $qn
+  }
+  $tie setDoNotTouch 1
+  $inst setDoNotTouch 1
+  touched $tie
+  set ::logic_kind([$inst getName]) $logic
+}
+
+proc swap_spares {one two} {
+  set first [spare_pins $one]
+  set second [spare_pins $two]
+  unplug $one $first
+  unplug $two $second
+  plug $one $second
+  plug $two $first
+  # the record follows the function
+  set rows {}
+  foreach row $::eco_spares {
+    set name [lindex $row 0]
+    if {$name eq [$one getName]} {
+      lset row 0 [$two getName]
+      lset row 1 [physical_kind $two]
+    } elseif {$name eq [$two getName]} {
+      lset row 0 [$one getName]
+      lset row 1 [physical_kind $one]
+    }
+    lappend rows $row
+  }
+  set ::eco_spares $rows
+  foreach {a b} [list [$one getName] [$two getName] [$two getName] [$one getName]] {
+    if {[dict exists $::eco_registers $a]} {
+      dict set moved $b [dict get $::eco_registers $a]
+    }
+  }
+  foreach name [list [$one getName] [$two getName]] {
+    dict unset ::eco_registers $name
+  }
+  if {[info exists moved]} {
+    set ::eco_registers [dict merge $::eco_registers $moved]
+  }
+}
+
+proc improve_assignment {rounds} {
+  set used [lmap row $::eco_spares {lindex $row 0}]
+  for {set round 1} {$round <= $rounds} {incr round} {
+    set swaps 0
+    set gain 0
+    foreach name $used {
+      set one [find_inst $name]
+      set first [spare_pins $one]
+      set logic [lindex $first 0]
+      set here [center $one]
+      set now [spare_cost $first $here [list $one]]
+      set best ""
+      set best_gain 0
+      foreach two [concat {*}[dict values $::spare_all]] {
+        if {$two eq $one || ![can_host [physical_kind $two] $logic]} {
+          continue
+        }
+        if {$logic eq "flop" && [high_wire [[$two findITerm QN] getNet]]} {
+          continue
+        }
+        set second [spare_pins $two]
+        if {![can_host [physical_kind $one] [lindex $second 0]]} {
+          continue
+        }
+        set there [center $two]
+        set skip [list $one $two]
+        set before [expr {$now + [spare_cost $second $there $skip]}]
+        set after [expr {[spare_cost $first $there $skip] + [spare_cost $second $here $skip]}]
+        if {$before - $after > $best_gain} {
+          set best $two
+          set best_gain [expr {$before - $after}]
+        }
+      }
+      if {$best ne "" && $best_gain > [ord::microns_to_dbu 1]} {
+        swap_spares $one $best
+        incr swaps
+        set gain [expr {$gain + $best_gain}]
+      }
+      set used [lmap row $::eco_spares {lindex $row 0}]
+    }
+    note "assignment round $round: $swaps swaps, [microns $gain] um of wire saved"
+    if {!$swaps} {
+      break
+    }
+  }
+  # distances for the record: from each spare to the pins it joins
+  set rows {}
+  foreach row $::eco_spares {
+    set inst [find_inst [lindex $row 0]]
+    set pins [spare_pins $inst]
+    set count [expr {[llength [lindex $pins 1]] + ([lindex $pins 2] ne "") + [llength [lindex $pins 3]]}]
+    lset row 4 [microns [expr {$count ? [spare_cost $pins [center $inst] [list $inst]] / $count : 0}]]
+    lappend rows $row
+  }
+  set ::eco_spares $rows
+}
+
+# Gates whose output nothing reads go back to their tie nets, which frees them and the gates
+# that fed only them (the full-or-request of a partition whose loads were all gated instead).
+proc prune_unread {} {
+  set pruned 0
+  set again 1
+  while {$again} {
+    set again 0
+    set rows {}
+    foreach row $::eco_spares {
+      set inst [find_inst [lindex $row 0]]
+      set output [[$inst findITerm [expr {[lindex $row 1] eq "flop" ? "QN" : "Y"}]] getNet]
+      set read 0
+      if {$output ne "NULL"} {
+        foreach iterm [$output getITerms] {
+          if {[$iterm isInputSignal] && ([lindex $row 1] ne "flop" || [$iterm getId] ni $::start_loads([$inst getName]))} {
+            set read 1
+          }
+        }
+      }
+      if {$read} {
+        lappend rows $row
+        continue
+      }
+      unplug $inst [spare_pins $inst]
+      if {[lindex $row 1] ne "flop" && $output ne "NULL"} {
+        dict unset ::eco_nets [$output getName]
+        odb::dbNet_destroy $output
+      }
+      incr pruned
+      set again 1
+    }
+    set ::eco_spares $rows
+  }
+  note "$pruned spares that nothing read went back to their tie nets"
+}
+prune_unread
+
+# Then by timing: the nets of spares on paths that miss setup at placement weigh more, by how
+# far they miss, and the swaps run again. A net's weight only grows from pass to pass, so a net
+# that a pass mended keeps what mended it.
+set ::net_weight [dict create]
+proc timing_weights {} {
+  estimate_parasitics -placement
+  set period [get_property [get_clocks clk] period]
+  set worst 0
+  foreach row $::eco_spares {
+    set inst [find_inst [lindex $row 0]]
+    foreach iterm [$inst getITerms] {
+      set pin [[$iterm getMTerm] getName]
+      if {$pin in {CLK SE SI VDD VSS} || [$iterm getNet] eq "NULL"} {
+        continue
+      }
+      set slack [get_property [get_pins [$inst getName]/$pin] slack_max]
+      if {$slack eq "" || $slack >= 0} {
+        continue
+      }
+      set worst [expr {min($worst, $slack)}]
+      set name [[$iterm getNet] getName]
+      set weight [expr {[dict exists $::net_weight $name] ? [dict get $::net_weight $name] : 1.0}]
+      dict set ::net_weight $name [expr {min(40.0, $weight + 8.0 * -$slack / $period)}]
+    }
+  }
+  note "timing weights: [dict size $::net_weight] nets on missing paths, worst [format %.1f $worst] ps at placement"
+}
+
+set ::function "assignment"
+improve_assignment 6
+for {set pass 1} {$pass <= 6} {incr pass} {
+  timing_weights
+  improve_assignment 3
+}
+timing_weights
 
 ## Record
 
