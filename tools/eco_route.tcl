@@ -8,7 +8,12 @@ proc eco_open {} {
 }
 
 proc eco_route {} {
-  set result [follow_edits -detailed -extract_args "-ext_model_file $::env(RCX_RULES) -exact -for_timing"]
+  set route_args {}
+  if {[info exists ::env(ECO_TOP_LAYER)] && $::env(ECO_TOP_LAYER) ne ""} {
+    set route_args [list -top_routing_layer $::env(ECO_TOP_LAYER)]
+  }
+  set result [follow_edits -detailed -route_args $route_args \
+    -extract_args "-ext_model_file $::env(RCX_RULES) -exact -for_timing"]
   utl::report "eco: routed the changed nets: $result"
   with_output_to_variable slack {
     report_worst_slack -max
