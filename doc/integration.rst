@@ -332,7 +332,12 @@ listed below, from the final layouts of the clean run clean-11
 (runs/clean_signoff_1_2.rst); ``make check-spares-srp_part`` and
 ``check-spares-srp_top`` write the table of every cell, and
 scripts/spare_groups.py wrote these two tables from them. Each group's eleven
-cells sit side by side in one row, eastward from the place given.
+cells sit side by side in one row, eastward from the place given. The top's
+table also names, in each group, the cells that release 1.3's ECO uses, from
+the ECO's map of used spares (eco_spares.csv of ``make srp_top_eco`` at commit
+7d8479f, written by ``scripts/spare_groups.py --used``): 174 gates and 13
+flip-flops in 30 of the 41 groups, so a later change finds most of the spine's
+groups taken.
 
 .. list-table::
    :header-rows: 1
@@ -383,88 +388,130 @@ cells sit side by side in one row, eastward from the place given.
 
    * - Group
      - West end in ``srp_top`` (x, y um)
+     - Used by release 1.3
    * - ``spare_g00``
      - 231.822, 177.930
+     - aoi21, aoi22, buf, inv_0, inv_1, nand2_0, nand2_1, nor2_0, nor2_1
    * - ``spare_g01``
      - 104.868, 331.290
+     - none
    * - ``spare_g02``
      - 17.766, 169.830
+     - none
    * - ``spare_g03``
      - 230.742, 332.910
+     - none
    * - ``spare_g04``
      - 333.450, 170.910
+     - inv_0, nand2_0, nand2_1, nor2_0, nor2_1
    * - ``spare_g05``
      - 117.180, 163.350
+     - aoi22, flop, inv_0, inv_1, nand2_0, nand2_1, nor2_0, nor2_1
    * - ``spare_g06``
      - 215.784, 270.810
+     - aoi22, flop, inv_0, inv_1, nand2_0, nand2_1, nor2_0, nor2_1
    * - ``spare_g07``
      - 177.012, 174.420
+     - aoi21, aoi22, buf, inv_0, inv_1, nand2_0, nand2_1, nor2_0, nor2_1
    * - ``spare_g08``
      - 284.634, 178.200
+     - inv_0, inv_1, nand2_0, nand2_1, nor2_0, nor2_1
    * - ``spare_g09``
      - 122.526, 302.670
+     - none
    * - ``spare_g10``
      - 104.868, 285.660
+     - none
    * - ``spare_g11``
      - 218.538, 189.000
+     - aoi21, aoi22, buf, inv_0, inv_1, nand2_0, nand2_1, nor2_0, nor2_1
    * - ``spare_g12``
      - 230.742, 258.390
+     - aoi21, aoi22, inv_0, inv_1, nand2_0, nand2_1, nor2_0, nor2_1
    * - ``spare_g13``
      - 313.794, 179.280
+     - inv_0, inv_1, nand2_0, nand2_1, nor2_0, nor2_1
    * - ``spare_g14``
      - 150.336, 173.880
+     - aoi21, aoi22, flop, inv_0, inv_1, nand2_0, nand2_1, nor2_0, nor2_1
    * - ``spare_g15``
      - 103.788, 177.120
+     - aoi22, flop, inv_0, inv_1, nand2_0, nand2_1, nor2_0, nor2_1
    * - ``spare_g16``
      - 222.804, 56.430
+     - none
    * - ``spare_g17``
      - 108.972, 76.680
+     - none
    * - ``spare_g18``
      - 173.826, 81.810
+     - flop, nand2_0, nor2_0, nor2_1
    * - ``spare_g19``
      - 230.526, 98.010
+     - inv_0, inv_1, nand2_0, nand2_1, nor2_0, nor2_1
    * - ``spare_g20``
      - 157.680, 251.370
+     - aoi22, flop, inv_0, inv_1, nand2_1, nor2_0, nor2_1
    * - ``spare_g21``
      - 166.698, 342.090
+     - none
    * - ``spare_g22``
      - 119.124, 92.610
+     - flop, nor2_0, nor2_1
    * - ``spare_g23``
      - 150.552, 83.430
+     - flop, nand2_1, nor2_0, nor2_1
    * - ``spare_g24``
      - 122.742, 241.650
+     - aoi22, inv_0, nand2_0, nand2_1, nor2_0, nor2_1
    * - ``spare_g25``
      - 163.080, 96.930
+     - inv_0, inv_1, nand2_1, nor2_0, nor2_1
    * - ``spare_g26``
      - 183.492, 296.190
+     - aoi22
    * - ``spare_g27``
      - 176.634, 237.870
+     - aoi21, aoi22, flop, inv_0, inv_1, nand2_0, nand2_1, nor2_0, nor2_1
    * - ``spare_g28``
      - 186.300, 81.810
+     - aoi22, flop, nand2_0, nor2_0, nor2_1
    * - ``spare_g29``
      - 214.272, 142.020
+     - aoi21, aoi22, buf, inv_0, inv_1, nand2_0, nand2_1, nor2_0, nor2_1
    * - ``spare_g30``
      - 229.014, 54.810
+     - inv_1, nor2_1
    * - ``spare_g31``
      - 53.622, 172.260
+     - aoi22
    * - ``spare_g32``
      - 108.810, 122.580
+     - none
    * - ``spare_g33``
      - 156.546, 83.160
+     - flop, nand2_0, nand2_1, nor2_0, nor2_1
    * - ``spare_g34``
      - 229.662, 214.650
+     - aoi21, aoi22, buf, inv_0, inv_1, nand2_0, nand2_1, nor2_0, nor2_1
    * - ``spare_g35``
      - 187.110, 102.600
+     - aoi22, inv_0, inv_1, nand2_0, nand2_1, nor2_0, nor2_1
    * - ``spare_g36``
      - 170.208, 200.880
+     - aoi21, aoi22, inv_0, inv_1, nand2_0, nand2_1, nor2_0, nor2_1
    * - ``spare_g37``
      - 158.490, 314.280
+     - none
    * - ``spare_g38``
      - 214.272, 309.150
+     - none
    * - ``spare_g39``
      - 218.052, 71.820
+     - flop, inv_0, inv_1, nand2_0, nand2_1, nor2_0, nor2_1
    * - ``spare_g40``
      - 120.366, 261.090
+     - aoi22, flop, inv_1, nor2_1
 
 Port timing
 -----------
