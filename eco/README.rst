@@ -359,10 +359,11 @@ passed. The skip checker's counts:
 
 The twelve runs of release 1.2 read 0x003 one to four times each, and every
 read held. ``check-skip-mutants`` killed all fifteen mutants in 19 s, with two
-jobs. ``check-cases-bench`` on the patched copy found 14 of the 15 faults of
-release 1.2. ``stall_stop_not_read.patch`` does not apply there, since the
-0x003 line of the read-back now sits in its context, so that target fails on
-the copy.
+jobs. The release 1.2 fault ``stall_stop_not_read.patch`` does not apply to the
+patched copy, since the 0x003 line of the read-back sits in its context, so
+``make bench-bound-eco`` plants the same fault from
+tests/cases/stall_stop_not_read_eco.patch; there all fifteen faults of release
+1.2 were found.
 
 Open points
 ~~~~~~~~~~~
@@ -372,7 +373,8 @@ reading below for each:
 
 - The host "writes back what it read with bit p set". A value read while
   another partition waits has that partition's bit set too, and a plain
-  write-back would skip it as well. The bench's host clears the other bits.
+  write-back would skip it as well. The bench's host clears the other bits,
+  and Interface, Neighbor skip now says so.
 - A partition waits "until the cycle in which its next soft pass is ordered".
   The checker counts that cycle as waiting, since a skip is taken only by a
   waiting partition whose slot is not full.
@@ -386,11 +388,13 @@ reading below for each:
 A write sent again after a ring reset is ignored only while the partition's
 count differs from the one it carries. The count has two bits, so a resend that
 follows four more neighbor commands of the partition would be taken. The
-specification gives no bound on the resend's delay.
+integration notes bound the resend's delay: the host resends as soon as the
+ring carries frames again, and a pass of 512 words follows each neighbor
+command, so at most one more command comes between. No bench run sends a
+resend that late.
 
 The cycle rules of a skip, a core reset meeting a request in cycle A+2 among
 them, are checked only by the skip checker on the RTL. The rounds of ``skip``
 met the cycle in which the slot is full five times, and four to six times with
 three other seeds of the simulator, since that count depends on the phase
-between the clocks and on the stimulus. The integration notes do not yet give
-the host's rule for writing a skip or the count's use after a ring reset.
+between the clocks and on the stimulus.
