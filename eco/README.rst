@@ -26,7 +26,10 @@ the bench from that copy.
    * - ``rtl.patch``
      - the skip request register and the neighbor command count beside each
        scheduler, the skip entering the scheduler's fill pass without the page
-       with ``u`` cleared, the slot's wait ended, and the read-back at 0x003
+       with ``u`` cleared, the slot's wait ended, the read-back at 0x003, and
+       node 0's decode of 0x003 kept in a register beside the access's
+       address (``reg_skip``, a parameter of the ring node that the
+       partitions' nodes leave off)
    * - ``tb.patch``
      - the bench's model of the skip, the runs ``skip`` and ``skip_workload``,
        several tests in one run, the register run's unmapped address at 0x00C,
@@ -359,11 +362,10 @@ passed. The skip checker's counts:
 
 The twelve runs of release 1.2 read 0x003 one to four times each, and every
 read held. ``check-skip-mutants`` killed all fifteen mutants in 19 s, with two
-jobs. The release 1.2 fault ``stall_stop_not_read.patch`` does not apply to the
-patched copy, since the 0x003 line of the read-back sits in its context, so
-``make bench-bound-eco`` plants the same fault from
-tests/cases/stall_stop_not_read_eco.patch; there all fifteen faults of release
-1.2 were found.
+jobs. The release 1.2 fault ``stall_stop_not_read.patch`` is written against
+the 1.2 read mux, so ``make bench-bound-eco`` plants the same fault from
+tests/cases/stall_stop_not_read_eco.patch, made against the patched RTL; there
+all fifteen faults of release 1.2 were found.
 
 Open points
 ~~~~~~~~~~~

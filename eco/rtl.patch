@@ -1,3 +1,87 @@
+diff -ruN a/rtl/srp_ring_access.sv b/rtl/srp_ring_access.sv
+--- a/rtl/srp_ring_access.sv	2026-12-24 03:28:28.199127684 +0000
++++ b/rtl/srp_ring_access.sv	2026-12-24 04:47:50.554030891 +0000
+@@ -5,7 +5,9 @@
+ // high until the request falls, and a core reset does not clear it early, because the ring side
+ // may be sampling access_rdata at that moment. An access cut by a core reset is made again
+ // after it.
+-module srp_ring_access (
++module srp_ring_access #(
++  parameter bit SKIP_ADDRESS = 1'b0
++) (
+   input  logic        clk,
+   input  logic        rst_n,
+ 
+@@ -20,6 +22,7 @@
+   output logic        reg_write,
+   output logic [8:0]  reg_addr,
+   output logic [15:0] reg_wdata,
++  output logic        reg_skip,
+   input  logic [15:0] reg_rdata
+ );
+ 
+@@ -59,6 +62,20 @@
+     end
+   end
+ 
++  // Node 0 keeps NBR_SKIP's address decoded beside reg_addr, from the address that reg_addr
++  // takes, so that the skip's write and read-back wait for no decode in the access cycle.
++  if (SKIP_ADDRESS) begin : g_skip_address
++    logic [8:0] addr_next;
++
++    assign addr_next = start ? request_addr : reg_addr;
++
++    always_ff @(posedge clk) begin
++      reg_skip <= addr_next == 9'h003;
++    end
++  end else begin : g_no_skip_address
++    assign reg_skip = 1'b0;
++  end
++
+   // Acknowledge
+   always_ff @(posedge clk) begin
+     acknowledge <= reg_valid | (acknowledge & request_seen);
+diff -ruN a/rtl/srp_ring_node.sv b/rtl/srp_ring_node.sv
+--- a/rtl/srp_ring_node.sv	2026-12-24 03:28:28.199185903 +0000
++++ b/rtl/srp_ring_node.sv	2026-12-24 04:47:50.555442529 +0000
+@@ -5,7 +5,9 @@
+ // crossing is idle: its command goes out with taken set, and its fields go to the core domain
+ // by a four-phase handshake (srp_ring_access). A read answer is held until the stage register
+ // and ring_in both carry idle words, and then replaces those two words.
+-module srp_ring_node (
++module srp_ring_node #(
++  parameter bit SKIP_ADDRESS = 1'b0
++) (
+   input  logic        ring_clk,
+   input  logic        ring_rst_n,
+   input  logic [2:0]  node_id,
+@@ -18,6 +20,7 @@
+   output logic        reg_write,
+   output logic [8:0]  reg_addr,
+   output logic [15:0] reg_wdata,
++  output logic        reg_skip,
+   input  logic [15:0] reg_rdata
+ );
+ 
+@@ -164,7 +167,9 @@
+   );
+ 
+   // Core side
+-  srp_ring_access u_access (
++  srp_ring_access #(
++    .SKIP_ADDRESS (SKIP_ADDRESS)
++  ) u_access (
+     .clk           (clk),
+     .rst_n         (rst_n),
+     .request       (request),
+@@ -177,6 +182,7 @@
+     .reg_write     (reg_write),
+     .reg_addr      (reg_addr),
+     .reg_wdata     (reg_wdata),
++    .reg_skip      (reg_skip),
+     .reg_rdata     (reg_rdata)
+   );
+ 
 diff -ruN a/rtl/srp_top.sv b/rtl/srp_top.sv
 --- a/rtl/srp_top.sv	2026-12-24 03:28:28.199491497 +0000
 +++ b/rtl/srp_top.sv	2026-12-24 03:28:47.827603590 +0000
@@ -70,7 +154,7 @@ diff -ruN a/rtl/srp_top_fill.sv b/rtl/srp_top_fill.sv
      // drop counter, saturating
 diff -ruN a/rtl/srp_top_regs.sv b/rtl/srp_top_regs.sv
 --- a/rtl/srp_top_regs.sv	2026-12-24 03:28:28.199686673 +0000
-+++ b/rtl/srp_top_regs.sv	2026-12-24 03:28:47.768732653 +0000
++++ b/rtl/srp_top_regs.sv	2026-12-24 04:47:58.468938861 +0000
 @@ -9,6 +9,10 @@
  
    input  logic [3:0][15:0] stray_weights,
@@ -82,25 +166,51 @@ diff -ruN a/rtl/srp_top_regs.sv b/rtl/srp_top_regs.sv
    output logic [15:0]      stop_threshold,
    output logic [15:0]      nbr_threshold,
    output logic [3:0]       pass_limit_next,
-@@ -41,6 +45,10 @@
+@@ -20,11 +24,14 @@
+   logic [8:0]  reg_addr;
+   logic [15:0] reg_wdata;
+   logic [15:0] reg_rdata;
++  logic        reg_skip;
+   logic        write;
+   logic [3:0]  pass_limit;
+   logic [3:0]  pass_limit_d;
+ 
+-  srp_ring_node u_ring_node (
++  srp_ring_node #(
++    .SKIP_ADDRESS (1'b1)
++  ) u_ring_node (
+     .ring_clk   (ring_clk),
+     .ring_rst_n (ring_rst_n),
+     .node_id    (3'd0),
+@@ -36,11 +43,16 @@
+     .reg_write  (reg_write),
+     .reg_addr   (reg_addr),
+     .reg_wdata  (reg_wdata),
++    .reg_skip   (reg_skip),
+     .reg_rdata  (reg_rdata)
+   );
  
    assign write = reg_valid & reg_write;
  
 +  // NBR_SKIP: the write goes to the four schedulers, which register it
-+  assign skip_write = write & (reg_addr == 9'h003);
++  assign skip_write = write & reg_skip;
 +  assign skip_data  = reg_wdata[11:0];
 +
    // configuration, no reset
    always_ff @(posedge clk) begin
      if (write && reg_addr == 9'h000) begin
-@@ -68,6 +76,7 @@
-       9'h000: reg_rdata = stop_threshold;
-       9'h001: reg_rdata = nbr_threshold;
-       9'h002: reg_rdata = {11'd0, stall_stop, pass_limit};
-+      9'h003: reg_rdata = {4'd0, nbr_count[3], nbr_count[2], nbr_count[1], nbr_count[0], nbr_waiting};
-       9'h004: reg_rdata = stray_weights[0];
-       9'h005: reg_rdata = stray_weights[1];
-       9'h006: reg_rdata = stray_weights[2];
+@@ -78,6 +90,11 @@
+       9'h00B: reg_rdata = fill_drops[3];
+       default: reg_rdata = 16'd0;
+     endcase
++    // NBR_SKIP at 0x003, which the case leaves at 0
++    if (reg_skip) begin
++      reg_rdata[11:0] = reg_rdata[11:0]
++                      | {nbr_count[3], nbr_count[2], nbr_count[1], nbr_count[0], nbr_waiting};
++    end
+   end
+ 
+ endmodule
 diff -ruN a/rtl/srp_top_sched.sv b/rtl/srp_top_sched.sv
 --- a/rtl/srp_top_sched.sv	2026-12-24 03:28:28.199802109 +0000
 +++ b/rtl/srp_top_sched.sv	2026-12-24 03:28:38.410171860 +0000

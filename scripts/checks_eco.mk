@@ -111,8 +111,8 @@ check-cases-xprop-eco: eco-netlists
 ECO_BENCH = $(MAKE) --no-print-directory -f $(ECO_SRC)/tb/bound.mk SOURCE_ROOT=$(ECO_SRC) \
   BOUND_WORK=$(ECO_CHECKS)/tb_bound BENCH_CASES=$(ECO_CHECKS)/tb_cases
 
-# The 1.2 patch of stall_stop_not_read no longer applies once 0x003 is decoded, so the copy's
-# case takes the release 1.3 patch by a command-line override of its line.
+# The copy's case of stall_stop_not_read takes a patch made against the patched RTL, by a
+# command-line override of its line, so that the fault is planted in the 1.3 read mux as it stands.
 ECO_STALL_STOP_CASE = 'CASE_stall_stop_not_read=stall_stop_not_read_eco registers ports node 0 register 002 reads 0009, expected 0019'
 bench-bound-eco:
 	$(ECO_MAKE) eco-src

@@ -704,22 +704,29 @@ set node0 [center [find_inst "$access.access_pulse\$_DFF_P_"]]
 register pulse "$access.access_pulse\$_DFF_P_" $node0
 register spine_reset_n "u_reset.spine_rst_n\$_DFF_P_" $node0
 register reg_write "$access.reg_write\$_DFFE_PP_" $node0
-for {set bit 0} {$bit < 9} {incr bit} {
-  register addr$bit "$access.reg_addr\[$bit\]\$_DFFE_PP_" $node0
-}
 for {set bit 0} {$bit < 12} {incr bit} {
   register wdata$bit "$access.reg_wdata\[$bit\]\$_DFFE_PP_" $node0
 }
 
 # reg_valid and address 0x003
 set ::function "decode of 0x003"
-# The upper address bits are shared; the access and the write each take the rest in a tree of
-# their own, so that neither waits for the other.
-and_all address_high {!addr8 !addr7 !addr6 !addr5 !addr4 !addr3 !addr2} 1 $node0
-and_all access_low {pulse spine_reset_n addr1 addr0} 1 $node0
-and_all write_low {pulse spine_reset_n addr1 addr0 reg_write} 1 $node0
-and_all access_3 {address_high access_low} 1 $node0
-and_all write_3 {address_high write_low} 0 $node0
+# The address that reg_addr takes next is its D pins' nets; their decode goes into the spare flop
+# that holds reg_skip beside reg_addr, so the access cycle sees 0x003 straight from a register.
+for {set bit 0} {$bit < 9} {incr bit} {
+  set net [[[find_inst "$access.reg_addr\[$bit\]\$_DFFE_PP_"] findITerm D] getNet]
+  if {[high_wire $net]} {
+    error "eco: the D net of reg_addr bit $bit has wire on M6 and above"
+  }
+  set ::true(addr_next$bit) $net
+}
+and_all skip_address_next {!addr_next8 !addr_next7 !addr_next6 !addr_next5 !addr_next4 !addr_next3 \
+  !addr_next2 addr_next1 addr_next0} 1 $node0
+set flop [spare_register reg_skip reg_skip [true_of skip_address_next] $node0]
+dict set ::eco_registers [$flop getName] "$access.reg_skip"
+and_all access_3 {pulse spine_reset_n reg_skip} 1 $node0
+and_all write_3 {pulse spine_reset_n reg_skip reg_write} 0 $node0
+# the write reaches the four request registers through a buffer of its own
+set ::inverted(write_3_driven) [gate buf write_3_driven [list $::inverted(write_3)] $node0]
 note "node 0: decode of 0x003 built"
 
 # The read-back gates sit beside the read data registers, so their spares are set aside before
@@ -793,7 +800,7 @@ for {set p 0} {$p < 4} {incr p} {
   xor2 count_miss1_$p wdata$high count1_$p 0 $here
   # the write's decode comes last, one gate ahead of the request register
   and_all skip_terms$p [list core_reset_n$p wdata$p !count_miss0_$p !count_miss1_$p] 0 $here
-  and_all request_next$p [list write_3 skip_terms$p] 1 $here
+  and_all request_next$p [list write_3_driven skip_terms$p] 1 $here
   set request [spare_register skip_request$p skip_request$p [true_of request_next$p] $here]
   dict set ::eco_registers [$request getName] "$sched.skip_request"
 

@@ -36,11 +36,11 @@ srp_top_eco-synth:
 	$(ECO_FLOW) synth-netlist
 	$(MAKE) --no-print-directory srp_top_eco-registers
 
-# Each scheduler's skip request and neighbor command count must come out of synthesis as
-# registers under their RTL names, so that the reference holds the registered skip that the ECO
-# builds from spare flops.
+# Each scheduler's skip request and neighbor command count, and node 0's decode of 0x003, must
+# come out of synthesis as registers under their RTL names, so that the reference holds the
+# registers that the ECO builds from spare flops.
 ECO_NEW_REGISTERS = $(foreach part,0 1 2 3,$(foreach register,skip_request nbr_count[0] nbr_count[1], \
-  g_part[$(part)].u_sched.$(register)))
+  g_part[$(part)].u_sched.$(register))) u_regs.u_ring_node.u_access.reg_skip
 ECO_REGISTER_NETLIST ?= $(ECO_RESULTS)/1_2_yosys.v
 srp_top_eco-registers:
 	@test -s $(ECO_REGISTER_NETLIST) || { echo "FAIL registers: no netlist $(ECO_REGISTER_NETLIST)"; exit 1; }
@@ -53,7 +53,7 @@ srp_top_eco-registers:
 	if [ -n "$$missing" ]; then \
 	  echo "FAIL registers: not in $(ECO_REGISTER_NETLIST):$$missing"; exit 1; \
 	fi; \
-	echo "PASS registers: $(words $(ECO_NEW_REGISTERS)) new scheduler registers in $(ECO_REGISTER_NETLIST)"
+	echo "PASS registers: $(words $(ECO_NEW_REGISTERS)) new registers in $(ECO_REGISTER_NETLIST)"
 
 # The ECO script edits a copy of the 1.2 final database and writes 6_1_fill.{odb,sdc} with every
 # filler in place. ECO_SCRIPT can name another script, for a trial of the stages around it.
