@@ -18,9 +18,9 @@ layers = ["M6", "M7", "M8", "M9", "V5", "V6", "V7", "V8", "V9", "Pad"]
 
 # Release 1.3 goals, set before the first ECO layout: no cell added, removed, resized or moved,
 # and at most 1.1 nets rerouted for each net whose pins the patch changes. patch_nets is that
-# count, from the ECO stage's report (eco_edits.rpt, "nets changed") of commit 7d8479f.
+# count, from the ECO stage's report (eco_edits.rpt, "nets changed") of commit 6a1e629.
 [vars]
-patch_nets = "323"
+patch_nets = "322"
 
 [[goal]]
 figure = "cells_added"
