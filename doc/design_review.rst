@@ -491,5 +491,81 @@ runs/runs.csv.
        first on ``dec_code``, and equal on every decision; the fault without
        ``n`` not equal), in about 10 s.
 
+Change 2 (release 1.3)
+----------------------
+
+The change plan for ``NBR_SKIP`` was reviewed the same way against the
+specification, the plan, the released 1.2 scheduler, fill, register and ring
+RTL, the register run of the testbench and the sign-off command's frozen check.
+These rows S1 to S4 are that review's, and are not the second review's rows of
+the same names above. The runs named are in runs/eco_release_1_3.rst and the
+bench runs in eco/README.rst.
+
+.. list-table::
+   :header-rows: 1
+
+   * - #
+     - Severity
+     - Failing case
+     - Fix
+     - Test or run
+     - Result
+   * - S1
+     - high
+     - A skip performed twice across a ring reset dropped the next neighbor
+       page of the same partition whole, since the host reads the same
+       status whether the first write was lost or taken.
+     - ``NBR_SKIP`` reads a 2-bit neighbor command count for each partition,
+       and a skip counts only if the write carries it. The host sends the
+       same write again after a ring reset, and it is ignored once another
+       neighbor command has gone out (Interface, Neighbor skip; integration
+       notes, Register ring host).
+     - ``+test=skip``: a skip with a stale count, ignored; a ring reset with a
+       skip in flight, performed, then the same write after a second neighbor
+       command, ignored, and that page used. The mutant that drops the count
+       compare is killed.
+     - pass on the patched RTL (all fourteen runs, and the sign-off bench
+       check of the ECO configuration in ``make ci-function``). Not yet run
+       on the ECO netlist: its layout is not closed.
+   * - S2
+     - medium
+     - A ``[frozen]`` table with M1 to M5 in ``layers`` fails on the first
+       edit and leaves M6 and M7, which carry the top's routing over the
+       partitions and banks, free to change.
+     - signoff/srp_top_eco.toml keeps ``base_layers``, pins, pin order,
+       outline, ports and the clock tree, and holds M6 to M9, V5 to V9 and
+       Pad.
+     - The ECO configuration's frozen check, and the changed layers in the
+       run record.
+     - the check holds as written. On the ECO layout of 6a1e629 it fails on
+       one VIA56 of each of two nets (net6052 and net6061, whose pins the
+       skip must change), with no cell added, removed, resized or moved;
+       open, listed in README.rst. A variant that leaves both nets alone
+       (runs/eco_soft_select_1_3.patch) costs 319 ps of setup.
+   * - S3
+     - medium
+     - Registering the skip in spare flip-flops only after the reference had
+       been synthesized would take it a cycle after the reference, the
+       specification and the model.
+     - The request register is in the RTL patch and the specification from
+       the start, taken or ignored in the cycle after the write is performed
+       (``A+2``).
+     - Equivalence of the ECO netlist with the patched RTL's netlist (the
+       sign-off command's equiv check), and the directed runs at the slot's
+       last word and in the first cycle after a core reset.
+     - the directed runs pass, with the skip checker seeing skips in the
+       cycle the slot turns full. The equiv check on e13-3's netlist proved
+       the new registers on the spare flops and partitions 0 to 2, and found
+       a loop in partition 3's gated OR, mended in the script; on the ECO
+       netlist of 6a1e629 (e13-14) it passed (6 of 6 items).
+   * - S4
+     - low
+     - The register run's write of 0x0055 to 0x003 would now skip partitions 0
+       and 2, and no longer test an unmapped write.
+     - The unmapped write and read move to 0x00C, and 0x003 is read back.
+     - ``+test=registers`` on the patched RTL and the ECO netlist.
+     - pass on the patched RTL; the ECO netlist's run waits for a closed
+       layout.
+
 The bench's mutants and its known weak catches are described in
 tb/README.rst.

@@ -84,8 +84,8 @@ from main in this session).
        (net6052 and net6061 at the ``pass_nbr`` NAND of partitions 2 and 3, net4871 at an OR
        gate of partition 3's fill pass)
 
-The make target (``make srp_top_eco``) gives e13-3 exactly. Its frozen check in the sign-off
-command (``signoff run signoff/srp_top_eco.toml --only frozen -D patch_nets=313``):
+At 9612cd8 the make target (``make srp_top_eco``) gave e13-3 exactly. Its frozen check in the
+sign-off command (``signoff run signoff/srp_top_eco.toml --only frozen -D patch_nets=313``):
 
 ::
 
@@ -99,35 +99,128 @@ with cells added, removed, resized and moved all 0 and 812 nets rerouted, agains
 (313 patch nets and a tenth). Base layers, pins, pin order, outline, ports, clock tree, M8, M9,
 V7 to V9 and Pad are unchanged.
 
-Causes
-------
+Runs after e13-3
+----------------
 
-Two faults keep the ECO open, and both were read in e13-3's log and layout.
+e13-3 set the two faults to work on: the router moved other nets' wires, and setup missed by
+2.7 ns on spares spread across the die. Each run below is one ECO stage on a copy of the 1.2
+final database, with the script of the commit named, or a draft of the next one.
 
-*Timing.* The worst path runs from partition 3's skip request flop (spare_g12_flop) through
-spares of groups g38, g04, g06 and g39 and two 1.2 gates to ``nbr_used``'s D, over 4,179 ps. The
-spare groups near the spine, where the schedulers, the fill's slot registers and node 0 sit,
-hold about 90 spare gates, and the change takes 177. The script takes the nearest free spare
-in the order of the partitions, so partition 3's gates come from groups up to 160 um apart
-across the die, and each x1 gate there drives 20 to 60 fF at 400 to 800 ps a stage at SS.
-The decode of 0x003 came out as a chain nine gates deep, because its tree is chosen for the
-fewest inverters, not for depth.
+.. list-table::
+   :header-rows: 1
 
-*Frozen layers.* The router's edit session moves the wires of nets near the changed ones to
-make way (the router's help says so of wires already in the design), and those nets carry wire
-on M6 and M7 over the spine: 365 nets changed on M6, against none allowed.
+   * - Run
+     - What changed
+     - Result (router's own timing at SS)
+   * - e13-4
+     - e13-3's edits, every other net's wire set FIXED for the route
+     - 352 router violations left in the spine, setup -3,330 ps: with the old wires fixed, the
+       greedy choice's long nets found no room
+   * - e13-5
+     - spares swapped over the whole change by the wire to the pins each joins (six rounds,
+       15,500 um saved), wires fixed
+     - 0 violations, global overflow 90, setup -1,775.8 ps; 17 nets changed on M6 and above,
+       new nets among them, since their layer range held them only as far as the router could
+   * - e13-6
+     - as e13-5, only nets with wire on M6 and above fixed
+     - 0 violations, setup -1,516.4 ps, 26 nets changed on M6 and above (a net whose wire
+       reaches M6 only by a via counted as low; mended in the next script)
+   * - e13-7
+     - a register's tap taken at the buffered net nearest the reader (a flop's own output counts
+       20 um further), 1.2 nets weighing three times in the swaps, unread gates freed, every
+       changed net held to M2 to M5, wires fixed
+     - setup -1,825.9 ps, 22 nets changed on M6 and above
+   * - e13-8
+     - the global layer range held to M5 as well
+     - setup -2,308.0 ps, 9 nets changed on M6 and above
+   * - e13-9
+     - the router's top layer at M5, and swaps weighted by setup slack at placement
+     - setup -1,227.9 ps; placement estimate -612 ps
+   * - e13-10
+     - slack weights that only grow from pass to pass (six passes)
+     - setup -984.3 ps
+   * - e13-11
+     - NAND2 and NOR2 with both inputs on one net standing in for inverters, AOI22 for AOI21
+     - setup -1,026.6 ps; only net6052 and net6061 changed on M6 and above
+   * - e13-12
+     - the decode split so that the write's tree is one gate ahead of the request register
+       (7d8479f, the make target's result)
+     - setup -979.0 ps, hold +8.97 ps, 0 violations; 174 gates and 13 flops, 323 patch nets;
+       net6052 and net6061 changed on M6 and above
+
+The make target ``srp_top_eco`` at 7d8479f gives e13-12 exactly. The runs after it were made in a
+scratch clone of main, whose build folder links the 1.2 databases of main's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - What changed
+     - Result (router's own timing at SS)
+   * - e13-13
+     - node 0's decode of 0x003 kept in a register beside the access's address (``reg_skip``
+       in the RTL patch, a spare flop on the D nets of ``reg_addr``), so the request and the
+       read-back start from a flop
+     - setup -873.0 ps, 0 violations; the sign-off command's equiv check passed on it
+   * - e13-14
+     - the write of 0x003 driven to the four request registers through a spare buffer
+       (6a1e629, the make target's result)
+     - setup -676.6 ps, hold +8.96 ps, tns -16.35 ns, 0 violations, global overflow 163;
+       172 gates and 14 flops, 322 patch nets; net6052 and net6061 still change on M6 and V5;
+       the equiv check passed
+   * - e13-15
+     - the read-back gates held beside the read data registers, 1.2 nets weighing five times in
+       the swaps, one buffer of ``access_3`` for each 120 um
+     - setup -1,219.3 ps, 295 router violations left (global overflow 435): the read-back gates
+       crowd node 0
+   * - e13-16
+     - e13-14 with only the nets that have wire on M6 and above fixed
+     - setup -665.9 ps, global overflow 298; the 11 ps gained do not pay for the other nets the
+       router may then move, so the flow keeps every wire fixed
+   * - e13-17
+     - a skip takes the scheduler's soft-pass selects (``soft_select`` in the RTL: the pass index
+       from the decision, ``pass_nbr`` from ``dec_nbr`` and not the skip), so the ECO ORs the
+       skip into the select's source ahead of its buffers and into the NAND's ``dec_nbr`` input,
+       and no net with wire on M6 and above changes (runs/eco_soft_select_1_3.patch, against
+       6a1e629)
+     - no touched net with wire on M6 and above; setup -995.5 ps, tns -59.6 ns: the skip, late
+       from its request register, now reaches every issue path of the scheduler through the
+       select's buffers. 178 gates and 14 flops
+
+The release candidate is e13-14. e13-17 removes the frozen layers' miss at the cost of 319 ps
+and three times the total negative slack, and is kept as a patch.
+
+Where it stands
+---------------
+
+*Frozen layers.* With every other net's wire fixed and the router held below M6 (e13-11 to
+e13-14), the only wires that change on M6 and above are those of net6052 and net6061, a VIA56
+each. They carry the scheduler's soft-pass select of partitions 2 and 3 to the NAND that drives
+``pass_nbr``'s D, and that NAND's output runs to the flop on M6 and M7 as well. A skip must clear
+``pass_nbr``, and with the select low (every fill pass) the NAND's output is 1 whatever its other
+input, so one of the two nets must change its pins. Four ways were tried: the clear at the D pin
+behind the buffer chain (the chain's nets reach M6), at the NAND's inputs (e13-3 on), keeping the
+nets' old wires while the router adds the new parts (e13-5 to e13-7: the wires were kept, but the
+new parts went up to M6), and the skip taken into the soft-pass select's source ahead of its
+buffers (e13-17), which leaves both nets alone but costs 319 ps of setup.
+
+*Timing.* Setup misses by 676.6 ps at SS on the router's own timing (e13-14). The change takes 172
+spare gates, while the spine holds about 126 spare gates in its 14 groups and about 90 within 50
+um of the schedulers and node 0. Every x1 gate that drives 20 to 40 fF of wire takes 200 to 400 ps
+at SS. Six attempts, each on a different cause, took the miss from 2,729.5 ps (e13-3) to 676.6 ps:
+the assignment by wire over the whole change (e13-5), the taps on 1.2 nets kept short and weighted
+(e13-7), the swaps weighted by slack (e13-9, e13-10) with other gate kinds standing in (e13-11),
+the decode split (e13-12), and the decode registered with a buffered write (e13-13, e13-14). The
+worst paths of e13-14 are partition 3's ``u`` clear behind the gated OR of its fill pass (-676.6
+ps), the read-back into ``access_rdata`` (-655 ps, its gates 60 um from node 0), the request
+registers' count compare (-470 ps, a 1.2 inverter of ``reg_wdata`` driving 54 fF to the compare)
+and the other clears (-250 to -430 ps). The placement estimate is about 300 ps better than the
+routed figure: the routes, held below M6 and round the fixed wires, take M2 and M3 and detours.
 
 Next
 ----
 
-- Assign spares to the functions over the whole change at once, by the wire to the logic each
-  joins, with the long paths (request to scheduler state) first, in place of the greedy choice
-  in partition order; build the decode as a balanced tree.
-- Cut gates where a 1.2 net already carries a term (the 1.2 decode of 0x000 to 0x00B has the
-  upper address bits' NOR).
-- Route the changed nets with every other wire held: the router's edit session has no such
-  mode, so the next attempt routes them in a session that keeps the other nets' wires as
-  obstructions.
-
-Nothing here was signed off; ``signoff run`` on the ECO configuration ran only the frozen check
-above and the timing check (below, if it finished in this session).
+- More spare gates along the spine for a later change (the spare groups near the schedulers
+  are nine gates each), and gates of more drive among them.
+- A router session that keeps the other nets' wires as obstructions without the overflow that
+  fixed wires leave, so that the changed nets take M4 and M5 rather than M2 and M3.

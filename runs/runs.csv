@@ -94,3 +94,17 @@ r12-x-B,srp_part,086a037,routed,28.8,0,11.3,,,,,,closing_notes_1_2.rst
 e13-1,srp_top_eco,23078fe,stopped in routing,,,,,197161,,,,eco_release_1_3.rst
 e13-2,srp_top_eco,23078fe,routed,-1373.4,-30139.4,9.0,275,0,,,,eco_release_1_3.rst
 e13-3,srp_top_eco,23078fe,routed,-2729.5,-84429.6,9.0,1187,0,,,,eco_release_1_3.rst
+e13-4,srp_top_eco,23078fe,routed,-3330.0,-108953.6,9.0,1183,352,,,,eco_release_1_3.rst
+e13-5,srp_top_eco,23078fe,routed,-1775.8,-56730.2,8.9,90,0,,,,eco_release_1_3.rst
+e13-6,srp_top_eco,23078fe,routed,-1516.4,-49407.1,9.0,298,0,,,,eco_release_1_3.rst
+e13-7,srp_top_eco,23078fe,routed,-1825.9,-26649.9,9.0,111,0,,,,eco_release_1_3.rst
+e13-8,srp_top_eco,23078fe,routed,-2308.0,-44135.1,9.0,76,0,,,,eco_release_1_3.rst
+e13-9,srp_top_eco,23078fe,routed,-1227.9,-32683.6,9.0,128,0,,,,eco_release_1_3.rst
+e13-10,srp_top_eco,23078fe,routed,-984.3,-17513.5,9.0,198,0,,,,eco_release_1_3.rst
+e13-11,srp_top_eco,23078fe,routed,-1026.6,-18491.5,9.0,153,0,,,,eco_release_1_3.rst
+e13-12,srp_top_eco,23078fe,routed,-979.0,-18550.6,9.0,84,0,,,,eco_release_1_3.rst
+e13-13,srp_top_eco,6a1e629,routed,-873.0,-15379.0,9.0,85,0,,,,eco_release_1_3.rst
+e13-14,srp_top_eco,6a1e629,routed,-676.6,-16350.1,9.0,163,0,,,,eco_release_1_3.rst
+e13-15,srp_top_eco,6a1e629,routed,-1219.3,-28902.2,9.0,435,295,,,,eco_release_1_3.rst
+e13-16,srp_top_eco,6a1e629,routed,-665.9,-15061.2,9.0,298,0,,,,eco_release_1_3.rst
+e13-17,srp_top_eco,6a1e629,routed,-995.5,-59577.4,9.0,138,0,,,,eco_release_1_3.rst
