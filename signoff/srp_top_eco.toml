@@ -130,6 +130,15 @@ from = ["u_regs.u_ring_node.request_write", "u_regs.u_ring_node.request_addr", "
 to = ["u_regs.u_ring_node.u_access.reg_write", "u_regs.u_ring_node.u_access.reg_addr", "u_regs.u_ring_node.u_access.reg_wdata"]
 reason = "access fields, loaded only while the crossing is idle and held while request is high; the core captures them when the synchronized request starts an access"
 
+# Release 1.3 keeps node 0's decode of 0x003 (reg_skip) beside reg_addr, in a spare flop that
+# the ECO picks, so the entry names the spare flops. Only the one on the address's D nets has a
+# path from request_addr.
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.u_ring_node.request_addr"]
+to = ["spare_g*_flop"]
+reason = "reg_skip, node 0's decode of 0x003: it takes the address that reg_addr takes, the request address only when the synchronized request starts an access, and holds reg_addr's decode otherwise"
+
 [[crossing]]
 scheme = "qualified"
 from = ["u_regs.u_ring_node.u_access.access_rdata"]
