@@ -176,8 +176,10 @@ check-spares-eco: eco-inputs
 	$(ECO_MAKE) CHECKS=$(ECO_CHECKS) SPARES_TOP_ODB=$(ECO_RESULTS)/6_final.odb SPARES_TOP_MAP=$(ECO_SPARE_MAP) \
 	  SPARES_TOP_BASE=$(ECO_SPARES_BASE)/srp_top/spares/spares.csv check-spares-srp_top
 
+# The planted cases wire spares of their own (spare_g00_aoi21, spare_g04_flop and others), which
+# the ECO may have used, so they start from the 1.2 top, whose spares are all free.
 check-cases-spares-eco: eco-inputs
-	$(ECO_MAKE) CHECKS=$(ECO_CHECKS) SPARES_USED_CASE_ODB=$(ECO_RESULTS)/6_final.odb check-cases-spares-used
+	$(ECO_MAKE) CHECKS=$(ECO_CHECKS) SPARES_USED_CASE_ODB=$(ECO_BASE_RESULTS)/6_final.odb check-cases-spares-used
 
 # The hand-off views of the ECO's top, with the partition's of release 1.2, against release
 # 1.0's reference files: pins, pin order, port delays and budgets equal, and the clk reference
