@@ -946,6 +946,9 @@ proc spare_cost {pins point skip} {
     if {[dict exists $::net_weight [$net getName]]} {
       set weight [expr {$weight * [dict get $::net_weight [$net getName]]}]
     }
+    if {$::plain_cost} {
+      set weight 1
+    }
     if {$count} {
       set cost [expr {$cost + $weight * (abs($x - $xs / $count) + abs($y - $ys / $count))}]
     }
@@ -1089,7 +1092,8 @@ proc improve_assignment {rounds} {
       break
     }
   }
-  # distances for the record: from each spare to the pins it joins
+  # distances for the record: from each spare to the pins it joins, unweighted
+  set ::plain_cost 1
   set rows {}
   foreach row $::eco_spares {
     set inst [find_inst [lindex $row 0]]
@@ -1099,6 +1103,7 @@ proc improve_assignment {rounds} {
     lappend rows $row
   }
   set ::eco_spares $rows
+  set ::plain_cost 0
 }
 
 # Gates whose output nothing reads go back to their tie nets, which frees them and the gates
@@ -1142,6 +1147,7 @@ prune_unread
 # far they miss, and the swaps run again. A net's weight only grows from pass to pass, so a net
 # that a pass mended keeps what mended it.
 set ::net_weight [dict create]
+set ::plain_cost 0
 proc timing_weights {} {
   estimate_parasitics -placement
   set period [get_property [get_clocks clk] period]
