@@ -20,8 +20,8 @@ exists yet. AND functions are mapped as the cheapest tree of NANDs and NORs, and
 an AOI22 or a NOR with an AOI21. The twelve new registers (four skip requests and four 2-bit
 neighbor command counts) are spare flops, which stay on their scan chains.
 
-Spares used by function, from eco_spares.csv of the ECO stage (kind and count; distance from
-the logic that the gate joins, median 57.1 um, largest 256.9 um):
+Spares used by function, for the first layouts (e13-3, from eco_spares.csv of the ECO stage,
+kind and count):
 
 .. list-table::
    :header-rows: 1
@@ -45,10 +45,10 @@ the logic that the gate joins, median 57.1 um, largest 256.9 um):
    * - copy of partition 1's ``fill_wait`` (every net of its output has wire on M6 and above)
      - 1 flop
 
-In all 177 gates and 13 flops, against the goal of at most 184 of the 369 spare gates and 20
-of the 41 spare flops. The patch changes the pins of 313 nets. The function column of the last
-copy flop reads "slot wait p0" in eco_spares.csv, because the script sets the function's name
-after it takes the copy; the table above gives what the flop does.
+In all 177 gates and 13 flops there. The release candidate e13-14 takes 172 gates and 14 flops
+(the fourteenth holds node 0's decode of 0x003), against the goal of at most 184 of the 369 spare
+gates and 20 of the 41 spare flops; runs/eco_spares_1_3.rst lists every one of them by name,
+kind, function and distance. It changes the pins of 322 nets.
 
 Runs
 ----
@@ -186,6 +186,10 @@ scratch clone of main, whose build folder links the 1.2 databases of main's.
      - no touched net with wire on M6 and above; setup -995.5 ps, tns -59.6 ns: the skip, late
        from its request register, now reaches every issue path of the scheduler through the
        select's buffers. 178 gates and 14 flops
+
+A last trial, e13-18, held the 100 new nets longer than 25 um to M4 and M5, whose wires are
+wider than M2's and M3's: setup -885.4 ps, since those nets then took longer ways round the fixed
+wires.
 
 The release candidate is e13-14. e13-17 removes the frozen layers' miss at the cost of 319 ps
 and three times the total negative slack, and is kept as a patch.
