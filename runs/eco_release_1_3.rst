@@ -191,6 +191,12 @@ A last trial, e13-18, held the 100 new nets longer than 25 um to M4 and M5, whos
 wider than M2's and M3's: setup -885.4 ps, since those nets then took longer ways round the fixed
 wires.
 
+The decision outputs of e13-14 lost up to 49.4 ps of slack against 1.2 (below), since the
+neighbor command is decoded from the decision registers, whose outputs also drive the decision
+ports. e13-19 read those registers beside them and built the decode there: every decision output
+but ``dec3_code[1]`` (183.0 against 218.2 ps) came within 20 ps of 1.2's, but setup fell to
+-893.9 ps.
+
 The release candidate is e13-14. e13-17 removes the frozen layers' miss at the cost of 319 ps
 and three times the total negative slack, and is kept as a patch.
 

@@ -109,3 +109,4 @@ e13-15,srp_top_eco,6a1e629,routed,-1219.3,-28902.2,9.0,435,295,,,,eco_release_1_
 e13-16,srp_top_eco,6a1e629,routed,-665.9,-15061.2,9.0,298,0,,,,eco_release_1_3.rst
 e13-17,srp_top_eco,6a1e629,routed,-995.5,-59577.4,9.0,138,0,,,,eco_release_1_3.rst
 e13-18,srp_top_eco,6a1e629,routed,-885.4,-22943.3,9.0,188,0,,,,eco_release_1_3.rst
+e13-19,srp_top_eco,6a1e629,routed,-893.9,-17312.7,9.0,143,0,,,,eco_release_1_3.rst
