@@ -20,7 +20,8 @@ ECO_PART_NETLIST = $(ECO_CHECKS)/srp_part/6_final.v
 
 OWN_CHECKS_ECO = check-scan-eco check-cases-scan-eco xprop-eco check-cases-xprop-eco bench-bound-eco \
   check-slvt-eco flat-checks-eco check-scan-order-eco srp_top_eco-hold-table check-hold-goals-eco \
-  ir-probes-eco check-spares-eco check-cases-spares-eco handoff-compare-eco
+  ir-probes-eco check-spares-eco check-cases-spares-eco handoff-compare-eco check-eco-goals \
+  check-cases-eco-goals
 
 .PHONY: own-checks-eco $(OWN_CHECKS_ECO) eco-inputs eco-netlists srp_top_eco-ir-probe
 
@@ -175,6 +176,38 @@ check-spares-eco: eco-inputs
 	  > $(ECO_SPARES_BASE).txt 2>&1 || { tail -5 $(ECO_SPARES_BASE).txt; echo "FAIL: the spare check of the 1.2 top"; exit 1; }
 	$(ECO_MAKE) CHECKS=$(ECO_CHECKS) SPARES_TOP_ODB=$(ECO_RESULTS)/6_final.odb SPARES_TOP_MAP=$(ECO_SPARE_MAP) \
 	  SPARES_TOP_BASE=$(ECO_SPARES_BASE)/srp_top/spares/spares.csv check-spares-srp_top
+
+# The change plan's goals that the sign-off command holds no figure for: at most half of the
+# top's spare gates and half of its spare flops used, and every decision output within 20 ps of
+# its release 1.2 slack. The 1.2 slacks come from the 1.2 top beside the same partitions, and
+# the spare counts from the 1.2 top's spare table (check-spares-eco writes both inputs).
+ECO_GOAL_INPUTS = --map $(ECO_SPARE_MAP) --spare-table $(ECO_SPARES_BASE)/srp_top/spares/spares.csv
+ECO_DECISION_BASE = $(ECO_CHECKS)/decision_1_2.txt
+check-eco-goals: eco-inputs
+	$(ECO_MAKE) decision-slack DECISION_REPORT=$(ECO_DECISION_BASE) > $(ECO_CHECKS)/decision_1_2.log 2>&1 	  || { tail -5 $(ECO_CHECKS)/decision_1_2.log; echo "FAIL: the decision slack of the 1.2 top"; exit 1; }
+	@test -s $(ECO_FLAT)/decision_slack.txt || { echo "FAIL: no decision slack of the ECO's top (flat-checks-eco)"; exit 1; }
+	python3 $(PROJECT_ROOT)/scripts/eco_goals.py $(ECO_GOAL_INPUTS) --decisions $(ECO_FLAT)/decision_slack.txt \
+	  --reference $(ECO_DECISION_BASE)
+
+# The goal check passes on the 1.2 decisions against themselves, and fails on a map that uses
+# more than half the spare flops and on a decision report with a damaged line.
+ECO_GOAL_CASES = $(ECO_CHECKS)/goal_cases
+check-cases-eco-goals: eco-inputs
+	rm -rf $(ECO_GOAL_CASES) && mkdir -p $(ECO_GOAL_CASES)
+	python3 $(PROJECT_ROOT)/scripts/eco_goals.py $(ECO_GOAL_INPUTS) --decisions $(ECO_DECISION_BASE) \
+	  --reference $(ECO_DECISION_BASE) > $(ECO_GOAL_CASES)/same.txt \
+	  || { cat $(ECO_GOAL_CASES)/same.txt; echo "goal cases: the 1.2 decisions against themselves failed"; exit 1; }
+	{ cat $(ECO_SPARE_MAP); awk -F, '$$2 == "flop" {print $$1 ",flop,case,case,0"}' \
+	  $(ECO_SPARES_BASE)/srp_top/spares/spares.csv | head -8; } > $(ECO_GOAL_CASES)/flops.csv
+	! python3 $(PROJECT_ROOT)/scripts/eco_goals.py --map $(ECO_GOAL_CASES)/flops.csv \
+	  --spare-table $(ECO_SPARES_BASE)/srp_top/spares/spares.csv --decisions $(ECO_DECISION_BASE) \
+	  --reference $(ECO_DECISION_BASE) > $(ECO_GOAL_CASES)/flops.txt
+	grep -q '^FAIL spare flops' $(ECO_GOAL_CASES)/flops.txt
+	sed '0,/^SLACK/s/ ps from / from /' $(ECO_DECISION_BASE) > $(ECO_GOAL_CASES)/damaged.txt
+	! python3 $(PROJECT_ROOT)/scripts/eco_goals.py $(ECO_GOAL_INPUTS) --decisions $(ECO_GOAL_CASES)/damaged.txt \
+	  --reference $(ECO_DECISION_BASE) > $(ECO_GOAL_CASES)/damaged.out
+	grep -q '^FAIL input: .*unparsed line' $(ECO_GOAL_CASES)/damaged.out
+	@echo "check-cases-eco-goals: every bad input was found"
 
 # The planted cases wire spares of their own (spare_g00_aoi21, spare_g04_flop and others), which
 # the ECO may have used, so they start from the 1.2 top, whose spares are all free.
