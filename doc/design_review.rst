@@ -525,8 +525,9 @@ bench runs in eco/README.rst.
        command, ignored, and that page used. The mutant that drops the count
        compare is killed.
      - pass on the patched RTL (all fourteen runs, and the sign-off bench
-       check of the ECO configuration in ``make ci-function``). Not yet run
-       on the ECO netlist: its layout is not closed.
+       check of the ECO configuration in ``make ci-function``) and on the ECO
+       netlist of 6a1e629 (the sign-off command's gatesim, 24 of 24 items,
+       runs/eco_release_1_3.rst).
    * - S2
      - medium
      - A ``[frozen]`` table with M1 to M5 in ``layers`` fails on the first
@@ -564,8 +565,7 @@ bench runs in eco/README.rst.
        and 2, and no longer test an unmapped write.
      - The unmapped write and read move to 0x00C, and 0x003 is read back.
      - ``+test=registers`` on the patched RTL and the ECO netlist.
-     - pass on the patched RTL; the ECO netlist's run waits for a closed
-       layout.
+     - pass on the patched RTL and on the ECO netlist of 6a1e629 (gatesim).
 
 The bench's mutants and its known weak catches are described in
 tb/README.rst.
