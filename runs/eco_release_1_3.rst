@@ -200,6 +200,92 @@ but ``dec3_code[1]`` (183.0 against 218.2 ps) came within 20 ps of 1.2's, but se
 The release candidate is e13-14. e13-17 removes the frozen layers' miss at the cost of 319 ps
 and three times the total negative slack, and is kept as a patch.
 
+Sign-off of e13-14
+------------------
+
+``signoff run signoff/srp_top_eco.toml -j 6`` on the make target's layout at 6a1e629:
+
+::
+
+    FAIL  frozen       14 of 16 items passed, 134 s
+            fail layer/M6: 2 changes: net6052 (VIA56 gone from 244.812 177.872), net6061 (VIA56 gone from 241.164 175.824)
+            fail layer/V5: 2 changes: net6052 (VIA56 gone from 244.812 177.872), net6061 (VIA56 gone from 241.164 175.824)
+    FAIL  crossings    9 of 11 items passed, 368 s
+    FAIL  electrical   1 of 13 items passed, 833 s
+            fail slew/func/SS: 226 pins over; worst spare_g04_nor2_1/A 1.053 ns (at most 0.32), ...
+            fail capacitance/func/SS: 8 pins over; worst u_reset.core_rst_n[3]$_DFF_P_/QN 68.49 fF (at most 46.08), ...
+    FAIL  slack        34 of 36 items passed, 835 s
+            fail setup/func/SS: -0.59543 ns (at least 0), g_part[3].u_sched.fill_wait$_DFF_P_/QN to
+                 g_part[3].u_sched.nbr_used$_DFFE_PP_/D; 94 of 18940 endpoints miss, by 11.26 ns in all
+            fail setup/func/TT: -0.053379 ns (at least 0), ...; 2 of 18940 endpoints miss
+    PASS  gatesim      24 of 24 items passed, 2016 s
+    PASS  equiv        6 of 6 items passed, 1698 s
+    PASS  rtl          6 of 6 items passed, 1693 s
+    PASS  drc          3 of 3 items passed, 3187 s
+    FAIL  levels       0 of 1 items passed, 0 s
+            fail srp_part: no run of its own has judged this GDS; see 'signoff help levels'
+    PASS  goals        9 of 9 items passed, 0 s
+    FAIL  record       14 of 19 items passed, 0 s
+    SIGNOFF FAIL srp_top_eco (not signed off): 25 passed; failed: crossings, frozen, slack, electrical, levels, record; not applicable: antenna, rebuilt, faults
+
+Every other check passed: lock, size, structure, design, placement, grid, LVS, parasitics,
+corners, macros, coverage (100% of lines and branches), bench, power, IR drop, clocks,
+exceptions, constraints, SDC, routing and mutants. The crossings check missed node 0's new
+``reg_skip`` register, which the configuration then named (a qualified crossing like
+``reg_addr``'s); ``--only crossings`` passed 11 of 11 after that. ``levels`` and ``record``
+failed because the partition's own sign-off had not run in this build folder, so the top had no
+partition report to take the partition's figures from (its power among them, so ``power_mw``
+read 64.1 mW, the top alone); ``make signoff`` runs the partition first. The goals passed:
+no cell added, removed, resized or moved, and 305 nets rerouted for 322 patch nets (0.95, at most
+1.1). Gate-level runs of all twelve bench entries, ``skip`` and ``skip_workload`` among them,
+passed on the ECO netlist, as did the equivalence with the patched RTL's netlist.
+
+Own checks (``make own-checks-eco``) on the same layout passed but three: flat setup at SS
+(-676.6 ps, 94 endpoints), the hold goals by group that release 1.2 lists too (the ECO adds no
+hold buffer), and the decision goal of the change plan (``make check-eco-goals``). The scan
+flush through all 20 chains, the reset run on the ECO netlist, the pin-level bench checks with
+all 15 planted faults found, SLVT (1.06% flat), the top floorplan, the budgets in all four
+placements and both modes, clock skew and insertion (64.5 and 483.9 ps at SS), flat hold (+24.8
+ps at SS, +9.0 ps at FF), the scan order, the drop probes, the spare check (186 spares used, all
+mapped, every spare with its 1.2 master and place) and the hand-off comparison passed. ``make
+handoff-eco`` wrote the 1.3 views and ``make handoff-check-eco`` passed on them.
+
+Against release 1.2 (clean-11 for 1.2; e13-14 for 1.3):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 1.2
+     - 1.3 (e13-14)
+   * - spares used
+     - none
+     - 172 gates (53 NOR2, 44 NAND2, 41 INV, 19 AOI22, 9 AOI21, 6 BUF) and 14 flops
+   * - nets rerouted (frozen check)
+     - 
+     - 305, for 322 nets whose pins changed
+   * - layers changed (frozen check)
+     - 
+     - M1 to M5 and V1 to V4, and one VIA56 with its M6 end on each of net6052 and net6061
+   * - top setup / hold (sign-off)
+     - +48.9 / +8.8 ps
+     - -595.4 ps at SS (-53.4 at TT, +204.1 at FF) / +8.8 ps at FF
+   * - flat setup / hold (own check)
+     - +47.8 ps at SS / +24.9 at SS, +9.0 at FF
+     - -676.6 ps at SS / +24.8 at SS, +9.0 at FF
+   * - partition setup / hold (sign-off)
+     - +26.5 / +10.8 ps
+     - the 1.2 partition, unchanged
+   * - decision outputs' slack at SS (flat)
+     - 213.6 to 225.6 ps
+     - 168.8 to 194.1 ps (26.4 to 49.4 ps lost, 20 allowed)
+   * - clock reference (hand-off comparison)
+     - ``clk`` 487.5 ps, ``ring_clk`` 306.0 ps
+     - ``clk`` 487.9 ps (1.0's 488.5), ``ring_clk`` 306.4 ps (1.0's 270.9)
+   * - hold buffers at the top
+     - 833
+     - 833
+
 Where it stands
 ---------------
 
