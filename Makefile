@@ -1,6 +1,6 @@
 # Oudh-SRP: bench, layout and sign-off targets
 #
-#   make ci        what CI runs on every landing (about six minutes)
+#   make ci        what CI runs on every landing (about fifteen minutes)
 #   make signoff   every level from a clean checkout to GDS, then the sign-off command
 
 PROJECT_ROOT := $(CURDIR)
