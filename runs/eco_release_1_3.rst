@@ -50,6 +50,13 @@ In all 177 gates and 13 flops there. The release candidate e13-14 takes 172 gate
 gates and 20 of the 41 spare flops; runs/eco_spares_1_3.rst lists every one of them by name,
 kind, function and distance. It changes the pins of 322 nets.
 
+The ECO's sign-off configuration, signoff/srp_top_eco.toml, was written with its frozen table
+and the change plan's goals, and its frozen check run on a stand-in layout (the 1.2 final passed
+through the ECO's stages), before e13-1 was routed. The goal on rerouted nets was written as
+their ratio to the patch's nets, whose count (322 for e13-14) was filled in from the script's
+report afterwards. The goals that the sign-off command has no figure for, the spares used and the
+decision outputs, became ``make check-eco-goals``.
+
 Runs
 ----
 
