@@ -204,6 +204,10 @@ ports. e13-19 read those registers beside them and built the decode there: every
 but ``dec3_code[1]`` (183.0 against 218.2 ps) came within 20 ps of 1.2's, but setup fell to
 -893.9 ps.
 
+A trial that made a net leading to an output port count 100 um further when the script picks
+where to read a register (e13-20) rebuilt e13-14's layout exactly: the decision registers were
+not read on their ports' nets.
+
 The release candidate is e13-14. e13-17 removes the frozen layers' miss at the cost of 319 ps
 and three times the total negative slack, and is kept as a patch.
 
@@ -242,7 +246,11 @@ exceptions, constraints, SDC, routing and mutants. The crossings check missed no
 ``reg_addr``'s); ``--only crossings`` passed 11 of 11 after that. ``levels`` and ``record``
 failed because the partition's own sign-off had not run in this build folder, so the top had no
 partition report to take the partition's figures from (its power among them, so ``power_mw``
-read 64.1 mW, the top alone); ``make signoff`` runs the partition first. The goals passed:
+read 64.1 mW, the top alone); ``make signoff`` runs the partition first. After ``signoff run
+signoff/srp_part.toml`` (SIGNOFF PASS, 29 passed), ``--only power,levels,crossings`` on the
+ECO configuration passed all three, with 224.63 mW at the workload. ``record`` still fails on
+the figures that differ from the recorded top's (setup among them) and on the release 1.3
+figures that runs/signoff.csv has no row for. The goals passed:
 no cell added, removed, resized or moved, and 305 nets rerouted for 322 patch nets (0.95, at most
 1.1). Gate-level runs of all twelve bench entries, ``skip`` and ``skip_workload`` among them,
 passed on the ECO netlist, as did the equivalence with the patched RTL's netlist.
@@ -289,6 +297,9 @@ Against release 1.2 (clean-11 for 1.2; e13-14 for 1.3):
    * - clock reference (hand-off comparison)
      - ``clk`` 487.5 ps, ``ring_clk`` 306.0 ps
      - ``clk`` 487.9 ps (1.0's 488.5), ``ring_clk`` 306.4 ps (1.0's 270.9)
+   * - power at the workload, partitions counted
+     - 224.61 mW
+     - 224.63 mW
    * - hold buffers at the top
      - 833
      - 833
