@@ -36,17 +36,22 @@ srp_top,wire_length_um,921455
 srp_top_eco,bench_agg_latency_cycles,5
 srp_top_eco,bench_agg_latency_spread_cycles,0
 srp_top_eco,bench_sense_bits_per_cycle,63.5
+srp_top_eco,bench_skip_codewords_closed,32
+srp_top_eco,bench_skip_fill_drops,0
+srp_top_eco,bench_skip_workload_passes,68
+srp_top_eco,bench_skips_taken,4
 srp_top_eco,bench_stall_passes_saved,72
-srp_top_eco,cell_area_um2,6221.24
+srp_top_eco,cell_area_um2,6131.74
 srp_top_eco,core_area_um2,115173
 srp_top_eco,die_area_um2,119000
-srp_top_eco,excepted_endpoints,514
+srp_top_eco,excepted_endpoints,518
 srp_top_eco,exceptions,18
-srp_top_eco,hold_slack_ns,0.008723
+srp_top_eco,hold_slack_ns,0.008816
 srp_top_eco,max_delays_ns,11.111
+srp_top_eco,nets_rerouted_per_patch_net,0.947205
 srp_top_eco,period_ns,1.111
-srp_top_eco,power_mw,224.661
-srp_top_eco,setup_slack_ns,0.009095
-srp_top_eco,synth_cells,31542
-srp_top_eco,timed_endpoints,48418
-srp_top_eco,wire_length_um,895776
+srp_top_eco,power_mw,224.629
+srp_top_eco,setup_slack_ns,-0.595432
+srp_top_eco,synth_cells,31629
+srp_top_eco,timed_endpoints,48621
+srp_top_eco,wire_length_um,940317
