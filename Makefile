@@ -68,22 +68,36 @@ FINAL_CHECKS = CHECK_STAGE=6_final
 .PHONY: signoff own-checks handoff
 
 # Each level's verdict is kept, and the run goes on to the next level and the own checks; the
-# target fails at the end if any of them failed.
+# target fails at the end if any of them failed. Steps that read nothing of each other run side
+# by side, two at a time, each at a fixed thread count: the partition's sign-off beside the top's
+# layout and the ECO, and the top's sign-off beside the ECO's. Each layout step runs with -j1
+# inside, as it does alone. The own checks of 1.2 and of the ECO share the flat timing's inputs,
+# so they run one after the other.
 SIGNOFF_STATUS = build/signoff_status
+SIGNOFF_PAIR_JOBS ?= 7
 signoff:
 	rm -rf $(SIGNOFF_STATUS) && mkdir -p $(SIGNOFF_STATUS)
-	$(MAKE) srp_part-views
-	$(SIGNOFF) run signoff/srp_part.toml -j $(SIGNOFF_JOBS) || touch $(SIGNOFF_STATUS)/srp_part.failed
-	$(MAKE) srp_top-synth
-	$(MAKE) srp_top-final
-	$(SIGNOFF) run signoff/srp_top.toml -j $(SIGNOFF_JOBS) || touch $(SIGNOFF_STATUS)/srp_top.failed
-	$(MAKE) srp_top_eco
-	$(SIGNOFF) run signoff/srp_top_eco.toml -j $(SIGNOFF_JOBS) || touch $(SIGNOFF_STATUS)/srp_top_eco.failed
-	$(MAKE) own-checks || touch $(SIGNOFF_STATUS)/own-checks.failed
-	$(MAKE) own-checks-eco || touch $(SIGNOFF_STATUS)/own-checks-eco.failed
+	$(MAKE) -j1 srp_part-views
+	$(MAKE) -j2 signoff-srp_part signoff-layout-top
+	$(MAKE) -j2 signoff-srp_top signoff-srp_top_eco
+	$(MAKE) -j1 signoff-own-checks
+	$(MAKE) -j1 signoff-own-checks-eco
 	@if ls $(SIGNOFF_STATUS)/*.failed > /dev/null 2>&1; then \
 	  echo "signoff: failed: $$(cd $(SIGNOFF_STATUS) && ls *.failed | sed 's/.failed//' | tr '\n' ' ')"; exit 1; fi
 	@echo "signoff: both levels, the release 1.3 ECO and the own checks passed"
+
+.PHONY: signoff-srp_part signoff-srp_top signoff-srp_top_eco signoff-layout-top \
+  signoff-own-checks signoff-own-checks-eco
+signoff-srp_part signoff-srp_top signoff-srp_top_eco: signoff-%:
+	$(SIGNOFF) run signoff/$*.toml -j $(SIGNOFF_PAIR_JOBS) || touch $(SIGNOFF_STATUS)/$*.failed
+signoff-layout-top:
+	$(MAKE) -j1 srp_top-synth
+	$(MAKE) -j1 srp_top-final
+	$(MAKE) -j1 srp_top_eco
+signoff-own-checks:
+	$(MAKE) -j1 own-checks || touch $(SIGNOFF_STATUS)/own-checks.failed
+signoff-own-checks-eco:
+	$(MAKE) -j1 own-checks-eco || touch $(SIGNOFF_STATUS)/own-checks-eco.failed
 
 # The own checks on the final layouts; with -k every one runs, and any that fails fails the target.
 OWN_CHECKS = check-scan-srp_part check-scan-srp_top check-slvt-srp_part check-slvt-srp_top \
