@@ -19,7 +19,9 @@ HANDOFF_MODES = func shift
 HANDOFF_CELL_srp_part = srp_part
 HANDOFF_CELL_srp_top = srp_top
 HANDOFF_RESULTS_srp_part ?= $(PROJECT_ROOT)/build/srp_part/results/asap7/srp_part/base
-HANDOFF_RESULTS_srp_top ?= $(PROJECT_ROOT)/build/srp_top/results/asap7/srp_top/base
+# The release's top is release 1.3's: the ECO's final layout on the release 1.2 top. The 1.2 top's
+# own views: make handoff-1-2.
+HANDOFF_RESULTS_srp_top ?= $(PROJECT_ROOT)/build/srp_top_eco/results/asap7/srp_top/base
 HANDOFF_FLOW_srp_part = srp_part
 HANDOFF_FLOW_srp_top = srp_top
 
@@ -81,7 +83,16 @@ HANDOFF_ECO ?= $(PROJECT_ROOT)/build/handoff_eco/views
 HANDOFF_ECO_WORK ?= $(PROJECT_ROOT)/build/handoff_eco/work
 HANDOFF_ECO_RESULTS ?= $(or $(ECO_RESULTS),$(PROJECT_ROOT)/build/srp_top_eco/results/asap7/srp_top/base)
 
-.PHONY: handoff-eco handoff-check-eco handoff-check-cases-eco
+.PHONY: handoff-eco handoff-check-eco handoff-check-cases-eco handoff-1-2 handoff-check-1-2
+# the release 1.2 top's views, from its own final layout
+handoff-1-2:
+	$(MAKE) --no-print-directory handoff HANDOFF=$(PROJECT_ROOT)/build/handoff_1_2/views \
+	  HANDOFF_WORK=$(PROJECT_ROOT)/build/handoff_1_2/work \
+	  HANDOFF_RESULTS_srp_top=$(PROJECT_ROOT)/build/srp_top/results/asap7/srp_top/base
+handoff-check-1-2:
+	$(MAKE) --no-print-directory handoff-check HANDOFF_CHECK_DIR=$(PROJECT_ROOT)/build/handoff_1_2/views \
+	  HANDOFF_CHECK_WORK=$(PROJECT_ROOT)/build/handoff_1_2/work/check
+
 handoff-eco:
 	$(MAKE) --no-print-directory handoff HANDOFF=$(HANDOFF_ECO) HANDOFF_WORK=$(HANDOFF_ECO_WORK) \
 	  HANDOFF_RESULTS_srp_top=$(HANDOFF_ECO_RESULTS)
