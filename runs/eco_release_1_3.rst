@@ -205,8 +205,68 @@ but ``dec3_code[1]`` (183.0 against 218.2 ps) came within 20 ps of 1.2's, but se
 -893.9 ps.
 
 A trial that made a net leading to an output port count 100 um further when the script picks
-where to read a register (e13-20) rebuilt e13-14's layout exactly: the decision registers were
-not read on their ports' nets.
+where to read a register (e13-20) rebuilt e13-14's layout exactly. An earlier version of this
+record gave the reason as the decision registers not being read on their ports' nets. A query
+of e13-14's database, of the six decision registers of partitions 0 and 3, shows that this is
+wrong: two of them are read on the net that drives the port's output buffer (``dec0_valid``'s
+net583 into output595 and ``dec3_code[1]``'s net591 into output603), and ``dec0_code[0]`` on its
+register's QN, ahead of the inverter that drives its port's buffer. For those two the penalty
+changed nothing, since the net was the only candidate of the polarity that the decode reads.
+
+e13-21 (draft of 622a446, runs/eco_port_path_1_3.patch) reads no register on a net of an output
+port's path at all, so that the decode takes the other polarity or an inverter off the port's
+path: 176 gates and 14 flops, 328 patch nets, setup -821.8 ps (tns -16.39 ns), hold +8.95 ps,
+0 router violations. Its flat decision slacks (the decision goal's own check, run in the
+scratch clone) lie 17.7 to 24.1 ps below 1.2's, two outputs over the 20 ps allowed. The worst
+path moved to the read-back (``access_rdata[0]``, -821.8 ps): the swaps placed its gates
+differently, five of its six spare gates driving 22 to 42 fF.
+
+*Where the decision outputs lose slack.* The full paths of ``dec0_code[0]`` and ``dec3_valid``,
+flat at SS with the decision check's own inputs (1.2, e13-14 and e13-21), show that most of the
+loss is not in the data path:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 1.2
+     - e13-14
+     - e13-21
+   * - ``dec0_code[0]`` data arrival
+     - 645.0 ps
+     - 651.8 ps
+     - 651.6 ps
+   * - ``dec3_valid`` data arrival
+     - 654.2 ps
+     - 654.8 ps
+     - 654.5 ps
+   * - port reference register (``clk``)
+     - ``g_part[0].u_sched.last_weight[11]``
+     - ``g_part[2].u_llr_part_skid.place_data[0][246]``
+     - ``g_part[1].g_llr_cross.u_llr_spine_skid.place_data[0][63]``
+   * - its clock arrival, and the top's mean
+     - 487.6 ps, 487.6 ps
+     - 487.9 ps, 487.9 ps
+     - 487.8 ps, 487.8 ps
+   * - clock reconvergence credit on both paths
+     - 63.6 ps
+     - 38.7 ps
+     - 46.4 ps
+   * - slack ``dec0_code[0]`` / ``dec3_valid``
+     - 225.6 / 216.4 ps
+     - 192.9 / 189.8 ps
+     - 201.5 / 198.6 ps
+
+The port delays count from the top register nearest the mean clock arrival of the top's
+registers. That mean moved by 0.2 to 0.3 ps with the ECO, and a register on another branch of
+the tree became the nearest. In 1.2 the reference shares the decision registers' clock path
+down to ``clkbuf_5_29__f_clk``, and in the ECO only down to ``clkbuf_2_2__f_clk``, so the credit
+for the common path falls by 17 to 25 ps on every decision output at once. The data paths lose at
+most 6.8 ps (``dec0_code[0]``, whose register's QN carries a decode input in e13-14 and a new
+inverter in e13-21). e13-21's better figures come from its reference
+register, not from its reading off the port's path. The goal check is left as it stands: the
+hand-off's port delays count from the same register as the check, so the loss is what an
+integrator sees. The ECO cannot move the reference back, since the clock tree is frozen.
 
 The release candidate is e13-14. e13-17 removes the frozen layers' miss at the cost of 319 ps
 and three times the total negative slack, and is kept as a patch.

@@ -111,3 +111,4 @@ e13-17,srp_top_eco,6a1e629,routed,-995.5,-59577.4,9.0,138,0,,,,eco_release_1_3.r
 e13-18,srp_top_eco,6a1e629,routed,-885.4,-22943.3,9.0,188,0,,,,eco_release_1_3.rst
 e13-19,srp_top_eco,6a1e629,routed,-893.9,-17312.7,9.0,143,0,,,,eco_release_1_3.rst
 e13-20,srp_top_eco,6a1e629,routed,-676.6,-16350.1,9.0,163,0,,,,eco_release_1_3.rst
+e13-21,srp_top_eco,622a446,routed,-821.8,-16389.3,9.0,146,0,,,,eco_release_1_3.rst
