@@ -220,3 +220,16 @@ check-cases-spares-eco: eco-inputs
 handoff-compare-eco: eco-inputs
 	$(ECO_MAKE) handoff-eco HANDOFF_ECO_RESULTS=$(ECO_RESULTS)
 	$(ECO_MAKE) handoff-check-ports HANDOFF_CHECK_DIR=$(HANDOFF_ECO) HANDOFF_CHECK_WORK=$(HANDOFF_ECO_WORK)/check
+
+# A picture of the spares that the ECO uses, over the top's outline, partitions and banks, with
+# the four schedulers' fill_wait registers and node 0's read data register marked
+# (runs/eco_spares_1_3.png); it reads the spare table that check-spares-eco writes.
+ECO_SPARE_PICTURE ?= $(ECO_CHECKS)/eco_spares.png
+ECO_PICTURE_MARKS = $(foreach p,0 1 2 3,--mark 'g_part[$(p)].u_sched.fill_wait$$_DFF_P_') \
+  --mark 'u_regs.u_ring_node.u_access.access_rdata[0]$$_DFFE_PP_'
+.PHONY: eco-spare-picture
+eco-spare-picture: eco-inputs
+	python3 $(PROJECT_ROOT)/scripts/eco_spare_picture.py --def $(ECO_RESULTS)/6_final.def \
+	  --lef $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef --lef $(PROJECT_ROOT)/build/srp_part/views/srp_part.lef \
+	  --spares $(ECO_SPARES_BASE)/srp_top/spares/spares.csv --map $(ECO_SPARE_MAP) \
+	  $(ECO_PICTURE_MARKS) --out $(ECO_SPARE_PICTURE)
