@@ -527,7 +527,8 @@ bench runs in eco/README.rst.
      - pass on the patched RTL (all fourteen runs, and the sign-off bench
        check of the ECO configuration in ``make ci-function``) and on the ECO
        netlist of 6a1e629 (the sign-off command's gatesim, 24 of 24 items,
-       runs/eco_release_1_3.rst).
+       runs/eco_release_1_3.rst), and again in the clean run clean-12 of 622a446
+       (runs/clean_signoff_1_3.rst).
    * - S2
      - medium
      - A ``[frozen]`` table with M1 to M5 in ``layers`` fails on the first
@@ -542,7 +543,8 @@ bench runs in eco/README.rst.
        one VIA56 of each of two nets (net6052 and net6061, whose pins the
        skip must change), with no cell added, removed, resized or moved;
        open, listed in README.rst. A variant that leaves both nets alone
-       (runs/eco_soft_select_1_3.patch) costs 319 ps of setup.
+       (runs/eco_soft_select_1_3.patch) costs 319 ps of setup. The clean run
+       clean-12 gave the same two changes.
    * - S3
      - medium
      - Registering the skip in spare flip-flops only after the reference had
@@ -558,14 +560,16 @@ bench runs in eco/README.rst.
        cycle the slot turns full. The equiv check on e13-3's netlist proved
        the new registers on the spare flops and partitions 0 to 2, and found
        a loop in partition 3's gated OR, mended in the script; on the ECO
-       netlist of 6a1e629 (e13-14) it passed (6 of 6 items).
+       netlist of 6a1e629 (e13-14) it passed (6 of 6 items), and again in
+       clean-12.
    * - S4
      - low
      - The register run's write of 0x0055 to 0x003 would now skip partitions 0
        and 2, and no longer test an unmapped write.
      - The unmapped write and read move to 0x00C, and 0x003 is read back.
      - ``+test=registers`` on the patched RTL and the ECO netlist.
-     - pass on the patched RTL and on the ECO netlist of 6a1e629 (gatesim).
+     - pass on the patched RTL and on the ECO netlist of 6a1e629 (gatesim),
+       and again in clean-12.
 
 The bench's mutants and its known weak catches are described in
 tb/README.rst.

@@ -118,6 +118,14 @@ at the top's ring registers is 306.0 ps at SS (clean-11), 35 ps later than in
 release 1.0,
 which no budget counts, since every ring path has 4 ns.
 
+Release 1.3 changes no clock: its ECO keeps the 1.2 top's tree, which the frozen
+check holds. Its hand-off views give the ``clk`` reference at 487.9 ps at SS
+against release 1.0's 488.5 ps, and ``ring_clk``'s at 306.4 ps against 270.9 ps
+(``make handoff-check`` on the clean run clean-12). The register from which the
+port delays count is another than in 1.2, since the top's mean arrival moved by
+0.3 ps; the decision outputs' slack depends on it (the run record of the release
+1.3 ECO).
+
 Resets
 ------
 

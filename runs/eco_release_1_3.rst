@@ -367,6 +367,10 @@ Against release 1.2 (clean-11 for 1.2; e13-14 for 1.3):
 Where it stands
 ---------------
 
+The clean run clean-12 of 622a446 (runs/clean_signoff_1_3.rst) rebuilt e13-14's layout exactly
+and gave the same sign-off figures, now with ``levels``, ``crossings`` and ``record`` passing:
+SIGNOFF FAIL on frozen, slack and electrical alone.
+
 *Frozen layers.* With every other net's wire fixed and the router held below M6 (e13-11 to
 e13-14), the only wires that change on M6 and above are those of net6052 and net6061, a VIA56
 each. They carry the scheduler's soft-pass select of partitions 2 and 3 to the NAND that drives

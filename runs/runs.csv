@@ -112,3 +112,6 @@ e13-18,srp_top_eco,6a1e629,routed,-885.4,-22943.3,9.0,188,0,,,,eco_release_1_3.r
 e13-19,srp_top_eco,6a1e629,routed,-893.9,-17312.7,9.0,143,0,,,,eco_release_1_3.rst
 e13-20,srp_top_eco,6a1e629,routed,-676.6,-16350.1,9.0,163,0,,,,eco_release_1_3.rst
 e13-21,srp_top_eco,622a446,routed,-821.8,-16389.3,9.0,146,0,,,,eco_release_1_3.rst
+clean-12,srp_part,622a446,signoff,26.5,0,10.8,,0,3219.9,17355,,clean_signoff_1_3.rst
+clean-12,srp_top,622a446,signoff,48.9,0,8.8,,0,6131.7,,,clean_signoff_1_3.rst
+clean-12,srp_top_eco,622a446,signoff,-595.4,-11260,8.8,,0,6131.7,,,clean_signoff_1_3.rst
