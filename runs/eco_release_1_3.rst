@@ -221,6 +221,16 @@ scratch clone) lie 17.7 to 24.1 ps below 1.2's, two outputs over the 20 ps allow
 path moved to the read-back (``access_rdata[0]``, -821.8 ps): the swaps placed its gates
 differently, five of its six spare gates driving 22 to 42 fF.
 
+e13-22 (draft of e7875de, runs/eco_slew_buffers_1_3.patch) works at the electrical miss: after
+the swaps, the touched nets whose loads see the worst slew at placement each get a spare BUFx2
+beside their driver, as many as the goal of half the spare gates allows (12; 53 nets were over
+320 ps at placement). On a 1.2 net the buffer takes the change's loads alone. 184 gates and 14
+flops, 334 patch nets, 0 router violations; setup -700.6 ps (24 ps worse than e13-14), tns -9.66
+ns (against -16.35), hold +8.97 ps. On the router's timing at SS the pins over the slew limit
+fell from 244 to 235 and the outputs over the capacitance limit from 11 to 9, since a buffer
+beside the driver leaves the long wire behind it: a repeater would have to stand near the loads,
+and the goal leaves none for the other 41 nets.
+
 *Where the decision outputs lose slack.* The full paths of ``dec0_code[0]`` and ``dec3_valid``,
 flat at SS with the decision check's own inputs (1.2, e13-14 and e13-21), show that most of the
 loss is not in the data path:

@@ -115,3 +115,4 @@ e13-21,srp_top_eco,622a446,routed,-821.8,-16389.3,9.0,146,0,,,,eco_release_1_3.r
 clean-12,srp_part,622a446,signoff,26.5,0,10.8,,0,3219.9,17355,,clean_signoff_1_3.rst
 clean-12,srp_top,622a446,signoff,48.9,0,8.8,,0,6131.7,,,clean_signoff_1_3.rst
 clean-12,srp_top_eco,622a446,signoff,-595.4,-11260,8.8,,0,6131.7,,,clean_signoff_1_3.rst
+e13-22,srp_top_eco,e7875de,routed,-700.6,-9657.9,9.0,157,0,,,,eco_release_1_3.rst
