@@ -112,3 +112,8 @@ The ECO's release run failed on the same three checks with the same figures as i
 
 Release 1.3 is therefore not signed off. Its open items, each with the attempts that the
 three-attempt rule asks for, are listed in README.rst and runs/eco_release_1_3.rst.
+
+After clean-12, the ECO configuration's frozen, slack and electrical items were listed in
+signoff/pending (commit after 8b53264). Runs with ``--only frozen`` and ``--only
+slack,electrical`` on the same layout (the working build, whose DEF equals clean-12's) then
+reported those checks as OPEN with the same figures. No whole run has been made with the rows.
