@@ -1,4 +1,4 @@
-# srp_top release 1.3: NBR_SKIP, made as a metal-only ECO on the 1.2 top's final layout
+# srp_top release 1.4: NBR_SKIP, made as a base-layer ECO on the 1.2 top's final layout
 # The partitions are the 1.2 ones. The 1.2 configuration, signoff/srp_top.toml, stays as it is.
 include = ["signoff/srp_top.limits.toml", "signoff/srp_top.power.toml"]
 design = "designs/srp_top_eco.json"
@@ -8,26 +8,19 @@ synth = "build/srp_top_eco/results/asap7/srp_top/base/1_2_yosys.v"
 def = "build/srp_top_eco/results/asap7/srp_top/base/6_final.def"
 gds = "build/srp_top_eco/results/asap7/srp_top/base/6_final.gds"
 
-# Every 1.2 cell, fillers too, keeps its master and place, and the new logic is spare cells
-# rewired, so only M1 to M5 and V1 to V4 may change. The layers above, with the top's routing
-# over the partitions and banks on M6 and M7, must come out as 1.2 left them.
+# New cells go into free sites and fillers give way to them, so the base layers change. The
+# clock tree, the pins and the grid above the signal layers must come out as 1.2 left them.
 [frozen]
 start = "build/srp_top/results/asap7/srp_top/base/6_final.def"
-keep = ["base_layers", "pins", "pin_order", "outline", "ports", "clock_tree"]
-layers = ["M6", "M7", "M8", "M9", "V5", "V6", "V7", "V8", "V9", "Pad"]
+keep = ["pins", "pin_order", "outline", "ports", "clock_tree"]
+layers = ["M8", "M9", "V7", "V8", "V9", "Pad"]
 
-# Release 1.3 goals, set before the first ECO layout: no cell added, removed, resized or moved,
-# and at most 1.1 nets rerouted for each net whose pins the patch changes. patch_nets is that
-# count, from the ECO stage's report (eco_edits.rpt, "nets changed") of commit 6a1e629.
-[vars]
-patch_nets = "322"
-
+# Release 1.4 goals, written before the first 1.4 layout (runs/eco_release_1_4.rst).
+# No 1.2 cell moves or changes size, and none is removed: the patch replaces the function of no
+# 1.2 cell, since every changed register input takes a new gate in front of its old net, whose
+# driver keeps its other loads. Fillers are counted apart by the frozen check.
 [[goal]]
-figure = "cells_added"
-max = 0
-
-[[goal]]
-figure = "cells_removed"
+figure = "cells_moved"
 max = 0
 
 [[goal]]
@@ -35,13 +28,31 @@ figure = "cells_resized"
 max = 0
 
 [[goal]]
-figure = "cells_moved"
+figure = "cells_removed"
 max = 0
+
+# About 175 cells for the change, 195 for the added spare groups (180 gates and 15 tie cells),
+# and the rest for tap buffers and repair.
+[[goal]]
+figure = "cells_added"
+max = 500
+
+# patch_nets is the count of nets whose pins the patch changes, 322 in the edits of the same
+# patches in release 1.3 (eco_edits.rpt, "nets changed", of commit 6a1e629). Release 1.1 rerouted
+# 2.3 nets for each net that it touched.
+[vars]
+patch_nets = "322"
 
 [[goal]]
 figure = "nets_rerouted_per_patch_net"
 value = "nets_rerouted / $patch_nets"
-max = 1.1
+max = 3.0
+
+# Power at the workload: 1.2's 224.608 mW and the change's own estimate of 0.083 mW (the
+# derivation is in runs/eco_release_1_4.rst), rounded up.
+[[goal]]
+figure = "power_mw"
+max = 224.70
 
 [[mode]]
 name = "func"
@@ -130,7 +141,7 @@ from = ["u_regs.u_ring_node.request_write", "u_regs.u_ring_node.request_addr", "
 to = ["u_regs.u_ring_node.u_access.reg_write", "u_regs.u_ring_node.u_access.reg_addr", "u_regs.u_ring_node.u_access.reg_wdata"]
 reason = "access fields, loaded only while the crossing is idle and held while request is high; the core captures them when the synchronized request starts an access"
 
-# Release 1.3 keeps node 0's decode of 0x003 (reg_skip) beside reg_addr, in a spare flop that
+# The change keeps node 0's decode of 0x003 (reg_skip) beside reg_addr, in a spare flop that
 # the ECO picks, so the entry names the spare flops. Only the one on the address's D nets has a
 # path from request_addr.
 [[crossing]]
