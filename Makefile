@@ -18,7 +18,7 @@ include tools/stall_prove.mk
 .PHONY: ci ci-function ci-layout ci-early ci-floorplan bench
 
 # function: lock, design and bench of both levels, and coverage and mutants of the whole RTL at
-# the top, then release 1.3's lock, design and bench on the patched copy and the skip mutants
+# the top, then the change's lock, design and bench on the patched copy and the skip mutants
 ci-function:
 	$(SIGNOFF) run signoff/srp_top.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants \
 	  --out build/signoff_ci/srp_top_function
@@ -60,7 +60,7 @@ ci: ci-function ci-layout ci-checks
 include scripts/timing.mk
 -include scripts/checks_eco.mk
 
-# Every level from a clean checkout to GDS, the release 1.3 ECO on the 1.2 top, the sign-off
+# Every level from a clean checkout to GDS, the release 1.4 ECO on the 1.2 top, the sign-off
 # command on each of the three, then the project's own checks on the final layouts. A level with
 # open items ends SIGNOFF OPEN and the run goes on.
 FINAL_CHECKS = CHECK_STAGE=6_final
@@ -84,7 +84,7 @@ signoff:
 	$(MAKE) -j1 signoff-own-checks-eco
 	@if ls $(SIGNOFF_STATUS)/*.failed > /dev/null 2>&1; then \
 	  echo "signoff: failed: $$(cd $(SIGNOFF_STATUS) && ls *.failed | sed 's/.failed//' | tr '\n' ' ')"; exit 1; fi
-	@echo "signoff: both levels, the release 1.3 ECO and the own checks passed"
+	@echo "signoff: both levels, the release 1.4 ECO and the own checks passed"
 
 .PHONY: signoff-srp_part signoff-srp_top signoff-srp_top_eco signoff-layout-top \
   signoff-own-checks signoff-own-checks-eco

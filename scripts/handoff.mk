@@ -19,7 +19,7 @@ HANDOFF_MODES = func shift
 HANDOFF_CELL_srp_part = srp_part
 HANDOFF_CELL_srp_top = srp_top
 HANDOFF_RESULTS_srp_part ?= $(PROJECT_ROOT)/build/srp_part/results/asap7/srp_part/base
-# The release's top is release 1.3's: the ECO's final layout on the release 1.2 top. The 1.2 top's
+# The release's top is release 1.4's: the ECO's final layout on the release 1.2 top. The 1.2 top's
 # own views: make handoff-1-2.
 HANDOFF_RESULTS_srp_top ?= $(PROJECT_ROOT)/build/srp_top_eco/results/asap7/srp_top/base
 HANDOFF_FLOW_srp_part = srp_part
@@ -77,7 +77,7 @@ handoff-srp_part handoff-srp_top: handoff-%:
 	python3 $(PROJECT_ROOT)/scripts/handoff_budgets.py --sdc $(HANDOFF)/$*/$(HANDOFF_CELL_$*)_func.sdc \
 	  --name $(HANDOFF_CELL_$*) --out $(HANDOFF)/$*/$(HANDOFF_CELL_$*)_budgets.txt
 
-# Release 1.3: the top's views from the ECO's final layout, with the partition's written from its
+# The ECO release: the top's views from the ECO's final layout, with the partition's written from its
 # release 1.2 database as before, in a folder of their own
 HANDOFF_ECO ?= $(PROJECT_ROOT)/build/handoff_eco/views
 HANDOFF_ECO_WORK ?= $(PROJECT_ROOT)/build/handoff_eco/work

@@ -1,62 +1,118 @@
-# Release 1.3 ECO on the release 1.2 top's final database
-# The edits from spares (eco_edits.tcl), then the changed nets routed on M1 to M5 with every
-# other wire held, and the timing on extracted parasitics. No cell is added, moved or resized,
-# so the fillers stay. The router's own steps are in ECO_TOOL_TCL.
+# Release 1.4 ECO on the release 1.2 top's final database
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_0_start.odb 6_0_start.sdc
 set_propagated_clock [all_clocks]
 source $::env(PLATFORM_DIR)/setRC.tcl
 source $::env(ECO_TOOL_TCL)
-
+source $::env(ECO_SCRIPTS)/eco_place.tcl
 set block [ord::get_db_block]
-set start_cells [llength [$block getInsts]]
 
-# Every cell of 1.2 is held in place, fillers included, and gets its own status back at the end.
-set start_status {}
-foreach inst [$block getInsts] {
-  lappend start_status $inst [$inst getPlacementStatus]
-  $inst setPlacementStatus LOCKED
+proc write_stage {name} {
+  write_db $::env(RESULTS_DIR)/$name.odb
+  write_sdc $::env(RESULTS_DIR)/$name.sdc
 }
 
+# fillers out
+# Fillers fill every free site, so they go first and are laid again at the end.
+set fillers 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] eq "CORE_SPACER"} {
+    odb::dbInst_destroy $inst
+    incr fillers
+  }
+}
+utl::report "eco: $fillers fillers removed"
+
+# what 1.2 left
+set ::start_cells [dict create]
+set ::start_place [dict create]
+foreach inst [$block getInsts] {
+  dict set ::start_cells [$inst getName] [$inst getPlacementStatus]
+  dict set ::start_place [$inst getName] [list {*}[$inst getLocation] [$inst getOrient]]
+}
+set ::start_nets [dict create]
+foreach net [$block getNets] {
+  dict set ::start_nets [$net getName] 1
+}
+
+# Clock nets stay out of every repair and route of the ECO. No sink joins or leaves them, since
+# the new registers are spare flops already on their leaves.
+set ::clock_nets {}
+foreach net [$block getNets] {
+  if {[$net getSigType] eq "CLOCK" && ![$net isDoNotTouch]} {
+    $net setDoNotTouch 1
+    lappend ::clock_nets $net
+  }
+}
+utl::report "eco: [llength $::clock_nets] clock nets held"
+
+# the change
 eco_open
 source $::env(ECO_SCRIPTS)/eco_edits.tcl
-write_db $::env(RESULTS_DIR)/6_0_edited.odb
+place_new_cells
+legalize_new
+write_stage 6_0_edited
 
-# Every net that the edits left alone is held, and the new nets stay below M6, which the frozen
-# check holds with every layer above it.
-set held {}
-foreach net [$block getNets] {
-  if {![dict exists $::eco_nets [$net getName]] && ![$net isDoNotTouch]} {
-    $net setDoNotTouch 1
-    lappend held $net
-  }
-}
-set fixed {}
-set fix_mode [expr {[info exists ::env(ECO_FIX_WIRES)] ? $::env(ECO_FIX_WIRES) : "none"}]
-if {$fix_mode ne "none"} {
-  foreach net $held {
-    if {[$net getWire] ne "NULL" && [$net getWireType] eq "ROUTED" && ($fix_mode eq "all" || [high_wire $net])} {
-      $net setWireType FIXED
-      lappend fixed $net
+# taps
+estimate_parasitics -placement
+buffer_taps
+legalize_new
+
+# added spare groups
+if {$::env(ECO_SPARE_GROUPS)} {
+  source $::env(ECO_SCRIPTS)/spare_groups.tcl
+  add_spare_groups -report $::env(REPORTS_DIR)/eco_spare_groups.csv
+  # fixed, as 1.2's spares are, so that no later legalization moves them
+  foreach inst [$block getInsts] {
+    if {[string match spare_g* [$inst getName]] && [is_new $inst]} {
+      $inst setPlacementStatus FIRM
     }
   }
-  utl::report "eco: [llength $fixed] held nets' wires fixed for the route"
 }
-# With every other wire fixed, the global layer range binds the changed nets alone.
-set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-M5
-# A touched net that already has wire on M6 and above keeps it: the router goes on from the
-# old wires, and its new parts, like every other changed net, stay below M6.
-set_net_routing -layers $::env(MIN_ROUTING_LAYER)-M5 [get_nets [dict keys $::eco_nets]]
-eco_route
-foreach net $held {
-  $net setDoNotTouch 0
-}
-foreach net $fixed {
-  $net setWireType ROUTED
+global_connect
+
+# repair at placement
+# Only new cells are sized, and only new nets are buffered: every 1.2 cell and every 1.2 net is
+# held for it.
+hold_start_design 1
+estimate_parasitics -placement
+repair_design
+repair_timing -setup -setup_margin $::env(ECO_PLACED_SETUP_MARGIN)
+legalize_new
+report_new_cells placed
+write_stage 6_0_repaired
+if {$::env(ECO_STOP_AFTER) eq "repaired"} {
+  exit
 }
 
-foreach {inst status} $start_status {
-  $inst setPlacementStatus $status
+# route and repair on extracted parasitics
+eco_route
+write_stage 6_0_routed
+hold_start_cells eco_repair
+
+# A repair may have legalized a 1.2 cell off its place; it goes back, the new cells that it
+# overlaps are placed round it, and their nets are routed and repaired once more.
+if {[restore_start_places]} {
+  hold_start_cells eco_repair
+  if {[restore_start_places]} {
+    error "eco: 1.2 cells moved again in the second repair"
+  }
+}
+report_new_cells routed
+write_stage 6_0_timed
+hold_start_design 0
+
+# fill
+foreach inst [$block getInsts] {
+  if {![dict exists $::start_cells [$inst getName]] && ![string match spare_g* [$inst getName]]} {
+    $inst setDoNotTouch 0
+  }
+}
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+foreach net $::clock_nets {
+  $net setDoNotTouch 0
 }
 
 set stream [open $::env(REPORTS_DIR)/eco_edits.rpt w]
@@ -64,7 +120,3 @@ puts $stream [join $::eco_log \n]
 close $stream
 write_db $::env(RESULTS_DIR)/6_1_fill.odb
 write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
-
-if {[llength [$block getInsts]] != $start_cells} {
-  error "eco: the cell count changed from $start_cells to [llength [$block getInsts]]"
-}

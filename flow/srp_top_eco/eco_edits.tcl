@@ -1,9 +1,9 @@
-# Release 1.3 ECO: NBR_SKIP from the release 1.2 top's spare cells
+# Change 2 (NBR_SKIP) from new library cells on the release 1.2 top
 #
-# Every gate and flop of the change is a spare of the 1.2 top (flow/common/spares.tcl), taken
-# nearest to the logic it joins, and only pin connections change. A logic signal is kept as the
-# nets that carry it true and inverted, so that a register's QN serves without an inverter and
-# an inverter is spent only where neither polarity exists yet.
+# Each gate of the change is a new cell, placed where the pins that it joins are, and each new
+# register is the nearest 1.2 spare flop, which is already on its clock leaf and scan chain. A
+# logic signal is kept as the nets that carry it true and inverted, so that a register's QN
+# serves without an inverter and an inverter is spent only where neither polarity exists yet.
 
 set block [ord::get_db_block]
 
@@ -39,22 +39,21 @@ proc microns {dbu} {
   return [format %.1f [ord::dbu_to_microns [expr {round($dbu)}]]]
 }
 
-# Free spares by kind. Groups in the floorplan are spare_gNN_<role>; the tie cells stay tied.
-set ::spare_free [dict create]
-set ::spare_all [dict create]
+# Free spare flops of the 1.2 groups (spare_gNN_flop). Their gates stay as 1.2 left them.
+set ::spare_free [dict create flop {}]
 foreach inst [$block getInsts] {
-  if {![regexp {^spare_g\d+_(nand2|nor2|inv|buf|aoi21|aoi22|flop)(_\d)?$} [$inst getName] -> kind]} {
+  if {![regexp {^spare_g\d+_flop$} [$inst getName]]} {
     continue
   }
-  dict lappend ::spare_free $kind $inst
-  dict lappend ::spare_all $kind $inst
-  if {$kind eq "flop"} {
-    set ::start_loads([$inst getName]) [lmap iterm [[[$inst findITerm QN] getNet] getITerms] {$iterm getId}]
-  }
+  dict lappend ::spare_free flop $inst
+  set ::start_loads([$inst getName]) [lmap iterm [[[$inst findITerm QN] getNet] getITerms] {$iterm getId}]
 }
-dict for {kind insts} $::spare_free {
-  note "[llength $insts] free spares of kind $kind"
-}
+note "[llength [dict get $::spare_free flop]] free spare flops"
+
+# new cells, by the change's function
+set ::eco_cells {}
+set ::cell_count 0
+set ::masters [dict create nand2 NAND2x1 nor2 NOR2x1 inv INVx1 buf BUFx2 aoi21 AOI21x1 aoi22 AOI22x1]
 
 # The function being built, for the record
 set ::function "none"
@@ -157,7 +156,8 @@ proc mean_point {points} {
 
 # Signals: ::true($s) and ::inverted($s) name the nets that carry signal s and its complement.
 
-# Wires on M6 and above must not change, so a net that has any is never touched.
+# Wires on M8 and above are the power grid's layers, which must not change, so a net that has any
+# is never touched.
 proc high_wire {net} {
   set wire [$net getWire]
   if {$wire eq "NULL"} {
@@ -173,7 +173,7 @@ proc high_wire {net} {
     } elseif {$op == $odb::dbWireDecoder_VIA} {
       set layer [[$decoder getVia] getTopLayer]
     }
-    if {$layer ne "NULL" && [regexp {^(M[6-9]|V[5-9]|Pad)$} [$layer getName]]} {
+    if {$layer ne "NULL" && [regexp {^(M[89]|V[7-9]|Pad)$} [$layer getName]]} {
       return 1
     }
   }
@@ -211,7 +211,7 @@ proc output_nets {net polarity {depth 0}} {
   return $found
 }
 
-# A register of 1.2, by its instance name: for each polarity the net without wire on M6 and above
+# A register of 1.2, by its instance name: for each polarity the net without wire on M8 and above
 # whose driver is nearest to where the change reads it. A flop's own QN counts 20 um further,
 # since a load added there slows the 1.2 paths that start at the flop. Where no net qualifies, a
 # spare flop on the same D net copies the register.
@@ -253,39 +253,33 @@ proc register {signal inst_name point} {
   if {![info exists ::true($signal)] && ![info exists ::inverted($signal)]} {
     set d_net [[$inst findITerm D] getNet]
     if {[high_wire $d_net]} {
-      error "eco: neither the outputs nor the D net of $inst_name are free of M6 and above"
+      error "eco: neither the outputs nor the D net of $inst_name are free of M8 and above"
     }
     set copy [take_spare flop [center $inst] "copy of $inst_name"]
     connect_pin $copy D $d_net
     set ::inverted($signal) [[$copy findITerm QN] getNet]
     dict set ::eco_registers [$copy getName] [string map {\\ ""} [regsub {\$.*$} $inst_name ""]]
-    note "[plain_name $inst] has wire on M6 and above at every output, so [$copy getName] copies it"
+    note "[plain_name $inst] has wire on M8 and above at every output, so [$copy getName] copies it"
   }
 }
 
-# spares set aside for a gate, by the name of its output
-set ::reserved [dict create]
-proc reserve {kind point function} {
-  dict set ::reserved $function [take_spare $kind $point $function]
-}
-
+# A new cell of a kind, with its inputs and a new output net, placed at a point for now; the
+# placement step moves it to the middle of the pins that it joins.
 proc gate {kind function inputs point} {
-  if {[dict exists $::reserved $function]} {
-    set inst [dict get $::reserved $function]
-    dict unset ::reserved $function
-  } else {
-    set inst [take_spare $kind $point $function]
-  }
+  set master [[ord::get_db] findMaster "[dict get $::masters $kind]_ASAP7_75t_L"]
+  set name "eco_[regsub -all {[^A-Za-z0-9_]} $function _]_[incr ::cell_count]"
+  set inst [odb::dbInst_create [ord::get_db_block] $master $name]
+  lassign $point x y
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
   set pins [dict get {nand2 {A B} nor2 {A B} inv {A} buf {A} aoi21 {A1 A2 B} aoi22 {A1 A2 B1 B2}} $kind]
   foreach pin $pins net $inputs {
-    connect_pin $inst $pin $net
+    [$inst findITerm $pin] connect $net
+    touched $net
   }
-  set ::logic_kind([$inst getName]) $kind
   set out [new_net $function]
-  set held [$inst isDoNotTouch]
-  $inst setDoNotTouch 0
   [$inst findITerm Y] connect $out
-  $inst setDoNotTouch $held
+  lappend ::eco_cells [list $name [$master getName] $::function $function]
   return $out
 }
 
@@ -452,7 +446,7 @@ proc xor2 {result a b want point} {
 
 # A register input of 1.2 takes a new function of its old next state: the D pin leaves its net
 # for the new one. The old net keeps its driver and its other loads.
-# A register input of 1.2 is taken where its net has no wire on M6 and above: at the D pin, or
+# A register input of 1.2 is taken where its net has no wire on M8 and above: at the D pin, or
 # at the input of the first buffer of a chain that leads to it alone.
 proc input_pin {inst_name} {
   set iterm [[find_inst $inst_name] findITerm D]
@@ -468,7 +462,7 @@ proc input_pin {inst_name} {
       }
     }
     if {$driver eq "" || $loads != 1} {
-      error "eco: the input of $inst_name has wire on M6 and above up to [$net getName]"
+      error "eco: the input of $inst_name has wire on M8 and above up to [$net getName]"
     }
     if {![is_buffer $driver]} {
       # the gate that drives the long wire; the clear goes in at its inputs
@@ -490,7 +484,7 @@ proc old_next_state {signal inst_name} {
 }
 
 # A register input that must read (old and not clear). At a pin, a new gate takes the old net;
-# where the driving gate's output runs on M6 and above, its inputs take the clear: every input
+# where the driving gate's output runs on M8 and above, its inputs take the clear: every input
 # of a NAND ORed with it, or one input of a NOR or an inverter.
 proc clear_register {old clear point} {
   lassign $::input_pin($old) kind where
@@ -510,12 +504,12 @@ proc clear_register {old clear point} {
   } elseif {[regexp {^(NOR[234]x|INVx)} $master]} {
     set pins [list [$where findITerm A]]
   } else {
-    error "eco: [plain_name $where] ($master) drives a register input on M6 and above"
+    error "eco: [plain_name $where] ($master) drives a register input on M8 and above"
   }
   set index 0
   foreach iterm $pins {
     if {[high_wire [$iterm getNet]]} {
-      note "[plain_name $where] has an input on M6 and above, [[$iterm getNet] getName], which the edit must change"
+      note "[plain_name $where] has an input on M8 and above, [[$iterm getNet] getName], which the edit must change"
     }
     set input ${old}_input[incr index]
     set ::true($input) [$iterm getNet]
@@ -524,7 +518,7 @@ proc clear_register {old clear point} {
     and_all ${input}_or [list !$input !$clear] 0 [center $where]
     move_pin $iterm $::inverted(${input}_or)
   }
-  note "[plain_name $where] drives a register input on M6 and above; its inputs take the clear"
+  note "[plain_name $where] drives a register input on M8 and above; its inputs take the clear"
 }
 
 proc move_pin {iterm net} {
@@ -619,7 +613,7 @@ proc loads_toward {net pattern polarity {depth 0}} {
   return $result
 }
 
-# The same signal on a net without wire on M6 and above: back through the buffers and inverters
+# The same signal on a net without wire on M8 and above: back through the buffers and inverters
 # that drive a long net, with the polarity against it (1 the same).
 proc low_equivalent {net} {
   set polarity 1
@@ -632,7 +626,7 @@ proc low_equivalent {net} {
       }
     }
     if {$driver eq "" || !([is_buffer $driver] || [is_inverter $driver])} {
-      error "eco: no net without wire on M6 and above carries [$net getName]"
+      error "eco: no net without wire on M8 and above carries [$net getName]"
     }
     if {[is_inverter $driver]} {
       set polarity [expr {!$polarity}]
@@ -643,7 +637,7 @@ proc low_equivalent {net} {
 }
 
 # Moves load pins found by loads_toward onto a new signal, each to the polarity that it read. A
-# pin on a net with wire on M6 and above stays: an OR gate that reads the complement there has
+# pin on a net with wire on M8 and above stays: an OR gate that reads the complement there has
 # its output ANDed instead with "not (extra and none of its other inputs)", which is the same as
 # reading the complement of (old or extra).
 proc move_loads {loads signal extra} {
@@ -658,11 +652,11 @@ proc move_loads {loads signal extra} {
     set inst [$iterm getInst]
     set name [plain_name $inst]
     if {![regexp {^OR[234]x} [[$inst getMaster] getName]] || $polarity} {
-      error "eco: $name reads [[$iterm getNet] getName], which has wire on M6 and above"
+      error "eco: $name reads [[$iterm getNet] getName], which has wire on M8 and above"
     }
     set out [[$inst findITerm Y] getNet]
     if {[high_wire $out]} {
-      error "eco: $name drives [$out getName], which has wire on M6 and above"
+      error "eco: $name drives [$out getName], which has wire on M8 and above"
     }
     set prefix or_[incr ::or_rewrites]
     set idle [list $extra]
@@ -690,7 +684,7 @@ proc move_loads {loads signal extra} {
     foreach reader $readers {
       move_pin $reader $::true(${prefix}_new)
     }
-    note "$name reads the slot's full mark on a net with wire on M6 and above; its output is gated"
+    note "$name reads the slot's full mark on a net with wire on M8 and above; its output is gated"
     incr count
   }
   return $count
@@ -715,7 +709,7 @@ set ::function "decode of 0x003"
 for {set bit 0} {$bit < 9} {incr bit} {
   set net [[[find_inst "$access.reg_addr\[$bit\]\$_DFFE_PP_"] findITerm D] getNet]
   if {[high_wire $net]} {
-    error "eco: the D net of reg_addr bit $bit has wire on M6 and above"
+    error "eco: the D net of reg_addr bit $bit has wire on M8 and above"
   }
   set ::true(addr_next$bit) $net
 }
@@ -729,19 +723,12 @@ and_all write_3 {pulse spine_reset_n reg_skip reg_write} 0 $node0
 set ::inverted(write_3_driven) [gate buf write_3_driven [list $::inverted(write_3)] $node0]
 note "node 0: decode of 0x003 built"
 
-# The read-back gates sit beside the read data registers, so their spares are set aside before
-# the schedulers take theirs. access_3 reaches them through buffers, one for each 60 um.
+# access_3 reaches the twelve read data registers through buffers, one for each 60 um
 set ::function "read-back of 0x003"
 set read_back_bits {0 1 2 3 4 5 6 7 8 9 10 11}
-foreach bit $read_back_bits {
-  set here [center [find_inst "$access.access_rdata\[$bit\]\$_DFFE_PP_"]]
-  reserve aoi21 $here rdata_next${bit}_n
-  reserve inv $here rdata_next$bit
-}
 set access_copies {}
 foreach bit $read_back_bits {
-  set aoi [dict get $::reserved rdata_next${bit}_n]
-  lassign [center $aoi] x y
+  lassign [center [find_inst "$access.access_rdata\[$bit\]\$_DFFE_PP_"]] x y
   set copy ""
   foreach {net cx cy} $access_copies {
     if {abs($cx - $x) + abs($cy - $y) < [ord::microns_to_dbu 60]} {
@@ -750,7 +737,7 @@ foreach bit $read_back_bits {
     }
   }
   if {$copy eq ""} {
-    set copy [gate buf access_3_copy[llength $access_copies] [list [true_of access_3]] [list $x $y]]
+    set copy [gate buf access_3_copy[expr {[llength $access_copies] / 3}] [list [true_of access_3]] [list $x $y]]
     lappend access_copies $copy $x $y
   }
   set ::access_copy($bit) $copy
@@ -840,7 +827,7 @@ foreach {bit signal} $read_back {
   old_next_state rdata_old$bit $inst_name
   lassign $::input_pin(rdata_old$bit) kind pin
   if {$kind ne "pin"} {
-    error "eco: the read data register $bit has its input on M6 and above"
+    error "eco: the read data register $bit has its input on M8 and above"
   }
   # old | (access_3 & signal), from an AOI21 and an inverter
   set ::inverted(rdata_next$bit) [gate aoi21 rdata_next${bit}_n \
@@ -849,354 +836,16 @@ foreach {bit signal} $read_back {
 }
 note "node 0: read-back of 0x003 on bits 11:0"
 
-## Spare assignment, improved
-
-# The nearest free spare at the time a gate is built is not the best once the whole change
-# stands: the first functions take the spares beside the schedulers and the last ones go far.
-# So each used spare's function is swapped with another spare of its kind, used or free,
-# wherever that shortens the wires to the pins it joins, for a few rounds.
-
-proc tie_net {inst} {
-  regexp {^(spare_g\d+)_} [$inst getName] -> group
-  return [[ord::get_db_block] findNet ${group}_tie_lo]
-}
-
-# A spare may stand in for a gate of another kind: a NAND2 or NOR2 with both inputs on one net
-# for an inverter, an AOI22 with both B inputs on one net for an AOI21. Each logical pin of a
-# function goes to these physical pins.
-proc physical_kind {inst} {
-  regexp {^spare_g\d+_(nand2|nor2|inv|buf|aoi21|aoi22|flop)} [$inst getName] -> kind
-  return $kind
-}
-
-proc pin_map {logic physical} {
-  switch -- $logic,$physical {
-    inv,inv - buf,buf {return {A}}
-    inv,nand2 - inv,nor2 {return {{A B}}}
-    nand2,nand2 - nor2,nor2 {return {A B}}
-    aoi21,aoi21 {return {A1 A2 B}}
-    aoi21,aoi22 {return {A1 A2 {B1 B2}}}
-    aoi22,aoi22 {return {A1 A2 B1 B2}}
-    flop,flop {return {D}}
-  }
-  return ""
-}
-
-proc can_host {physical logic} {
-  return [expr {$logic eq "" || [pin_map $logic $physical] ne ""}]
-}
-
-# the change's pins of a spare: its function's kind, the nets of its logical inputs, the
-# gate's output, a flop's new loads; an unused spare has none
-proc spare_pins {inst} {
-  set name [$inst getName]
-  if {![info exists ::logic_kind($name)]} {
-    return [list "" {} "" {}]
-  }
-  set logic $::logic_kind($name)
-  set inputs {}
-  foreach pins [pin_map $logic [physical_kind $inst]] {
-    lappend inputs [[$inst findITerm [lindex $pins 0]] getNet]
-  }
-  set output ""
-  set loads {}
-  if {$logic eq "flop"} {
-    foreach load [[[$inst findITerm QN] getNet] getITerms] {
-      if {[$load isInputSignal] && [$load getId] ni $::start_loads($name)} {
-        lappend loads $load
-      }
-    }
-  } else {
-    set output [[$inst findITerm Y] getNet]
-    if {$output eq "NULL"} {
-      set output ""
-    }
-  }
-  return [list $logic $inputs $output $loads]
-}
-
-proc spare_cost {pins point skip} {
-  lassign $pins logic inputs output loads
-  lassign $point x y
-  set nets $inputs
-  if {$output ne ""} {
-    lappend nets $output
-  }
-  set cost 0
-  foreach net $nets {
-    set xs 0
-    set ys 0
-    set count 0
-    set weight 1
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      if {$inst in $skip} {
-        continue
-      }
-      # a wire added to a 1.2 net loads 1.2 paths, so it weighs three times
-      if {![string match spare_* [$inst getName]]} {
-        set weight 3
-      }
-
-      lassign [center $inst] px py
-      incr xs $px
-      incr ys $py
-      incr count
-    }
-    if {[dict exists $::net_weight [$net getName]]} {
-      set weight [expr {$weight * [dict get $::net_weight [$net getName]]}]
-    }
-    if {$::plain_cost} {
-      set weight 1
-    }
-    if {$count} {
-      set cost [expr {$cost + $weight * (abs($x - $xs / $count) + abs($y - $ys / $count))}]
-    }
-  }
-  foreach load $loads {
-    lassign [center [$load getInst]] px py
-    set cost [expr {$cost + abs($x - $px) + abs($y - $py)}]
-  }
-  return $cost
-}
-
-proc unplug {inst pins} {
-  lassign $pins logic inputs output loads
-  set tie [tie_net $inst]
-  $inst setDoNotTouch 0
-  $tie setDoNotTouch 0
-  foreach iterm [$inst getITerms] {
-    set pin [[$iterm getMTerm] getName]
-    if {[$iterm isInputSignal] && $pin ni {CLK SE SI} && [$iterm getNet] ne $tie} {
-      touched [$iterm getNet]
-      $iterm disconnect
-      $iterm connect $tie
-    }
-  }
-  if {$output ne ""} {
-    [$inst findITerm Y] disconnect
-  }
-  $tie setDoNotTouch 1
-  $inst setDoNotTouch 1
-  touched $tie
-  unset -nocomplain ::logic_kind([$inst getName])
-}
-
-proc plug {inst pins} {
-  lassign $pins logic inputs output loads
-  if {$logic eq ""} {
-    return
-  }
-  set tie [tie_net $inst]
-  $inst setDoNotTouch 0
-  $tie setDoNotTouch 0
-  foreach physical [pin_map $logic [physical_kind $inst]] net $inputs {
-    foreach pin $physical {
-      set iterm [$inst findITerm $pin]
-      $iterm disconnect
-      $iterm connect $net
-    }
-  }
-  if {$output ne ""} {
-    [$inst findITerm Y] connect $output
-  }
-  if {[llength $loads]} {
-    set qn [[$inst findITerm QN] getNet]
-    foreach load $loads {
-      move_pin $load $qn
-    }
-    touched $qn
-  }
-  $tie setDoNotTouch 1
-  $inst setDoNotTouch 1
-  touched $tie
-  set ::logic_kind([$inst getName]) $logic
-}
-
-proc swap_spares {one two} {
-  set first [spare_pins $one]
-  set second [spare_pins $two]
-  unplug $one $first
-  unplug $two $second
-  plug $one $second
-  plug $two $first
-  # the record follows the function
-  set rows {}
-  foreach row $::eco_spares {
-    set name [lindex $row 0]
-    if {$name eq [$one getName]} {
-      lset row 0 [$two getName]
-      lset row 1 [physical_kind $two]
-    } elseif {$name eq [$two getName]} {
-      lset row 0 [$one getName]
-      lset row 1 [physical_kind $one]
-    }
-    lappend rows $row
-  }
-  set ::eco_spares $rows
-  foreach {a b} [list [$one getName] [$two getName] [$two getName] [$one getName]] {
-    if {[dict exists $::eco_registers $a]} {
-      dict set moved $b [dict get $::eco_registers $a]
-    }
-  }
-  foreach name [list [$one getName] [$two getName]] {
-    dict unset ::eco_registers $name
-  }
-  if {[info exists moved]} {
-    set ::eco_registers [dict merge $::eco_registers $moved]
-  }
-}
-
-proc improve_assignment {rounds} {
-  set used [lmap row $::eco_spares {lindex $row 0}]
-  for {set round 1} {$round <= $rounds} {incr round} {
-    set swaps 0
-    set gain 0
-    foreach name $used {
-      set one [find_inst $name]
-      set first [spare_pins $one]
-      set logic [lindex $first 0]
-      set here [center $one]
-      set now [spare_cost $first $here [list $one]]
-      set best ""
-      set best_gain 0
-      foreach two [concat {*}[dict values $::spare_all]] {
-        if {$two eq $one || ![can_host [physical_kind $two] $logic]} {
-          continue
-        }
-        if {$logic eq "flop" && [high_wire [[$two findITerm QN] getNet]]} {
-          continue
-        }
-        set second [spare_pins $two]
-        if {![can_host [physical_kind $one] [lindex $second 0]]} {
-          continue
-        }
-        set there [center $two]
-        set skip [list $one $two]
-        set before [expr {$now + [spare_cost $second $there $skip]}]
-        set after [expr {[spare_cost $first $there $skip] + [spare_cost $second $here $skip]}]
-        if {$before - $after > $best_gain} {
-          set best $two
-          set best_gain [expr {$before - $after}]
-        }
-      }
-      if {$best ne "" && $best_gain > [ord::microns_to_dbu 1]} {
-        swap_spares $one $best
-        incr swaps
-        set gain [expr {$gain + $best_gain}]
-      }
-      set used [lmap row $::eco_spares {lindex $row 0}]
-    }
-    note "assignment round $round: $swaps swaps, [microns $gain] um of wire saved"
-    if {!$swaps} {
-      break
-    }
-  }
-  # distances for the record: from each spare to the pins it joins, unweighted
-  set ::plain_cost 1
-  set rows {}
-  foreach row $::eco_spares {
-    set inst [find_inst [lindex $row 0]]
-    set pins [spare_pins $inst]
-    set count [expr {[llength [lindex $pins 1]] + ([lindex $pins 2] ne "") + [llength [lindex $pins 3]]}]
-    lset row 4 [microns [expr {$count ? [spare_cost $pins [center $inst] [list $inst]] / $count : 0}]]
-    lappend rows $row
-  }
-  set ::eco_spares $rows
-  set ::plain_cost 0
-}
-
-# Gates whose output nothing reads go back to their tie nets, which frees them and the gates
-# that fed only them (the full-or-request of a partition whose loads were all gated instead).
-proc prune_unread {} {
-  set pruned 0
-  set again 1
-  while {$again} {
-    set again 0
-    set rows {}
-    foreach row $::eco_spares {
-      set inst [find_inst [lindex $row 0]]
-      set output [[$inst findITerm [expr {[lindex $row 1] eq "flop" ? "QN" : "Y"}]] getNet]
-      set read 0
-      if {$output ne "NULL"} {
-        foreach iterm [$output getITerms] {
-          if {[$iterm isInputSignal] && ([lindex $row 1] ne "flop" || [$iterm getId] ni $::start_loads([$inst getName]))} {
-            set read 1
-          }
-        }
-      }
-      if {$read} {
-        lappend rows $row
-        continue
-      }
-      unplug $inst [spare_pins $inst]
-      if {[lindex $row 1] ne "flop" && $output ne "NULL"} {
-        dict unset ::eco_nets [$output getName]
-        odb::dbNet_destroy $output
-      }
-      incr pruned
-      set again 1
-    }
-    set ::eco_spares $rows
-  }
-  note "$pruned spares that nothing read went back to their tie nets"
-}
-prune_unread
-
-# Then by timing: the nets of spares on paths that miss setup at placement weigh more, by how
-# far they miss, and the swaps run again. A net's weight only grows from pass to pass, so a net
-# that a pass mended keeps what mended it.
-set ::net_weight [dict create]
-set ::plain_cost 0
-proc timing_weights {} {
-  estimate_parasitics -placement
-  set period [get_property [get_clocks clk] period]
-  set worst 0
-  foreach row $::eco_spares {
-    set inst [find_inst [lindex $row 0]]
-    foreach iterm [$inst getITerms] {
-      set pin [[$iterm getMTerm] getName]
-      if {$pin in {CLK SE SI VDD VSS} || [$iterm getNet] eq "NULL"} {
-        continue
-      }
-      set slack [get_property [get_pins [$inst getName]/$pin] slack_max]
-      if {$slack eq "" || $slack >= 0} {
-        continue
-      }
-      set worst [expr {min($worst, $slack)}]
-      set name [[$iterm getNet] getName]
-      set weight [expr {[dict exists $::net_weight $name] ? [dict get $::net_weight $name] : 1.0}]
-      dict set ::net_weight $name [expr {min(40.0, $weight + 8.0 * -$slack / $period)}]
-    }
-  }
-  note "timing weights: [dict size $::net_weight] nets on missing paths, worst [format %.1f $worst] ps at placement"
-}
-
-set ::function "assignment"
-improve_assignment 6
-for {set pass 1} {$pass <= 6} {incr pass} {
-  timing_weights
-  improve_assignment 3
-}
-timing_weights
 
 ## Record
 
+# spare flops used, with their distance from the logic they joined
 set stream [open $::env(ECO_SPARES_CSV) w]
 puts $stream "spare,kind,function,signal,distance_um"
 foreach row $::eco_spares {
   puts $stream [join $row ,]
 }
 close $stream
-# no net that the edits touched may have wire on M6 and above
-set high {}
-dict for {name net} $::eco_nets {
-  if {[high_wire $net]} {
-    lappend high $name
-  }
-}
-set ::eco_high_nets $high
-note "touched nets with wire on M6 and above: [llength $high] ($high)"
 
 # the register of the patched RTL that each used spare flop holds
 set stream [open [file rootname $::env(ECO_SPARES_CSV)]_registers.txt w]
@@ -1205,13 +854,20 @@ dict for {spare register} $::eco_registers {
 }
 close $stream
 
-set gates 0
-set flops 0
-foreach row $::eco_spares {
-  if {[lindex $row 1] eq "flop"} {
-    incr flops
-  } else {
-    incr gates
+set stream [open $::env(ECO_CELLS_CSV) w]
+puts $stream "cell,master,function,signal"
+foreach row $::eco_cells {
+  puts $stream [join $row ,]
+}
+close $stream
+
+set high {}
+dict for {name net} $::eco_nets {
+  if {[high_wire $net]} {
+    lappend high $name
   }
 }
-note "spares used: $gates gates, $flops flops; nets changed: [dict size $::eco_nets]"
+if {[llength $high]} {
+  error "eco: touched nets with wire on M8 and above: $high"
+}
+note "new cells: [llength $::eco_cells]; spare flops used: [llength $::eco_spares]; nets changed: [dict size $::eco_nets]"

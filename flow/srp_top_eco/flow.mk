@@ -1,6 +1,6 @@
-# Release 1.3 of srp_top as a metal-only ECO on the 1.2 top's final database
+# Release 1.4 of srp_top as a base-layer ECO on the 1.2 top's final database
 
-ECO_WORK = $(PROJECT_ROOT)/build/srp_top_eco
+ECO_WORK ?= $(PROJECT_ROOT)/build/srp_top_eco
 ECO_SRC = $(ECO_WORK)/src
 ECO_RESULTS = $(ECO_WORK)/results/asap7/srp_top/base
 ECO_REPORTS = $(ECO_WORK)/reports/asap7/srp_top/base
@@ -20,7 +20,7 @@ srp_top_eco:
 	$(MAKE) srp_top_eco-route
 	$(MAKE) srp_top_eco-final
 
-# the 1.2 RTL, model and testbench with the release 1.3 patches applied, exactly
+# the 1.2 RTL, model and testbench with the change's patches applied, exactly
 ECO_PATCHES = $(sort $(wildcard $(PROJECT_ROOT)/eco/*.patch))
 eco-src:
 	@test -n "$(ECO_PATCHES)" || { echo "eco-src: no patch in eco/"; exit 1; }
