@@ -573,3 +573,123 @@ bench runs in eco/README.rst.
 
 The bench's mutants and its known weak catches are described in
 tb/README.rst.
+
+Release 1.4
+-----------
+
+Release 1.4 makes change 2 in the base layers, as an ECO on the release 1.2 top's final
+database with new cells. Its plan was read against the specification, the change 2 plan, the
+records of the release 1.1 and 1.3 ECOs, the ECO and power configurations, Interface, Scan, the
+ASAP7 Liberty views and the sign-off command's frozen check, by two reviewers who had no part
+in it, working separately. Each finding was checked against those files, and the plan was
+changed as its fix says, except B4. The function is release 1.3's, so rows S1 to S4 of Change 2
+stand. The runs that close these rows are those of release 1.4's clean run, and none of them
+has been made yet.
+
+One check of change 2's review was wrong. It passed the spare gates near the scheduler against
+the change's size, but the 1.3 layouts needed 172 spare gates where about 90 stand within 50 um
+of the schedulers and node 0 (runs/eco_release_1_3.rst, Where it stands).
+
+.. list-table::
+   :header-rows: 1
+
+   * - #
+     - Severity
+     - Failing case
+     - Fix
+     - Test or run
+     - Result
+   * - B1
+     - high
+     - New flip-flops on 1.2 leaf nets add sinks, and the router routes again
+       every net whose pins change. In release 1.1 one rerouted branch net
+       gained 11.1 fF of coupling and clocked 469 registers 14 to 18 ps later,
+       about 1.5 ps a fF. The frozen check could not keep the clock tree.
+     - The new registers are the 1.2 spare flip-flops nearest their logic,
+       already on their leaves and chains. ``keep`` holds the clock tree, and
+       clock nets stay out of the router's session.
+     - The frozen check's clock tree item, and the own check of every 1.2
+       register's ``clk`` arrival against 1.2 (B6).
+     - pending: release 1.4 clean run
+   * - B2
+     - high
+     - The 1.2 power goal of 224.65 mW was set for an unchanged function and
+       leaves 0.02 mW over 1.3's 224.63 mW, while 1.4 adds tap buffers, larger
+       drives than 1.3's x1 spares and about 90 spare gates. A goal that may
+       not be eased would then fail a 224.66 mW layout for good.
+     - The 1.4 goal is 1.2's measured 224.61 mW plus the change's own
+       estimate, from 1.3's measured rise and the new cells' switching,
+       derived and written before the first layout.
+     - The power check at the workload, against the derivation in the run
+       record.
+     - pending: release 1.4 clean run
+   * - B3
+     - medium
+     - Taps were buffered only above the capacitance limit (46.08 fF). A 1.2
+       x1 driver at 25 fF tapped with 15 fF stays under it but gains about
+       150 ps at SS, three times 1.2's flat margin of 47.8 ps, on 1.2 paths
+       that a repair of the new cells cannot mend.
+     - Every tap of a 1.2 net is buffered unless its added delay on the driver
+       is under 5 ps at placement, and the repair may add tap buffers.
+     - Flat setup at SS, and the worst 1.2 paths through tapped drivers
+       against 1.2 in the run record.
+     - pending: release 1.4 clean run
+   * - B4
+     - medium
+     - Retargeting ``srp_top_eco`` drops release 1.3's ECO and its pending rows
+       from main's ``make signoff``, while its misses must stay listed with
+       their figures and causes.
+     - None. Main builds its latest ECO, as it stopped building release 1.1's
+       at 1.2. Release 1.3 rebuilds from 622a446, and the README and
+       runs/releases.rst keep it listed as not signed off, with its best
+       figures and causes.
+     - The README's releases table and its 1.3 lines, and the rebuild note of
+       each release (runs/releases.rst).
+     - pending: release 1.4 clean run
+   * - B5
+     - medium
+     - A bound on cells removed that is taken from the ECO script's own count
+       exists only after the script has run, and passes whatever it removes.
+     - The number is fixed before the first layout from the patch, naming
+       each 1.2 cell whose function the change replaces (1.3 replaced none),
+       with fillers counted apart.
+     - The frozen check's ``cells_removed`` figure against the goal, and the
+       time the goal was written, in the run record.
+     - pending: release 1.4 clean run
+   * - B6
+     - high
+     - A bound of 3 ps on every 1.2 register's ``clk`` arrival would fail on
+       coupling alone. 1.3 changed no clock net and kept M6 and above, yet the
+       flat insertion went from 504.2 to 508.7 ps at SS, and 1.4 routes on M1
+       to M7, where the clock runs on M4 to M7.
+     - The bound is 10 ps, with the distribution recorded. That is above 1.3's
+       coupling shift and below the 14 to 18 ps of release 1.1's rerouted
+       branch. Flat setup and hold, the decision slack and the ``clk``
+       reference within 5 ps cover the rest.
+     - The own check of clock arrivals against 1.2, seen to fail once on a
+       shifted copy, and its distribution in the run record.
+     - pending: release 1.4 clean run
+   * - B7
+     - medium
+     - A decision goal on data arrival would pass 1.3's layout (data paths
+       6.8 ps later) while its slack, as the hand-off computes it, fell 26.4
+       to 49.4 ps, because another register became the port reference and the
+       reconvergence credit fell from 63.6 to 38.7 ps.
+     - The goal stays on slack within 20 ps of 1.2's, with the port delay
+       counted in both layouts from 1.2's reference register, which the check
+       names. The slack against the layout's own reference is recorded beside
+       it.
+     - The decision goal check on the ECO layout, seen to fail once on a
+       layout whose decision path is slowed.
+     - pending: release 1.4 clean run
+   * - B8
+     - medium
+     - No 1.2 cell may move, but in release 1.1 the repair's legalization moved
+       5 to 9 cells by a site (a BUFx3 one site wider than its gap), and
+       locking the 1.0 cells instead left 1 to 28 nets open.
+     - The ECO puts back any 1.2 cell that a legalization moved, legalizes the
+       new cells round the locked 1.2 cells, and routes and repairs again,
+       after placement and after each repair.
+     - The frozen check's ``cells_moved`` figure, and the router's open nets
+       at each stage in the run record.
+     - pending: release 1.4 clean run

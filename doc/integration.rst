@@ -967,6 +967,22 @@ release 1.0, cycle for cycle, in functional mode. A host written for release
 writes by reading them back must expect bit 4. Test patterns shift through the
 chains of one layout, so those of one release cannot be used on another.
 
+Release 1.2's views are written in a checkout of 8784773. On those of the
+clean run clean-11, ``make handoff-check`` passed: pins, pin order, port delays
+and budgets equal release 1.0's, and the top's ``clk`` reference is 487.5 ps at
+SS against 488.5 ps (runs/clean_signoff_1_2.rst). The reference is set on the
+routed database by the threshold flavours of the root delay's buffers, which
+step by 2 to 6 ps. It landed 0.8 ps from release 1.0's in clean-9 and 1.0 ps in
+clean-11.
+
+Release 1.3 is not signed off (runs/releases.rst, Release 1.3). Its views are
+written in a checkout of 622a446, where ``make handoff`` writes the ECO's top
+with the release 1.2 partition and ``make handoff-1-2`` the 1.2 top's views.
+``make handoff-eco`` writes the same 1.3 views into ``build/handoff_eco/views``,
+and ``make handoff-check-eco`` reads them back. ``make handoff-check`` passed on
+the 1.3 views of clean-12, with the ``clk`` reference at 487.9 ps at SS against
+488.5 ps (Clocks).
+
 The rest of this section is about release 1.1, whose views a checkout of its
 commit d9d33d5 writes. No pin, port, latency or port budget changes. The top
 keeps its outline and every pin, and the constraints are the same files.

@@ -150,7 +150,7 @@ and the mutants. The frozen check stayed open on the five moved cells, and the g
 moved failed on them (both in signoff/pending). Its levels check failed only because the
 partition's GDS in that build folder had not been judged by a partition run of its own. The
 frozen figures were: 1,189 cells added, 171 removed, 0 resized, 5 moved and 3,031 nets
-rerouted. The figures of record are the clean run's (README.rst).
+rerouted. The figures of record are the clean run's (runs/releases.rst, Release 1.1).
 
 .. figure:: eco_channel.png
 
