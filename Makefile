@@ -126,3 +126,4 @@ ir-probes:
 # hand-off views of both levels, with pin orders, port budgets and the latency record
 include scripts/handoff.mk
 include scripts/goals.mk
+include scripts/eco_records.mk

@@ -115,6 +115,11 @@ foreach net $::clock_nets {
   $net setDoNotTouch 0
 }
 
+set stream [open $::env(REPORTS_DIR)/eco_new_cells.txt w]
+foreach inst [new_cells] {
+  puts $stream "[$inst getName] [[$inst getMaster] getName]"
+}
+close $stream
 set stream [open $::env(REPORTS_DIR)/eco_edits.rpt w]
 puts $stream [join $::eco_log \n]
 close $stream
