@@ -17,6 +17,6 @@ eco-tap-paths:
 	sort $(ECO_TAP_WORK)/tap_slack_1_2.txt > $(ECO_TAP_WORK)/tap_slack_1_2.sorted
 	sort $(ECO_TAP_WORK)/tap_slack_eco.txt > $(ECO_TAP_WORK)/tap_slack_eco.sorted
 	join $(ECO_TAP_WORK)/tap_slack_1_2.sorted $(ECO_TAP_WORK)/tap_slack_eco.sorted \
-	  | awk 'BEGIN {print "net driver slack_1_2_ps slack_eco_ps change_ps"} $$3 != "-" {printf "%s %s %s %s %.1f\n", $$1, $$2, $$3, $$5, $$5 - $$3}' \
+	  | awk 'BEGIN {print "net driver slack_1_2_ps slack_eco_ps change_ps"} $$3 != "none" && $$4 != "none" {printf "%s %s %s %s %.1f\n", $$1, $$2, $$3, $$5, $$5 - $$3}' \
 	  | sort -k5 -g > $(ECO_TAP_WORK)/tap_slack.txt
 	head -12 $(ECO_TAP_WORK)/tap_slack.txt

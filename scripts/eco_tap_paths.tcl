@@ -1,7 +1,7 @@
 # Setup slack of the 1.2 paths through the driver of every 1.2 net that the ECO taps, on one
-# layout (the 1.2 start or the ECO's final), for the run record. A path counts if it leaves the
-# net at a load that is no new cell; drivers that are spare flops taken by the ECO are left out,
-# since their paths are new.
+# layout (the 1.2 start or the ECO's final), for the run record. A path counts if no pin of it
+# is on a new cell or on a spare flop that the ECO took; drivers that are such spare flops are
+# left out, since their paths are new.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design $::env(TAP_STAGE).odb $::env(TAP_STAGE).sdc
 set_propagated_clock [all_clocks]
@@ -55,11 +55,25 @@ foreach line [lrange $taps 1 end] {
   if {![llength $loads]} {
     continue
   }
-  set paths [find_timing_paths -through $driver -through $loads -path_delay max]
-  if {![llength $paths]} {
-    puts $out "$name [get_full_name $driver] unconstrained"
+  set found ""
+  foreach path [find_timing_paths -through $driver -through $loads -path_delay max -group_path_count 40 \
+      -endpoint_path_count 4 -unique_paths_to_endpoint] {
+    set old 1
+    foreach point [get_property $path points] {
+      set cell [get_full_name [get_cells -of_objects [get_property $point pin]]]
+      if {[dict exists $new_cells $cell] || [dict exists $taken $cell]} {
+        set old 0
+        break
+      }
+    }
+    if {$old && ($found eq "" || [get_property $path slack] < $found)} {
+      set found [get_property $path slack]
+    }
+  }
+  if {$found eq ""} {
+    puts $out "$name [get_full_name $driver] none"
     continue
   }
-  puts $out "$name [get_full_name $driver] [format %.1f [get_property [lindex $paths 0] slack]]"
+  puts $out "$name [get_full_name $driver] [format %.1f $found]"
 }
 close $out
