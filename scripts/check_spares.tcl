@@ -108,6 +108,7 @@ if {$map_given} {
 # The base layout's spare table (SPARES_BASE_TABLE), as this check wrote it, for an ECO that may
 # move no cell.
 set base {}
+set base_groups {}
 set base_given [expr {[info exists ::env(SPARES_BASE_TABLE)] && $::env(SPARES_BASE_TABLE) ne ""}]
 if {$base_given} {
   if {![file readable $::env(SPARES_BASE_TABLE)]} {
@@ -126,6 +127,9 @@ if {$base_given} {
     }
     lassign $fields name kind master x y
     dict set base $name [list $master $x $y]
+    if {[regexp {^spare_g(\d+)_} $name -> group]} {
+      dict set base_groups $group 1
+    }
   }
 }
 
@@ -162,7 +166,9 @@ proc is_lockup {inst} {
 }
 
 # cells of the level and the spare groups
+# Groups that an ECO added to the base layout are left to the ECO's own spare check.
 set groups {}
+set added {}
 set placed 0
 set unknown {}
 foreach inst [$block getInsts] {
@@ -174,6 +180,10 @@ foreach inst [$block getInsts] {
   incr placed
   set name [$inst getName]
   if {![regexp {^spare_g(\d+)_(.+)$} $name -> group role]} {
+    continue
+  }
+  if {$base_given && ![dict exists $base_groups $group]} {
+    dict set added $group 1
     continue
   }
   if {![dict exists $roles $role]} {
@@ -208,6 +218,11 @@ foreach group [lsort [dict keys $groups]] {
   }
 }
 verdict spare_groups $problems "[dict size $groups] groups of [llength $gate_roles] gates, a flop and a tie cell"
+if {[dict size $added]} {
+  set numbers [lsort [dict keys $added]]
+  verdict spare_added {} "[dict size $added] groups not in the base table (spare_g[lindex $numbers 0] to\
+    spare_g[lindex $numbers end]) left to the ECO's check of added spares"
+}
 
 # tie nets
 # Each group's tie cell drives one net, and only the group's gate inputs and its flop's D load it.

@@ -86,9 +86,14 @@ if {$unannotated} {
 
 # constraints
 # Port delays count from the top register nearest the mean clock arrival of the top's own
-# registers, as in flat timing.
+# registers, as in flat timing. DECISION_CLOCK_REGISTER names a register for clk instead, so that
+# two layouts can be held to one reference.
 set ::clock_tree_built 1
 unset -nocomplain ::env(SCAN_EN_FREE)
+set named ""
+if {[info exists ::env(DECISION_CLOCK_REGISTER)] && $::env(DECISION_CLOCK_REGISTER) ne ""} {
+  set named $::env(DECISION_CLOCK_REGISTER)
+}
 
 proc ::top_port_reference {clock} {
   set_propagated_clock [all_clocks]
@@ -117,6 +122,16 @@ proc ::top_port_reference {clock} {
       set best_gap [expr {abs($latency - $mean)}]
     }
   }
+  if {$clock eq "clk" && $::named ne ""} {
+    set pin $::named/CLK
+    if {![dict exists $latencies $pin]} {
+      stop_input "DECISION_CLOCK_REGISTER $::named is no top register on clk"
+    }
+    puts [format "Port reference of %s: %s, clock arrival %.1f ps, top mean %.1f ps, named by\
+      DECISION_CLOCK_REGISTER (nearest the mean: %s, %.1f ps)" $clock $pin [dict get $latencies $pin] $mean \
+      $best [dict get $latencies $best]]
+    return [list -clock $clock -reference_pin [get_pins $pin]]
+  }
   puts [format "Port reference of %s: %s, clock arrival %.1f ps, top mean %.1f ps" $clock $best \
     [dict get $latencies $best] $mean]
   return [list -clock $clock -reference_pin [get_pins $best]]
@@ -129,6 +144,12 @@ if {[catch {read_sdc $sdc} message]} {
 set_propagated_clock [all_clocks]
 set_timing_derate -cell_delay -early 0.90 [get_lib_cells */fakeram_256x64]
 set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeram_256x64]
+if {[info exists ::env(DECISION_EXTRA_SDC)] && $::env(DECISION_EXTRA_SDC) ne ""} {
+  puts "Extra constraints: $::env(DECISION_EXTRA_SDC)"
+  if {[catch {source $::env(DECISION_EXTRA_SDC)} message]} {
+    stop_input "extra constraints do not load: $message"
+  }
+}
 
 # worst setup path to each decision output
 set ports [lsort [lmap port [get_ports {dec*_valid dec*_code*}] {get_full_name $port}]]

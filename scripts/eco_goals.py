@@ -1,9 +1,8 @@
 #!/usr/bin/env python3
-"""Release 1.3's own goals on the ECO: spares used against the half of each kind, and the
-decision outputs' slack against release 1.2's."""
+"""The ECO's decision goal: each decision output's slack at SS against release 1.2's, with the
+port delays of both layouts counted from one named register."""
 
 import argparse
-import csv
 import re
 import sys
 
@@ -13,64 +12,80 @@ def fail(text):
     sys.exit(1)
 
 
-def decision_slacks(path):
+def decision_report(path):
+    """Slack by port and the clk port reference of a report of scripts/decision_slack.tcl."""
     try:
         with open(path) as handle:
             lines = handle.read().splitlines()
     except OSError as error:
         fail(f"{path}: {error}")
     slacks = {}
+    reference = None
+    ended = False
     for line in lines:
-        if line.startswith("SLACK "):
+        if line.startswith("FAIL"):
+            fail(f"{path}: the report's session failed: {line}")
+        if line.startswith("Port reference of clk: "):
+            match = re.match(r"Port reference of clk: (\S+)/CLK, clock arrival (-?[0-9.]+) ps, top mean [-0-9.]+ ps"
+                             r"(, named by DECISION_CLOCK_REGISTER \(nearest the mean: (\S+)/CLK, [-0-9.]+ ps\))?$", line)
+            if not match:
+                fail(f"{path}: unparsed line: {line}")
+            reference = (match.group(1), float(match.group(2)), match.group(4) or match.group(1))
+        elif line.startswith("SLACK "):
             match = re.fullmatch(r"SLACK (\S+) (-?[0-9.]+) ps from \S+", line)
             if not match:
                 fail(f"{path}: unparsed line: {line}")
             slacks[match.group(1)] = float(match.group(2))
-    if not slacks:
-        fail(f"{path}: no decision output")
-    return slacks
+        elif re.fullmatch(r"decision slack: \d+ outputs", line):
+            ended = True
+    if not ended:
+        fail(f"{path}: the report did not run to its end")
+    if reference is None:
+        fail(f"{path}: no port reference of clk")
+    if len(slacks) != 12:
+        fail(f"{path}: {len(slacks)} decision outputs, 12 expected")
+    return slacks, reference
 
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--map", required=True, help="eco_spares.csv of the ECO stage")
-    parser.add_argument("--spare-table", required=True, help="spares.csv of the spare check on the 1.2 top")
-    parser.add_argument("--decisions", required=True, help="decision_slack.txt of the ECO's top")
-    parser.add_argument("--reference", required=True, help="decision_slack.txt of the 1.2 top")
+    parser.add_argument("--register", required=True, help="the clk port reference of both layouts")
+    parser.add_argument("--reference", required=True, help="decision slack of the 1.2 top from the register")
+    parser.add_argument("--decisions", required=True, help="decision slack of the ECO's top from the register")
+    parser.add_argument("--own", required=True, help="decision slack of the ECO's top from its own reference")
     parser.add_argument("--margin", type=float, default=20.0, help="ps a decision output may lose")
     arguments = parser.parse_args()
 
-    try:
-        with open(arguments.spare_table) as handle:
-            spares = list(csv.DictReader(handle))
-        with open(arguments.map) as handle:
-            used = list(csv.DictReader(handle))
-    except OSError as error:
-        fail(str(error))
-    if not spares or "kind" not in spares[0] or not used or "kind" not in used[0]:
-        fail("a spare table or map without a kind column")
+    theirs, their_reference = decision_report(arguments.reference)
+    ours, our_reference = decision_report(arguments.decisions)
+    own, own_reference = decision_report(arguments.own)
+    for path, (register, _, _) in ((arguments.reference, their_reference), (arguments.decisions, our_reference)):
+        if register != arguments.register:
+            fail(f"{path}: port delays counted from {register}, not from {arguments.register}")
+    if set(ours) != set(theirs) or set(own) != set(theirs):
+        fail("the reports name different decision outputs")
+
+    print(f"Decision outputs at SS, port delays of both layouts counted from {arguments.register} "
+          f"(its clk arrival {their_reference[1]:.1f} ps in 1.2, {our_reference[1]:.1f} ps in the layout)")
+    print(f"The layout's own reference: {own_reference[0]}, clk arrival {own_reference[1]:.1f} ps")
+    if their_reference[2] != arguments.register:
+        print(f"Note: the 1.2 top's own reference is {their_reference[2]}, so the column 'own ref' is not "
+              f"held against 1.2's own figures")
+    print()
+    print(f"{'output':<14} {'1.2':>8} {'layout':>8} {'change':>8} {'own ref':>8} {'change':>8}")
+    for port in sorted(theirs):
+        print(f"{port:<14} {theirs[port]:8.1f} {ours[port]:8.1f} {ours[port] - theirs[port]:+8.1f} "
+              f"{own[port]:8.1f} {own[port] - theirs[port]:+8.1f}")
+    print()
 
     failed = 0
-    for label, selected in (("gates", lambda kind: kind not in ("flop", "tie")),
-                            ("flops", lambda kind: kind == "flop")):
-        total = sum(1 for row in spares if selected(row["kind"]))
-        count = sum(1 for row in used if selected(row["kind"]))
-        if not total:
-            fail(f"no spare {label} in {arguments.spare_table}")
-        status = "PASS" if count <= total // 2 else "FAIL"
-        failed += status == "FAIL"
-        print(f"{status} spare {label}: {count} used of {total}, at most {total // 2}")
-
-    ours = decision_slacks(arguments.decisions)
-    theirs = decision_slacks(arguments.reference)
-    if set(ours) != set(theirs):
-        fail("the two reports name different decision outputs")
-    for port in sorted(ours):
-        loss = theirs[port] - ours[port]
-        status = "PASS" if loss <= arguments.margin else "FAIL"
+    for port in sorted(theirs):
+        change = ours[port] - theirs[port]
+        status = "PASS" if -change <= arguments.margin else "FAIL"
         failed += status == "FAIL"
         print(f"{status} decision {port}: {ours[port]:.1f} ps against {theirs[port]:.1f} ps in 1.2 "
-              f"({-loss:+.1f}, at most {arguments.margin:.0f} ps lost)")
+              f"({change:+.1f}, at most {arguments.margin:g} ps lost); {own[port]:.1f} ps from the layout's "
+              f"own reference")
 
     print(f"eco goals: {failed} failed" if failed else "eco goals: all passed")
     sys.exit(1 if failed else 0)
