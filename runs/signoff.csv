@@ -48,10 +48,10 @@ srp_top_eco,excepted_endpoints,518
 srp_top_eco,exceptions,18
 srp_top_eco,hold_slack_ns,0.008824
 srp_top_eco,max_delays_ns,11.111
-srp_top_eco,nets_rerouted_per_patch_net,1.25155
+srp_top_eco,nets_rerouted_per_patch_net,1.2205
 srp_top_eco,period_ns,1.111
 srp_top_eco,power_mw,224.629
-srp_top_eco,setup_slack_ns,0.050237
+srp_top_eco,setup_slack_ns,0.050245
 srp_top_eco,synth_cells,31629
 srp_top_eco,timed_endpoints,48621
 srp_top_eco,wire_length_um,940317

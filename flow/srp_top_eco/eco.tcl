@@ -3,6 +3,8 @@ source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_0_start.odb 6_0_start.sdc
 set_propagated_clock [all_clocks]
 source $::env(PLATFORM_DIR)/setRC.tcl
+# the flow's cell list holds for the repairs of the ECO too
+set_dont_use $::env(DONT_USE_CELLS)
 source $::env(ECO_TOOL_TCL)
 source $::env(ECO_SCRIPTS)/eco_place.tcl
 set block [ord::get_db_block]
@@ -117,6 +119,9 @@ foreach net $::clock_nets {
 
 set stream [open $::env(REPORTS_DIR)/eco_new_cells.txt w]
 foreach inst [new_cells] {
+  if {[[$inst getMaster] getType] eq "CORE_SPACER"} {
+    continue
+  }
   puts $stream "[$inst getName] [[$inst getMaster] getName]"
 }
 close $stream
