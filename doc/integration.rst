@@ -341,11 +341,11 @@ listed below, from the final layouts of the clean run clean-11
 ``check-spares-srp_top`` write the table of every cell, and
 scripts/spare_groups.py wrote these two tables from them. Each group's eleven
 cells sit side by side in one row, eastward from the place given. The top's
-table also names, in each group, the cells that release 1.3's ECO uses, from
+table also names, in each group, the cells that release 1.4's ECO uses, from
 the ECO's map of used spares (eco_spares.csv of ``make srp_top_eco`` at commit
-7d8479f, written by ``scripts/spare_groups.py --used``): 174 gates and 13
-flip-flops in 30 of the 41 groups, so a later change finds most of the spine's
-groups taken.
+07c90b8, written by ``scripts/spare_groups.py --used``): 13 flip-flops, which
+hold the change's new registers, and no gate. Release 1.3's metal-only ECO had
+used 174 gates and 13 flip-flops in 30 of the 41 groups (runs/eco_release_1_3.rst).
 
 .. list-table::
    :header-rows: 1
@@ -396,10 +396,10 @@ groups taken.
 
    * - Group
      - West end in ``srp_top`` (x, y um)
-     - Used by release 1.3
+     - Used by release 1.4
    * - ``spare_g00``
      - 231.822, 177.930
-     - aoi21, aoi22, buf, inv_0, inv_1, nand2_0, nand2_1, nor2_0, nor2_1
+     - flop
    * - ``spare_g01``
      - 104.868, 331.290
      - none
@@ -411,19 +411,19 @@ groups taken.
      - none
    * - ``spare_g04``
      - 333.450, 170.910
-     - inv_0, nand2_0, nand2_1, nor2_0, nor2_1
+     - none
    * - ``spare_g05``
      - 117.180, 163.350
-     - aoi22, flop, inv_0, inv_1, nand2_0, nand2_1, nor2_0, nor2_1
+     - flop
    * - ``spare_g06``
      - 215.784, 270.810
-     - aoi22, flop, inv_0, inv_1, nand2_0, nand2_1, nor2_0, nor2_1
+     - none
    * - ``spare_g07``
      - 177.012, 174.420
-     - aoi21, aoi22, buf, inv_0, inv_1, nand2_0, nand2_1, nor2_0, nor2_1
+     - flop
    * - ``spare_g08``
      - 284.634, 178.200
-     - inv_0, inv_1, nand2_0, nand2_1, nor2_0, nor2_1
+     - flop
    * - ``spare_g09``
      - 122.526, 302.670
      - none
@@ -432,19 +432,19 @@ groups taken.
      - none
    * - ``spare_g11``
      - 218.538, 189.000
-     - aoi21, aoi22, buf, inv_0, inv_1, nand2_0, nand2_1, nor2_0, nor2_1
+     - flop
    * - ``spare_g12``
      - 230.742, 258.390
-     - aoi21, aoi22, inv_0, inv_1, nand2_0, nand2_1, nor2_0, nor2_1
+     - none
    * - ``spare_g13``
      - 313.794, 179.280
-     - inv_0, inv_1, nand2_0, nand2_1, nor2_0, nor2_1
+     - flop
    * - ``spare_g14``
      - 150.336, 173.880
-     - aoi21, aoi22, flop, inv_0, inv_1, nand2_0, nand2_1, nor2_0, nor2_1
+     - flop
    * - ``spare_g15``
      - 103.788, 177.120
-     - aoi22, flop, inv_0, inv_1, nand2_0, nand2_1, nor2_0, nor2_1
+     - flop
    * - ``spare_g16``
      - 222.804, 56.430
      - none
@@ -453,61 +453,61 @@ groups taken.
      - none
    * - ``spare_g18``
      - 173.826, 81.810
-     - flop, nand2_0, nor2_0, nor2_1
+     - none
    * - ``spare_g19``
      - 230.526, 98.010
-     - inv_0, inv_1, nand2_0, nand2_1, nor2_0, nor2_1
+     - none
    * - ``spare_g20``
      - 157.680, 251.370
-     - aoi22, flop, inv_0, inv_1, nand2_1, nor2_0, nor2_1
+     - none
    * - ``spare_g21``
      - 166.698, 342.090
      - none
    * - ``spare_g22``
      - 119.124, 92.610
-     - flop, nor2_0, nor2_1
+     - none
    * - ``spare_g23``
      - 150.552, 83.430
-     - flop, nand2_1, nor2_0, nor2_1
+     - none
    * - ``spare_g24``
      - 122.742, 241.650
-     - aoi22, inv_0, nand2_0, nand2_1, nor2_0, nor2_1
+     - none
    * - ``spare_g25``
      - 163.080, 96.930
-     - inv_0, inv_1, nand2_1, nor2_0, nor2_1
+     - none
    * - ``spare_g26``
      - 183.492, 296.190
-     - aoi22
+     - none
    * - ``spare_g27``
      - 176.634, 237.870
-     - aoi21, aoi22, flop, inv_0, inv_1, nand2_0, nand2_1, nor2_0, nor2_1
+     - flop
    * - ``spare_g28``
      - 186.300, 81.810
-     - aoi22, flop, nand2_0, nor2_0, nor2_1
+     - none
    * - ``spare_g29``
      - 214.272, 142.020
-     - aoi21, aoi22, buf, inv_0, inv_1, nand2_0, nand2_1, nor2_0, nor2_1
+     - flop
    * - ``spare_g30``
      - 229.014, 54.810
-     - inv_1, nor2_1
+     - none
    * - ``spare_g31``
      - 53.622, 172.260
-     - aoi22
+     - none
    * - ``spare_g32``
      - 108.810, 122.580
-     - none
+     - flop
    * - ``spare_g33``
      - 156.546, 83.160
-     - flop, nand2_0, nand2_1, nor2_0, nor2_1
+     - none
    * - ``spare_g34``
      - 229.662, 214.650
-     - aoi21, aoi22, buf, inv_0, inv_1, nand2_0, nand2_1, nor2_0, nor2_1
+     - flop
    * - ``spare_g35``
      - 187.110, 102.600
-     - aoi22, inv_0, inv_1, nand2_0, nand2_1, nor2_0, nor2_1
+     - none
    * - ``spare_g36``
      - 170.208, 200.880
-     - aoi21, aoi22, inv_0, inv_1, nand2_0, nand2_1, nor2_0, nor2_1
+     - flop
    * - ``spare_g37``
      - 158.490, 314.280
      - none
@@ -516,10 +516,108 @@ groups taken.
      - none
    * - ``spare_g39``
      - 218.052, 71.820
-     - flop, inv_0, inv_1, nand2_0, nand2_1, nor2_0, nor2_1
+     - none
    * - ``spare_g40``
      - 120.366, 261.090
-     - aoi22, flop, inv_1, nor2_1
+     - none
+
+Release 1.4 adds 15 groups of spare gates to the top's spine, so that a change
+of change 2's size can be made in metal at a later stepping. They follow the
+1.2 groups' naming and tie-off but hold no flip-flop, since a new flip-flop
+would join a clock net. Each is one row run of a tie cell and twelve gates:
+``nand2_0`` and ``nand2_1`` (``NAND2x1``), ``nand2_2`` (``NAND2x2``),
+``nor2_0`` and ``nor2_1`` (``NOR2x1``), ``nor2_2`` (``NOR2x2``), ``inv_0``
+(``INVx1``), ``inv_1`` (``INVx2``), ``buf`` (``BUFx2``), ``buf_1``
+(``BUFx4``), ``aoi21`` and ``aoi22``, all ``_ASAP7_75t_R``. Three groups stand
+by each of the four schedulers' ``fill_wait`` registers and node 0's read data
+register, and all 180 gates lie within 50 um of one of them (Manhattan, cell
+centre to cell centre), against 88 of the 1.2 gates. The table below is from
+the ECO's group report (eco_spare_groups.csv of ``make srp_top_eco`` at commit
+07c90b8), written by scripts/eco_spare_groups_table.py.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - West end (x, y um)
+     - Anchor
+     - Gates
+     - Farthest gate from its nearest anchor (um)
+   * - ``spare_g41``
+     - 156.170, 174.960
+     - sched0
+     - 12
+     - 3.8
+   * - ``spare_g42``
+     - 146.230, 180.630
+     - sched1
+     - 12
+     - 9.8
+   * - ``spare_g43``
+     - 177.170, 174.960
+     - sched2
+     - 12
+     - 5.1
+   * - ``spare_g44``
+     - 239.980, 173.610
+     - sched3
+     - 12
+     - 2.6
+   * - ``spare_g45``
+     - 218.380, 181.170
+     - node0
+     - 12
+     - 7.5
+   * - ``spare_g46``
+     - 157.570, 178.470
+     - sched0
+     - 12
+     - 6.7
+   * - ``spare_g47``
+     - 146.230, 182.250
+     - sched1
+     - 12
+     - 11.4
+   * - ``spare_g48``
+     - 177.010, 177.660
+     - sched2
+     - 12
+     - 7.6
+   * - ``spare_g49``
+     - 239.980, 173.340
+     - sched3
+     - 12
+     - 2.8
+   * - ``spare_g50``
+     - 214.430, 174.420
+     - node0
+     - 12
+     - 9.8
+   * - ``spare_g51``
+     - 156.220, 169.830
+     - sched0
+     - 12
+     - 7.2
+   * - ``spare_g52``
+     - 146.230, 182.790
+     - sched1
+     - 12
+     - 11.9
+   * - ``spare_g53``
+     - 178.250, 176.850
+     - sched2
+     - 12
+     - 8.1
+   * - ``spare_g54``
+     - 243.590, 174.690
+     - sched3
+     - 12
+     - 6.2
+   * - ``spare_g55``
+     - 218.540, 178.200
+     - node0
+     - 12
+     - 10.1
 
 Port timing
 -----------

@@ -249,8 +249,10 @@ beside itself and takes it in the next cycle only if the partition waits for
 its page and the slot is not full. A skip enters the scheduler as its own fill
 pass: pass ``n`` starts with ``pass_nbr`` 0, ``u`` is cleared and the slot
 stops waiting, so its later words are dropped and counted. Function and cycle
-rules are in Interface, Neighbor skip. The change is made in release 1.3 as a
-metal-only ECO on the release 1.2 top from its spare cells.
+rules are in Interface, Neighbor skip. Release 1.3 made the change as a
+metal-only ECO from the release 1.2 top's spare cells, and is not signed off.
+Release 1.4 makes it as an ECO in the base layers of the same top, with new
+cells and the top's spare flip-flops.
 
 Register ring
 ~~~~~~~~~~~~~

@@ -20,3 +20,15 @@ eco-tap-paths:
 	  | awk 'BEGIN {print "net driver slack_1_2_ps slack_eco_ps change_ps"} $$3 != "none" && $$4 != "none" {printf "%s %s %s %s %.1f\n", $$1, $$2, $$3, $$5, $$5 - $$3}' \
 	  | sort -k5 -g > $(ECO_TAP_WORK)/tap_slack.txt
 	head -12 $(ECO_TAP_WORK)/tap_slack.txt
+
+# the ECO's new cells by kind and the spare flops it took, with the schedulers' fill_wait
+# registers and node 0's read data register marked (runs/eco_cells_1_4.png)
+ECO_CELLS_PICTURE ?= $(ECO_TAP_WORK)/eco_cells.png
+.PHONY: eco-cells-picture
+eco-cells-picture:
+	@mkdir -p $(ECO_TAP_WORK)
+	python3 $(PROJECT_ROOT)/scripts/eco_cells_picture.py --def $(ECO_RESULTS)/6_final.def \
+	  --lef $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef --lef $(PROJECT_ROOT)/build/srp_part/views/srp_part.lef \
+	  --cells $(ECO_REPORTS)/eco_new_cells.txt --map $(ECO_REPORTS)/eco_spares.csv \
+	  $(foreach p,0 1 2 3,--mark 'g_part[$(p)].u_sched.fill_wait$$_DFF_P_') \
+	  --mark 'u_regs.u_ring_node.u_access.access_rdata[0]$$_DFFE_PP_' --out $(ECO_CELLS_PICTURE)
