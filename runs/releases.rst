@@ -143,6 +143,50 @@ release 1.0's, and the top's ``clk`` reference is 487.5 ps at SS against 488.5 p
 (runs/clean_signoff_1_2.rst). Release 1.2 is the tag ``v1.2`` on 8784773. The clean runs
 before it (clean-7, clean-9 and clean-10) and what each one failed are recorded there too.
 
+Release 1.2's figures against the targets, from clean-11 (they stood in the README until
+release 1.4):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target (specification)
+     - Limit
+     - Release 1.2 (clean-11)
+   * - Sign-off
+     - SIGNOFF PASS
+     - SIGNOFF PASS on ``srp_part`` (28 checks) and ``srp_top`` (29 checks), goals included;
+       ``signoff run --release`` passed on both
+   * - Setup at SS, hold at SS and FF, top
+     - >= 0
+     - setup +48.9 ps (func), hold +8.8 ps at FF
+   * - Setup and hold, flat across both levels, both modes
+     - >= 0
+     - setup +47.8 ps at SS, hold +24.9 ps at SS and +9.0 ps at FF (own check)
+   * - Partition port budgets, all four placements
+     - one set, met on both sides
+     - met in all four placements (own check)
+   * - Clock skew and insertion, flat (own check)
+     - 111 ps and 556 ps on ``clk``
+     - skew 60.1 ps, insertion 504.2 ps at SS; 50.9 and 285.4 ps at FF
+   * - Static IR drop
+     - 0.8% partition, 2.2% top
+     - 0.26% partition; 1.41% top (sign-off)
+   * - SLVT share
+     - <= 32% of cells
+     - 1.06% of the flat assembly (own check)
+   * - Outline
+     - 16,500 um2 partition, 119,000 um2 top
+     - unchanged from 1.0
+   * - Sense throughput per partition (testbench)
+     - >= 60.8 bits a cycle
+     - 63.5; the stall workload saves 72 of 124 soft passes
+   * - Aggressor latency (testbench)
+     - constant, <= 6 cycles
+     - 5 cycles, spread 0
+   * - Hold buffers at the top
+     - a small share, each group with its cause
+     - 833 (own check), 35 of them on scan hops (1,004 in 1.0)
+
 Open or weak in release 1.2:
 
 - Release 1.2: the top's power at the workload is 224.61 mW against the goal of 224.65 mW
