@@ -583,8 +583,7 @@ records of the release 1.1 and 1.3 ECOs, the ECO and power configurations, Inter
 ASAP7 Liberty views and the sign-off command's frozen check, by two reviewers who had no part
 in it, working separately. Each finding was checked against those files, and the plan was
 changed as its fix says, except B4. The function is release 1.3's, so rows S1 to S4 of Change 2
-stand. The runs that close these rows are those of release 1.4's clean run, and none of them
-has been made yet.
+stand. The runs that close these rows are those of release 1.4's clean run clean-13.
 
 One check of change 2's review was wrong. It passed the spare gates near the scheduler against
 the change's size, but the 1.3 layouts needed 172 spare gates where about 90 stand within 50 um
@@ -610,7 +609,9 @@ of the schedulers and node 0 (runs/eco_release_1_3.rst, Where it stands).
        clock nets stay out of the router's session.
      - The frozen check's clock tree item, and the own check of every 1.2
        register's ``clk`` arrival against 1.2 (B6).
-     - pending: release 1.4 clean run
+     - Met in clean-13: the frozen check kept the clock tree, no clock net was rerouted, and
+       every 1.2 register's ``clk`` arrival is within 0.36 ps of 1.2
+       (runs/clean_signoff_1_4.rst).
    * - B2
      - high
      - The 1.2 power goal of 224.65 mW was set for an unchanged function and
@@ -622,7 +623,8 @@ of the schedulers and node 0 (runs/eco_release_1_3.rst, Where it stands).
        derived and written before the first layout.
      - The power check at the workload, against the derivation in the run
        record.
-     - pending: release 1.4 clean run
+     - Met in clean-13: 224.611 mW against the goal of 224.70 mW, written before the first
+       layout from an estimate of +0.083 mW (runs/eco_release_1_4.rst, Power estimate).
    * - B3
      - medium
      - Taps were buffered only above the capacitance limit (46.08 fF). A 1.2
@@ -633,7 +635,9 @@ of the schedulers and node 0 (runs/eco_release_1_3.rst, Where it stands).
        is under 5 ps at placement, and the repair may add tap buffers.
      - Flat setup at SS, and the worst 1.2 paths through tapped drivers
        against 1.2 in the run record.
-     - pending: release 1.4 clean run
+     - Met in clean-13: 87 of 98 taps buffered, the other 11 add 0.5 to 4.6 ps at placement,
+       flat setup +46.3 ps at SS, and the worst 1.2 path through a tapped driver loses 18.2 ps
+       with 728.4 ps left (runs/eco_release_1_4.rst).
    * - B4
      - medium
      - Retargeting ``srp_top_eco`` drops release 1.3's ECO and its pending rows
@@ -645,7 +649,8 @@ of the schedulers and node 0 (runs/eco_release_1_3.rst, Where it stands).
        figures and causes.
      - The README's releases table and its 1.3 lines, and the rebuild note of
        each release (runs/releases.rst).
-     - pending: release 1.4 clean run
+     - Done: the README's releases table lists 1.3 as not signed off, and runs/releases.rst
+       keeps its figures, causes and rebuild note.
    * - B5
      - medium
      - A bound on cells removed that is taken from the ECO script's own count
@@ -655,7 +660,8 @@ of the schedulers and node 0 (runs/eco_release_1_3.rst, Where it stands).
        with fillers counted apart.
      - The frozen check's ``cells_removed`` figure against the goal, and the
        time the goal was written, in the run record.
-     - pending: release 1.4 clean run
+     - Met in clean-13: 0 cells removed against a goal of 0, written at 14:59 UTC on the day of
+       the first layout, before it (runs/eco_release_1_4.rst, Configuration and goals).
    * - B6
      - high
      - A bound of 3 ps on every 1.2 register's ``clk`` arrival would fail on
@@ -668,7 +674,9 @@ of the schedulers and node 0 (runs/eco_release_1_3.rst, Where it stands).
        reference within 5 ps cover the rest.
      - The own check of clock arrivals against 1.2, seen to fail once on a
        shifted copy, and its distribution in the run record.
-     - pending: release 1.4 clean run
+     - Met in clean-13: largest shift +0.36 ps, all 29,844 registers in the bin -0.5 to +0.5
+       ps. The check fails on a copy with one register moved 11 ps (``make check-cases-clock-
+       arrivals-eco``).
    * - B7
      - medium
      - A decision goal on data arrival would pass 1.3's layout (data paths
@@ -681,7 +689,10 @@ of the schedulers and node 0 (runs/eco_release_1_3.rst, Where it stands).
        it.
      - The decision goal check on the ECO layout, seen to fail once on a
        layout whose decision path is slowed.
-     - pending: release 1.4 clean run
+     - Met in clean-13: within 3.3 ps of 1.2 from ``last_weight[11]``, and 26.7 to 30.0 ps
+       below 1.2 from the layout's own reference, which is recorded beside it
+       (runs/clean_signoff_1_4.rst). The check fails on a layout whose ``dec2_valid`` load is
+       raised to 40 fF (``make check-cases-eco-goals``).
    * - B8
      - medium
      - No 1.2 cell may move, but in release 1.1 the repair's legalization moved
@@ -692,4 +703,6 @@ of the schedulers and node 0 (runs/eco_release_1_3.rst, Where it stands).
        after placement and after each repair.
      - The frozen check's ``cells_moved`` figure, and the router's open nets
        at each stage in the run record.
-     - pending: release 1.4 clean run
+     - Met in clean-13: 0 cells moved. Every stage reported 0 1.2 cells off their places, so
+       the put-back step never ran, and detailed routing ended with 0 violations
+       (runs/eco_release_1_4.rst).

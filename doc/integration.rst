@@ -126,6 +126,15 @@ port delays count is another than in 1.2, since the top's mean arrival moved by
 0.3 ps; the decision outputs' slack depends on it (the run record of the release
 1.3 ECO).
 
+Release 1.4 changes no clock net either. Its hand-off views give the ``clk``
+reference at 487.6 ps at SS against 488.5 ps, and ``ring_clk``'s at 306.1 ps
+(``make handoff-check`` on the clean run clean-13), and no 1.2 register is
+clocked more than 0.36 ps off its 1.2 arrival. As in 1.3, the register nearest
+the mean is another than in 1.2 (``g_part[2].u_llr_part_skid.place_data[1][39]``
+for ``last_weight[11]``, which is now 0.3 ps later), so the decision outputs
+have 26.7 to 30.0 ps less slack from the hand-off's reference than 1.2 had, and
+at least 186 ps (runs/clean_signoff_1_4.rst).
+
 Resets
 ------
 
@@ -1072,6 +1081,11 @@ SS against 488.5 ps (runs/clean_signoff_1_2.rst). The reference is set on the
 routed database by the threshold flavours of the root delay's buffers, which
 step by 2 to 6 ps. It landed 0.8 ps from release 1.0's in clean-9 and 1.0 ps in
 clean-11.
+
+Release 1.4's views are written from main (or 07c90b8), where ``make handoff``
+writes the ECO's top with the release 1.2 partition and ``make handoff-1-2``
+the 1.2 top's. ``make handoff-check`` passed on the views of clean-13: pins, pin
+order, port delays and budgets equal release 1.0's (Clocks for the references).
 
 Release 1.3 is not signed off (runs/releases.rst, Release 1.3). Its views are
 written in a checkout of 622a446, where ``make handoff`` writes the ECO's top

@@ -156,10 +156,13 @@ ECO run takes about a minute on four threads.
        was renewed from it (``--only frozen,slack,electrical,goals --record``).
 
 The repair replaced 58 of the 152 change cells with 44 of its own (restructured and resized
-gates), which the equivalence check of sign-off proves against the patched RTL. Of e14-3's own
-checks, run on a copy of its layout, all passed but the hold goals by group, which release 1.2
-misses in the same three groups of the top (runs/clean_signoff_1_2.rst). The ECO adds one hold
-buffer to them.
+gates), which the equivalence check of sign-off proves against the patched RTL. Of e14-3's own checks, run on a copy of its layout, all passed but the hold goals by group,
+which release 1.2 misses in the same groups of the top (runs/clean_signoff_1_2.rst). In the
+clean run the ECO's counts in those groups equal 1.2's.
+
+The clean run clean-13 of 07c90b8 repeated e14-5's layout exactly and gave SIGNOFF PASS on all
+three configurations, with every goal met (runs/clean_signoff_1_4.rst, which also holds the
+before-and-after table against 1.2 and 1.3).
 
 1.2 paths through the tapped drivers
 ------------------------------------

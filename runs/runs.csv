@@ -120,3 +120,6 @@ e14-1,srp_top_eco,95fe918,placed,21.4,0,9.1,,,,,,eco_release_1_4.rst
 e14-2,srp_top_eco,95fe918,routed,50.3,0,9.0,2,0,,,,eco_release_1_4.rst
 e14-3,srp_top_eco,d98c636,signoff,50.2,0,8.8,1,0,6167.0,,,eco_release_1_4.rst
 e14-5,srp_top_eco,07c90b8,routed,50.2,0,8.8,0,0,,,,eco_release_1_4.rst
+clean-13,srp_part,07c90b8,signoff,26.5,0,10.8,,0,3219.9,17355,,clean_signoff_1_4.rst
+clean-13,srp_top,07c90b8,signoff,48.9,0,8.8,,0,6131.7,,,clean_signoff_1_4.rst
+clean-13,srp_top_eco,07c90b8,signoff,50.2,0,8.8,,0,6167.7,,,clean_signoff_1_4.rst
