@@ -7,7 +7,9 @@ at address 0x003, which reads for each partition whether it waits for its page
 and a 2-bit count of its neighbor commands, and whose write asks for a skip
 that counts only with the partition's current count. The function and its cycle
 rules are given in Interface, Neighbor skip. The release 1.2 sources stay as
-they are, so that ``make`` still rebuilds the 1.2 databases. Release 1.3 is
+they are, so that ``make`` still rebuilds the 1.2 databases. Release 1.3 made
+the change as a metal-only ECO and is not signed off, and release 1.4 makes the
+same function in the base layers of the 1.2 top. The change is
 kept here as three patches, which ``make eco-src`` applies in name order, with
 no fuzz, to a copy of ``rtl/``, ``model/`` and ``tb/`` in
 ``build/srp_top_eco/src``. The ECO's design description runs the design and
