@@ -11,23 +11,18 @@ include flow/srp_part/flow.mk
 # scripts run outside the flow read the flow's folder too
 export FLOW_HOME
 include flow/srp_top/flow.mk
-include flow/srp_top_eco/flow.mk
 include scripts/checks.mk
 include tools/stall_prove.mk
 
 .PHONY: ci ci-function ci-layout ci-early ci-floorplan bench
 
-# function: lock, design and bench of both levels, and coverage and mutants of the whole RTL at
-# the top, then the change's lock, design and bench on the patched copy and the skip mutants
+# function: lock, design and bench of both levels, coverage and mutants of the whole RTL at the
+# top, and the skip mutants
 ci-function:
 	$(SIGNOFF) run signoff/srp_top.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants \
 	  --out build/signoff_ci/srp_top_function
 	$(SIGNOFF) run signoff/srp_part.toml -j $(SIGNOFF_JOBS) --only lock,design,bench \
 	  --out build/signoff_ci/srp_part_function
-
-	$(MAKE) eco-src
-	$(SIGNOFF) run signoff/srp_top_eco.toml -j $(SIGNOFF_JOBS) --only lock,design,bench \
-	  --out build/signoff_ci/srp_top_eco_function
 	$(MAKE) -f tests/skip_mutants.mk check-skip-mutants
 
 bench:
@@ -58,46 +53,37 @@ ci-checks: srp_part-ci
 ci: ci-function ci-layout ci-checks
 
 include scripts/timing.mk
--include scripts/checks_eco.mk
 
-# Every level from a clean checkout to GDS, the release 1.4 ECO on the 1.2 top, the sign-off
-# command on each of the three, then the project's own checks on the final layouts. A level with
-# open items ends SIGNOFF OPEN and the run goes on.
+# Both levels from a clean checkout to GDS, the sign-off command on each, then the project's own
+# checks on the final layouts. A level with open items ends SIGNOFF OPEN and the run goes on.
 FINAL_CHECKS = CHECK_STAGE=6_final
 
 .PHONY: signoff own-checks handoff
 
 # Each level's verdict is kept, and the run goes on to the next level and the own checks; the
-# target fails at the end if any of them failed. Steps that read nothing of each other run side
-# by side, two at a time, each at a fixed thread count: the partition's sign-off beside the top's
-# layout and the ECO, and the top's sign-off beside the ECO's. Each layout step runs with -j1
-# inside, as it does alone. The own checks of 1.2 and of the ECO share the flat timing's inputs,
-# so they run one after the other.
+# target fails at the end if any of them failed. The partition's sign-off runs beside the top's
+# layout, each at a fixed thread count, and each layout step runs with -j1 inside, as it does
+# alone.
 SIGNOFF_STATUS = build/signoff_status
 SIGNOFF_PAIR_JOBS ?= 7
 signoff:
 	rm -rf $(SIGNOFF_STATUS) && mkdir -p $(SIGNOFF_STATUS)
 	$(MAKE) -j1 srp_part-views
 	$(MAKE) -j2 signoff-srp_part signoff-layout-top
-	$(MAKE) -j2 signoff-srp_top signoff-srp_top_eco
+	$(MAKE) -j1 signoff-srp_top
 	$(MAKE) -j1 signoff-own-checks
-	$(MAKE) -j1 signoff-own-checks-eco
 	@if ls $(SIGNOFF_STATUS)/*.failed > /dev/null 2>&1; then \
 	  echo "signoff: failed: $$(cd $(SIGNOFF_STATUS) && ls *.failed | sed 's/.failed//' | tr '\n' ' ')"; exit 1; fi
-	@echo "signoff: both levels, the release 1.4 ECO and the own checks passed"
+	@echo "signoff: both levels and the own checks passed"
 
-.PHONY: signoff-srp_part signoff-srp_top signoff-srp_top_eco signoff-layout-top \
-  signoff-own-checks signoff-own-checks-eco
-signoff-srp_part signoff-srp_top signoff-srp_top_eco: signoff-%:
+.PHONY: signoff-srp_part signoff-srp_top signoff-layout-top signoff-own-checks
+signoff-srp_part signoff-srp_top: signoff-%:
 	$(SIGNOFF) run signoff/$*.toml -j $(SIGNOFF_PAIR_JOBS) || touch $(SIGNOFF_STATUS)/$*.failed
 signoff-layout-top:
 	$(MAKE) -j1 srp_top-synth
 	$(MAKE) -j1 srp_top-final
-	$(MAKE) -j1 srp_top_eco
 signoff-own-checks:
 	$(MAKE) -j1 own-checks || touch $(SIGNOFF_STATUS)/own-checks.failed
-signoff-own-checks-eco:
-	$(MAKE) -j1 own-checks-eco || touch $(SIGNOFF_STATUS)/own-checks-eco.failed
 
 # The own checks on the final layouts; with -k every one runs, and any that fails fails the target.
 OWN_CHECKS = check-scan-srp_part check-scan-srp_top check-slvt-srp_part check-slvt-srp_top \
@@ -126,4 +112,3 @@ ir-probes:
 # hand-off views of both levels, with pin orders, port budgets and the latency record
 include scripts/handoff.mk
 include scripts/goals.mk
-include scripts/eco_records.mk

@@ -60,16 +60,16 @@
     "plusargs": [
       "+test=workload",
       "+test=core_reset",
-      "+test=ring_reset",
+      "+test=ring_reset,neighbor",
       "+test=backpressure +seed=2",
       "+test=registers",
       "+test=decisions",
-      "+test=neighbor",
       "+test=table",
-      "+test=ring_release",
-      "+test=commit_search",
+      "+test=ring_release,commit_search",
       "+test=stall",
-      "+test=stall_workload"
+      "+test=stall_workload",
+      "+test=skip",
+      "+test=skip_workload"
     ],
     "timescale": "1ns/1ps"
   },

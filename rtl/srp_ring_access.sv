@@ -5,7 +5,9 @@
 // high until the request falls, and a core reset does not clear it early, because the ring side
 // may be sampling access_rdata at that moment. An access cut by a core reset is made again
 // after it.
-module srp_ring_access (
+module srp_ring_access #(
+  parameter bit SKIP_ADDRESS = 1'b0
+) (
   input  logic        clk,
   input  logic        rst_n,
 
@@ -20,6 +22,7 @@ module srp_ring_access (
   output logic        reg_write,
   output logic [8:0]  reg_addr,
   output logic [15:0] reg_wdata,
+  output logic        reg_skip,
   input  logic [15:0] reg_rdata
 );
 
@@ -57,6 +60,20 @@ module srp_ring_access (
       reg_addr  <= request_addr;
       reg_wdata <= request_wdata;
     end
+  end
+
+  // Node 0 keeps NBR_SKIP's address decoded beside reg_addr, from the address that reg_addr
+  // takes, so that the skip's write and read-back wait for no decode in the access cycle.
+  if (SKIP_ADDRESS) begin : g_skip_address
+    logic [8:0] addr_next;
+
+    assign addr_next = start ? request_addr : reg_addr;
+
+    always_ff @(posedge clk) begin
+      reg_skip <= addr_next == 9'h003;
+    end
+  end else begin : g_no_skip_address
+    assign reg_skip = 1'b0;
   end
 
   // Acknowledge

@@ -5,7 +5,9 @@
 // crossing is idle: its command goes out with taken set, and its fields go to the core domain
 // by a four-phase handshake (srp_ring_access). A read answer is held until the stage register
 // and ring_in both carry idle words, and then replaces those two words.
-module srp_ring_node (
+module srp_ring_node #(
+  parameter bit SKIP_ADDRESS = 1'b0
+) (
   input  logic        ring_clk,
   input  logic        ring_rst_n,
   input  logic [2:0]  node_id,
@@ -18,6 +20,7 @@ module srp_ring_node (
   output logic        reg_write,
   output logic [8:0]  reg_addr,
   output logic [15:0] reg_wdata,
+  output logic        reg_skip,
   input  logic [15:0] reg_rdata
 );
 
@@ -164,7 +167,9 @@ module srp_ring_node (
   );
 
   // Core side
-  srp_ring_access u_access (
+  srp_ring_access #(
+    .SKIP_ADDRESS (SKIP_ADDRESS)
+  ) u_access (
     .clk           (clk),
     .rst_n         (rst_n),
     .request       (request),
@@ -177,6 +182,7 @@ module srp_ring_node (
     .reg_write     (reg_write),
     .reg_addr      (reg_addr),
     .reg_wdata     (reg_wdata),
+    .reg_skip      (reg_skip),
     .reg_rdata     (reg_rdata)
   );
 

@@ -174,6 +174,11 @@ module srp_top (
   logic [3:0][15:0]   fill_drops;
   logic [3:0]         nbr_start;
   logic [3:0]         slot_full;
+  logic [3:0]         nbr_waiting;
+  logic [3:0][1:0]    nbr_count;
+  logic [3:0]         nbr_skip;
+  logic               skip_write;
+  logic [11:0]        skip_data;
   logic               cycle_parity;
   logic               fill_write;
   logic [2:0]         fill_bank;
@@ -554,6 +559,12 @@ module srp_top (
       .pass_done       (pass_done[p]),
       .nbr_start       (nbr_start[p]),
       .slot_full       (slot_full[p]),
+      .skip_write      (skip_write),
+      .skip_bit        (skip_data[p]),
+      .skip_count      (skip_data[2 * p + 4 +: 2]),
+      .nbr_waiting     (nbr_waiting[p]),
+      .nbr_count       (nbr_count[p]),
+      .nbr_skip        (nbr_skip[p]),
       .stray_weights   (stray_weights[p])
     );
 
@@ -590,6 +601,7 @@ module srp_top (
     .fill_last    (fill_last),
     .nbr_start    (nbr_start),
     .slot_full    (slot_full),
+    .nbr_skip     (nbr_skip),
     .fill_drops   (fill_drops),
     .cycle_parity (cycle_parity),
     .write_enable (fill_write),
@@ -608,6 +620,10 @@ module srp_top (
     .ring_out        (ring_node_out),
     .stray_weights   (stray_weights),
     .fill_drops      (fill_drops),
+    .nbr_waiting     (nbr_waiting),
+    .nbr_count       (nbr_count),
+    .skip_write      (skip_write),
+    .skip_data       (skip_data),
     .stop_threshold  (stop_threshold),
     .nbr_threshold   (nbr_threshold),
     .pass_limit_next (pass_limit_next),

@@ -18,6 +18,7 @@ module srp_top_fill (
 
   // scheduler
   input  logic [3:0]           nbr_start,
+  input  logic [3:0]           nbr_skip,
   output logic [3:0]           slot_full,
   output logic [3:0][15:0]     fill_drops,
 
@@ -96,6 +97,11 @@ module srp_top_fill (
         if (write_enable && write_last && write_slot == 2'(s)) begin
           slot_full[s] <= 1'b1;
         end
+      end
+      // A skip ends the wait: later words of the slot are dropped until its next neighbor
+      // command, and words already written stay in the banks.
+      if (nbr_skip[s]) begin
+        awaiting[s] <= 1'b0;
       end
     end
 

@@ -9,6 +9,10 @@ module srp_top_regs (
 
   input  logic [3:0][15:0] stray_weights,
   input  logic [3:0][15:0] fill_drops,
+  input  logic [3:0]       nbr_waiting,
+  input  logic [3:0][1:0]  nbr_count,
+  output logic             skip_write,
+  output logic [11:0]      skip_data,
   output logic [15:0]      stop_threshold,
   output logic [15:0]      nbr_threshold,
   output logic [3:0]       pass_limit_next,
@@ -20,11 +24,14 @@ module srp_top_regs (
   logic [8:0]  reg_addr;
   logic [15:0] reg_wdata;
   logic [15:0] reg_rdata;
+  logic        reg_skip;
   logic        write;
   logic [3:0]  pass_limit;
   logic [3:0]  pass_limit_d;
 
-  srp_ring_node u_ring_node (
+  srp_ring_node #(
+    .SKIP_ADDRESS (1'b1)
+  ) u_ring_node (
     .ring_clk   (ring_clk),
     .ring_rst_n (ring_rst_n),
     .node_id    (3'd0),
@@ -36,10 +43,15 @@ module srp_top_regs (
     .reg_write  (reg_write),
     .reg_addr   (reg_addr),
     .reg_wdata  (reg_wdata),
+    .reg_skip   (reg_skip),
     .reg_rdata  (reg_rdata)
   );
 
   assign write = reg_valid & reg_write;
+
+  // NBR_SKIP: the write goes to the four schedulers, which register it
+  assign skip_write = write & reg_skip;
+  assign skip_data  = reg_wdata[11:0];
 
   // configuration, no reset
   always_ff @(posedge clk) begin
@@ -78,6 +90,11 @@ module srp_top_regs (
       9'h00B: reg_rdata = fill_drops[3];
       default: reg_rdata = 16'd0;
     endcase
+    // NBR_SKIP at 0x003, which the case leaves at 0
+    if (reg_skip) begin
+      reg_rdata[11:0] = reg_rdata[11:0]
+                      | {nbr_count[3], nbr_count[2], nbr_count[1], nbr_count[0], nbr_waiting};
+    end
   end
 
 endmodule

@@ -39,6 +39,16 @@ module srp_top_sched (
   output logic             nbr_start,
   input  logic             slot_full,
 
+  // NBR_SKIP (node 0, address 0x003): a write performed in this cycle, its bit for this
+  // partition and the count field that the skip must carry; the waiting bit and the count that
+  // the register reads back; the skip taken, which ends the slot's wait
+  input  logic             skip_write,
+  input  logic             skip_bit,
+  input  logic [1:0]       skip_count,
+  output logic             nbr_waiting,
+  output logic [1:0]       nbr_count,
+  output logic             nbr_skip,
+
   output logic [15:0]      stray_weights
 );
 
@@ -86,6 +96,7 @@ module srp_top_sched (
   logic             zero_reached;
   logic             inc_reached;
   logic             same_reached;
+  logic             skip_request;
 
   // weight input register, east edge
   always_ff @(posedge clk) begin
@@ -154,6 +165,10 @@ module srp_top_sched (
     end else if (accepted && code == CodeNbr) begin
       nbr_used <= 1'b1;
     end
+    // A skip starts the pass without the neighbor page, so the codeword may order it again.
+    if (nbr_skip) begin
+      nbr_used <= 1'b0;
+    end
   end
 
   // The limit compare is kept one cycle ahead, for the pass count and limit of the next cycle.
@@ -196,7 +211,7 @@ module srp_top_sched (
   // spine events
   assign soft_now    = dec_valid & (dec_code == CodeSoft);
   assign nbr_start   = dec_valid & (dec_code == CodeNbr);
-  assign fill_pass   = fill_wait & slot_full & ~cmd_busy[0];
+  assign fill_pass   = fill_wait & (slot_full | skip_request) & ~cmd_busy[0];
   assign issue_soft  = soft_now | fill_pass;
   assign issue_index = soft_now ? dec_pass : pass_count[2:0];
   assign issue_nbr   = soft_now ? dec_nbr : 1'b1;
@@ -290,9 +305,27 @@ module srp_top_sched (
   always_ff @(posedge clk) begin
     pass_valid <= rst_n & issue_soft;
     pass_index <= issue_index;
-    pass_nbr   <= issue_nbr;
+    pass_nbr   <= issue_nbr & ~nbr_skip;
     done_seen  <= rst_n & pass_done;
   end
+
+  // Neighbor skip (NBR_SKIP). The partition waits for its page in state fill once the neighbor
+  // command has left (cmd_busy[0] clear). A skip write for it is registered here in the cycle
+  // after it is performed, and only if it carries the partition's neighbor command count as it
+  // stands in that cycle. The registered request is taken in the next cycle if the partition
+  // waits for its page and the slot is not full; it then enters the fill pass without the page.
+  // Otherwise it is dropped.
+  always_ff @(posedge clk) begin
+    skip_request <= rst_n & skip_write & skip_bit & (skip_count == nbr_count);
+    if (!rst_n) begin
+      nbr_count <= 2'd0;
+    end else if (nbr_start) begin
+      nbr_count <= nbr_count + 2'd1;
+    end
+  end
+
+  assign nbr_waiting = fill_wait & ~cmd_busy[0];
+  assign nbr_skip    = skip_request & nbr_waiting & ~slot_full;
 
   // checks
   a_one_row : assert property (@(posedge clk) disable iff (rst_pin_n !== 1'b1 || rst_n !== 1'b1)
@@ -308,7 +341,10 @@ module srp_top_sched (
     dec_valid == $past(accepted));
 
   a_full_page : assert property (@(posedge clk) disable iff (rst_pin_n !== 1'b1 || rst_n !== 1'b1)
-    issue_soft && issue_nbr |-> slot_full);
+    issue_soft && issue_nbr && !nbr_skip |-> slot_full);
+
+  a_skip_fill : assert property (@(posedge clk) disable iff (rst_pin_n !== 1'b1 || rst_n !== 1'b1)
+    nbr_skip |-> fill_pass && !soft_now && !nbr_start && !accepted);
 
   a_one_issue : assert property (@(posedge clk) disable iff (rst_pin_n !== 1'b1 || rst_n !== 1'b1)
     !(soft_now && fill_pass) && !(issue_soft && nbr_start));

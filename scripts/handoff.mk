@@ -19,9 +19,7 @@ HANDOFF_MODES = func shift
 HANDOFF_CELL_srp_part = srp_part
 HANDOFF_CELL_srp_top = srp_top
 HANDOFF_RESULTS_srp_part ?= $(PROJECT_ROOT)/build/srp_part/results/asap7/srp_part/base
-# The release's top is release 1.4's: the ECO's final layout on the release 1.2 top. The 1.2 top's
-# own views: make handoff-1-2.
-HANDOFF_RESULTS_srp_top ?= $(PROJECT_ROOT)/build/srp_top_eco/results/asap7/srp_top/base
+HANDOFF_RESULTS_srp_top ?= $(PROJECT_ROOT)/build/srp_top/results/asap7/srp_top/base
 HANDOFF_FLOW_srp_part = srp_part
 HANDOFF_FLOW_srp_top = srp_top
 
@@ -76,29 +74,6 @@ handoff-srp_part handoff-srp_top: handoff-%:
 	  $(if $(filter srp_part,$*),--mirrored) --out $(HANDOFF)/$*/$(HANDOFF_CELL_$*)_pin_order.txt
 	python3 $(PROJECT_ROOT)/scripts/handoff_budgets.py --sdc $(HANDOFF)/$*/$(HANDOFF_CELL_$*)_func.sdc \
 	  --name $(HANDOFF_CELL_$*) --out $(HANDOFF)/$*/$(HANDOFF_CELL_$*)_budgets.txt
-
-# The ECO release: the top's views from the ECO's final layout, with the partition's written from its
-# release 1.2 database as before, in a folder of their own
-HANDOFF_ECO ?= $(PROJECT_ROOT)/build/handoff_eco/views
-HANDOFF_ECO_WORK ?= $(PROJECT_ROOT)/build/handoff_eco/work
-HANDOFF_ECO_RESULTS ?= $(or $(ECO_RESULTS),$(PROJECT_ROOT)/build/srp_top_eco/results/asap7/srp_top/base)
-
-.PHONY: handoff-eco handoff-check-eco handoff-check-cases-eco handoff-1-2 handoff-check-1-2
-# the release 1.2 top's views, from its own final layout
-handoff-1-2:
-	$(MAKE) --no-print-directory handoff HANDOFF=$(PROJECT_ROOT)/build/handoff_1_2/views \
-	  HANDOFF_WORK=$(PROJECT_ROOT)/build/handoff_1_2/work \
-	  HANDOFF_RESULTS_srp_top=$(PROJECT_ROOT)/build/srp_top/results/asap7/srp_top/base
-handoff-check-1-2:
-	$(MAKE) --no-print-directory handoff-check HANDOFF_CHECK_DIR=$(PROJECT_ROOT)/build/handoff_1_2/views \
-	  HANDOFF_CHECK_WORK=$(PROJECT_ROOT)/build/handoff_1_2/work/check
-
-handoff-eco:
-	$(MAKE) --no-print-directory handoff HANDOFF=$(HANDOFF_ECO) HANDOFF_WORK=$(HANDOFF_ECO_WORK) \
-	  HANDOFF_RESULTS_srp_top=$(HANDOFF_ECO_RESULTS)
-
-handoff-check-eco handoff-check-cases-eco: %-eco:
-	$(MAKE) --no-print-directory $* HANDOFF_CHECK_DIR=$(HANDOFF_ECO) HANDOFF_CHECK_WORK=$(HANDOFF_ECO_WORK)/check
 
 # latency record and the checksums of every view
 handoff-records:

@@ -11,7 +11,7 @@ endif
 BOUND_WORK ?= $(PROJECT_ROOT)/build/tb_bound
 BENCH_CASES ?= $(PROJECT_ROOT)/build/tb_cases
 BENCH_RUNS = workload core_reset ring_reset backpressure registers decisions neighbor table ring_release \
-  commit_search stall stall_workload
+  commit_search stall stall_workload skip skip_workload
 BENCH_ARGS_backpressure = +seed=2
 
 .PHONY: check-bench-bound check-cases-bench
@@ -26,6 +26,7 @@ check-bench-bound:
 	  if grep -q 'BENCH ERROR\|^BENCH FAIL$$' $(BOUND_WORK)/$$run.log || ! grep -q '^BENCH PASS$$' $(BOUND_WORK)/$$run.log; \
 	  then echo "$$run: FAIL"; grep -m 5 'BENCH ERROR' $(BOUND_WORK)/$$run.log; exit 1; fi; \
 	  grep 'checked at the pins' $(BOUND_WORK)/$$run.log || { echo "$$run: no pin check summary"; exit 1; }; \
+	  grep 'checked by cycle' $(BOUND_WORK)/$$run.log || { echo "$$run: no skip check summary"; exit 1; }; \
 	done
 	@echo "check-bench-bound: every run passed"
 

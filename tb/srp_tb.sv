@@ -17,6 +17,16 @@ module srp_tb;
   // range of the weight's delay after a commit frame in which the table search looks
   localparam int COMMIT_SEARCH_CYCLES = 128;
 
+  // Range of a race's delay after the skip's frame leaves the host, and the rounds swept on either
+  // side of the boundary that a search finds in it.
+  localparam int SKIP_RACE_CYCLES = 96;
+  localparam int SKIP_RACE_SIDE = 3;
+  localparam int SKIP_RACE_REPEATS = 4;
+
+  // the skip workload: codewords per partition, and one neighbor read in this many given up
+  localparam int SKIP_CODEWORDS = 8;
+  localparam int SKIP_GIVE_UP_EVERY = 8;
+
   // The stalling decoder's weight after n passes of a codeword, by shape, for STOP_THRESHOLD 40,
   // NBR_THRESHOLD 1000 and a limit of 8. Past the last column the weight stays where it is.
   localparam int STALL_SHAPES = 5;
@@ -39,6 +49,11 @@ module srp_tb;
   localparam int SLOT_IDLE = 0;
   localparam int SLOT_AWAITING = 1;
   localparam int SLOT_FULL = 2;
+
+  // how a skip that met the page's last word ended
+  localparam int RACE_NONE = 0;
+  localparam int RACE_PAGE = 1;
+  localparam int RACE_SKIP = 2;
 
   // fill faults, applied to a slot's next page
   localparam int FAULT_EARLY_LAST = 1;
@@ -337,6 +352,7 @@ module srp_tb;
     table_t table_words;
     bit either;
     table_t other_table;
+    bit neighbor_either;
   } pass_t;
 
   fifo #(pass_t) pass_queue [PARTS];
@@ -358,16 +374,36 @@ module srp_tb;
   int passes_checked [PARTS];
   fifo #(logic [4:0]) expected_commands [CHANNELS];
 
+  // release 1.3 neighbor skip
+  typedef struct {
+    int unsigned at;
+    logic [15:0] value;
+  } register_change_t;
+
+  int nbr_count [PARTS];
+  bit nbr_command_sent [PARTS];
+  int unsigned nbr_command_cycle [PARTS];
+  bit skip_armed [PARTS];
+  bit skip_sure [PARTS];
+  bit skip_changed [PARTS];
+  int skip_late_words [PARTS];
+  int drop_slack [PARTS];
+  int skips_taken [PARTS];
+  int race_result [PARTS];
+  logic [1:0] last_code [PARTS];
+  fifo #(register_change_t) skip_history;
+
   function automatic void saturating_increment(inout int count);
     if (count < 16'hFFFF) begin
       count++;
     end
   endfunction
 
-  function automatic void start_pass(input int part, input bit neighbor);
+  function automatic void start_pass(input int part, input bit neighbor, input bit neighbor_either = 1'b0);
     pass_t pass;
     pass.index = pass_count[part];
     pass.neighbor = neighbor;
+    pass.neighbor_either = neighbor_either;
     pass.serial = core_epoch * 4096 + pass_sequence[part];
     pass.table_words = working_table[part];
     pass.either = commit_racing[part];
@@ -377,7 +413,7 @@ module srp_tb;
     expected_commands[2*part+1].push_back({OP_SENSE, pass_count[part][2:0]});
     pass_count[part]++;
     pass_sequence[part]++;
-    if (neighbor) begin
+    if (neighbor && !neighbor_either) begin
       neighbor_passes[part]++;
     end
   endfunction
@@ -391,6 +427,7 @@ module srp_tb;
     code = decide(weight, pass_count[part], neighbor_read[part], stop_threshold, nbr_threshold, pass_limit,
                   last_weight[part]);
     last_weight[part] = weight;
+    last_code[part] = code;
     decision_queue[part].push_back('{due: cycle + 2, code: code});
     case (code)
       CODE_DECODED, CODE_GIVEN_UP: begin
@@ -407,6 +444,7 @@ module srp_tb;
         sched_state[part] = STATE_BUSY;
         neighbor_read[part] = 1'b1;
         neighbor_pending[part] = 1'b1;
+        nbr_count[part] = next_nbr_count(nbr_count[part]);
         expected_commands[2*part].push_back({OP_NEIGHBOR, 3'd0});
       end
     endcase
@@ -430,6 +468,11 @@ module srp_tb;
       commit_written[p] = 1'b0;
       neighbor_passes[p] = 0;
       codewords_closed[p] = 0;
+      nbr_count[p] = 0;
+      nbr_command_sent[p] = 1'b0;
+      skip_armed[p] = 1'b0;
+      skip_changed[p] = 1'b1;
+      drop_slack[p] = 0;
     end
     for (int c = 0; c < CHANNELS; c++) begin
       expected_commands[c].clear();
@@ -509,6 +552,11 @@ module srp_tb;
   int unsigned page_due [PARTS];
   int page_delay [PARTS];
   int fill_fault [PARTS];
+  int fill_words [PARTS];
+  int last_page [PARTS];
+  int give_up_every = 0;
+  int given_up = 0;
+  bit skip_wanted [PARTS];
   int fill_gap_percent = 0;
   int fill_next_slot = 0;
   logic fill_valid_q = 1'b0;
@@ -519,11 +567,13 @@ module srp_tb;
   assign fill_last = fill_beat_q.last;
   assign fill_data = fill_beat_q.data;
 
-  // Words that must be dropped carry another page's classes, so writing one shows in the LLRs.
+  // Words that must be dropped carry another page's classes, so writing one shows in the LLRs. A
+  // page that the fabric gives up stops after fill_words of its words.
   function automatic void queue_page(input int slot, input int page, input int faults);
     int wrong;
     wrong = page + 100000;
-    for (int w = 0; w < WORDS; w++) begin
+    last_page[slot] = page;
+    for (int w = 0; w < fill_words[slot]; w++) begin
       if ((faults & FAULT_EARLY_LAST) != 0 && w == 100) begin
         fill_slot_queue[slot].push_back('{address: {slot[1:0], w[8:0]}, last: 1'b1,
                                           data: class_word(slot, wrong, w)});
@@ -543,6 +593,7 @@ module srp_tb;
                                           data: class_word(slot, wrong, w)});
       end
     end
+    fill_words[slot] = WORDS;
     if ((faults & FAULT_TWICE) != 0) begin
       for (int w = 0; w < WORDS; w++) begin
         fill_slot_queue[slot].push_back('{address: {slot[1:0], w[8:0]}, last: (w == 511),
@@ -559,6 +610,10 @@ module srp_tb;
     slot = beat.address[10:9];
     word = beat.address[8:0];
     accepted = 1'b0;
+    if (skip_armed[slot]) begin
+      skip_late_words[slot]++;
+      skip_changed[slot] = 1'b1;
+    end
     if (slot_state[slot] == SLOT_AWAITING && word == slot_expected[slot]) begin
       if ((word < WORDS - 1 && !beat.last) || (word == WORDS - 1 && beat.last)) begin
         accepted = 1'b1;
@@ -573,8 +628,96 @@ module srp_tb;
     if (word == WORDS - 1) begin
       slot_state[slot] = SLOT_FULL;
       if (neighbor_pending[slot]) begin
+        // A skip on its way may still be taken before the design sees the slot full, so the
+        // pass's LLRs tell whether it used the page.
         neighbor_pending[slot] = 1'b0;
-        start_pass(slot, 1'b1);
+        nbr_command_sent[slot] = 1'b0;
+        start_pass(slot, 1'b1, skip_armed[slot]);
+        skip_armed[slot] = 1'b0;
+      end
+    end
+  endfunction
+
+  // A skip taken acts as the page's arrival, with the pass started without it and u cleared.
+  function automatic bit skip_applies(input int part);
+    return skip_armed[part] && nbr_command_sent[part] && neighbor_pending[part] && slot_state[part] == SLOT_AWAITING;
+  endfunction
+
+  function automatic void take_skip(input int part);
+    neighbor_pending[part] = 1'b0;
+    nbr_command_sent[part] = 1'b0;
+    neighbor_read[part] = 1'b0;
+    slot_state[part] = SLOT_IDLE;
+    skip_armed[part] = 1'b0;
+    skips_taken[part]++;
+    race_result[part] = RACE_SKIP;
+    drop_slack[part] += skip_late_words[part];
+    skip_late_words[part] = 0;
+    start_pass(part, 1'b0);
+  endfunction
+
+  function automatic bit part_waiting(input int part);
+    return nbr_command_sent[part] && cycle >= nbr_command_cycle[part] + 2;
+  endfunction
+
+  function automatic logic [15:0] nbr_skip_model();
+    logic [PARTS-1:0] waiting;
+    logic [PARTS-1:0][NBR_COUNT_WIDTH-1:0] counts;
+    for (int p = 0; p < PARTS; p++) begin
+      waiting[p] = part_waiting(p);
+      counts[p] = nbr_count[p][NBR_COUNT_WIDTH-1:0];
+    end
+    return nbr_skip_value(waiting, counts);
+  endfunction
+
+  // NBR_SKIP as the model holds it, cycle by cycle, so that a read can be held to the values of
+  // the cycles in which it may have been performed
+  always @(posedge clk) begin
+    logic [15:0] value;
+    value = nbr_skip_model();
+    if (skip_history.size() == 0 || skip_history.peek(skip_history.size() - 1).value !== value) begin
+      skip_history.push_back('{at: cycle, value: value});
+      if (skip_history.size() > 256) begin
+        void'(skip_history.pop_front());
+      end
+    end
+  end
+
+  function automatic bit nbr_skip_seen(input int unsigned since, input logic [15:0] value);
+    for (int i = skip_history.size() - 1; i >= 0; i--) begin
+      if (skip_history.peek(i).value === value) begin
+        return 1'b1;
+      end
+      if (skip_history.peek(i).at <= since) begin
+        return 1'b0;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  // A skip frame leaving the host arms the skip of each partition whose bit and count it carries.
+  // The skip is certain when the partition already waits for a page that gets no more words.
+  function automatic void skip_frame_sent(input logic [15:0] data);
+    for (int p = 0; p < PARTS; p++) begin
+      if (data[p]) begin
+        skip_armed[p] = skip_requested(data, p, nbr_count[p]);
+        skip_changed[p] = 1'b0;
+        skip_late_words[p] = 0;
+        skip_sure[p] = skip_armed[p] && nbr_command_sent[p] && slot_state[p] == SLOT_AWAITING
+                       && fill_slot_queue[p].size() == 0 && page_requests[p].size() == 0
+                       && !(fill_valid_q && fill_beat_q.address[10:9] == 2'(p));
+      end
+    end
+  endfunction
+
+  // By the answer of a read behind the write, a skip has been taken or ignored.
+  function automatic void skip_settle(input logic [15:0] data);
+    for (int p = 0; p < PARTS; p++) begin
+      if (data[p]) begin
+        if (skip_armed[p] && skip_sure[p] && !skip_changed[p]) begin
+          report_error($sformatf("the skip of partition %0d was not taken, with the page awaited", p));
+        end
+        skip_armed[p] = 1'b0;
       end
     end
   endfunction
@@ -638,6 +781,9 @@ module srp_tb;
         // command taken
         if (cmd_valid[c] === 1'b1 && cmd_ready_q[c] && !core_in_reset) begin
           note_progress();
+          if (cmd_op[c] === OP_SENSE && expected_commands[c].size() == 0 && skip_applies(part)) begin
+            take_skip(part);
+          end
           if (expected_commands[c].size() == 0) begin
             report_error($sformatf("unexpected command on channel %0d: op %0d pass %0d", c, cmd_op[c],
                                    cmd_pass[c]));
@@ -654,6 +800,16 @@ module srp_tb;
             sense_jobs[c].push_back(core_epoch * 4096 + sense_sequence[c]);
             sense_sequence[c]++;
           end else if (cmd_op[c] == OP_NEIGHBOR && c % 2 == 0) begin
+            nbr_command_sent[part] = 1'b1;
+            nbr_command_cycle[part] = cycle;
+            if (skip_armed[part]) begin
+              skip_changed[part] = 1'b1;
+            end
+            if (give_up_every > 0 && page_count % give_up_every == give_up_every - 1) begin
+              fill_words[part] = $urandom_range(WORDS - 1, 0);
+              skip_wanted[part] = 1'b1;
+              given_up++;
+            end
             slot_state[part] = SLOT_AWAITING;
             slot_expected[part] = 0;
             page_requests[part].push_back(page_count);
@@ -727,6 +883,7 @@ module srp_tb;
   int script_wait [PARTS];
   int llr_mode [PARTS];
   int decoder_codewords = 0;
+  bit skip_decoder = 1'b0;
   int decoder_base [PARTS];
   int llr_low_left [PARTS];
   int llr_high_left [PARTS];
@@ -749,6 +906,17 @@ module srp_tb;
     return STALL_PROFILE[shape][step];
   endfunction
 
+  // The skip workload's decoder wants the neighbor page, then needs one soft pass more.
+  function automatic logic [15:0] skip_decoder_weight(input int part);
+    if (!neighbor_read[part]) begin
+      return 16'd2000;
+    end
+    if (last_code[part] == CODE_NEIGHBOR) begin
+      return 16'd500;
+    end
+    return 16'd30;
+  endfunction
+
   function automatic void check_llr_word(input int part);
     pass_t pass;
     int word;
@@ -764,6 +932,29 @@ module srp_tb;
     sense = sense_pair(part, pass.serial, word);
     classes = pass.neighbor ? slot_data[part][word] : '0;
     expected = llr_update(llr_state[part][word], sense, classes, pass.table_words, pass.index, pass.neighbor);
+
+    // A pass whose page met a skip starts with the page or without it.
+    if (pass.neighbor_either) begin
+      logic [255:0] plain;
+      plain = llr_update(llr_state[part][word], sense, '0, pass.table_words, pass.index, 1'b0);
+      if (llr_data[part] === plain && llr_data[part] !== expected) begin
+        pass.neighbor = 1'b0;
+        pass.neighbor_either = 1'b0;
+        expected = plain;
+        classes = '0;
+        neighbor_read[part] = 1'b0;
+        skips_taken[part]++;
+        race_result[part] = RACE_SKIP;
+        drop_slack[part] += skip_late_words[part];
+        skip_late_words[part] = 0;
+      end else if (llr_data[part] === expected && llr_data[part] !== plain) begin
+        pass.neighbor_either = 1'b0;
+        neighbor_passes[part]++;
+        race_result[part] = RACE_PAGE;
+        skip_late_words[part] = 0;
+      end
+      pass_queue[part].set_front(pass);
+    end
 
     // A pass that started as a commit arrived may use either table, but only one of them throughout.
     if (pass.either) begin
@@ -811,7 +1002,7 @@ module srp_tb;
       if (decoder_codewords > 0 && rst_n && !core_in_reset && script[p].size() == 0 && weight_queue[p].size() == 0
           && !syn_valid_q[p] && sched_state[p] != STATE_BUSY && decision_queue[p].size() == 0
           && codewords_closed[p] - decoder_base[p] < decoder_codewords) begin
-        script[p].push_back(stalling_weight(p));
+        script[p].push_back(skip_decoder ? skip_decoder_weight(p) : stalling_weight(p));
       end
 
       // LLR words
@@ -946,6 +1137,8 @@ module srp_tb;
   int ring_frames_in_row = 0;
   int ring_next_node = 0;
   int ring_resets = 0;
+  bit ring_hold [RING_NODES];
+  int unsigned ring_post_cycle [int];
 
   // table write frames that came back taken, which the pin checks compare with the writes made
   int table_writes_taken [PARTS][16];
@@ -1118,7 +1311,7 @@ module srp_tb;
         for (int i = 0; i < RING_NODES; i++) begin
           int n;
           n = (ring_next_node + i) % RING_NODES;
-          if (ring_pending[n].size() > 0 && !ring_awaiting[n]) begin
+          if (ring_pending[n].size() > 0 && !ring_awaiting[n] && !ring_hold[n]) begin
             if (ring_inflight[n].size() == 0 || (ring_burst[n] && ring_pending[n].peek(0).write)) begin
               chosen = n;
               break;
@@ -1130,6 +1323,9 @@ module srp_tb;
         ring_op_t op;
         op = ring_pending[chosen].pop_front();
         ring_inflight[chosen].push_back(op);
+        if (chosen == 0 && op.write && op.address == REG_NBR_SKIP) begin
+          skip_frame_sent(op.data);
+        end
         ring_sent_word[slot] = ring_command(chosen, op.write, op.address);
         ring_sent_kind[slot] = SENT_COMMAND;
         ring_sent_node[slot] = chosen;
@@ -1154,6 +1350,7 @@ module srp_tb;
     op.address = address;
     op.data = data;
     op.tag = ring_next_tag;
+    ring_post_cycle[op.tag] = cycle;
     ring_next_tag++;
     ring_pending[node].push_back(op);
     return op.tag;
@@ -1194,6 +1391,7 @@ module srp_tb;
         REG_STOP_THRESHOLD: value = stop_threshold;
         REG_NBR_THRESHOLD: value = nbr_threshold;
         REG_PASS_LIMIT: value = pass_limit;
+        REG_NBR_SKIP: value = nbr_skip_model();
         default: begin
           if (address >= REG_FILL_DROPS) begin
             value = drop_count[address - REG_FILL_DROPS];
@@ -1211,13 +1409,38 @@ module srp_tb;
     return 1'b0;
   endfunction
 
-  task automatic check_register(input int node, input int address);
-    logic [15:0] value;
+  // A read of NBR_SKIP may have been performed in any cycle from its post to its answer, and a
+  // FILL_DROPS read after a skip that met words of its page may count those words or not.
+  function automatic void check_answer(input int node, input int address, input int tag, input logic [15:0] value);
     logic [15:0] expected;
-    ring_read(node, address, value);
-    if (expected_register(node, address, expected) && value !== expected) begin
+    int slot;
+    bit known;
+    known = expected_register(node, address, expected);
+    slot = address - REG_FILL_DROPS;
+    if (node == 0 && address == REG_NBR_SKIP) begin
+      if (!nbr_skip_seen(ring_post_cycle[tag], value)) begin
+        report_error($sformatf("node 0 register %03h reads %04h, expected %04h", address, value, expected));
+      end
+    end else if (node == 0 && slot >= 0 && slot < PARTS && drop_slack[slot] > 0) begin
+      if (value < drop_count[slot] || value > drop_count[slot] + drop_slack[slot]) begin
+        report_error($sformatf("node 0 register %03h reads %04h, expected %04h to %04h", address, value,
+                               drop_count[slot], drop_count[slot] + drop_slack[slot]));
+      end else begin
+        drop_count[slot] = value;
+        drop_slack[slot] = 0;
+      end
+    end else if (known && value !== expected) begin
       report_error($sformatf("node %0d register %03h reads %04h, expected %04h", node, address, value, expected));
     end
+    ring_post_cycle.delete(tag);
+  endfunction
+
+  task automatic check_register(input int node, input int address);
+    logic [15:0] value;
+    int tag;
+    tag = ring_post(node, 1'b0, address, 16'h0000);
+    ring_wait(tag, value);
+    check_answer(node, address, tag, value);
   endtask
 
   task automatic check_value(input int node, input int address, input logic [15:0] expected);
@@ -1255,10 +1478,7 @@ module srp_tb;
     addresses.push_back('h1FF);
     foreach (tags[i]) begin
       ring_wait(tags[i], value);
-      if (expected_register(nodes[i], addresses[i], expected) && value !== expected) begin
-        report_error($sformatf("node %0d register %03h reads %04h, expected %04h", nodes[i], addresses[i], value,
-                               expected));
-      end
+      check_answer(nodes[i], addresses[i], tags[i], value);
     end
   endtask
 
@@ -1781,11 +2001,12 @@ module srp_tb;
     check_value(0, REG_PASS_LIMIT, 16'h0019);
     ring_write(0, REG_STRAY_WEIGHTS + 1, 16'h0033);
     ring_write(0, REG_FILL_DROPS + 2, 16'h0044);
-    ring_write(0, 'h003, 16'h0055);
+    ring_write(0, 'h00C, 16'h0055);
     ring_write(3, REG_STATUS, 16'h001F);
     ring_write(3, REG_AGG_LATENCY, 16'h0011);
     ring_write(4, 'h0A0, 16'hBEEF);
-    check_value(0, 'h003, 16'h0000);
+    check_value(0, 'h00C, 16'h0000);
+    check_register(0, REG_NBR_SKIP);
     check_value(3, REG_STATUS, 16'h0000);
     check_value(3, REG_AGG_LATENCY, AGG_LATENCY_RESET);
     check_value(4, 'h0A0, 16'h0000);
@@ -2467,6 +2688,800 @@ module srp_tb;
     check_all_registers();
   endtask
 
+  // release 1.3 neighbor skip: the host's part, then the directed cases, each checked against the
+  // model and against the codes and counts that Interface, Neighbor skip gives them
+  task automatic wait_until_waiting(input int p);
+    int unsigned start;
+    start = cycle;
+    while (!part_waiting(p)) begin
+      @(posedge clk);
+      if (cycle - start > 20000) begin
+        report_error($sformatf("partition %0d never waited for its neighbor page", p));
+        $display("BENCH FAIL");
+        $finish;
+      end
+    end
+  endtask
+
+  // every word that the fabric will send for the slot has been taken
+  function automatic bit fabric_done(input int p);
+    return fill_slot_queue[p].size() == 0 && page_requests[p].size() == 0
+           && !(fill_valid_q && fill_beat_q.address[10:9] == 2'(p));
+  endfunction
+
+  task automatic wait_fabric_done(input int p);
+    while (!fabric_done(p)) begin
+      @(posedge clk);
+    end
+  endtask
+
+  task automatic skip_read(output logic [15:0] value);
+    int tag;
+    tag = ring_post(0, 1'b0, REG_NBR_SKIP, 16'h0000);
+    ring_wait(tag, value);
+    check_answer(0, REG_NBR_SKIP, tag, value);
+  endtask
+
+  // A write of NBR_SKIP and a read behind it on the same crossing. By the read's answer the write
+  // has been performed and each skip that it asked for taken or ignored.
+  task automatic skip_write(input logic [15:0] data, output logic [15:0] after);
+    ring_write(0, REG_NBR_SKIP, data);
+    skip_read(after);
+    skip_settle(data);
+  endtask
+
+  // The host reads NBR_SKIP until the partition's waiting bit is set, then writes back the counts
+  // it read with that bit alone set.
+  task automatic host_skip(input int p);
+    logic [15:0] value;
+    int reads;
+    reads = 0;
+    do begin
+      skip_read(value);
+      reads++;
+      if (reads > 100) begin
+        report_error($sformatf("NBR_SKIP never showed partition %0d waiting", p));
+        return;
+      end
+    end while (value[p] !== 1'b1);
+    skip_write(skip_write_value(value, p), value);
+  endtask
+
+  task automatic expect_skips(input int p, input int earlier, input int taken, input string name);
+    if (skips_taken[p] != earlier + taken) begin
+      report_error($sformatf("%s on partition %0d: %0d skips taken, expected %0d", name, p, skips_taken[p] - earlier,
+                             taken));
+    end
+  endtask
+
+  // A codeword whose neighbor page stops after some words. The host skips it once the fabric has
+  // sent them, the pass runs without the page, and the next weight closes the codeword. Late words
+  // of the page, in order and then word 511 with fill_last, must all be dropped.
+  task automatic skip_codeword(input int p, input int words, input int late, input string name);
+    int skips;
+    int drops;
+    skips = skips_taken[p];
+    drops = drop_count[p];
+    fill_words[p] = words;
+    fork
+      run_codes(p, name, '{16'd320, 16'd30}, '{CODE_NEIGHBOR, CODE_DECODED});
+      begin
+        wait_until_waiting(p);
+        wait_fabric_done(p);
+        host_skip(p);
+        if (late > 0) begin
+          for (int w = words; w < words + late; w++) begin
+            fill_slot_queue[p].push_back('{address: {2'(p), 9'(w)}, last: 1'b0, data: class_word(p, last_page[p], w)});
+          end
+          fill_slot_queue[p].push_back('{address: {2'(p), 9'd511}, last: 1'b1,
+                                         data: class_word(p, last_page[p], 511)});
+        end
+      end
+    join
+    expect_skips(p, skips, 1, name);
+    if (drop_count[p] != drops + (late > 0 ? late + 1 : 0)) begin
+      report_error($sformatf("%s on partition %0d: model dropped %0d words, expected %0d", name, p,
+                             drop_count[p] - drops, late > 0 ? late + 1 : 0));
+    end
+    check_register(0, REG_FILL_DROPS + p);
+  endtask
+
+  task automatic skip_when_waiting(input int p);
+    wait_until_waiting(p);
+    wait_fabric_done(p);
+    host_skip(p);
+  endtask
+
+  // One round of the race between a skip and the page's last word: the page stops before word
+  // 511, the skip's frame leaves the host, and word 511 follows after a delay. The pass's LLRs tell
+  // whether the skip won, and FILL_DROPS whether it won before word 511 left the input register.
+  // Outcome 0 is the page used, 1 the skip with word 511 written, 2 the skip with it dropped.
+  task automatic race_last_word(input int p, input int delay, output int outcome);
+    logic [15:0] value;
+    logic [15:0] data;
+    int tag;
+    int drops;
+    outcome = -1;
+    fill_words[p] = WORDS - 1;
+    race_result[p] = RACE_NONE;
+    script[p].load('{16'd320});
+    wait_until_waiting(p);
+    wait_fabric_done(p);
+    check_register(0, REG_FILL_DROPS + p);
+    drops = drop_count[p];
+    skip_read(value);
+    data = skip_write_value(value, p);
+    tag = ring_post(0, 1'b1, REG_NBR_SKIP, data);
+    while (ring_inflight[0].size() == 0) begin
+      @(posedge clk);
+    end
+    repeat (delay) @(posedge clk);
+    fill_slot_queue[p].push_back('{address: {2'(p), 9'd511}, last: 1'b1, data: class_word(p, last_page[p], 511)});
+    ring_wait(tag, value);
+    skip_read(value);
+    skip_settle(data);
+    run_codes(p, $sformatf("race with the last word, %0d cycles behind the skip", delay), '{16'd30},
+              '{CODE_NEIGHBOR, CODE_DECODED});
+    check_register(0, REG_FILL_DROPS + p);
+    if (race_result[p] == RACE_PAGE && drop_count[p] == drops) begin
+      outcome = 0;
+    end else if (race_result[p] == RACE_SKIP && drop_count[p] - drops <= 1) begin
+      outcome = 1 + drop_count[p] - drops;
+    end else begin
+      report_error($sformatf("race with the last word on partition %0d, %0d cycles behind the skip: %s, %0d drops",
+                             p, delay, race_result[p] == RACE_PAGE ? "page used" : race_result[p] == RACE_SKIP
+                             ? "skip taken" : "no pass seen", drop_count[p] - drops));
+    end
+  endtask
+
+  // One round of the race between a skip and a neighbor command held by cmd_ready: cmd_ready rises
+  // a delay after the skip's frame left the host. Outcome 1 is the skip taken, 0 ignored, and an
+  // ignored skip is followed by the host's own so that the codeword goes on.
+  task automatic race_command(input int p, input int delay, output int outcome);
+    logic [15:0] value;
+    logic [15:0] data;
+    int tag;
+    int skips;
+    fill_words[p] = 0;
+    command_block[2*p] = 1'b1;
+    script[p].load('{16'd320});
+    while (!neighbor_pending[p]) begin
+      @(posedge clk);
+    end
+    wait_cycles(8);
+    skip_read(value);
+    data = skip_write_value(value, p);
+    skips = skips_taken[p];
+    tag = ring_post(0, 1'b1, REG_NBR_SKIP, data);
+    while (ring_inflight[0].size() == 0) begin
+      @(posedge clk);
+    end
+    repeat (delay) @(posedge clk);
+    command_block[2*p] = 1'b0;
+    ring_wait(tag, value);
+    skip_read(value);
+    skip_settle(data);
+    outcome = skips_taken[p] - skips;
+    if (outcome == 0) begin
+      host_skip(p);
+    end
+    run_codes(p, $sformatf("race with cmd_ready, %0d cycles behind the skip", delay), '{16'd30},
+              '{CODE_NEIGHBOR, CODE_DECODED});
+  endtask
+
+  // A search over the delay finds where the race changes sides, and the rounds around it must
+  // change once, in order, and show every outcome.
+  task automatic race_search(input int p, input bit last_word, input string name);
+    int early;
+    int late;
+    int middle;
+    int outcome;
+    int last;
+    int seen;
+    int previous;
+    early = 0;
+    late = SKIP_RACE_CYCLES;
+    last = last_word ? 2 : 0;
+    if (last_word) race_last_word(p, early, outcome); else race_command(p, early, outcome);
+    if (outcome != (last_word ? 0 : 1)) begin
+      report_error($sformatf("%s on partition %0d: outcome %0d with no delay", name, p, outcome));
+      return;
+    end
+    if (last_word) race_last_word(p, late, outcome); else race_command(p, late, outcome);
+    if (outcome != last) begin
+      report_error($sformatf("%s on partition %0d: outcome %0d after %0d cycles", name, p, outcome, late));
+      return;
+    end
+    while (late - early > 1) begin
+      middle = (early + late) / 2;
+      if (last_word) race_last_word(p, middle, outcome); else race_command(p, middle, outcome);
+      if (outcome == (last_word ? 0 : 1)) begin
+        early = middle;
+      end else begin
+        late = middle;
+      end
+    end
+    seen = 0;
+    previous = last_word ? 0 : 1;
+    for (int delay = late - SKIP_RACE_SIDE; delay <= late + SKIP_RACE_SIDE; delay++) begin
+      if (last_word) race_last_word(p, delay, outcome); else race_command(p, delay, outcome);
+      if (outcome < 0 || (last_word ? outcome < previous : outcome > previous)) begin
+        report_error($sformatf("%s on partition %0d: outcome %0d after %0d cycles follows %0d", name, p, outcome,
+                               delay, previous));
+      end else begin
+        previous = outcome;
+        seen |= 1 << outcome;
+      end
+    end
+    // More rounds either side of the change, because the skip meets the cycle in which the slot
+    // turns full only where the cycle's parity lets word 511 into its bank.
+    for (int round = 0; round < 2 * SKIP_RACE_REPEATS; round++) begin
+      if (last_word) race_last_word(p, late - 1 + round % 2, outcome); else race_command(p, late - 1 + round % 2, outcome);
+      if (outcome < 0) begin
+        report_error($sformatf("%s on partition %0d: no outcome after %0d cycles", name, p, late - 1 + round % 2));
+      end
+    end
+    if (seen != (last_word ? 7 : 3)) begin
+      report_error($sformatf("%s on partition %0d: the rounds around %0d cycles showed outcomes %b", name, p, late,
+                             seen));
+    end
+    $display("%0t %s on partition %0d: the outcome changes at %0d cycles behind the skip's frame", $time, name, p,
+             late);
+  endtask
+
+  task automatic test_skip();
+    logic [15:0] value;
+    logic [15:0] data;
+    logic [15:0] stale;
+    int skips [PARTS];
+    int drops;
+    int strays;
+    int tag;
+    cycle_limit = cycle + 600000;
+    write_thresholds(16'd40, 16'd300, 16'h0008);
+
+    // a skip after 0, 1, 256 and 511 words of the page, with late words after the first two
+    fork
+      skip_codeword(0, 0, 4, "skip after no word of the page, then late words");
+      skip_codeword(1, 1, 8, "skip after one word of the page, then late words");
+      skip_codeword(2, 256, 0, "skip after 256 words of the page");
+      skip_codeword(3, WORDS - 1, 0, "skip after 511 words of the page");
+    join
+    check_all_registers();
+
+    // Writes of the other node 0 registers carrying a skip's bits and counts skip nothing, while
+    // one write of NBR_SKIP with every bit set skips all four partitions.
+    for (int p = 0; p < PARTS; p++) begin
+      skips[p] = skips_taken[p];
+      fill_words[p] = 0;
+    end
+    fork
+      run_codes(0, "skip bits written to other registers", '{16'd320, 16'd30}, '{CODE_NEIGHBOR, CODE_DECODED});
+      run_codes(1, "skip bits written to other registers", '{16'd320, 16'd30}, '{CODE_NEIGHBOR, CODE_DECODED});
+      run_codes(2, "skip bits written to other registers", '{16'd320, 16'd30}, '{CODE_NEIGHBOR, CODE_DECODED});
+      run_codes(3, "skip bits written to other registers", '{16'd320, 16'd30}, '{CODE_NEIGHBOR, CODE_DECODED});
+      begin
+        for (int p = 0; p < PARTS; p++) begin
+          wait_until_waiting(p);
+          wait_fabric_done(p);
+        end
+        skip_read(value);
+        data = value | 16'h000F;
+        ring_write(0, REG_STOP_THRESHOLD, data);
+        ring_write(0, REG_NBR_THRESHOLD, data);
+        ring_write(0, REG_PASS_LIMIT, data);
+        ring_write(0, REG_STRAY_WEIGHTS + 1, data);
+        ring_write(0, REG_FILL_DROPS + 2, data);
+        ring_write(0, 'h00C, data);
+        skip_read(value);
+        if (value[3:0] !== 4'hF) begin
+          report_error($sformatf("NBR_SKIP reads %04h after writes of other registers", value));
+        end
+        for (int p = 0; p < PARTS; p++) begin
+          expect_skips(p, skips[p], 0, "skip bits written to other registers");
+        end
+        write_thresholds(16'd40, 16'd300, 16'h0008);
+        skip_write(data, value);
+      end
+    join
+    for (int p = 0; p < PARTS; p++) begin
+      expect_skips(p, skips[p], 1, "one write skipping all four partitions");
+    end
+
+    // A second neighbor read in the same codeword after a skip uses its page, which overwrites
+    // the skipped page's words. One write skips two partitions, each by its own bit and count.
+    for (int p = 0; p < PARTS; p++) begin
+      skips[p] = skips_taken[p];
+    end
+    fill_words[3] = 200;
+    fill_words[0] = 10;
+    fill_words[2] = 0;
+    fork
+      run_codes(3, "second neighbor read after a skip", '{16'd320, 16'd330, 16'd30},
+                '{CODE_NEIGHBOR, CODE_NEIGHBOR, CODE_DECODED});
+      skip_when_waiting(3);
+      run_codes(0, "skipped by one write with partition 2", '{16'd320, 16'd30}, '{CODE_NEIGHBOR, CODE_DECODED});
+      run_codes(2, "skipped by one write with partition 0", '{16'd320, 16'd30}, '{CODE_NEIGHBOR, CODE_DECODED});
+      begin
+        wait_until_waiting(0);
+        wait_until_waiting(2);
+        wait_fabric_done(0);
+        wait_fabric_done(2);
+        skip_read(value);
+        if (value[3:0] !== 4'b0101 && value[3:0] !== 4'b1101) begin
+          report_error($sformatf("NBR_SKIP reads %04h with partitions 0 and 2 waiting", value));
+        end
+        skip_write(skip_write_value(value, 0) | skip_write_value(value, 2), value);
+      end
+    join
+    expect_skips(0, skips[0], 1, "one write skipping two partitions");
+    expect_skips(2, skips[2], 1, "one write skipping two partitions");
+    expect_skips(3, skips[3], 1, "second neighbor read after a skip");
+    if (neighbor_read[3] || neighbor_passes[3] == 0) begin
+      report_error("the second neighbor read after a skip did not use its page");
+    end
+
+    // a skip to one partition while the other three fill their slots
+    for (int p = 0; p < PARTS; p++) begin
+      skips[p] = skips_taken[p];
+    end
+    fill_gap_percent = 50;
+    fill_words[1] = 0;
+    fork
+      run_codes(0, "page filled beside a skip", '{16'd320, 16'd30}, '{CODE_NEIGHBOR, CODE_DECODED});
+      run_codes(1, "skip while the other slots fill", '{16'd320, 16'd30}, '{CODE_NEIGHBOR, CODE_DECODED});
+      run_codes(2, "page filled beside a skip", '{16'd320, 16'd30}, '{CODE_NEIGHBOR, CODE_DECODED});
+      run_codes(3, "page filled beside a skip", '{16'd320, 16'd30}, '{CODE_NEIGHBOR, CODE_DECODED});
+      begin
+        wait_until_waiting(1);
+        while (slot_expected[0] < 60 || slot_expected[2] < 60 || slot_expected[3] < 60) begin
+          @(posedge clk);
+        end
+        host_skip(1);
+        if (slot_state[0] != SLOT_AWAITING || slot_state[2] != SLOT_AWAITING || slot_state[3] != SLOT_AWAITING) begin
+          report_error("the other pages were complete before the skip");
+        end
+      end
+    join
+    fill_gap_percent = 0;
+    expect_skips(1, skips[1], 1, "skip while the other slots fill");
+    expect_skips(0, skips[0], 0, "page filled beside a skip");
+    expect_skips(2, skips[2], 0, "page filled beside a skip");
+    expect_skips(3, skips[3], 0, "page filled beside a skip");
+    check_all_registers();
+
+    // Skips that meet no wait are ignored and forgotten: an idle partition, one that waits for a
+    // weight after its neighbor pass (u stays set, so 330 gets code 1), one that runs a long pass,
+    // and one whose neighbor command waits for cmd_ready (its count already counts the command).
+    for (int p = 0; p < PARTS; p++) begin
+      skips[p] = skips_taken[p];
+    end
+    sense_stall_percent[4] = 80;
+    sense_stall_percent[5] = 80;
+    command_block[6] = 1'b1;
+    page_delay[3] = 200;
+    fork
+      begin
+        skip_read(value);
+        skip_write(skip_write_value(value, 0), value);
+      end
+      begin
+        run_codes(1, "neighbor read before a skip in the wait for a weight", '{16'd320}, '{CODE_NEIGHBOR});
+        skip_read(value);
+        skip_write(skip_write_value(value, 1), value);
+      end
+      begin
+        script[2].load('{16'd250});
+        wait_llr_word(2, 20);
+        skip_read(value);
+        skip_write(skip_write_value(value, 2), value);
+        if (pass_queue[2].size() == 0) begin
+          report_error("the long pass ended before the skip to it");
+        end
+      end
+      begin
+        script[3].load('{16'd320});
+        while (!neighbor_pending[3]) begin
+          @(posedge clk);
+        end
+        wait_cycles(20);
+        skip_read(value);
+        if (value[3] !== 1'b0) begin
+          report_error($sformatf("NBR_SKIP reads %04h with the neighbor command of partition 3 held", value));
+        end
+        skip_write(skip_write_value(value, 3), value);
+      end
+    join
+    command_block[6] = 1'b0;
+    sense_stall_percent[4] = 0;
+    sense_stall_percent[5] = 0;
+    fork
+      run_codes(0, "neighbor page after a skip to an idle partition", '{16'd320, 16'd30},
+                '{CODE_NEIGHBOR, CODE_DECODED});
+      run_codes(1, "skip in the wait for a weight", '{16'd330, 16'd30}, '{CODE_SOFT_PASS, CODE_DECODED});
+      run_codes(2, "skip in a pass", '{16'd30}, '{CODE_SOFT_PASS, CODE_DECODED});
+      run_codes(3, "skip with the neighbor command held", '{16'd30}, '{CODE_NEIGHBOR, CODE_DECODED});
+    join
+    page_delay[3] = 0;
+    for (int p = 0; p < PARTS; p++) begin
+      expect_skips(p, skips[p], 0, "skip that meets no wait");
+    end
+    check_all_registers();
+
+    // A weight while the page is awaited is stray, and so is one while the skipped pass runs. The
+    // weight offered in the cycle after that pass's last LLR word is decided.
+    skips[2] = skips_taken[2];
+    strays = stray_count[2];
+    fill_words[2] = 100;
+    script[2].load('{16'd320});
+    wait_until_waiting(2);
+    wait_fabric_done(2);
+    weight_queue[2].push_back(16'd50);
+    host_skip(2);
+    wait_llr_word(2, 100);
+    weight_queue[2].push_back(16'd60);
+    while (!(llr_word_index[2] == WORDS - 1)) begin
+      @(posedge clk);
+    end
+    while (llr_word_index[2] != 0) begin
+      @(posedge clk);
+    end
+    weight_queue[2].push_back(16'd30);
+    while (!part_quiet(2)) begin
+      @(posedge clk);
+    end
+    wait_cycles(2);
+    check_codes(2, "weights around a skipped pass", '{CODE_NEIGHBOR, CODE_DECODED});
+    expect_skips(2, skips[2], 1, "weights around a skipped pass");
+    if (stray_count[2] != strays + 2) begin
+      report_error($sformatf("model counted %0d stray weights around a skipped pass, expected 2", stray_count[2] - strays));
+    end
+    check_register(0, REG_STRAY_WEIGHTS + 2);
+
+    // a skip with a stale count and one with a count ahead are ignored, as is a write with the
+    // partition's count but its bit clear; then the count read is taken
+    skips[1] = skips_taken[1];
+    fill_words[1] = 0;
+    fork
+      run_codes(1, "stale counts, then the count read", '{16'd320, 16'd30}, '{CODE_NEIGHBOR, CODE_DECODED});
+      begin
+        wait_until_waiting(1);
+        wait_fabric_done(1);
+        skip_read(value);
+        data = skip_write_value(value, 1);
+        stale = data;
+        stale[7:6] = data[7:6] - 2'd1;
+        skip_write(stale, value);
+        stale[7:6] = data[7:6] + 2'd1;
+        skip_write(stale, value);
+        stale = data;
+        stale[1] = 1'b0;
+        skip_write(stale, value);
+        if (value[1] !== 1'b1) begin
+          report_error($sformatf("NBR_SKIP reads %04h after skips with stale counts", value));
+        end
+        expect_skips(1, skips[1], 0, "skip with a stale count");
+        skip_write(data, value);
+      end
+    join
+    expect_skips(1, skips[1], 1, "skip with the count read");
+
+    // a stall decision after a skip: the skipped pass counts, u is clear, and the weight that
+    // ordered the skipped read stays the last weight
+    write_thresholds(16'd40, 16'd300, 16'h0018);
+    fill_words[0] = 0;
+    fill_words[1] = 0;
+    fork
+      run_codes(0, "stall after a skip and a soft pass", '{16'd320, 16'd200, 16'd250},
+                '{CODE_NEIGHBOR, CODE_SOFT_PASS, CODE_GIVEN_UP});
+      skip_when_waiting(0);
+      run_codes(1, "stall after a skip and a second neighbor read", '{16'd320, 16'd310, 16'd315},
+                '{CODE_NEIGHBOR, CODE_NEIGHBOR, CODE_GIVEN_UP});
+      skip_when_waiting(1);
+    join
+    fill_words[2] = 0;
+    fill_words[3] = 0;
+    fork
+      run_codes(2, "neighbor read before a stall", '{16'd320}, '{CODE_NEIGHBOR});
+      skip_when_waiting(2);
+      run_codes(3, "neighbor read before a lower weight", '{16'd320}, '{CODE_NEIGHBOR});
+      skip_when_waiting(3);
+    join
+    write_thresholds(16'd40, 16'd1000, 16'h0018);
+    fork
+      run_codes(2, "stall right after a skip", '{16'd330}, '{CODE_GIVEN_UP});
+      run_codes(3, "lower weight right after a skip", '{16'd319, 16'd30}, '{CODE_SOFT_PASS, CODE_DECODED});
+    join
+    write_thresholds(16'd40, 16'd300, 16'h0008);
+
+    // Review finding S1: the ring is reset with the skip's frame in flight, the crossing performs
+    // it, and the host sends the same write again after the partition's next neighbor command,
+    // which must be ignored so that the new page is used.
+    skips[0] = skips_taken[0];
+    drops = drop_count[0];
+    fill_words[0] = 0;
+    script[0].load('{16'd320, 16'd330, 16'd30});
+    wait_until_waiting(0);
+    wait_fabric_done(0);
+    page_delay[0] = 600;
+    skip_read(value);
+    data = skip_write_value(value, 0);
+    tag = ring_post(0, 1'b1, REG_NBR_SKIP, data);
+    while (ring_inflight[0].size() == 0) begin
+      @(posedge ring_clk);
+    end
+    wait_ring_cycles(6);
+    #1.3;
+    ring_hold[0] = 1'b1;
+    ring_rst_n = 1'b0;
+    ring_resets++;
+    wait_ring_cycles(5);
+    #3.3;
+    ring_rst_n = 1'b1;
+    begin
+      int unsigned start;
+      start = cycle;
+      while (skips_taken[0] == skips[0]) begin
+        @(posedge clk);
+        if (cycle - start > 5000) begin
+          report_error("the skip in flight at the ring reset was not performed");
+          break;
+        end
+      end
+    end
+    while (nbr_count[0] == nbr_skip_count(data, 0)) begin
+      @(posedge clk);
+    end
+    wait_until_waiting(0);
+    ring_hold[0] = 1'b0;
+    if (!part_waiting(0)) begin
+      report_error("the page after the ring reset was complete before the skip was sent again");
+    end
+    ring_wait(tag, value);
+    skip_read(value);
+    skip_settle(data);
+    while (!part_quiet(0)) begin
+      @(posedge clk);
+    end
+    wait_cycles(2);
+    check_codes(0, "skip across a ring reset, sent again after the next neighbor command",
+                '{CODE_NEIGHBOR, CODE_NEIGHBOR, CODE_DECODED});
+    page_delay[0] = 0;
+    expect_skips(0, skips[0], 1, "skip across a ring reset");
+    if (drop_count[0] != drops || neighbor_passes[0] == 0 || neighbor_read[0]) begin
+      report_error("the page after the skip across a ring reset was not used");
+    end
+    check_all_registers();
+
+    // A core reset meets the skip's frame at a delay swept over its crossing. Whatever the skip
+    // did before the reset, nothing waits after it and the counts read 0.
+    for (int round = 0; round < 12; round++) begin
+      fill_words[0] = 0;
+      fill_words[1] = 0;
+      script[0].load('{16'd320});
+      script[1].load('{16'd320});
+      wait_until_waiting(0);
+      wait_until_waiting(1);
+      wait_fabric_done(0);
+      wait_fabric_done(1);
+      skip_read(value);
+      data = skip_write_value(value, 0);
+      tag = ring_post(0, 1'b1, REG_NBR_SKIP, data);
+      while (ring_inflight[0].size() == 0) begin
+        @(posedge clk);
+      end
+      repeat (5 * round) @(posedge clk);
+      core_reset_pulse(30);
+      wait_cycles(RESET_READY_CYCLES + 2);
+      for (int p = 0; p < PARTS; p++) begin
+        code_log[p].clear();
+      end
+      ring_wait(tag, value);
+      skip_read(value);
+      skip_settle(data);
+      if (value !== 16'h0000) begin
+        report_error($sformatf("NBR_SKIP reads %04h after a core reset in mid-skip (round %0d)", value, round));
+      end
+    end
+
+    // A skip taken by node 0 during a core reset is performed in the first cycle after it, when
+    // every partition is idle, so it is ignored, and the next neighbor reads use their pages.
+    for (int p = 0; p < PARTS; p++) begin
+      skips[p] = skips_taken[p];
+    end
+    fork
+      core_reset_pulse(300);
+      begin
+        wait_cycles(RESET_ENTRY_CYCLES);
+        tag = ring_post(0, 1'b1, REG_NBR_SKIP, 16'h000F);
+        while (!ring_result.exists(tag)) begin
+          @(posedge clk);
+        end
+        if (!core_in_reset) begin
+          report_error("the skip's frame was not taken during the core reset");
+        end
+      end
+    join
+    ring_wait(tag, value);
+    skip_read(value);
+    skip_settle(16'h000F);
+    fork
+      run_codes(0, "neighbor page after a skip in the first cycle after a core reset", '{16'd320, 16'd30},
+                '{CODE_NEIGHBOR, CODE_DECODED});
+      run_codes(1, "neighbor page after a skip in the first cycle after a core reset", '{16'd320, 16'd30},
+                '{CODE_NEIGHBOR, CODE_DECODED});
+      run_codes(2, "neighbor page after a skip in the first cycle after a core reset", '{16'd320, 16'd30},
+                '{CODE_NEIGHBOR, CODE_DECODED});
+      run_codes(3, "neighbor page after a skip in the first cycle after a core reset", '{16'd320, 16'd30},
+                '{CODE_NEIGHBOR, CODE_DECODED});
+    join
+    for (int p = 0; p < PARTS; p++) begin
+      expect_skips(p, skips[p], 0, "skip in the first cycle after a core reset");
+    end
+    check_all_registers();
+
+    // the skip against the page's last word and against a held neighbor command
+    race_search(2, 1'b1, "race with the last word");
+    race_search(3, 1'b0, "race with cmd_ready");
+
+    wait_quiet(20000);
+    check_all_registers();
+    $display("%0t skips taken: %0d, %0d, %0d and %0d", $time, skips_taken[0], skips_taken[1], skips_taken[2],
+             skips_taken[3]);
+  endtask
+
+  // The host's side of the skip workload: it skips each neighbor read that the fabric gave up,
+  // once the partition waits and the fabric has sent what it will.
+  bit skip_workload_done = 1'b0;
+
+  task automatic skip_host(input int p);
+    while (!skip_workload_done) begin
+      if (skip_wanted[p] && part_waiting(p) && fabric_done(p)) begin
+        skip_wanted[p] = 1'b0;
+        host_skip(p);
+      end else begin
+        @(posedge clk);
+      end
+    end
+  endtask
+
+  task automatic test_skip_workload();
+    int passes_before [PARTS];
+    int skips_before [PARTS];
+    int reads_before;
+    int passes;
+    int skips;
+    int closed;
+    int decoded;
+    int drops;
+    write_thresholds(16'd40, 16'd1000, 16'h0008);
+    reads_before = page_count;
+    given_up = 0;
+    for (int p = 0; p < PARTS; p++) begin
+      passes_before[p] = passes_checked[p];
+      skips_before[p] = skips_taken[p];
+      decoder_base[p] = codewords_closed[p];
+      code_log[p].clear();
+    end
+    measure_sense = 1'b1;
+    give_up_every = SKIP_GIVE_UP_EVERY;
+    skip_decoder = 1'b1;
+    skip_workload_done = 1'b0;
+    decoder_codewords = SKIP_CODEWORDS;
+    fork
+      skip_host(0);
+      skip_host(1);
+      skip_host(2);
+      skip_host(3);
+      begin
+        for (int p = 0; p < PARTS; p++) begin
+          while (codewords_closed[p] - decoder_base[p] < SKIP_CODEWORDS) begin
+            @(posedge clk);
+          end
+        end
+        wait_quiet(20000);
+        skip_workload_done = 1'b1;
+      end
+    join
+    decoder_codewords = 0;
+    skip_decoder = 1'b0;
+    give_up_every = 0;
+    measure_sense = 1'b0;
+    check_all_registers();
+
+    passes = 0;
+    skips = 0;
+    closed = 0;
+    decoded = 0;
+    drops = 0;
+    for (int p = 0; p < PARTS; p++) begin
+      passes += passes_checked[p] - passes_before[p];
+      skips += skips_taken[p] - skips_before[p];
+      closed += codewords_closed[p] - decoder_base[p];
+      drops += drop_count[p];
+      for (int i = 0; i < code_log[p].size(); i++) begin
+        decoded += code_log[p].peek(i) == CODE_DECODED;
+      end
+      code_log[p].clear();
+    end
+    $display("%0t skip workload: %0d codewords closed, %0d decoded, %0d neighbor reads of which %0d given up, %s",
+             $time, closed, decoded, page_count - reads_before, given_up,
+             $sformatf("%0d skips taken, %0d passes, %0d fill words dropped", skips, passes, drops));
+    if (closed != PARTS * SKIP_CODEWORDS || decoded != closed) begin
+      report_error($sformatf("%0d of %0d codewords decoded", decoded, PARTS * SKIP_CODEWORDS));
+    end
+    if (given_up == 0 || skips != given_up) begin
+      report_error($sformatf("%0d skips taken for %0d neighbor reads given up", skips, given_up));
+    end
+    if (drops != 0) begin
+      report_error($sformatf("%0d fill words dropped with no word sent after a skip", drops));
+    end
+    $display("FIGURE skip_codewords_closed %0d", closed);
+    $display("FIGURE skips_taken %0d", skips);
+    $display("FIGURE skip_workload_passes %0d", passes);
+    $display("FIGURE skip_fill_drops %0d", drops);
+    if (sense_rate_count == 0) begin
+      report_error("no pass was measured");
+    end else begin
+      $display("FIGURE sense_bits_per_cycle %0.2f", sense_rate_sum / sense_rate_count);
+    end
+    write_thresholds(16'd100, 16'd1000, 16'd4);
+    check_all_registers();
+  endtask
+
+  // A run may name several tests, comma separated. Each after the first starts from a core reset
+  // and the configuration, with the stimulus settings back at their defaults, so that a design
+  // description with a limit on its runs can hold every test.
+  task automatic restart();
+    ring_gap_random = 0;
+    ring_min_gap = 0;
+    fill_gap_percent = 0;
+    measure_sense = 1'b0;
+    sense_rate_sum = 0.0;
+    sense_rate_count = 0;
+    for (int c = 0; c < CHANNELS; c++) begin
+      sense_stall_percent[c] = 0;
+      command_stall_percent[c] = 0;
+      command_block[c] = 1'b0;
+    end
+    for (int p = 0; p < PARTS; p++) begin
+      llr_mode[p] = 0;
+      page_delay[p] = 0;
+      fill_fault[p] = 0;
+      hold_weights[p] = 1'b0;
+      code_log[p].clear();
+    end
+    for (int n = 0; n < RING_NODES; n++) begin
+      ring_burst[n] = 1'b0;
+      ring_hold[n] = 1'b0;
+    end
+    core_reset_pulse(20);
+    wait_cycles(RESET_READY_CYCLES + 2);
+    cycle_limit = cycle + 200000;
+    configure();
+  endtask
+
+  task automatic run_test(input string name);
+    $display("%0t configured, running %s", $time, name);
+    case (name)
+      "workload": test_workload();
+      "core_reset": test_core_reset();
+      "ring_reset": test_ring_reset();
+      "backpressure": test_backpressure();
+      "registers": test_registers();
+      "decisions": test_decisions();
+      "neighbor": test_neighbor();
+      "table": test_table();
+      "ring_release": test_ring_release();
+      "commit_search": test_commit_search();
+      "stall": test_stall();
+      "stall_workload": test_stall_workload();
+      "skip": test_skip();
+      "skip_workload": test_skip_workload();
+      default: report_error($sformatf("unknown test %s", name));
+    endcase
+  endtask
+
   // queues and controls, before any clock edge
   initial begin
     for (int p = 0; p < PARTS; p++) begin
@@ -2489,6 +3504,13 @@ module srp_tb;
       code_log[p] = new();
       passes_checked[p] = 0;
       last_weight[p] = 16'h0000;
+      last_code[p] = CODE_DECODED;
+      fill_words[p] = WORDS;
+      last_page[p] = 0;
+      skip_wanted[p] = 1'b0;
+      skips_taken[p] = 0;
+      skip_late_words[p] = 0;
+      race_result[p] = RACE_NONE;
       fill_slot_queue[p] = new();
       page_requests[p] = new();
       weight_queue[p] = new();
@@ -2504,9 +3526,11 @@ module srp_tb;
       sense_jobs[c] = new();
       pass_span[c] = new();
     end
+    skip_history = new();
     for (int n = 0; n < RING_NODES; n++) begin
       ring_awaiting[n] = 1'b0;
       ring_burst[n] = 1'b0;
+      ring_hold[n] = 1'b0;
       ring_pending[n] = new();
       ring_inflight[n] = new();
     end
@@ -2528,22 +3552,19 @@ module srp_tb;
     end
     start_reset();
     configure();
-    $display("%0t configured, running %s", $time, test_name);
-    case (test_name)
-      "workload": test_workload();
-      "core_reset": test_core_reset();
-      "ring_reset": test_ring_reset();
-      "backpressure": test_backpressure();
-      "registers": test_registers();
-      "decisions": test_decisions();
-      "neighbor": test_neighbor();
-      "table": test_table();
-      "ring_release": test_ring_release();
-      "commit_search": test_commit_search();
-      "stall": test_stall();
-      "stall_workload": test_stall_workload();
-      default: report_error($sformatf("unknown test %s", test_name));
-    endcase
+    begin
+      int first;
+      first = 0;
+      for (int i = 0; i <= test_name.len(); i++) begin
+        if (i == test_name.len() || test_name.getc(i) == ",") begin
+          if (first > 0) begin
+            restart();
+          end
+          run_test(test_name.substr(first, i - 1));
+          first = i + 1;
+        end
+      end
+    end
     wait_cycles(20);
     $display("%0t %s: %0d LLR words, %0d decisions, %0d ring frames checked, %0d errors", $time, test_name,
              checked_words, checked_decisions, checked_frames, errors);

@@ -3,7 +3,7 @@
 // The sign-off bench judges the block only at its ports, and neither an idle macro enable nor a
 // ring access made twice shows there. These checkers sit on the macro models and the kit's clock
 // gate cells, whose names survive in netlists, and read the bench's model upward. The last weight
-// checker sits in the RTL's scheduler, so it runs on the RTL only.
+// and neighbor skip checkers sit in the RTL's scheduler, so they run on the RTL only.
 
 // model state that the checkers share, one instance in srp_tb
 module srp_tb_bound_context;
@@ -21,6 +21,12 @@ module srp_tb_bound_context;
   int table_writes [PARTS][16];
   int last_weight_loads = 0;
   int last_weight_strays = 0;
+  int skips_taken = 0;
+  int skips_ignored = 0;
+  int page_orders = 0;
+  int skip_reads = 0;
+  int skips_at_full = 0;
+  int skips_at_wait_start = 0;
 
   // checkers that found their place, against the design's 32 buffer macros, 8 banks, and the 16
   // shadow word gates and one working table gate of each partition
@@ -29,6 +35,7 @@ module srp_tb_bound_context;
   int shadow_checkers = 0;
   int copy_checkers = 0;
   int last_weight_checkers = 0;
+  int skip_checkers = 0;
 
   initial begin
     for (int p = 0; p < PARTS; p++) begin
@@ -171,11 +178,16 @@ module srp_tb_bound_context;
              srp_tb.test_name, buffer_reads, bank_reads, writes,
              $sformatf("and %0d last weight loads and %0d stray weights in the scheduler", last_weight_loads,
                        last_weight_strays));
+    $display("%s: %0d skips taken, %0d ignored, %0d page arrivals and %0d NBR_SKIP reads checked by cycle, %s",
+             srp_tb.test_name, skips_taken, skips_ignored, page_orders, skip_reads,
+             $sformatf("with %0d skips in the cycle the slot was full and %0d as the wait began", skips_at_full,
+                       skips_at_wait_start));
     if (buffer_checkers != 8 * PARTS || bank_checkers != 8 || shadow_checkers != 16 * PARTS
-        || copy_checkers != PARTS || last_weight_checkers != PARTS) begin
+        || copy_checkers != PARTS || last_weight_checkers != PARTS || skip_checkers != PARTS) begin
       $display("BENCH ERROR [%s] pin checks on %0d buffer macros, %0d banks, %0d shadow gates, %s",
                srp_tb.test_name, buffer_checkers, bank_checkers, shadow_checkers,
-               $sformatf("%0d copy gates and %0d schedulers", copy_checkers, last_weight_checkers));
+               $sformatf("%0d copy gates, %0d and %0d schedulers", copy_checkers, last_weight_checkers,
+                         skip_checkers));
       misses++;
     end
     if (last_weight_loads != srp_tb.checked_decisions) begin
@@ -374,6 +386,175 @@ module srp_tb_last_weight_check (
 
 endmodule
 
+// The neighbor skip's cycle rules (Interface, Neighbor skip), from node 0's access to NBR_SKIP in
+// cycle A+1 to the skip taken or ignored in A+2, the pass that it orders and the words that the
+// slot drops from A+3 on. A pass ordered by a skip must start as one ordered by the full slot does,
+// two cycles to its commands, but without the page. Reads of NBR_SKIP are held to the waiting bit
+// and count of the cycle in which node 0 performs them.
+module srp_tb_skip_check (
+  input logic            clk,
+  input logic            rst_n,
+  input logic [1:0]      cmd_valid,
+  input logic [1:0]      cmd_ready,
+  input logic [1:0][1:0] cmd_op,
+  input logic            dec_valid,
+  input logic [1:0]      dec_code,
+  input logic            slot_full
+);
+
+  import srp_model_pkg::*;
+
+  string path;
+  int part = -1;
+  int count = 0;
+  bit sent = 1'b0;
+  int unsigned sent_at;
+  bit requested = 1'b0;
+  bit ordered = 1'b0;
+  bit ordered_by_skip;
+  int unsigned ordered_at;
+  bit pass_awaited = 1'b0;
+  bit pass_with_page;
+  bit slot_closed = 1'b0;
+  int unsigned closed_from;
+  bit [1:0] waited = 2'b00;
+  logic [1:0] cmd_valid_before = 2'b00;
+  logic part_pass_valid;
+  logic part_pass_nbr;
+
+  initial begin
+    path = $sformatf("%m");
+    part = srp_tb.u_bound.path_index(path, "g_part[");
+    if (part >= 0 && part < PARTS) begin
+      srp_tb.u_bound.skip_checkers++;
+    end
+  end
+
+  function automatic bit waiting(input int unsigned now);
+    return sent && now >= sent_at + 2;
+  endfunction
+
+  always @(posedge clk) begin
+    int unsigned now;
+    bit waits;
+    bit skip;
+    logic write;
+    logic read;
+    logic [15:0] data;
+    now = srp_tb.cycle;
+    if (part < 0 || part >= PARTS || !srp_tb.u_bound.armed || rst_n !== 1'b1) begin
+      count = 0;
+      sent = 1'b0;
+      requested = 1'b0;
+      ordered = 1'b0;
+      pass_awaited = 1'b0;
+      slot_closed = 1'b0;
+      waited = 2'b00;
+    end else begin
+      waits = waiting(now);
+
+      // a request of the cycle before is taken or ignored
+      skip = 1'b0;
+      if (requested) begin
+        skip = skip_taken(1'b1, waits, slot_full === 1'b1);
+        if (waits && slot_full === 1'b1) begin
+          srp_tb.u_bound.skips_at_full++;
+        end
+        if (sent && (now == sent_at + 1 || now == sent_at + 2)) begin
+          srp_tb.u_bound.skips_at_wait_start++;
+        end
+        if (skip) begin
+          srp_tb.u_bound.skips_taken++;
+        end else begin
+          srp_tb.u_bound.skips_ignored++;
+        end
+        requested = 1'b0;
+      end
+
+      // the next pass is ordered by the skip or by the slot seen full
+      if (waits && (skip || slot_full === 1'b1)) begin
+        ordered = 1'b1;
+        ordered_by_skip = skip;
+        ordered_at = now;
+        pass_awaited = 1'b1;
+        pass_with_page = !skip;
+        sent = 1'b0;
+        if (skip) begin
+          slot_closed = 1'b1;
+          closed_from = now + 1;
+        end else begin
+          srp_tb.u_bound.page_orders++;
+        end
+      end
+
+      // node 0's access in this cycle
+      write = srp_tb.dut.u_regs.reg_valid === 1'b1 && srp_tb.dut.u_regs.reg_write === 1'b1
+              && srp_tb.dut.u_regs.reg_addr === 9'(REG_NBR_SKIP);
+      read = srp_tb.dut.u_regs.reg_valid === 1'b1 && srp_tb.dut.u_regs.reg_write === 1'b0
+             && srp_tb.dut.u_regs.reg_addr === 9'(REG_NBR_SKIP);
+      if (write) begin
+        data = srp_tb.dut.u_regs.reg_wdata;
+        requested = skip_requested(data, part, count);
+      end
+      if (read) begin
+        data = srp_tb.dut.u_regs.reg_rdata;
+        srp_tb.u_bound.skip_reads += part == 0;
+        if (data[part] !== waits || nbr_skip_count(data, part) != count || data[15:12] !== 4'h0) begin
+          srp_tb.report_error($sformatf("%s: NBR_SKIP read %04h in cycle %0d, with partition %0d %s and count %0d",
+                                        path, data, now, part, waits ? "waiting" : "not waiting", count));
+        end
+      end
+
+      // sense commands of an ordered pass, two cycles after its order
+      if (ordered && now == ordered_at + 2) begin
+        if (cmd_valid !== 2'b11 || cmd_valid_before !== 2'b00 || cmd_op[0] !== OP_SENSE) begin
+          srp_tb.report_error($sformatf("%s: pass ordered %s in cycle %0d, commands %b (%b before, op %0d) in cycle %0d",
+                                        path, ordered_by_skip ? "by a skip" : "by the full slot", ordered_at, cmd_valid,
+                                        cmd_valid_before, cmd_op[0], now));
+        end
+        ordered = 1'b0;
+      end else if (cmd_valid[0] === 1'b1 && cmd_valid_before[0] !== 1'b1 && cmd_op[0] === OP_SENSE && waited[1]) begin
+        srp_tb.report_error($sformatf("%s: sense command in cycle %0d, with the page awaited and neither a skip %s",
+                                      path, now, "nor the slot full two cycles before"));
+      end
+      // the pass start at the partition's port
+      case (part)
+        0: {part_pass_valid, part_pass_nbr} = {srp_tb.dut.u_part_nw.pass_valid, srp_tb.dut.u_part_nw.pass_nbr};
+        1: {part_pass_valid, part_pass_nbr} = {srp_tb.dut.u_part_sw.pass_valid, srp_tb.dut.u_part_sw.pass_nbr};
+        2: {part_pass_valid, part_pass_nbr} = {srp_tb.dut.u_part_ne.pass_valid, srp_tb.dut.u_part_ne.pass_nbr};
+        default: {part_pass_valid, part_pass_nbr} = {srp_tb.dut.u_part_se.pass_valid, srp_tb.dut.u_part_se.pass_nbr};
+      endcase
+      if (part_pass_valid === 1'b1 && pass_awaited && now > ordered_at) begin
+        if (part_pass_nbr !== pass_with_page) begin
+          srp_tb.report_error($sformatf("%s: pass started with pass_nbr %b in cycle %0d, after %s in cycle %0d", path,
+                                        part_pass_nbr, now, pass_with_page ? "its page" : "a skip", ordered_at));
+        end
+        pass_awaited = 1'b0;
+      end
+
+      // no word is written into a slot that a skip closed
+      if (slot_closed && now >= closed_from && srp_tb.dut.u_fill.take === 1'b1
+          && srp_tb.dut.u_fill.word_slot === 2'(part) && srp_tb.dut.u_fill.keep !== 1'b0) begin
+        srp_tb.report_error($sformatf("%s: fill word for slot %0d kept in cycle %0d, after the skip of cycle %0d", path,
+                                      part, now, closed_from - 1));
+      end
+
+      // neighbor decisions count from the next cycle, and the command sets the wait going
+      if (dec_valid === 1'b1 && dec_code === CODE_NEIGHBOR) begin
+        count = next_nbr_count(count);
+        slot_closed = 1'b0;
+      end
+      if (cmd_valid[0] === 1'b1 && cmd_ready[0] === 1'b1 && cmd_op[0] === OP_NEIGHBOR) begin
+        sent = 1'b1;
+        sent_at = now;
+      end
+      waited = {waited[0], waits};
+    end
+    cmd_valid_before = cmd_valid;
+  end
+
+endmodule
+
 bind srp_tb srp_tb_bound_context u_bound ();
 
 bind fakeram_256x64 srp_tb_buffer_check u_enable_check (
@@ -398,4 +579,15 @@ bind ICGx1_ASAP7_75t_R srp_tb_gate_check u_access_check (
 bind srp_top_sched srp_tb_last_weight_check u_last_weight_check (
   .clk         (clk),
   .last_weight (last_weight)
+);
+
+bind srp_top_sched srp_tb_skip_check u_skip_check (
+  .clk        (clk),
+  .rst_n      (rst_n),
+  .cmd_valid  (cmd_valid),
+  .cmd_ready  (cmd_ready),
+  .cmd_op     (cmd_op),
+  .dec_valid  (dec_valid),
+  .dec_code   (dec_code),
+  .slot_full  (slot_full)
 );

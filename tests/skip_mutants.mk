@@ -1,4 +1,4 @@
-# Mutants of release 1.3's neighbor skip, each killed by the bench
+# Mutants of the neighbor skip, each killed by the bench
 #
 #   make -f tests/skip_mutants.mk check-skip-mutants
 
@@ -9,7 +9,6 @@ endif
 
 SKIP_MUTANT_WORK ?= $(PROJECT_ROOT)/build/skip_mutants
 SKIP_MUTANT_CASES ?= $(PROJECT_ROOT)/tests/cases
-ECO_PATCHES = $(PROJECT_ROOT)/eco/model.patch $(PROJECT_ROOT)/eco/rtl.patch $(PROJECT_ROOT)/eco/tb.patch
 
 # mutant: whether the pin-level checks are bound in, then the runs that must catch it
 SKIP_MUTANT_skip_count_compare_dropped = ports skip
@@ -53,11 +52,10 @@ check-skip-mutants: skip-mutants-baseline $(addprefix skip-mutant-,$(SKIP_MUTANT
 	  exit 1; fi
 	@echo "check-skip-mutants: all $(words $(SKIP_MUTANTS)) mutants killed"
 
-# the sources of release 1.3 in a fresh folder
+# the sources in a fresh folder
 define skip_fresh_copy
 	rm -rf $(1) && mkdir -p $(1)
 	cp -r $(PROJECT_ROOT)/rtl $(PROJECT_ROOT)/model $(PROJECT_ROOT)/tb $(1)/
-	for eco in $(ECO_PATCHES); do patch -p1 -s -N -F0 --no-backup-if-mismatch -d $(1) < $$eco || { echo "$$eco does not apply"; exit 1; }; done
 endef
 
 # $(call skip_run,FOLDER,MODE,RUN,LOG), where MODE may be a shell variable

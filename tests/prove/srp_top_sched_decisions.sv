@@ -23,6 +23,12 @@ module srp_top_sched_decisions (
   input  logic             pass_done,
   output logic             nbr_start,
   input  logic             slot_full,
+  input  logic             skip_write,
+  input  logic             skip_bit,
+  input  logic [1:0]       skip_count,
+  output logic             nbr_waiting,
+  output logic [1:0]       nbr_count,
+  output logic             nbr_skip,
   output logic [15:0]      stray_weights
 );
   logic [1:0] code;
