@@ -1,11 +1,13 @@
 // Aggressor requests and the class FIFO
 // In a neighbor pass we request class words 0 to 511 in order, each in the cycle whose registered
 // bank phase equals the word's bank, while the FIFO's entries plus the requests in flight are
-// below 13. The word comes back on agg_data three cycles after the request leaves, is held in the
+// below 14. The word comes back on agg_data three cycles after the request leaves, is held in the
 // aggressor input register and written into the FIFO five cycles after the request was loaded.
+// The join sees it a cycle later, so a request costs six cycles of credit before its word can
+// pop, and the next bank can be up to eight cycles away: 14 entries keep the lanes fed.
 module srp_part_aggressor #(
   parameter int WIDTH = 128,
-  parameter int DEPTH = 13
+  parameter int DEPTH = 14
 ) (
   input  logic             clk,
   input  logic             rst_n,

@@ -2,9 +2,9 @@
 //
 // A word passes through two registers, the stage register and ring_out, so the node sees the
 // word behind the one it is about to send. A frame for this node is taken only while the
-// crossing is idle: its command goes out with taken set, and its fields go to the core domain
-// by a four-phase handshake (srp_ring_access). A read answer is held until the stage register
-// and ring_in both carry idle words, and then replaces those two words.
+// crossing is idle and the core is out of reset: its command goes out with taken set, and its
+// fields go to the core domain by a four-phase handshake (srp_ring_access). A read answer is held
+// until the stage register and ring_in both carry idle words, and then replaces those two words.
 module srp_ring_node #(
   parameter bit SKIP_ADDRESS = 1'b0
 ) (
@@ -43,6 +43,7 @@ module srp_ring_node #(
   logic [15:0] answer_data;
   logic [15:0] answer_command;
 
+  logic        core_running;
   logic        busy;
   logic        take;
   logic        insert;
@@ -58,11 +59,23 @@ module srp_ring_node #(
               & (stage_word[12:10] == node_id)
               & ~stage_word[14]
               & ~stage_word[13]
-              & ~busy;
+              & ~busy
+              & core_running;
 
   assign insert = answer_valid & stage_idle & ~ring_in[15];
 
   assign answer_command = {1'b1, 1'b0, 1'b1, node_id, 1'b0, request_addr};
+
+  // Core reset seen from the ring
+  // A frame that waited in the crossing for the core reset to end could be cut off by a ring
+  // reset after it had left taken, so a node refuses frames while its core is in reset. The
+  // host sends an untaken frame again.
+  srp_sync u_core_running_sync (
+    .clk      (ring_clk),
+    .rst_n    (ring_rst_n),
+    .async_in (rst_n),
+    .sync_out (core_running)
+  );
 
   // Alignment after ring reset
   // Received words are replaced by idle words until one with bit 15 clear arrives, so the rest
