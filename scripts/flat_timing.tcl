@@ -272,9 +272,11 @@ if {$check eq "budgets"} {
     ring_reset {^ring_rst_n$}                    ring_clk 0.45
     scan       {^scan_(in|out)\[[0-2]\]}         clk      0.75
     scan_ring  {^scan_(in|out)\[3\]}             ring_clk 0.75
+    scan_en    {^scan_en$}                       clk      0.45
   }
-  # scan_en is held by case analysis in both modes, so it has no path to split.
-  set constant_ports {scan_en}
+  # Case analysis holds scan_en in mode func alone. In mode shift it is timed as a core input,
+  # since its tree must reach every scan flop, clock gate and macro enable within a shift cycle.
+  set constant_ports [dict get {func {scan_en} shift {}} $mode]
   # The bank of a request is the one that the rotation gives in its cycle, which is w mod 8, so
   # the top never reads the three low address bits.
   set unread_ports {agg_req_addr[0] agg_req_addr[1] agg_req_addr[2]}

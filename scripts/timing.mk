@@ -123,6 +123,10 @@ check-cases-timing: flat-inputs
 	@! $(FLAT_CASE_SS) FLAT_CHECK=budgets FLAT_EXTRA_SDC=$(PROJECT_ROOT)/tests/cases/budget_slow_sw.sdc \
 	  $(FLAT_ROUTER) $(PROJECT_ROOT)/scripts/flat_timing.tcl > $(FLAT_CASES)/budgets.txt 2>&1
 	@$(call flat_expect,'^FAIL budgets: [a-z_]* part side of u_part_sw misses',budgets)
+	@! $(FLAT_ENV) FLAT_MODE=shift FLAT_CORNER=SS FLAT_LIBERTY="$(call flat_liberty,SS)" FLAT_CHECK=budgets \
+	  FLAT_EXTRA_SDC=$(PROJECT_ROOT)/tests/cases/budget_scan_en_slow.sdc \
+	  $(FLAT_ROUTER) $(PROJECT_ROOT)/scripts/flat_timing.tcl > $(FLAT_CASES)/budgets_scan_en.txt 2>&1
+	@$(call flat_expect,'^FAIL budgets: scan_en part side of u_part_sw misses',budgets_scan_en)
 	@CASE_ODB=$(FLAT_TOP_RESULTS)/$(FLAT_TOP_STAGE).odb CASE_OUT=$(FLAT_CASES)/top_damaged.odb \
 	  $(FLAT_ROUTER) $(PROJECT_ROOT)/tests/cases/top_floorplan_damaged.tcl > $(FLAT_CASES)/top_damage.log 2>&1 \
 	  || { tail -5 $(FLAT_CASES)/top_damage.log; exit 1; }
