@@ -17,6 +17,7 @@ if {[llength $::bank_clock_pins] != 8} {
 utl::report "Took [llength $::bank_clock_pins] bank clock pins off the clock net"
 
 source $::env(COMMON_FLOW)/pre_cts.tcl
+source $::env(TOP_FLOW)/scan_enable.tcl
 
 # Partition clock pins leave the clock net too, and get a trunk of their own after the tree
 # (clock_trunk.tcl).
