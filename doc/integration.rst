@@ -87,7 +87,8 @@ Clocks
 Both clocks have 33 ps of setup and 8 ps of hold uncertainty. The block holds
 no PLL, divider or clock multiplexer, only clock gates inside. It treats
 ``ring_clk`` as asynchronous to ``clk``, so the chip may take it from any
-source, including a division of the core clock. Note that ``ring_in`` and
+source, including a division of the core clock. Either clock may run slower
+than its rated frequency, at any ratio to the other. Note that ``ring_in`` and
 ``ring_out`` are timed to ``ring_clk`` at the block's pin, so the ring host must
 run on that clock, or on its phase at the boundary.
 
@@ -145,7 +146,8 @@ levels, so all of them leave reset on the same edge and the chip adds no
 synchronizer. A change on a reset pin reaches the registers five edges of its
 clock later. The kit's scan flops have no asynchronous reset, so every register
 is reset synchronously. Each clock must therefore run while its reset is
-asserted, and each reset must stay low for at least two cycles of its clock.
+asserted. ``rst_n`` must stay low for at least eight cycles of ``clk``, and
+``ring_rst_n`` for at least two cycles of ``ring_clk``.
 
 Either reset may be asserted alone, with the other domain running.
 
@@ -218,8 +220,9 @@ Each LLR port carries 256-bit words with ``llr_last`` on word 511 of a pass, and
 ``llr_ready`` may drop at any time. The decoder sends a syndrome weight to open
 a codeword on an idle partition, or after the last LLR word of a pass. A weight
 at any other time is taken, ignored and counted in ``STRAY_WEIGHTS``, and gets
-no decision. ``dec_valid`` has no ready and is high for one cycle, so the
-decoder must sample it on every edge.
+no decision. A weight taken before ``llr_last`` has transferred may be decided
+or counted as stray. ``dec_valid`` has no ready and is high for one cycle, so
+the decoder must sample it on every edge.
 
 Register ring host
 ~~~~~~~~~~~~~~~~~~
@@ -237,23 +240,15 @@ which Interface, Host rules and Ring reset give in full:
   ``TABLE_COMMIT`` reads 0. A core reset drops a pending commit, so the host
   writes it again after a core reset that may have met one.
 - Only idle words (0x0000) for the first 16 ring cycles after ``ring_rst_n``
-  rises. After a ring reset the host writes again every register of a partition
-  that was in core reset at the time.
+  rises.
 - From release 1.3, a skip (``NBR_SKIP``) only for a neighbor read that the
   fabric has given up. The host reads ``NBR_SKIP`` and writes back the counts
   it read (bits 11:4) with the bit of each partition to skip set and the other
   bits of 3:0 clear, so the write carries the partition's neighbor command
-  count and skips no other waiting partition. The count has 2 bits, so a write
-  sent again after a ring reset is told apart from the first only while the
-  partition has sent fewer than four neighbor commands since. The host sends
-  it again as soon as the ring may carry frames (16 ring cycles after
-  ``ring_rst_n`` rises), and each neighbor command of a partition is followed
-  by a pass of 512 LLR words before the next can be ordered, so no more than
-  one can come between. If the ring is reset
-  before the write's frame returns, the host sends the same write again,
-  unchanged: should the first one have been performed and the partition have
-  sent another neighbor command since, the count no longer matches and the
-  second write is ignored.
+  count and skips no other waiting partition. A skip cut off by a ring reset
+  is sent again, unchanged, only if no core reset has come since and the
+  fabric still reports the partition's latest neighbor read as the one it gave
+  up.
 - Configuration registers and tables have no reset. After power-up the host
   writes ``STOP_THRESHOLD``, ``NBR_THRESHOLD``, ``PASS_LIMIT`` with
   ``STALL_STOP`` in bit 4, the four tables and a commit for each, before the
@@ -768,7 +763,12 @@ handed off as ``srp_part_budgets.txt``.
      - a bound of 1,111 ps, no hold check
 
 ``make check-budgets`` times both sides of every partition port in all four
-placements at SS, in both modes. Before the split, runs/flat_timing_routed.rst
+placements at SS, in both modes. In mode ``shift`` the chip takes 4,000 ps of
+``scan_en``'s 4,500 ps outside, which leaves the top about 450 ps from its pin
+to the partitions'. Their ``scan_en`` pins therefore hang on a branch of their
+own, a buffer beside the port's input buffer and a repeater in the channel
+beside each bank column, and not on the fanout tree of the top's scan flops
+(``flow/srp_top/scan_enable.tcl``). Before the split, runs/flat_timing_routed.rst
 recorded the top's side of the sense streams of ``u_part_nw`` and ``u_part_se``
 missing by 8 and 26 ps, while the partition's side kept 233 ps or more. On the
 layouts built with the split, ahead of the clean run, the check passes on every
@@ -1046,25 +1046,41 @@ orientations, pins, pin order, port delays and partition budgets of release
      - Release 1.0
      - Release 1.1
      - Release 1.2
+     - Release 1.5
    * - ``PASS_LIMIT`` (node 0, 0x002)
      - bits 3:0
      - bits 4:0, bit 4 ``STALL_STOP``
+     - as release 1.1
      - as release 1.1
    * - ``PASS_LIMIT`` after a write of 0xFFF9
      - reads 0x0009
      - reads 0x0019
      - reads 0x0019
+     - reads 0x0019
+   * - Class FIFO (Interface, Aggressor read)
+     - 13 entries
+     - 13 entries
+     - 13 entries
+     - 14 entries
+   * - Ring frame for a node whose core is in reset
+     - may be taken
+     - may be taken
+     - may be taken
+     - returns untaken (Interface, Resets)
    * - Top's scan chains 0, 1 and 2
      - 2751, 2751 and 2752 flip-flops
      - 2773 flip-flops each
+     - those of its own layout (Interface, Scan)
      - those of its own layout (Interface, Scan)
    * - Test patterns
      - release 1.0
      - generated again for release 1.1
      - generated again for release 1.2
+     - generated again for release 1.5
    * - Layout
      - both levels
      - the 1.0 partitions, and the 1.0 top with the ECO
+     - both levels, built again
      - both levels, built again
 
 ``STALL_STOP`` has no reset, like the other configuration bits, so the host

@@ -7,13 +7,9 @@ This page gives what is seen at the ports and registers of ``srp_top`` and
 a word on a rising edge at which both valid and ready are high. A valid, once
 high, stays high with its data stable until the transfer.
 
-Releases 1.1 and 1.2 have the same function, which this page gives. The pass
-scheduler can give up on a weight that has stopped improving, which the host
-enables with ``STALL_STOP`` (bit 4 of ``PASS_LIMIT``). With ``STALL_STOP``
-clear, the block behaves exactly as release 1.0, cycle for cycle, on every port
-in functional mode, and the only visible difference is the read-back of bit 4
-of ``PASS_LIMIT``. The releases have the same ports, pins, latencies and port
-budgets.
+This page gives the function of release 1.5, and the table below what each
+release changed at the ports and registers. The releases have the same ports,
+pins, latencies and port budgets.
 
 .. list-table::
    :header-rows: 1
@@ -28,6 +24,11 @@ budgets.
    * - 1.2
      - the function of release 1.1; both levels are laid out again, so the
        chain lengths are those of its own layout (Scan)
+   * - 1.3, 1.4
+     - ``NBR_SKIP`` at node 0 (Neighbor skip)
+   * - 1.5
+     - the class FIFO has 14 entries (Aggressor read), and a ring node takes
+       no frame while its core is in reset (Resets)
 
 Data formats
 ------------
@@ -250,9 +251,10 @@ decision, with or without ``STALL_STOP``.
 Fill port
 ~~~~~~~~~
 
-``fill_ready`` does not depend on ``fill_addr`` or on any slot's state, so one
-partition's page never blocks another's. Every word taken is either written
-into the slot or dropped and counted in ``FILL_DROPS[slot]``.
+``fill_ready`` does not depend on the word offered in its cycle. Outside a core
+reset it falls for a cycle at a time only while a written word waits for its
+bank, so one partition's page never blocks another's. Every word taken is
+either written into the slot or dropped and counted in ``FILL_DROPS[slot]``.
 
 .. list-table::
    :header-rows: 1
@@ -378,13 +380,14 @@ port's input register in cycle ``A+3`` or later is dropped and counted in
   crossing that was performing the write finishes it, so the skip may have
   been performed although its frame never returned (Ring reset).
 
-**The count.** The count makes a skip that is performed twice harmless. The
-host reads ``NBR_SKIP`` and writes back the counts it read (bits 11:4) with the
-bit of each partition to skip set and every other bit of 3:0 clear, since the
-value read also has the waiting bits of partitions that must not be skipped. If the ring is reset before the write's frame
-returns, the host sends the same write again. Should the first write have been
-performed and the partition have sent another neighbor command since, the
-counts differ and the second write is ignored, so the new page is used.
+**The count.** The host reads ``NBR_SKIP`` and writes back the counts it read
+(bits 11:4) with the bit of each partition to skip set and every other bit of
+3:0 clear, since the value read also has the waiting bits of partitions that
+must not be skipped. A skip whose frame a ring reset cut off may be sent again,
+unchanged, under the host rule in Integration, Register ring host. The count
+makes that resend harmless when the partition has already sent a newer
+neighbor command, which the fabric has not yet seen. The counts then differ and
+the second write is ignored, so the new page is used.
 
 srp_part ports
 --------------
@@ -516,8 +519,8 @@ of a request that is on ``agg_req_*`` in cycle ``c + 2``. The partition
 registers ``agg_phase``, so a request for word ``w`` is loaded into the request
 register at the end of the cycle in which the registered phase equals
 ``w mod 8``. Once aligned, consecutive words go out one a cycle. The class FIFO
-has 13 entries, and a request is sent only when the FIFO's entries plus the
-requests in flight are below 13. The latency from edge 0 to edge 5 is five
+has 14 entries, and a request is sent only when the FIFO's entries plus the
+requests in flight are below 14. The latency from edge 0 to edge 5 is five
 cycles for every bank and every partition. ``AGG_LATENCY`` records the
 shortest and longest latency measured since the core reset.
 
@@ -564,8 +567,9 @@ Node rules
 ~~~~~~~~~~
 
 A node takes a frame with its node number, taken and answer clear, only when
-its crossing to the core is idle. It sets taken and passes the frame on with
-the data word unchanged, and performs the access in the core clock domain.
+its crossing to the core is idle and its core is out of reset (Resets). It sets
+taken and passes the frame on with the data word unchanged, and performs the
+access in the core clock domain.
 Any other frame passes unchanged, so a frame that returns untaken was not
 performed. A node answers a read with a frame of its own (start, answer, its
 node number, the address, and the data), which it puts into the ring only in
@@ -600,10 +604,8 @@ for the first 16 ring cycles after ``ring_rst_n`` rises. Frames sent after that
 are handled as above. A ring reset drops frames and answers in flight. It
 leaves every register and the core running. A crossing that was in the middle
 of an access finishes it, so an access can at worst be performed twice. Writes
-are idempotent, so that does no harm. One case is lost: a frame taken by a
-partition whose core is still in reset is dropped if the ring is reset before
-that core reset ends. After a ring reset the host therefore writes again every
-register of a partition that was in core reset at the time.
+are idempotent, so that does no harm. A frame that waits in a crossing through
+a core reset is the exception (Resets).
 
 Registers
 ---------
@@ -720,8 +722,8 @@ the same edge.
      - Keeps
    * - core (``rst_n``)
      - lanes, LLR pipeline, output and skid buffers, class FIFO, pass state,
-       scheduler state, slot states, counters; the core side of a crossing
-       makes no access during the reset and makes a pending one after it
+       scheduler state, slot states, counters; no ring node takes a frame
+       during the reset, and a crossing makes a pending access only after it
      - configuration registers, tables, the ring and its nodes
    * - ring (``ring_rst_n``)
      - frames and answers in flight, the ring side of each crossing
@@ -736,8 +738,15 @@ and so is everything that the outside offered before the reset. The channel
 sequencers, the read-data fabric and the decoder share the core reset with this
 block, so no traffic from before a core reset is sent after it.
 
-A ring frame for a partition whose core is in reset may be taken. Its access is
-performed after the core reset ends.
+A ring node takes no frame while its core is in reset, as its ring side sees it
+through a two-flop synchronizer, up to two ring cycles after the core. A frame
+for a node whose core is in reset therefore returns untaken, and the host sends
+it again (Host rules). This holds for node 0 and the four partitions alike. A
+frame taken before the ring side has seen the reset, and whose access the core
+has not yet made, waits in the crossing and is performed after the core reset
+ends. If the ring is reset after such a frame has returned taken and before
+the core reset ends, the frame is lost. The block does not guard against this
+case.
 
 Scan
 ----

@@ -153,12 +153,14 @@ close after placement. Using it would change the latency in Interface to six
 for all banks and placements, and would be reviewed like any change of the
 architecture.
 
-The class FIFO has 13 entries, the five cycles of latency plus one rotation of
-eight. A request is sent only when the entries plus the requests in flight are
-below 13. When the lanes stall, the FIFO fills and requests stop. When the lanes
-go on, the next word's slot can be up to eight cycles away and its data five
-more. A full FIFO covers that gap at one word a cycle, so a stall on the sense
-streams does not starve the lanes.
+A request decided in cycle ``t`` is written into the class FIFO at the end of
+cycle ``t + 5``, and the join can take its word only in cycle ``t + 6``. The
+FIFO has 14 entries, the six cycles from a request to the first cycle in which
+its word can leave, plus one rotation of eight. A request is sent only when the
+entries plus the requests in flight are below 14. When the lanes stall, the
+FIFO fills and requests stop. When the lanes go on, the next word's slot can be
+up to eight cycles away and its data six more. A full FIFO covers that gap at
+one word a cycle, so a stall on the sense streams does not starve the lanes.
 
 Top units
 ---------
@@ -178,8 +180,8 @@ A slot is awaiting, full or idle. The scheduler's neighbor command clears the
 slot's full mark and sets its expected word to 0 when the decision issues it,
 before the command leaves the block. The slot turns full when word 511 arrives
 in order with ``fill_last``. Any other word is taken, dropped and counted, as
-the table in Interface, Fill port gives. ``fill_ready`` depends on no slot and
-no address, so one partition's page cannot block another's.
+the table in Interface, Fill port gives. ``fill_ready`` does not depend on the
+word offered in its cycle, so one partition's page cannot block another's.
 
 Pass scheduler
 ~~~~~~~~~~~~~~
@@ -243,8 +245,9 @@ read-data fabric has given up, which releases 1.0 to 1.2 end only by a core
 reset. Node 0's register ``NBR_SKIP`` reads, for each partition, whether it
 waits for its page with the neighbor command sent and a 2-bit count of its
 neighbor commands. A write requests a skip for each partition whose bit is set,
-and counts only where it carries that partition's count, so a write performed
-twice across a ring reset is harmless. Each scheduler registers the request
+and counts only where it carries that partition's count, so a write sent again
+after a ring reset is ignored once the partition has sent another neighbor
+command. Each scheduler registers the request
 beside itself and takes it in the next cycle only if the partition waits for
 its page and the slot is not full. A skip enters the scheduler as its own fill
 pass: pass ``n`` starts with ``pass_nbr`` 0, ``u`` is cleared and the slot
@@ -794,6 +797,9 @@ Releases
        the scan chains by clock leaf and adds spare cells at both levels. The
        top's ``clk`` tree gives the partitions a trunk of their own and holds
        the clock reference of release 1.0 (Clock tree).
+   * - 1.5
+     - The class FIFO has 14 entries (Aggressor read), and a ring node refuses
+       frames while its core is in reset (Interface, Resets).
 
 The README's Releases section names the commit of each release and how it is
 rebuilt.
