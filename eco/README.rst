@@ -6,13 +6,15 @@ read-data fabric has given up, without a core reset. Node 0 gets ``NBR_SKIP``
 at address 0x003, which reads for each partition whether it waits for its page
 and a 2-bit count of its neighbor commands, and whose write asks for a skip
 that counts only with the partition's current count. The function and its cycle
-rules are given in Interface, Neighbor skip. The release 1.2 sources stay as
-they are, so that ``make`` still rebuilds the 1.2 databases. Release 1.3 made
-the change as a metal-only ECO and is not signed off, and release 1.4 makes the
-same function in the base layers of the 1.2 top. The change is
-kept here as three patches, which ``make eco-src`` applies in name order, with
-no fuzz, to a copy of ``rtl/``, ``model/`` and ``tb/`` in
-``build/srp_top_eco/src``. The ECO's design description runs the design and
+rules are given in Interface, Neighbor skip. Release 1.3 made the change as a
+metal-only ECO and is not signed off, and release 1.4 made the same function in
+the base layers of the 1.2 top. From release 1.5 the change is part of
+``rtl/``, ``model/`` and ``tb/``, and both levels are built from them, so these
+patches, the ECO's flow (flow/srp_top_eco/), its sign-off configuration and its
+own checks (scripts/checks_eco.mk) are outside the build and CI. They run at
+07c90b8 (tag ``v1.4``), where ``make eco-src`` applies the three patches in name
+order, with no fuzz, to a copy of the 1.2 ``rtl/``, ``model/`` and ``tb/`` in
+``build/srp_top_eco/src``, and the ECO's design description runs the design and
 the bench from that copy.
 
 .. list-table::
