@@ -30,7 +30,7 @@ if {$root eq "NULL"} {
 # constraint in the layout flow.
 proc branch_buffer {block name input location} {
   set inst [odb::dbInst_create $block [[ord::get_db] findMaster BUFx16f_ASAP7_75t_R] $name]
-  set net [odb::dbNet_create $block $name]
+  set net [odb::dbNet_create $block ${name}_net]
   [$inst findITerm A] connect $input
   [$inst findITerm Y] connect $net
   $inst setLocation {*}$location
