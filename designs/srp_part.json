@@ -61,8 +61,8 @@
     "seconds": 10,
     "plusargs": [
       "+test=workload",
-      "+test=core_reset",
-      "+test=ring_reset,neighbor",
+      "+test=core_reset,ring_core_reset",
+      "+test=ring_reset,neighbor,nbr_stall",
       "+test=backpressure +seed=2",
       "+test=registers",
       "+test=decisions",

@@ -11,7 +11,7 @@ endif
 BOUND_WORK ?= $(PROJECT_ROOT)/build/tb_bound
 BENCH_CASES ?= $(PROJECT_ROOT)/build/tb_cases
 BENCH_RUNS = workload core_reset ring_reset backpressure registers decisions neighbor table ring_release \
-  commit_search stall stall_workload skip skip_workload
+  commit_search stall stall_workload skip skip_workload nbr_stall ring_core_reset
 BENCH_ARGS_backpressure = +seed=2
 
 .PHONY: check-bench-bound check-cases-bench

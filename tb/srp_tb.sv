@@ -480,16 +480,24 @@ module srp_tb;
   endfunction
 
   // core reset and the checks of every port around it
-  task automatic core_reset_pulse(input int length);
+  task automatic core_reset_enter();
     rst_n = 1'b0;
     reset_model();
     reset_assert_cycle = cycle;
     core_in_reset = 1'b1;
-    repeat (length) @(posedge clk);
+  endtask
+
+  task automatic core_reset_leave();
     #(clk_period_ns * 0.37);
     rst_n = 1'b1;
     reset_release_cycle = cycle;
     core_in_reset = 1'b0;
+  endtask
+
+  task automatic core_reset_pulse(input int length);
+    core_reset_enter();
+    repeat (length) @(posedge clk);
+    core_reset_leave();
   endtask
 
   always @(posedge clk) begin
@@ -521,6 +529,9 @@ module srp_tb;
   int sense_word_index [CHANNELS];
   int sense_sequence [CHANNELS];
   int sense_stall_percent [CHANNELS];
+  int sense_gap_word [CHANNELS];
+  int sense_gap_cycles [CHANNELS];
+  int sense_gap_left [CHANNELS];
   int command_stall_percent [CHANNELS];
   bit command_block [CHANNELS];
   logic [7:0] ch_valid_q = '0;
@@ -771,6 +782,7 @@ module srp_tb;
         sense_jobs[c].clear();
         sense_word_index[c] = 0;
         sense_sequence[c] = 0;
+        sense_gap_left[c] = 0;
         pass_span[c].clear();
       end
     end else begin
@@ -831,6 +843,10 @@ module srp_tb;
             sense_first[c] = cycle;
           end
           sense_word_index[c]++;
+          if (sense_word_index[c] == sense_gap_word[c]) begin
+            sense_gap_left[c] = sense_gap_cycles[c];
+            sense_gap_word[c] = -1;
+          end
           if (sense_word_index[c] == WORDS) begin
             sense_last[c] = cycle;
             pass_span[c].push_back(sense_first[c]);
@@ -842,7 +858,10 @@ module srp_tb;
         end
 
         if (!ch_valid_q[c] || ch_ready[c] === 1'b1) begin
-          if (sense_jobs[c].size() > 0 && $urandom_range(99) >= sense_stall_percent[c]) begin
+          if (sense_gap_left[c] > 0) begin
+            sense_gap_left[c]--;
+            ch_valid_q[c] <= 1'b0;
+          end else if (sense_jobs[c].size() > 0 && $urandom_range(99) >= sense_stall_percent[c]) begin
             ch_valid_q[c] <= 1'b1;
             ch_data_q[c] <= sense_word(part, c % 2, sense_jobs[c].peek(0), sense_word_index[c]);
           end else begin
@@ -887,6 +906,9 @@ module srp_tb;
   int decoder_base [PARTS];
   int llr_low_left [PARTS];
   int llr_high_left [PARTS];
+  int llr_pause_word [PARTS];
+  int llr_pause_cycles [PARTS];
+  int llr_pause_left [PARTS];
   logic [3:0] syn_valid_q = '0;
   logic [15:0] syn_weight_q [PARTS];
   logic [3:0] llr_ready_q = '0;
@@ -1009,6 +1031,10 @@ module srp_tb;
       if (llr_valid[p] === 1'b1 && llr_ready_q[p] && rst_n && !core_in_reset) begin
         note_progress();
         check_llr_word(p);
+        if (llr_word_index[p] == llr_pause_word[p]) begin
+          llr_pause_left[p] = llr_pause_cycles[p];
+          llr_pause_word[p] = -1;
+        end
       end
       case (llr_mode[p])
         1: begin
@@ -1033,7 +1059,14 @@ module srp_tb;
             llr_ready_q[p] <= 1'b0;
           end
         end
-        default: llr_ready_q[p] <= 1'b1;
+        default: begin
+          if (llr_pause_left[p] > 0) begin
+            llr_pause_left[p]--;
+            llr_ready_q[p] <= 1'b0;
+          end else begin
+            llr_ready_q[p] <= 1'b1;
+          end
+        end
       endcase
 
       // decisions
@@ -1137,6 +1170,7 @@ module srp_tb;
   int ring_frames_in_row = 0;
   int ring_next_node = 0;
   int ring_resets = 0;
+  int ring_refused [RING_NODES];
   bit ring_hold [RING_NODES];
   int unsigned ring_post_cycle [int];
 
@@ -1179,6 +1213,7 @@ module srp_tb;
     op = ring_inflight[node].pop_front();
     checked_frames++;
     if (!taken) begin
+      ring_refused[node]++;
       ring_pending[node].push_front(op);
     end else if (op.write) begin
       ring_write_done(node, op);
@@ -1806,7 +1841,7 @@ module srp_tb;
     end
     wait_cycles(40);
 
-    // ring accesses that are taken during the reset and performed after it
+    // a ring access sent as the reset begins, performed once it is over
     tag = ring_post(1, 1'b1, REG_TABLE + 5, shadow_table[0][5]);
     core_reset_pulse(30);
 
@@ -1834,13 +1869,15 @@ module srp_tb;
     check_all_registers();
   endtask
 
-  // Every node takes a frame during a core reset and performs it after the reset. The reset starts
-  // just after a ring edge and its length steps by one core cycle a round, so over the rounds the
-  // access meets the ring side's request in every phase of two ring cycles.
+  // Every node refuses a frame while its core is in reset and performs it after the reset
+  // (Interface, Resets). The frames leave three ring cycles into the reset, when every node's ring
+  // side sees it. The reset starts just after a ring edge and its length steps by one core cycle a
+  // round, so over the rounds the release meets the host's resend in every phase of two ring cycles.
   task automatic ring_across_core_reset(input int rounds);
     int tags [$];
     int nodes [$];
     int addresses [$];
+    int refused [RING_NODES];
     logic [15:0] value;
     logic [15:0] expected;
     for (int round = 0; round < rounds; round++) begin
@@ -1849,6 +1886,10 @@ module srp_tb;
       fork
         core_reset_pulse(300 + round);
         begin
+          wait_ring_cycles(3);
+          for (int n = 0; n < RING_NODES; n++) begin
+            refused[n] = ring_refused[n];
+          end
           for (int n = 0; n < RING_NODES; n++) begin
             int address;
             address = n == 0 ? REG_NBR_THRESHOLD : REG_TABLE + (round + n) % 16;
@@ -1862,12 +1903,16 @@ module srp_tb;
             end
           end
           foreach (tags[i]) begin
-            while (!ring_result.exists(tags[i]) && !ring_awaiting[nodes[i]]) begin
+            while (ring_refused[nodes[i]] == refused[nodes[i]] && !ring_result.exists(tags[i])
+                   && !ring_awaiting[nodes[i]]) begin
               @(posedge ring_clk);
+            end
+            if (ring_refused[nodes[i]] == refused[nodes[i]] && core_in_reset) begin
+              report_error($sformatf("round %0d: node %0d took a frame during the core reset", round, nodes[i]));
             end
           end
           if (!core_in_reset) begin
-            report_error($sformatf("round %0d: the frames were not all taken during the core reset", round));
+            report_error($sformatf("round %0d: the frames did not all return during the core reset", round));
           end
         end
       join
@@ -3284,21 +3329,22 @@ module srp_tb;
       end
     end
 
-    // A skip taken by node 0 during a core reset is performed in the first cycle after it, when
-    // every partition is idle, so it is ignored, and the next neighbor reads use their pages.
+    // A skip sent to node 0 during a core reset returns untaken until the reset is over, and is
+    // then performed while every partition is idle, so it is ignored, and the next neighbor reads
+    // use their pages. It leaves three ring cycles into the reset, when node 0's ring side sees it.
     for (int p = 0; p < PARTS; p++) begin
       skips[p] = skips_taken[p];
     end
     fork
       core_reset_pulse(300);
       begin
-        wait_cycles(RESET_ENTRY_CYCLES);
+        wait_ring_cycles(3);
         tag = ring_post(0, 1'b1, REG_NBR_SKIP, 16'h000F);
         while (!ring_result.exists(tag)) begin
           @(posedge clk);
-        end
-        if (!core_in_reset) begin
-          report_error("the skip's frame was not taken during the core reset");
+          if (ring_result.exists(tag) && core_in_reset) begin
+            report_error("the skip's frame was taken during the core reset");
+          end
         end
       end
     join
@@ -3429,6 +3475,263 @@ module srp_tb;
     check_all_registers();
   endtask
 
+  // Passes with a stall before one word, counted at the channel ports: the cycle in which each word
+  // is taken on both streams, and the cycles from word 16 to word 511 in which both streams are
+  // valid and llr_ready is high but no word is taken. Words 0 to 15 wait for the first class
+  // words, so they are not counted.
+  localparam int SPAN_FIRST_WORD = 16;
+  localparam int SPAN_LOST_KEPT = 4;
+  localparam int STALL_WORDS [PARTS] = '{20, 101, 256, 300};
+  localparam int STALL_LENGTHS [21] = '{1, 2, 3, 4, 5, 6, 7, 8, 9, 10, 11, 12, 13, 14, 15, 16, 21, 22, 29, 30,
+                                        64};
+  localparam int LLR_STALL_LENGTHS [2] = '{5, 6};
+
+  bit span_armed [PARTS];
+  int span_words [CHANNELS];
+  int unsigned span_taken [PARTS][WORDS];
+  int span_lost [PARTS];
+  int unsigned span_lost_cycle [PARTS][SPAN_LOST_KEPT];
+  int span_lost_word [PARTS][SPAN_LOST_KEPT];
+
+  always @(posedge clk) begin
+    for (int p = 0; p < PARTS; p++) begin
+      if (span_armed[p] && rst_n && !core_in_reset) begin
+        bit taken [2];
+        int counted;
+        for (int s = 0; s < 2; s++) begin
+          taken[s] = ch_valid_q[2*p+s] && ch_ready[2*p+s] === 1'b1;
+        end
+        counted = span_words[2*p] < span_words[2*p+1] ? span_words[2*p] : span_words[2*p+1];
+        if (counted > SPAN_FIRST_WORD && ch_valid_q[2*p] && ch_valid_q[2*p+1] && llr_ready_q[p]
+            && !(taken[0] && taken[1])) begin
+          if (span_lost[p] < SPAN_LOST_KEPT) begin
+            span_lost_cycle[p][span_lost[p]] = cycle;
+            span_lost_word[p][span_lost[p]] = counted;
+          end
+          span_lost[p]++;
+        end
+        for (int s = 0; s < 2; s++) begin
+          span_words[2*p+s] += taken[s];
+        end
+        if ((span_words[2*p] < span_words[2*p+1] ? span_words[2*p] : span_words[2*p+1]) > counted) begin
+          span_taken[p][counted] = cycle;
+          if (counted == WORDS - 1) begin
+            span_armed[p] = 1'b0;
+          end
+        end
+      end
+    end
+  end
+
+  // One pass of a codeword on partition p, with or without the neighbor page, whose streams both
+  // go invalid for a number of cycles before one word, or whose llr_ready is held low for them
+  // after the LLR word before it. The codeword is closed first if it has the other kind of pass or
+  // no pass left (PASS_LIMIT is 8).
+  task automatic stall_pass(input int p, input bit neighbor, input bit llr_stall, input int word, input int length,
+                            output int span, output int lost);
+    logic [15:0] weight;
+    logic [1:0] code;
+    string name;
+    name = $sformatf("%s pass, %s %0d cycles before word %0d", neighbor ? "neighbor" : "plain",
+                     llr_stall ? "llr_ready low for" : "both streams invalid for", length, word);
+    if (sched_state[p] == STATE_WAIT_WEIGHT && (neighbor_read[p] != neighbor || pass_count[p] >= 8)) begin
+      run_codes(p, "close before a stalled pass", '{16'd50}, '{CODE_DECODED});
+    end
+    weight = sched_state[p] == STATE_IDLE && neighbor ? 16'd2000 : 16'd500;
+    code = sched_state[p] == STATE_IDLE && neighbor ? CODE_NEIGHBOR : CODE_SOFT_PASS;
+
+    for (int s = 0; s < 2; s++) begin
+      span_words[2*p+s] = 0;
+      if (!llr_stall) begin
+        sense_gap_word[2*p+s] = word;
+        sense_gap_cycles[2*p+s] = length;
+      end
+    end
+    if (llr_stall) begin
+      llr_pause_word[p] = word;
+      llr_pause_cycles[p] = length;
+    end
+    span_lost[p] = 0;
+    span_armed[p] = 1'b1;
+    run_codes(p, name, '{weight}, '{code});
+    if (span_armed[p]) begin
+      report_error($sformatf("%s on partition %0d: the pass ended before its words were counted", name, p));
+      span_armed[p] = 1'b0;
+    end
+    span = span_taken[p][WORDS-1] - span_taken[p][SPAN_FIRST_WORD];
+    lost = span_lost[p];
+  endtask
+
+  int stall_spans [PARTS][$size(STALL_LENGTHS)][2];
+  int llr_stall_spans [PARTS][$size(LLR_STALL_LENGTHS)][2];
+
+  // Every case of one stall word on partition p, first with the neighbor page and then without it,
+  // so that a codeword runs up to eight passes. A sense stall of L cycles delays the words after it
+  // by L cycles, and by one more for odd L, because the next word is then ready on the wrong read
+  // parity (Specification, Read-modify-write). Where llr_ready is held low, the port's backpressure
+  // costs what it costs, but the page must add nothing to it.
+  task automatic stall_cases(input int p);
+    int word;
+    int span;
+    int lost;
+    int allowed;
+    int expected;
+    word = STALL_WORDS[p];
+    for (int neighbor = 1; neighbor >= 0; neighbor--) begin
+      foreach (STALL_LENGTHS[i]) begin
+        stall_pass(p, neighbor, 1'b0, word, STALL_LENGTHS[i], span, lost);
+        stall_spans[p][i][neighbor] = span;
+        allowed = STALL_LENGTHS[i] % 2;
+        expected = WORDS - 1 - SPAN_FIRST_WORD + STALL_LENGTHS[i] + allowed;
+        if (lost > allowed || span != expected) begin
+          report_error($sformatf("%s pass, both streams invalid for %0d cycles before word %0d on partition %0d: %s",
+                                 neighbor ? "neighbor" : "plain", STALL_LENGTHS[i], word, p,
+                                 lost_text(p, allowed, span, expected)));
+        end
+      end
+      foreach (LLR_STALL_LENGTHS[i]) begin
+        stall_pass(p, neighbor, 1'b1, word, LLR_STALL_LENGTHS[i], span, lost);
+        llr_stall_spans[p][i][neighbor] = span;
+      end
+    end
+    foreach (LLR_STALL_LENGTHS[i]) begin
+      if (llr_stall_spans[p][i][1] != llr_stall_spans[p][i][0]) begin
+        report_error($sformatf("neighbor pass, llr_ready low for %0d cycles before LLR word %0d on partition %0d: %s",
+                               LLR_STALL_LENGTHS[i], word, p,
+                               $sformatf("words %0d to %0d taken in %0d cycles, and in %0d without the page",
+                                         SPAN_FIRST_WORD, WORDS - 1, llr_stall_spans[p][i][1],
+                                         llr_stall_spans[p][i][0])));
+      end
+    end
+    if (sched_state[p] == STATE_WAIT_WEIGHT) begin
+      run_codes(p, "close after the stalled passes", '{16'd50}, '{CODE_DECODED});
+    end
+  endtask
+
+  function automatic string lost_text(input int p, input int allowed, input int span, input int expected);
+    string text;
+    text = $sformatf("words %0d to %0d taken in %0d cycles, expected %0d", SPAN_FIRST_WORD, WORDS - 1, span,
+                     expected);
+    if (span_lost[p] > allowed) begin
+      text = {text, $sformatf("; word %0d not taken in cycle %0d with both streams valid and llr_ready high",
+                              span_lost_word[p][allowed], span_lost_cycle[p][allowed])};
+    end
+    return text;
+  endfunction
+
+  // Each partition stalls before its own word: 20, 101, 256 and 300.
+  task automatic test_nbr_stall();
+    write_thresholds(16'd100, 16'd1000, 16'd8);
+    fork
+      stall_cases(0);
+      stall_cases(1);
+      stall_cases(2);
+      stall_cases(3);
+    join
+    foreach (STALL_LENGTHS[i]) begin
+      $display("sense stall of %0d: words 16 to 511 in %0d %0d %0d %0d cycles with the page, %0d %0d %0d %0d without",
+               STALL_LENGTHS[i], stall_spans[0][i][1], stall_spans[1][i][1], stall_spans[2][i][1],
+               stall_spans[3][i][1], stall_spans[0][i][0], stall_spans[1][i][0], stall_spans[2][i][0],
+               stall_spans[3][i][0]);
+    end
+    foreach (LLR_STALL_LENGTHS[i]) begin
+      $display("llr_ready stall of %0d: words 16 to 511 in %0d %0d %0d %0d cycles with the page, %s",
+               LLR_STALL_LENGTHS[i], llr_stall_spans[0][i][1], llr_stall_spans[1][i][1], llr_stall_spans[2][i][1],
+               llr_stall_spans[3][i][1], $sformatf("%0d %0d %0d %0d without", llr_stall_spans[0][i][0],
+                                                   llr_stall_spans[1][i][0], llr_stall_spans[2][i][0],
+                                                   llr_stall_spans[3][i][0]));
+    end
+    wait_quiet(20000);
+    write_thresholds(16'd100, 16'd1000, 16'd4);
+    check_all_registers();
+  endtask
+
+  // A ring reset while the core is in reset, with writes to node 0 and to every partition sent
+  // during that core reset. The writes come back untaken until the core reset is over, and a
+  // frame in flight at the ring reset is sent again after the quiet time, so both must be
+  // performed (Interface, Resets). Each round resets the ring for another 2 to 10 ring cycles.
+  task automatic test_ring_core_reset();
+    logic [15:0] stop;
+    logic [15:0] old_stop;
+    logic [15:0] words [PARTS];
+    logic [15:0] old_words [PARTS];
+    logic [15:0] value;
+    int tags [RING_NODES];
+    int refused [RING_NODES];
+    int early;
+    for (int length = 2; length <= 10; length++) begin
+      old_stop = stop_threshold;
+      stop = 16'd100 + 16'(20 * length);
+      for (int p = 0; p < PARTS; p++) begin
+        old_words[p] = shadow_table[p][0];
+        words[p] = old_words[p] ^ (16'h1111 << (p + length % 4));
+      end
+
+      // writes 20 core cycles into the core reset
+      @(posedge clk);
+      core_reset_enter();
+      wait_cycles(20);
+      for (int n = 0; n < RING_NODES; n++) begin
+        refused[n] = ring_refused[n];
+      end
+      tags[0] = ring_post(0, 1'b1, REG_STOP_THRESHOLD, stop);
+      for (int p = 0; p < PARTS; p++) begin
+        tags[p+1] = ring_post(p + 1, 1'b1, REG_TABLE, words[p]);
+      end
+
+      // the ring reset once every write has come back, taken or not
+      for (int n = 0; n < RING_NODES; n++) begin
+        while (ring_refused[n] == refused[n] && !ring_result.exists(tags[n])) begin
+          @(posedge ring_clk);
+        end
+      end
+      early = 0;
+      #1.3;
+      ring_rst_n = 1'b0;
+      ring_resets++;
+      wait_ring_cycles(length);
+      #3.3;
+      ring_rst_n = 1'b1;
+      wait_ring_cycles(RING_RESET_QUIET);
+      wait_cycles(200);
+      for (int n = 0; n < RING_NODES; n++) begin
+        early += ring_result.exists(tags[n]);
+      end
+      core_reset_leave();
+
+      // every register written reads back its new value
+      for (int n = 0; n < RING_NODES; n++) begin
+        ring_wait(tags[n], value);
+      end
+      for (int n = 0; n < RING_NODES; n++) begin
+        tags[n] = ring_post(n, 1'b0, n == 0 ? REG_STOP_THRESHOLD : REG_TABLE, 16'h0000);
+      end
+      for (int n = 0; n < RING_NODES; n++) begin
+        logic [15:0] written;
+        logic [15:0] previous;
+        ring_wait(tags[n], value);
+        written = n == 0 ? stop : words[n-1];
+        previous = n == 0 ? old_stop : old_words[n-1];
+        if (value !== written) begin
+          report_error($sformatf("node %0d register %03h reads %04h%s after a write during a core reset %s, expected %04h",
+                                 n, n == 0 ? REG_STOP_THRESHOLD : REG_TABLE, value,
+                                 value === previous ? ", its old value," : "",
+                                 $sformatf("and a ring reset of %0d ring cycles", length), written));
+        end
+      end
+      if (early != 0) begin
+        report_error($sformatf("%0d writes came back taken during the core reset (ring reset of %0d ring cycles)", early,
+                               length));
+      end
+
+      // node 0 decides with the new STOP_THRESHOLD, which is above the old one
+      run_codes(length % PARTS, "weight equal to the STOP_THRESHOLD written during a core reset", '{stop},
+                '{CODE_DECODED});
+    end
+    write_thresholds(16'd100, 16'd1000, 16'd4);
+    check_all_registers();
+  endtask
+
   // A run may name several tests, comma separated. Each after the first starts from a core reset
   // and the configuration, with the stimulus settings back at their defaults, so that a design
   // description with a limit on its runs can hold every test.
@@ -3443,9 +3746,12 @@ module srp_tb;
       sense_stall_percent[c] = 0;
       command_stall_percent[c] = 0;
       command_block[c] = 1'b0;
+      sense_gap_word[c] = -1;
     end
     for (int p = 0; p < PARTS; p++) begin
       llr_mode[p] = 0;
+      llr_pause_word[p] = -1;
+      span_armed[p] = 1'b0;
       page_delay[p] = 0;
       fill_fault[p] = 0;
       hold_weights[p] = 1'b0;
@@ -3478,6 +3784,8 @@ module srp_tb;
       "stall_workload": test_stall_workload();
       "skip": test_skip();
       "skip_workload": test_skip_workload();
+      "nbr_stall": test_nbr_stall();
+      "ring_core_reset": test_ring_core_reset();
       default: report_error($sformatf("unknown test %s", name));
     endcase
   endtask
@@ -3498,6 +3806,8 @@ module srp_tb;
       decoder_base[p] = 0;
       llr_low_left[p] = 0;
       llr_high_left[p] = 0;
+      llr_pause_word[p] = -1;
+      llr_pause_left[p] = 0;
       script_wait[p] = -1;
       pass_queue[p] = new();
       decision_queue[p] = new();
@@ -3520,6 +3830,8 @@ module srp_tb;
       sense_stall_percent[c] = 0;
       command_stall_percent[c] = 0;
       command_block[c] = 1'b0;
+      sense_gap_word[c] = -1;
+      sense_gap_left[c] = 0;
       sense_word_index[c] = 0;
       sense_sequence[c] = 0;
       expected_commands[c] = new();
@@ -3529,6 +3841,7 @@ module srp_tb;
     skip_history = new();
     for (int n = 0; n < RING_NODES; n++) begin
       ring_awaiting[n] = 1'b0;
+      ring_refused[n] = 0;
       ring_burst[n] = 1'b0;
       ring_hold[n] = 1'b0;
       ring_pending[n] = new();
