@@ -102,6 +102,11 @@ from = ["u_ring_node.u_access.access_rdata"]
 to = ["u_ring_node.answer_data"]
 reason = "read data, captured by the core with the access and held while acknowledge is high; the ring side takes it when the synchronized acknowledge is seen with request high"
 
+[[crossing]]
+scheme = "reset"
+from = ["core_reset_n"]
+reason = "the core reset as the ring node's core side sees it: a level that passes a two-flop synchronizer into ring_clk, whose output only stops the node from taking a frame"
+
 # part_id is tied to a constant at each of the top's partition instances.
 [[crossing]]
 scheme = "static"

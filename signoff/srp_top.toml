@@ -94,6 +94,17 @@ reason = "ring reset in scan shift: asynchronous at the pin and held released wh
 
 # ring node 0 crossings
 [[crossing]]
+scheme = "reset"
+from = ["u_reset.spine_rst_n"]
+reason = "the core reset as node 0's core side sees it: a level that passes a two-flop synchronizer into ring_clk, whose output only stops the node from taking a frame"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.u_ring_node.request_addr"]
+to = ["u_regs.u_ring_node.u_access.reg_skip"]
+reason = "reg_skip, node 0's decode of 0x003: it takes the address that reg_addr takes, the request address only when the synchronized request starts an access, and holds reg_addr's decode otherwise"
+
+[[crossing]]
 scheme = "synchroniser"
 from = ["u_regs.u_ring_node.request", "u_regs.u_ring_node.u_access.acknowledge"]
 reason = "the ring node's four-phase handshake: request (ring_clk) and acknowledge (clk) are levels, and each passes a two-flop synchronizer into the other clock"
