@@ -100,13 +100,13 @@ export POST_CTS_TCL = $(TOP_FLOW)/post_cts.tcl
 # The partitions' clock trunk (clock_trunk.tcl): an inverter every 50 um, an even count a chain;
 # INVx11 reached the far partitions 67 ps sooner than BUFx16f on one trunk, and sooner than
 # smaller and larger inverters. The top registers' mean clock arrival at SS, estimated at the
-# tree, is aimed at release 1.0's clock reference of 488.5 ps less 1.7 ps, the mean of what
-# repair and routing then added on three tops built so (+3.3, +5.9 and -4.0 ps); on the routed
-# database clock_reference_eco.tcl sets the root delay's threshold flavours to bring the
-# extracted mean nearest to 488.5 ps.
+# tree, is aimed 7.5 ps above release 1.0's clock reference of 488.5 ps. Repair and routing then
+# moved it by +3.3, +5.9 and -4.0 ps on three tops built so, and by -10.1 ps on the first top of
+# release 1.5. On the routed database clock_reference_eco.tcl sets the root delay's threshold
+# flavours to bring the extracted mean nearest to 488.5 ps, which can only make it earlier.
 export CLOCK_TRUNK_CELL = INVx11_ASAP7_75t_R
 export CLOCK_TRUNK_SPACING = 50
-export CLOCK_REFERENCE_TARGET = 486.8
+export CLOCK_REFERENCE_TARGET = 496.0
 export CLOCK_REFERENCE_FINAL = 488.5
 export SCAN_LEAF_WINDOW = 8
 export SCAN_LEAF_BAND = 10
