@@ -227,7 +227,8 @@ runs/runs.csv.
        sent after it (Integration, Neighbors of the block).
      - ``+test=core_reset``: a core reset in mid-pass with a neighbor page
        awaited and a ring write pending, then a new pass and page, and 40 more
-       core resets that each meet a ring access. The bench keeps the shared
+       core resets that each meet a ring access, whose frames must return
+       untaken while the core is in reset and be taken after it. The bench keeps the shared
        reset, so the block is never offered old traffic after a reset.
      - pass
    * - S3
