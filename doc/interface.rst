@@ -780,9 +780,10 @@ Chains do not mix clocks.
 In the RTL the scan outputs are tied low. Chains are stitched in the layout.
 The chain lengths below are flip-flops per chain. Those of release 1.0 were
 counted by the scan flush of the clean run clean-1, those of release 1.1 by the
-flush of the ECO layout in the clean run clean-2, and those of release 1.2 by
-the flush of its own layout (runs/runs.csv). In release 1.2 the spare flip-flops
-(19 a partition, 41 at the top) are chain members like any other, and the scan
+flush of the ECO layout in the clean run clean-2, and those of releases 1.2 and
+1.5 by the flush of their own layouts (runs/runs.csv). Releases 1.3 and 1.4
+keep the chains of release 1.2. From release 1.2 the spare flip-flops (19 a
+partition, 41 at the top) are chain members like any other, and the scan
 lockup latches at hops onto a later clock leaf are not counted, since they
 hold no state of their own between shifts.
 
@@ -794,51 +795,66 @@ hold no state of their own between shifts.
      - Release 1.0
      - Release 1.1
      - Release 1.2
+     - Release 1.5
    * - ``srp_part``
      - 0
      - 1775
      - 1775
      - 1782
+     - 1824
    * - ``srp_part``
      - 1
      - 1776
      - 1776
      - 1782
+     - 1825
    * - ``srp_part``
      - 2
      - 1776
      - 1776
      - 1782
+     - 1825
    * - ``srp_part``
      - 3
      - 83
      - 83
      - 83
+     - 85
    * - ``srp_top``
      - 0
      - 2751
      - 2773
      - 2786
+     - 2791
    * - ``srp_top``
      - 1
      - 2751
      - 2773
      - 2787
+     - 2791
    * - ``srp_top``
      - 2
      - 2752
      - 2773
      - 2787
+     - 2791
    * - ``srp_top``
      - 3
      - 106
      - 106
      - 106
+     - 108
    * - ``srp_top``
      - ``4 + 4p + k``
      - as chain ``k`` of ``srp_part``
      - as chain ``k`` of ``srp_part``
      - as chain ``k`` of ``srp_part``
+     - as chain ``k`` of ``srp_part``
+
+In release 1.5 each partition's ``clk`` chains hold the class FIFO's 14th
+entry, 128 flip-flops more, and its chain 3 the two flip-flops of the node's
+core-reset synchronizer. The top's ``clk`` chains hold the 13 registers of
+``NBR_SKIP``, and its chain 3 node 0's synchronizer.
 
 In release 1.1 the partitions were those of release 1.0. The top gained 65
 flip-flops on ``clk``, the four 16-bit ``last_weight`` registers and the

@@ -50,7 +50,7 @@ check-netlist-srp_part check-netlist-srp_top: check-netlist-%:
 
 # scan shift through every chain
 # Chain lengths are held to Interface, Scan.
-SCAN_LENGTHS = --lengths $(PROJECT_ROOT)/doc/interface.rst --release "Release 1.2"
+SCAN_LENGTHS = --lengths $(PROJECT_ROOT)/doc/interface.rst --release "Release 1.5"
 check-scan-srp_part: check-netlist-srp_part
 	$(SCAN_FLUSH) --top srp_part --netlist $(CHECK_PART_NETLIST) --ring-chains 3 $(SCAN_LENGTHS) \
 	  --work $(CHECKS)/srp_part/scan_flush
@@ -87,7 +87,7 @@ check-cases-own: check-netlist-srp_part
 	! $(SCAN_FLUSH) --top srp_part --netlist $(CHECK_PART_NETLIST) --ring-chains 3 \
 	  --lengths $(PROJECT_ROOT)/doc/interface.rst --release "Release 1.0" \
 	  --work $(CASES_OWN)/scan_lengths > $(CASES_OWN)/scan_lengths.txt 2>&1
-	grep -q 'chain  0: length  1782, .*1775 flops expected: FAIL' $(CASES_OWN)/scan_lengths.txt || { echo "scan flush missed the 1.0 lengths"; exit 1; }
+	grep -q 'chain  0: length  [0-9]*, .*1775 flops expected: FAIL' $(CASES_OWN)/scan_lengths.txt || { echo "scan flush missed the 1.0 lengths"; exit 1; }
 	cp -r $(PROJECT_ROOT)/rtl $(CASES_OWN)/rtl
 	patch -p1 -d $(CASES_OWN) < $(PROJECT_ROOT)/tests/cases/xprop_skid_no_reset.patch
 	! $(XPROP) --rtl-root $(CASES_OWN) --work $(CASES_OWN)/xprop > $(CASES_OWN)/xprop.txt 2>&1
