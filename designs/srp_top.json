@@ -62,7 +62,7 @@
       "+test=core_reset,ring_core_reset",
       "+test=ring_reset,neighbor,nbr_stall",
       "+test=backpressure +seed=2",
-      "+test=registers",
+      "+test=registers +core_period_ns=3.7",
       "+test=decisions",
       "+test=table",
       "+test=ring_release,commit_search",

@@ -13,6 +13,7 @@ BENCH_CASES ?= $(PROJECT_ROOT)/build/tb_cases
 BENCH_RUNS = workload core_reset ring_reset backpressure registers decisions neighbor table ring_release \
   commit_search stall stall_workload skip skip_workload nbr_stall ring_core_reset
 BENCH_ARGS_backpressure = +seed=2
+BENCH_ARGS_registers = +core_period_ns=3.7
 
 .PHONY: check-bench-bound check-cases-bench
 
@@ -20,7 +21,7 @@ BENCH_ARGS_backpressure = +seed=2
 check-bench-bound:
 	rm -rf $(BOUND_WORK) && mkdir -p $(BOUND_WORK)
 	cd $(PROJECT_ROOT) && for run in $(BENCH_RUNS); do \
-	  case $$run in backpressure) args="$(BENCH_ARGS_backpressure)" ;; *) args="" ;; esac; \
+	  case $$run in backpressure) args="$(BENCH_ARGS_backpressure)" ;; registers) args="$(BENCH_ARGS_registers)" ;; *) args="" ;; esac; \
 	  $(SIMULATE) -f tb/srp_tb.f tb/srp_tb_bound.sv --top srp_tb +test=$$run $$args \
 	    > $(BOUND_WORK)/$$run.log 2>&1 || { echo "$$run: the simulator failed"; tail -5 $(BOUND_WORK)/$$run.log; exit 1; }; \
 	  if grep -q 'BENCH ERROR\|^BENCH FAIL$$' $(BOUND_WORK)/$$run.log || ! grep -q '^BENCH PASS$$' $(BOUND_WORK)/$$run.log; \

@@ -82,6 +82,9 @@ module srp_tb;
 
   initial begin
     void'($value$plusargs("period_ns=%f", clk_period_ns));
+    // A run may take the core clock slower than rated, at any ratio to the ring's, so that the
+    // crossings are seen to hold when an access lands in another ring cycle.
+    void'($value$plusargs("core_period_ns=%f", clk_period_ns));
     #0.3;
     forever begin
       #(clk_period_ns / 2.0);
