@@ -2,37 +2,45 @@ name,figure,value
 srp_part,bench_agg_latency_cycles,5
 srp_part,bench_agg_latency_spread_cycles,0
 srp_part,bench_sense_bits_per_cycle,63.5
+srp_part,bench_skip_codewords_closed,32
+srp_part,bench_skip_fill_drops,0
+srp_part,bench_skip_workload_passes,68
+srp_part,bench_skips_taken,4
 srp_part,bench_stall_passes_saved,72
-srp_part,cell_area_um2,3219.93
+srp_part,cell_area_um2,3281.54
 srp_part,core_area_um2,15977.7
 srp_part,die_area_um2,16490.1
-srp_part,excepted_endpoints,553
+srp_part,excepted_endpoints,563
 srp_part,exceptions,8
-srp_part,hold_slack_ns,0.010833
+srp_part,hold_slack_ns,0.010554
 srp_part,max_delays_ns,11.111
 srp_part,period_ns,1.111
-srp_part,power_mw,40.1204
-srp_part,setup_slack_ns,0.026496
-srp_part,synth_cells,13630
-srp_part,timed_endpoints,29029
-srp_part,wire_length_um,155633
+srp_part,power_mw,40.3199
+srp_part,setup_slack_ns,0.028399
+srp_part,synth_cells,13848
+srp_part,timed_endpoints,29696
+srp_part,wire_length_um,155892
 srp_top,bench_agg_latency_cycles,5
 srp_top,bench_agg_latency_spread_cycles,0
 srp_top,bench_sense_bits_per_cycle,63.5
+srp_top,bench_skip_codewords_closed,32
+srp_top,bench_skip_fill_drops,0
+srp_top,bench_skip_workload_passes,68
+srp_top,bench_skips_taken,4
 srp_top,bench_stall_passes_saved,72
-srp_top,cell_area_um2,6131.74
+srp_top,cell_area_um2,6137.96
 srp_top,core_area_um2,115173
 srp_top,die_area_um2,119000
-srp_top,excepted_endpoints,514
+srp_top,excepted_endpoints,528
 srp_top,exceptions,18
-srp_top,hold_slack_ns,0.008824
+srp_top,hold_slack_ns,0.008923
 srp_top,max_delays_ns,11.111
 srp_top,period_ns,1.111
-srp_top,power_mw,224.608
-srp_top,setup_slack_ns,0.048933
-srp_top,synth_cells,31349
-srp_top,timed_endpoints,48593
-srp_top,wire_length_um,921455
+srp_top,power_mw,225.706
+srp_top,setup_slack_ns,0.054571
+srp_top,synth_cells,31645
+srp_top,timed_endpoints,48672
+srp_top,wire_length_um,916240
 srp_top_eco,bench_agg_latency_cycles,5
 srp_top_eco,bench_agg_latency_spread_cycles,0
 srp_top_eco,bench_sense_bits_per_cycle,63.5
