@@ -136,6 +136,13 @@ for ``last_weight[11]``, which is now 0.3 ps later), so the decision outputs
 have 26.7 to 30.0 ps less slack from the hand-off's reference than 1.2 had, and
 at least 186 ps (runs/clean_signoff_1_4.rst).
 
+Release 1.5 builds the tree as release 1.2 does, on its own layout. The estimate at the tree
+is aimed 7.5 ps above 488.5 ps, since routing took 10.1 ps off it on the first 1.5 top, and a
+partition's clock pin gets no delay buffer that would leave the partition more than 10 ps behind
+its port registers at SS. Its hand-off views give the ``clk`` reference at 487.9 ps at SS
+against 488.5 ps, and ``ring_clk``'s at 341.7 ps against 270.9 ps, 70.8 ps later than in
+release 1.0 (``make handoff-check`` on the clean run clean-14).
+
 Resets
 ------
 
@@ -1098,7 +1105,12 @@ routed database by the threshold flavours of the root delay's buffers, which
 step by 2 to 6 ps. It landed 0.8 ps from release 1.0's in clean-9 and 1.0 ps in
 clean-11.
 
-Release 1.4's views are written from main (or 07c90b8), where ``make handoff``
+Release 1.5's views are written from main, where ``make handoff`` writes both
+levels of its own layout. ``make handoff-check`` passed on the views of clean-14:
+pins, pin order, port delays and budgets equal release 1.0's (Clocks for the
+references).
+
+Release 1.4's views are written in a checkout of 07c90b8, where ``make handoff``
 writes the ECO's top with the release 1.2 partition and ``make handoff-1-2``
 the 1.2 top's. ``make handoff-check`` passed on the views of clean-13: pins, pin
 order, port delays and budgets equal release 1.0's (Clocks for the references).

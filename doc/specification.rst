@@ -438,11 +438,14 @@ INVx11 inverters to each partition's clock pin, an even number of them, one ever
 50 um or less along the spine between the bank columns; the chains to the nearer
 partitions are padded until every partition pin is reached within 10 ps of the
 farthest. The register tree's root is then delayed at the clock pin until the
-mean arrival at the top's registers at SS reaches the reference less what
-repair and routing later add on average, and on the routed database
-(``flow/srp_top/clock_reference_eco.tcl``) the root delay's buffers take the
-threshold flavour, on the same footprint, that brings the extracted mean nearest
-to 488.5 ps. The tree builder's fastest way to the partitions had taken 247 ps
+mean arrival at the top's registers at SS reaches 7.5 ps above the reference,
+more than repair and routing have taken off on any top so far, and on the
+routed database (``flow/srp_top/clock_reference_eco.tcl``) the root delay's
+buffers take the threshold flavour, on the same footprint, that brings the
+extracted mean nearest to 488.5 ps. A partition's clock pin then gets BUFx12f
+buffers until its registers are within 4 ps of the top registers on its ports
+at FF, but none that would leave it more than 10 ps behind them at SS
+(``flow/srp_top/partition_clocks.tcl``). The tree builder's fastest way to the partitions had taken 247 ps
 in release 1.2, through shared stages of 50 to 57 ps, and every top register
 came 29 ps later with it (run record "Release 1.2: both levels rebuilt with
 spares, chains by clock leaf and the stall logic in rtl/", section "The top's
