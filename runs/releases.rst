@@ -1,4 +1,4 @@
-Releases 1.0 to 1.3
+Releases 1.0 to 1.4
 ===================
 
 Each release of the block rebuilds from its own commit, and each was decided by a clean run of
@@ -12,8 +12,9 @@ Rebuilding an earlier release
 -----------------------------
 
 Each release rebuilds from its own commit: ``git checkout 2a12fbb`` (tag ``v1.0``), ``git
-checkout d9d33d5`` (tag ``v1.1``), ``git checkout 8784773`` (tag ``v1.2``) or ``git checkout
-622a446`` (tag ``v1.3``) in a clone, then ``make signoff``. The commits stand in main's history,
+checkout d9d33d5`` (tag ``v1.1``), ``git checkout 8784773`` (tag ``v1.2``), ``git checkout
+622a446`` (tag ``v1.3``) or ``git checkout 07c90b8`` (tag ``v1.4``) in a clone, then ``make
+signoff``. The commits stand in main's history,
 and the tags are only where they were made.
 
 Release 1.0 builds and signs off both levels. Release 1.1 builds release 1.0 the same way, then
@@ -23,7 +24,11 @@ patches or its ECO, so neither of those two releases builds from it. Release 1.2
 main as it stands at 8784773, whose later commits change records only. Release 1.3's ``make
 signoff`` builds release 1.2's partition and top the same way, then the ECO on that top, and
 signs off all three configurations. Its ``make handoff`` writes the ECO's top with the 1.2
-partition (``make handoff-1-2`` the 1.2 top's views).
+partition (``make handoff-1-2`` the 1.2 top's views). Release 1.4 builds from 07c90b8 the same
+way, with its base-layer ECO. From release 1.5 main's rtl/, model/ and tb/ hold change 2, so
+neither release 1.3 nor 1.4 builds from main, and their patches, ECO flow, configuration and own
+checks (eco/, flow/srp_top_eco/, signoff/srp_top_eco.toml, scripts/checks_eco.mk) stay in the
+tree outside the build and CI.
 
 Release 1.0
 -----------
@@ -354,3 +359,78 @@ Open or weak in release 1.3, each with its attempts:
   half), but 30 of the 41 groups now hold used cells, most of those along the spine.
 - Release 1.3: the exact cycle rules of a skip are checked only by the skip checker of the
   pin-level bench on the RTL, and three of the fifteen skip mutants only by it (eco/README.rst).
+
+Release 1.4
+-----------
+
+Commit 07c90b8 (tag ``v1.4``). Release 1.4 makes change 2 as an ECO on the release 1.2 top's
+final database (``make srp_top_eco``, flow/srp_top_eco/eco.tcl). New cells are placed beside the
+logic they change, every 1.2 net that the change reads is buffered at the tap where its driver
+would gain 5 ps or more, the 1.2 spare flip-flops nearest that logic become its registers, and
+15 spare gate groups (180 gates) are added within 50 um of the schedulers and node 0. No 1.2 cell
+is moved, resized or removed, and the partitions, pins, outline, ports, clock tree and the grid
+on M8 and M9 stay as 1.2 left them. The configuration and goals were written before the first
+layout (runs/eco_release_1_4.rst), the review rows B1 to B8 are in doc/design_review.rst, and the
+clean run clean-13 is recorded in runs/clean_signoff_1_4.rst. runs/eco_cells_1_4.png shows the
+new cells by kind, and runs/eco_top_1_4.png the routed top.
+
+Release 1.4 is signed off on all three configurations: SIGNOFF PASS on ``srp_part`` (28 checks),
+the 1.2 ``srp_top`` (29) and the ECO's ``srp_top_eco`` (30, frozen and goals included) in
+clean-13, ``signoff run --release`` on all three, and its views passed ``make handoff-check``
+(``clk`` reference 487.6 ps against 488.5). Its ECO added 420 cells and moved, resized or
+removed none, and rerouted 393 nets. Its figures against the targets, from clean-13 (they stood
+in the README until release 1.5):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target (specification)
+     - Limit
+     - Release 1.4 (clean-13)
+   * - Sign-off
+     - SIGNOFF PASS
+     - SIGNOFF PASS on ``srp_part`` (28 checks), the 1.2 ``srp_top`` (29) and the ECO's ``srp_top_eco`` (30, frozen and goals included); ``signoff run --release`` passed on all three
+   * - Setup at SS, hold at SS and FF, top
+     - >= 0
+     - setup +50.2 ps (func), hold +8.8 ps at FF (``srp_top_eco``)
+   * - Setup and hold, flat across both levels, both modes
+     - >= 0
+     - setup +46.3 ps at SS, hold +24.9 ps at SS and +9.0 ps at FF (own check)
+   * - Partition port budgets, all four placements
+     - one set, met on both sides
+     - met in all four placements (own check)
+   * - Clock skew and insertion, flat (own check)
+     - 111 ps and 556 ps on ``clk``
+     - skew 60.0 ps, insertion 504.2 ps at SS; 50.9 and 285.5 ps at FF
+   * - Static IR drop
+     - 0.8% partition, 2.2% top
+     - 0.26% partition; 1.41% top (sign-off), 0.87% in the own probe
+   * - SLVT share
+     - <= 32% of cells
+     - 1.06% of the flat assembly (own check)
+   * - Outline
+     - 16,500 um2 partition, 119,000 um2 top
+     - unchanged from 1.0
+   * - Sense throughput per partition (testbench)
+     - >= 60.8 bits a cycle
+     - 63.5; the skip workload closes all 32 codewords with 4 skips
+   * - Aggressor latency (testbench)
+     - constant, <= 6 cycles
+     - 5 cycles, spread 0
+   * - Hold buffers at the top
+     - a small share, each group with its cause
+     - 833 (own check), 35 of them on scan hops, as in 1.2
+
+These items were left open in release 1.4:
+
+- Hold-buffer goals by group: three groups of the top and three of the partition miss, those of
+  1.2 with 1.2's counts, which the ECO may not touch (runs/clean_signoff_1_4.rst, Own checks).
+- Counted from its own port reference register, which the hand-off carries, the decision
+  outputs' slack is 26.7 to 30.0 ps below 1.2's, since another register is now nearest the mean
+  arrival; from 1.2's register it is within 3.3 ps (runs/clean_signoff_1_4.rst).
+- The added spare gates near the five anchors number exactly the 180 wanted
+  (runs/clean_signoff_1_4.rst, Own checks).
+- The ECO's repair rebuilt 58 of the 152 change cells into 44 of its own; the equivalence check
+  passes on the result (runs/eco_release_1_4.rst).
+- ``ring_clk``'s reference is 35 ps later than in 1.0 (doc/integration.rst, Clocks).
+

@@ -123,3 +123,8 @@ e14-5,srp_top_eco,07c90b8,routed,50.2,0,8.8,0,0,,,,eco_release_1_4.rst
 clean-13,srp_part,07c90b8,signoff,26.5,0,10.8,,0,3219.9,17355,,clean_signoff_1_4.rst
 clean-13,srp_top,07c90b8,signoff,48.9,0,8.8,,0,6131.7,,,clean_signoff_1_4.rst
 clean-13,srp_top_eco,07c90b8,signoff,50.2,0,8.8,,0,6167.7,,,clean_signoff_1_4.rst
+r15-p1,srp_part,9334fe7,signoff,28.4,0,10.6,,0,3281.5,17395,,release_1_5.rst
+r15-t1,srp_top,9334fe7,routed,58.1,0,7.0,,,,,,release_1_5.rst
+r15-t2,srp_top,3ede101,routed,56.0,0,9.3,,,,,,release_1_5.rst
+r15-t3,srp_top,3ede101,routed,55.8,0,9.4,,,,,,release_1_5.rst
+r15-t4,srp_top,2a246fc,signoff,54.6,0,8.9,,0,6138.0,41064,,release_1_5.rst
