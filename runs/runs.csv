@@ -128,3 +128,5 @@ r15-t1,srp_top,9334fe7,routed,58.1,0,7.0,,,,,,release_1_5.rst
 r15-t2,srp_top,3ede101,routed,56.0,0,9.3,,,,,,release_1_5.rst
 r15-t3,srp_top,3ede101,routed,55.8,0,9.4,,,,,,release_1_5.rst
 r15-t4,srp_top,2a246fc,signoff,54.6,0,8.9,,0,6138.0,41064,,release_1_5.rst
+clean-14,srp_part,eb8425a,signoff,28.4,0,10.6,,0,3281.5,17395,,clean_signoff_1_5.rst
+clean-14,srp_top,eb8425a,signoff,54.6,0,8.9,,0,6138.0,41064,,clean_signoff_1_5.rst
