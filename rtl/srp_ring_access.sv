@@ -2,9 +2,11 @@
 //
 // A synchronized request starts one register access: the fields are captured, reg_valid is
 // high for one cycle, and the read data is captured with the acknowledge. The acknowledge stays
-// high until the request falls, and a core reset does not clear it early, because the ring side
-// may be sampling access_rdata at that moment. An access cut by a core reset is made again
-// after it.
+// high until the request falls. The core reset stops none of this: a pending access is made
+// during a core reset too, so that a ring reset that meets the core reset finds the access made.
+// Its write reaches the configuration registers and tables, which the core reset keeps; the
+// registers that the core reset clears take no write while it is low. rst_n is read only by the
+// check at the end.
 module srp_ring_access #(
   parameter bit SKIP_ADDRESS = 1'b0
 ) (
@@ -31,7 +33,7 @@ module srp_ring_access #(
   logic access_pulse;
 
   // Request synchronizer
-  // It has no reset, so the acknowledge can follow the request through a core reset.
+  // It has no reset, so the acknowledge follows the request through a core reset.
   srp_sync u_request_sync (
     .clk      (clk),
     .rst_n    (1'b1),
@@ -39,20 +41,16 @@ module srp_ring_access #(
     .sync_out (request_seen)
   );
 
-  assign start = rst_n & request_seen & ~acknowledge & ~access_pulse;
+  assign start = request_seen & ~acknowledge & ~access_pulse;
 
   // Access pulse
-  // The pulse is masked in the first cycle of a core reset too, so reg_valid is never high
-  // while rst_n is low. That access is not acknowledged and is made again after the reset.
+  // It has no reset: at power-up both resets clear the request (srp_ring_node), and the pulse
+  // and the acknowledge settle to 0 once the synchronizer has passed that on.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      access_pulse <= 1'b0;
-    end else begin
-      access_pulse <= start;
-    end
+    access_pulse <= start;
   end
 
-  assign reg_valid = access_pulse & rst_n;
+  assign reg_valid = access_pulse;
 
   always_ff @(posedge clk) begin
     if (start) begin

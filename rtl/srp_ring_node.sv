@@ -5,6 +5,8 @@
 // crossing is idle and the core is out of reset: its command goes out with taken set, and its
 // fields go to the core domain by a four-phase handshake (srp_ring_access). A read answer is held
 // until the stage register and ring_in both carry idle words, and then replaces those two words.
+// A taken write is kept through a ring reset until the core side has acknowledged it, so every
+// write that returns taken is performed.
 module srp_ring_node #(
   parameter bit SKIP_ADDRESS = 1'b0
 ) (
@@ -44,6 +46,7 @@ module srp_ring_node #(
   logic [15:0] answer_command;
 
   logic        core_running;
+  logic        crossing_clear;
   logic        busy;
   logic        take;
   logic        insert;
@@ -67,15 +70,21 @@ module srp_ring_node #(
   assign answer_command = {1'b1, 1'b0, 1'b1, node_id, 1'b0, request_addr};
 
   // Core reset seen from the ring
-  // A frame that waited in the crossing for the core reset to end could be cut off by a ring
-  // reset after it had left taken, so a node refuses frames while its core is in reset. The
-  // host sends an untaken frame again.
+  // A node refuses frames while its core is in reset, and the host sends an untaken frame again.
+  // The synchronizer has no reset, so the ring side sees the core reset during a ring reset too.
   srp_sync u_core_running_sync (
     .clk      (ring_clk),
-    .rst_n    (ring_rst_n),
+    .rst_n    (1'b1),
     .async_in (rst_n),
     .sync_out (core_running)
   );
+
+  // Crossing clear
+  // Only both resets together clear a taken write's request, as at power-up, when nothing else
+  // sets the request's first value. The core side makes a pending access during a core reset
+  // (srp_ring_access), so a write taken before the core reset has been made by the time the ring
+  // reset arrives, as long as clk runs at no less than a third of ring_clk's frequency.
+  assign crossing_clear = ~ring_rst_n & ~core_running;
 
   // Alignment after ring reset
   // Received words are replaced by idle words until one with bit 15 clear arrives, so the rest
@@ -138,17 +147,25 @@ module srp_ring_node #(
   end
 
   // Ring side of the handshake
+  // A ring reset clears a read's request, whose answer it drops anyway, but not a write's: that
+  // stays until its acknowledge is seen, however slow the core clock. A write taken in the cycle
+  // before the ring reset reaches the node is kept too; its frame may be cut off and sent again,
+  // and writes are idempotent.
   always_ff @(posedge ring_clk) begin
     if (!ring_rst_n) begin
       frame_taken <= 1'b0;
-      request     <= 1'b0;
     end else begin
       frame_taken <= take;
-      if (frame_taken) begin
-        request <= 1'b1;
-      end else if (acknowledge_seen) begin
-        request <= 1'b0;
-      end
+    end
+  end
+
+  always_ff @(posedge ring_clk) begin
+    if (crossing_clear || (!ring_rst_n && !request_write)) begin
+      request <= 1'b0;
+    end else if (frame_taken) begin
+      request <= 1'b1;
+    end else if (acknowledge_seen) begin
+      request <= 1'b0;
     end
   end
 

@@ -105,7 +105,7 @@ reason = "read data, captured by the core with the access and held while acknowl
 [[crossing]]
 scheme = "reset"
 from = ["core_reset_n"]
-reason = "the core reset as the ring node's core side sees it: a level that passes a two-flop synchronizer into ring_clk, whose output only stops the node from taking a frame"
+reason = "the core reset as the ring node's ring side sees it: a level that passes a two-flop synchronizer into ring_clk, whose output stops the node from taking a frame and, with the ring reset, clears the crossing's request"
 
 # part_id is tied to a constant at each of the top's partition instances.
 [[crossing]]

@@ -99,7 +99,7 @@ reason = "ring reset in scan shift: asynchronous at the pin and held released wh
 [[crossing]]
 scheme = "reset"
 from = ["u_reset.spine_rst_n"]
-reason = "the core reset as node 0's core side sees it: a level that passes a two-flop synchronizer into ring_clk, whose output only stops the node from taking a frame"
+reason = "the core reset as node 0's ring side sees it: a level that passes a two-flop synchronizer into ring_clk, whose output stops the node from taking a frame and, with the ring reset, clears the crossing's request"
 
 [[crossing]]
 scheme = "qualified"
