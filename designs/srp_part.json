@@ -62,12 +62,12 @@
     "plusargs": [
       "+test=workload",
       "+test=core_reset,ring_core_reset",
-      "+test=ring_reset,neighbor,nbr_stall",
+      "+test=ring_reset,neighbor,nbr_stall,ring_write_slow",
       "+test=backpressure +seed=2",
       "+test=registers +core_period_ns=3.7",
-      "+test=decisions",
+      "+test=decisions,ring_write_sweep",
       "+test=table",
-      "+test=ring_release,commit_search",
+      "+test=ring_release,commit_search,ring_write_bound",
       "+test=stall",
       "+test=stall_workload",
       "+test=skip",

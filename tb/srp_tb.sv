@@ -17,6 +17,20 @@ module srp_tb;
   // range of the weight's delay after a commit frame in which the table search looks
   localparam int COMMIT_SEARCH_CYCLES = 128;
 
+  // The nodes in ring order. A node at position p takes a frame in ring cycle 2p + 1 after the
+  // cycle in which the host sends its command word.
+  localparam int RING_ORDER [RING_NODES] = '{0, 1, 2, 4, 3};
+
+  // The write sweeps move rst_n's fall, as it reaches the core registers, from a ring cycle
+  // before the edge at which a node's ring side samples it for the take to past the core's access
+  // of the write. Offsets are in ns from that edge.
+  localparam real SWEEP_FIRST_NS = -10.0;
+  localparam real SWEEP_ACCESS_NS = 36.0;
+  localparam real SWEEP_STEP_NS = 1.5;
+
+  // writes of the slow core clock run
+  localparam int SLOW_WRITES = 30;
+
   // Range of a race's delay after the skip's frame leaves the host, and the rounds swept on either
   // side of the boundary that a search finds in it.
   localparam int SKIP_RACE_CYCLES = 96;
@@ -1751,12 +1765,17 @@ module srp_tb;
     end
   endtask
 
+  // Power-up holds both resets low together for at least 16 cycles of each clock (Integration,
+  // Resets), because only that clears the crossings' requests, which start unknown.
   task automatic start_reset();
     rst_n = 1'b0;
     ring_rst_n = 1'b0;
     core_in_reset = 1'b1;
     reset_assert_cycle = 0;
-    repeat (20) @(posedge clk);
+    fork
+      repeat (20) @(posedge clk);
+      repeat (18) @(posedge ring_clk);
+    join
     #(clk_period_ns * 0.37);
     rst_n = 1'b1;
     reset_release_cycle = cycle;
@@ -3735,6 +3754,252 @@ module srp_tb;
     check_all_registers();
   endtask
 
+  // until a frame comes back on ring_out, taken or not
+  task automatic wait_frame_back(input int node, input int tag, input int refused, output bit taken);
+    int unsigned start;
+    start = ring_cycle;
+    do begin
+      @(posedge ring_clk);
+      #0.1;
+      if (ring_cycle - start > 4 * RING_LATENCY) begin
+        report_error($sformatf("node %0d: frame %0d did not come back", node, tag));
+        $display("BENCH FAIL");
+        $finish;
+      end
+    end while (!ring_result.exists(tag) && ring_refused[node] == refused);
+    taken = ring_result.exists(tag);
+  endtask
+
+  // A write around both resets. rst_n falls fall_ns after the ring edge that puts the command
+  // word on ring_in. Once the frame is back, taken or not, the ring is reset after delay core
+  // cycles for length ring cycles, and rst_n rises hold core cycles after the ring's quiet time.
+  // Then the register is read back. A write that returned taken and reads its old value is lost.
+  task automatic write_across_resets(input int node, input int address, input real fall_ns, input int delay,
+                                     input int length, input int hold, output bit taken, output bit lost);
+    logic [15:0] previous;
+    logic [15:0] written;
+    logic [15:0] value;
+    real start;
+    real edge_zero;
+    int refused;
+    int tag;
+    void'(expected_register(node, address, previous));
+    written = previous ^ (16'h0101 << (ring_cycle % 8));
+    refused = ring_refused[node];
+
+    // the command word leaves on edge_zero, after enough ring cycles to drop rst_n first
+    @(posedge ring_clk);
+    start = $realtime;
+    edge_zero = start + 20.0;
+    if (fall_ns < 0.0) begin
+      edge_zero += 10.0 * $rtoi(-fall_ns / 10.0);
+    end
+    fork
+      begin
+        #(edge_zero - 9.5 - start);
+        tag = ring_post(node, 1'b1, address, written);
+        #9.6;
+        if (ring_inflight[node].size() != 1) begin
+          report_error($sformatf("node %0d: the write was not sent on the edge swept from", node));
+        end
+      end
+      begin
+        #(edge_zero + fall_ns - start);
+        core_reset_enter();
+      end
+    join
+    wait_frame_back(node, tag, refused, taken);
+
+    // ring reset and the release of the core reset
+    repeat (delay) @(posedge clk);
+    #0.2;
+    ring_rst_n = 1'b0;
+    ring_resets++;
+    wait_ring_cycles(length);
+    #3.3;
+    ring_rst_n = 1'b1;
+    wait_ring_cycles(RING_RESET_QUIET);
+    wait_cycles(hold);
+    core_reset_leave();
+    wait_cycles(RESET_READY_CYCLES + 2);
+
+    // an untaken frame has been sent again, and the read goes behind the write
+    ring_wait(tag, value);
+    ring_read(node, address, value);
+    lost = taken && value === previous;
+    if (!lost && value !== written) begin
+      report_error($sformatf("node %0d register %03h reads %04h after a write of %04h across both resets%s", node,
+                             address, value, written, taken ? "" : ", sent again after it returned untaken"));
+    end
+
+    // the model takes what the block holds, so that later checks see only new faults
+    if (node == 0) begin
+      stop_threshold = value;
+    end else begin
+      shadow_table[node-1][address] = value;
+    end
+  endtask
+
+  // rst_n's fall swept over every node's take of a write. The reset pin reaches the core
+  // registers five clk edges after it falls, so the pin falls that much earlier, and the sweep
+  // runs four clk cycles longer to cover the core's access. With early set the ring reset comes
+  // in the first ring cycle after the frame's return, and otherwise within 20 core cycles.
+  task automatic write_sweep(input bit early, input real step_ns, input int hold_max);
+    int taken_count [RING_NODES];
+    int lost_count [RING_NODES];
+    int writes;
+    int taken_total;
+    int lost_total;
+    real lag;
+    real span;
+    bit taken;
+    bit lost;
+    lag = 5.0 * clk_period_ns;
+    span = SWEEP_ACCESS_NS + 4.0 * clk_period_ns - SWEEP_FIRST_NS;
+    writes = 0;
+    taken_total = 0;
+    lost_total = 0;
+    for (int position = 0; position < RING_NODES; position++) begin
+      int node;
+      node = RING_ORDER[position];
+      taken_count[node] = 0;
+      lost_count[node] = 0;
+      for (int i = 0; i * step_ns <= span; i++) begin
+        real offset;
+        int address;
+        offset = SWEEP_FIRST_NS + i * step_ns;
+        address = node == 0 ? REG_STOP_THRESHOLD : REG_TABLE + (i + node) % 16;
+        write_across_resets(node, address, 20.0 * position + offset - lag, early ? 0 : (i * 7) % 21,
+                            2 + (i * 5 + node) % 9, 20 + (i * 13 + node * 29) % (hold_max - 19), taken, lost);
+        writes++;
+        taken_count[node] += taken;
+        lost_count[node] += lost;
+        if (lost && lost_count[node] == 1) begin
+          report_error($sformatf("node %0d: a write taken with rst_n falling %0.1f ns after edge 0 was lost %s", node,
+                                 20.0 * position + offset - lag, "across the ring reset"));
+        end
+      end
+      taken_total += taken_count[node];
+      lost_total += lost_count[node];
+      $display("%s node %0d: %0d writes returned taken, %0d of them lost", test_name, node, taken_count[node],
+               lost_count[node]);
+    end
+    $display("%s: %0d writes with clk at %0.3f ns, %0d returned taken, %0d of them lost", test_name, writes,
+             clk_period_ns, taken_total, lost_total);
+    if (lost_total != 0) begin
+      report_error($sformatf("%0d of %0d writes that returned taken were lost", lost_total, taken_total));
+    end
+    if (taken_total == 0 || taken_total == writes) begin
+      report_error($sformatf("the sweep of %0d writes did not cross the take (%0d taken)", writes, taken_total));
+    end
+  endtask
+
+  // the sweep with both clocks at their rated frequencies
+  task automatic test_ring_write_sweep();
+    write_sweep(1'b0, SWEEP_STEP_NS, 100);
+    check_all_registers();
+  endtask
+
+  // The sweep at the lowest core clock that Integration, Clocks allows, a third of the ring's
+  // frequency, with the ring reset as early as the host may send it. +bound_period_ns takes
+  // another core clock period for a look outside the bound.
+  task automatic test_ring_write_bound();
+    real period;
+    real bound;
+    period = clk_period_ns;
+    bound = 30.0;
+    void'($value$plusargs("bound_period_ns=%f", bound));
+    clk_period_ns = bound;
+    wait_cycles(2);
+    write_sweep(1'b1, 3.0 * SWEEP_STEP_NS, 100);
+    clk_period_ns = period;
+    wait_cycles(2);
+    check_all_registers();
+  endtask
+
+  // Writes with the core clock at 150 to 250 ns and no core reset, each met by a ring reset of 2
+  // to 6 ring cycles within three ring cycles of its return. After the reset a node may return
+  // frames untaken until its write has been made, and the host sends them again.
+  task automatic test_ring_write_slow();
+    int taken_count [RING_NODES];
+    int lost_count [RING_NODES];
+    int taken_total;
+    int lost_total;
+    real period;
+    period = clk_period_ns;
+    lost_total = 0;
+    for (int n = 0; n < RING_NODES; n++) begin
+      taken_count[n] = 0;
+      lost_count[n] = 0;
+    end
+    for (int i = 0; i < SLOW_WRITES; i++) begin
+      int node;
+      int address;
+      int refused;
+      int tag;
+      bit taken;
+      logic [15:0] previous;
+      logic [15:0] written;
+      logic [15:0] value;
+      node = RING_ORDER[i % RING_NODES];
+      address = node == 0 ? REG_STOP_THRESHOLD : REG_TABLE + (3 * i) % 16;
+      clk_period_ns = 150.0 + (i * 37) % 101;
+      wait_cycles(2);
+      void'(expected_register(node, address, previous));
+      written = previous ^ 16'(16'h3C71 + 16'(i));
+      refused = ring_refused[node];
+      tag = ring_post(node, 1'b1, address, written);
+      wait_frame_back(node, tag, refused, taken);
+      if (!taken) begin
+        report_error($sformatf("node %0d returned a write untaken with no core reset", node));
+      end
+      taken_count[node] += taken;
+
+      wait_ring_cycles((i / RING_NODES) % 3);
+      #(1.2 + (i % 4) * 2.1);
+      ring_rst_n = 1'b0;
+      ring_resets++;
+      wait_ring_cycles(2 + (i * 3) % 5);
+      #3.3;
+      ring_rst_n = 1'b1;
+      wait_ring_cycles(RING_RESET_QUIET);
+
+      ring_wait(tag, value);
+      ring_read(node, address, value);
+      if (taken && value === previous) begin
+        lost_count[node]++;
+        lost_total++;
+        if (lost_count[node] == 1) begin
+          report_error($sformatf("node %0d register %03h reads its old value %04h after a write of %04h %s", node,
+                                 address, value, written,
+                                 $sformatf("that returned taken, clk at %0.0f ns", clk_period_ns)));
+        end
+      end else if (value !== written) begin
+        report_error($sformatf("node %0d register %03h reads %04h after a write of %04h", node, address, value,
+                               written));
+      end
+      if (node == 0) begin
+        stop_threshold = value;
+      end else begin
+        shadow_table[node-1][address] = value;
+      end
+    end
+    taken_total = 0;
+    for (int p = 0; p < RING_NODES; p++) begin
+      $display("%s node %0d: %0d writes returned taken, %0d of them lost", test_name, RING_ORDER[p],
+               taken_count[RING_ORDER[p]], lost_count[RING_ORDER[p]]);
+      taken_total += taken_count[p];
+    end
+    $display("%s: %0d writes with clk at 150 to 250 ns, %0d returned taken, %0d of them lost", test_name,
+             SLOW_WRITES, taken_total, lost_total);
+    if (lost_total != 0) begin
+      report_error($sformatf("%0d of %0d writes that returned taken were lost", lost_total, taken_total));
+    end
+    clk_period_ns = period;
+    wait_cycles(2);
+    check_all_registers();
+  endtask
+
   // A run may name several tests, comma separated. Each after the first starts from a core reset
   // and the configuration, with the stimulus settings back at their defaults, so that a design
   // description with a limit on its runs can hold every test.
@@ -3789,6 +4054,9 @@ module srp_tb;
       "skip_workload": test_skip_workload();
       "nbr_stall": test_nbr_stall();
       "ring_core_reset": test_ring_core_reset();
+      "ring_write_sweep": test_ring_write_sweep();
+      "ring_write_slow": test_ring_write_slow();
+      "ring_write_bound": test_ring_write_bound();
       default: report_error($sformatf("unknown test %s", name));
     endcase
   endtask
