@@ -88,7 +88,10 @@ Both clocks have 33 ps of setup and 8 ps of hold uncertainty. The block holds
 no PLL, divider or clock multiplexer, only clock gates inside. It treats
 ``ring_clk`` as asynchronous to ``clk``, so the chip may take it from any
 source, including a division of the core clock. Either clock may run slower
-than its rated frequency, at any ratio to the other. Note that ``ring_in`` and
+than its rated frequency. Where the ring may be reset during a core reset,
+``clk`` must run at no less than a third of ``ring_clk``'s frequency, so that
+a write taken just before the core reset is made before the ring reset meets it
+(Interface, Resets). Otherwise the clocks may run at any ratio. Note that ``ring_in`` and
 ``ring_out`` are timed to ``ring_clk`` at the block's pin, so the ring host must
 run on that clock, or on its phase at the boundary.
 
@@ -154,7 +157,9 @@ synchronizer. A change on a reset pin reaches the registers five edges of its
 clock later. The kit's scan flops have no asynchronous reset, so every register
 is reset synchronously. Each clock must therefore run while its reset is
 asserted. ``rst_n`` must stay low for at least eight cycles of ``clk``, and
-``ring_rst_n`` for at least two cycles of ``ring_clk``.
+``ring_rst_n`` for at least two cycles of ``ring_clk``. At power-up both must
+be low together for at least 16 cycles of each clock, which clears every
+crossing between the two domains.
 
 Either reset may be asserted alone, with the other domain running.
 
@@ -170,8 +175,9 @@ Either reset may be asserted alone, with the other domain running.
        ``TABLE_COMMIT``
      - the configuration registers, both tables, the ring and its nodes
    * - ring (``ring_rst_n``)
-     - the frames and answers in flight and the ring side of each crossing
-     - every register, and all core state, which goes on running
+     - the frames and answers in flight and a read waiting in a crossing
+     - every register, a write waiting in a crossing, and all core state,
+       which goes on running
 
 During a core reset every ready and valid output of the block is low from the
 eighth rising edge of ``clk`` after ``rst_n`` falls. The readies are high again

@@ -372,13 +372,13 @@ port's input register in cycle ``A+3`` or later is dropped and counted in
   word.
 - *A core reset.* The counts and the request register are cleared by the core
   reset. A request held in cycle ``A+2`` while the core reset is low has no
-  effect: the reset clears the state that the skip would have changed. A write
-  is never performed while the core reset is low (Resets), and after it the
-  partitions are idle, so a skip in the first cycles after a core reset is
-  ignored.
-- *A ring reset.* A ring reset does not clear the counts or a request. A
-  crossing that was performing the write finishes it, so the skip may have
-  been performed although its frame never returned (Ring reset).
+  effect: the reset clears the state that the skip would have changed. A skip
+  that node 0 took just before a core reset is made during it (Resets) and is
+  not registered, and after the reset the partitions are idle, so a skip in the
+  first cycles after a core reset is ignored.
+- *A ring reset.* A ring reset does not clear the counts or a request, and a
+  skip that node 0 has taken is made after it (Ring reset). The skip may then
+  have been performed although its frame never returned.
 
 **The count.** The host reads ``NBR_SKIP`` and writes back the counts it read
 (bits 11:4) with the bit of each partition to skip set and every other bit of
@@ -569,7 +569,8 @@ Node rules
 A node takes a frame with its node number, taken and answer clear, only when
 its crossing to the core is idle and its core is out of reset (Resets). It sets
 taken and passes the frame on with the data word unchanged, and performs the
-access in the core clock domain.
+access in the core clock domain. A write that returns taken is always
+performed, whatever resets follow (Ring reset, Resets).
 Any other frame passes unchanged, so a frame that returns untaken was not
 performed. A node answers a read with a frame of its own (start, answer, its
 node number, the address, and the data), which it puts into the ring only in
@@ -602,10 +603,15 @@ a word with bit 15 clear, so a frame cut by the release is dropped whole and
 its data word is never read as a command. The host must send only idle words
 for the first 16 ring cycles after ``ring_rst_n`` rises. Frames sent after that
 are handled as above. A ring reset drops frames and answers in flight. It
-leaves every register and the core running. A crossing that was in the middle
-of an access finishes it, so an access can at worst be performed twice. Writes
-are idempotent, so that does no harm. A frame that waits in a crossing through
-a core reset is the exception (Resets).
+leaves every register and the core running.
+
+A write that a node has taken stays in its crossing through a ring reset until
+the core has made it, however slow the core clock, and until then the node
+returns frames untaken. A read that a node has taken is dropped with its
+answer, and the host sends it again. A write taken in the ring cycle before the
+reset reaches the node is made too, although its frame may have been cut off
+and is then sent again, so a write can be performed twice. Writes are
+idempotent, so that does no harm.
 
 Registers
 ---------
@@ -722,12 +728,16 @@ the same edge.
      - Keeps
    * - core (``rst_n``)
      - lanes, LLR pipeline, output and skid buffers, class FIFO, pass state,
-       scheduler state, slot states, counters; no ring node takes a frame
-       during the reset, and a crossing makes a pending access only after it
-     - configuration registers, tables, the ring and its nodes
+       scheduler state, slot states, counters; each ring node refuses frames
+       while its ring side sees the reset
+     - configuration registers, tables, the ring and its nodes, a write or
+       read waiting in a crossing
    * - ring (``ring_rst_n``)
-     - frames and answers in flight, the ring side of each crossing
-     - every register and all core state
+     - frames and answers in flight, a read waiting in a crossing
+     - every register, all core state, a write waiting in a crossing
+   * - both together
+     - as each alone, and a write waiting in a crossing
+     - configuration registers and tables
 
 A reset pin reaches the registers of its domain five edges of its clock after
 it changes (two synchronizer stages and three distribution stages). Every ready
@@ -738,15 +748,20 @@ and so is everything that the outside offered before the reset. The channel
 sequencers, the read-data fabric and the decoder share the core reset with this
 block, so no traffic from before a core reset is sent after it.
 
-A ring node takes no frame while its core is in reset, as its ring side sees it
-through a two-flop synchronizer, up to two ring cycles after the core. A frame
-for a node whose core is in reset therefore returns untaken, and the host sends
-it again (Host rules). This holds for node 0 and the four partitions alike. A
-frame taken before the ring side has seen the reset, and whose access the core
-has not yet made, waits in the crossing and is performed after the core reset
-ends. If the ring is reset after such a frame has returned taken and before
-the core reset ends, the frame is lost. The block does not guard against this
-case.
+Each ring node's ring side sees its core reset through a two-flop synchronizer
+on ``ring_clk``, so from up to two ring cycles after the reset reaches the
+node's core until up to two ring cycles after it ends. Over that time the node
+takes no frame, a frame for it returns untaken, and the host sends it again
+(Host rules). This holds for node 0 and the four partitions alike.
+
+A frame taken just before the ring side sees the core reset is made by the
+core side during the reset. A write reaches the configuration registers and
+tables, which the core reset keeps, and a write to a register that the core
+reset clears has no effect. A write waiting in a crossing is cleared only when
+the ring side sees both resets at once, as at power-up (Integration, Resets).
+The core has made the write by then as long as ``clk`` runs at no less than a
+third of ``ring_clk``'s frequency (Integration, Clocks), so every write that
+returns taken is performed.
 
 Scan
 ----

@@ -283,9 +283,13 @@ Two rules keep frames from acting out of order or twice with the wrong data:
   node. Such a word (0x8605, say) would otherwise read as a write of
   ``TABLE[5]`` in node 1.
 
-A crossing that was in the middle of an access when the ring was reset finishes
-it, so an access can be performed twice. Writes are idempotent, so that does no
-harm.
+A write that a node has taken stays in its crossing through a ring reset until
+the core has made it, and the core side makes it during a core reset too, so
+every write that returns taken is performed (Interface, Ring reset and Resets).
+Only both resets together clear a crossing, as at power-up. A write taken just
+as the ring reset arrives may be made although its frame was cut off and is
+sent again, so a write can be performed twice. Writes are idempotent, so that
+does no harm.
 
 Memories
 --------
@@ -803,6 +807,10 @@ Releases
    * - 1.5
      - The class FIFO has 14 entries (Aggressor read), and a ring node refuses
        frames while its core is in reset (Interface, Resets).
+   * - 1.6
+     - A ring node keeps a taken write through a ring reset, and its core side
+       makes a pending access during a core reset (Interface, Ring reset and
+       Resets).
 
 The README's Releases section names the commit of each release and how it is
 rebuilt.
