@@ -1,25 +1,25 @@
 name,figure,value
 srp_part,bench_agg_latency_cycles,5
 srp_part,bench_agg_latency_spread_cycles,0
-srp_part,bench_sense_bits_per_cycle,63.5
+srp_part,bench_sense_bits_per_cycle,63.54
 srp_part,bench_skip_codewords_closed,32
 srp_part,bench_skip_fill_drops,0
 srp_part,bench_skip_workload_passes,68
 srp_part,bench_skips_taken,4
 srp_part,bench_stall_passes_saved,72
-srp_part,cell_area_um2,3281.54
+srp_part,cell_area_um2,3307.04
 srp_part,core_area_um2,15977.7
 srp_part,die_area_um2,16490.1
 srp_part,excepted_endpoints,563
 srp_part,exceptions,8
-srp_part,hold_slack_ns,0.010554
+srp_part,hold_slack_ns,0.010704
 srp_part,max_delays_ns,11.111
 srp_part,period_ns,1.111
-srp_part,power_mw,40.3199
-srp_part,setup_slack_ns,0.028399
-srp_part,synth_cells,13848
+srp_part,power_mw,40.3812
+srp_part,setup_slack_ns,0.021285
+srp_part,synth_cells,13646
 srp_part,timed_endpoints,29696
-srp_part,wire_length_um,155892
+srp_part,wire_length_um,159860
 srp_top,bench_agg_latency_cycles,5
 srp_top,bench_agg_latency_spread_cycles,0
 srp_top,bench_sense_bits_per_cycle,63.5
