@@ -27,11 +27,10 @@ if {$raised != 12} {
 }
 utl::report "flow margins: $raised decision outputs aimed at their release 1.0 slack less 20 ps, plus $::env(DECISION_AIM) ps"
 
-# Input holds: sign-off picks the register nearest the mean arrival at each corner on its own
-# extraction, so its reference for the port delays can lie earlier than the flow's. On the first
-# top of release 1.6 (r16-t1) it lay 8.8 ps earlier at FF, and syn2_valid missed hold by 0.7 ps
-# where the flow had 10.1 ps. The flow times the hold of every core input but the scan ports 10 ps
-# early; those keep tens of ps.
-set core_inputs [concat $::west_in [get_ports llr*_ready] $::syn_in $::fill_in]
-set_input_delay {*}$::core -min -10 $core_inputs
-utl::report "flow margins: [llength $core_inputs] core data inputs timed for hold 10 ps early"
+# Weight inputs' hold: sign-off picks the register nearest the mean arrival at each corner on its
+# own extraction, so its reference for the port delays can lie earlier than the flow's. On the
+# first top of release 1.6 (r16-t1) it lay 8.8 ps earlier at FF. The ports into the schedulers
+# (syn*), whose registers the tree clocks about 50 ps after that reference, then kept -0.7 to
+# 5.0 ps at FF where every other input kept 19 ps or more. The flow times their hold 10 ps early.
+set_input_delay {*}$::core -min -10 $::syn_in
+utl::report "flow margins: [llength $::syn_in] weight inputs timed for hold 10 ps early"
