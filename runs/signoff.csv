@@ -22,25 +22,25 @@ srp_part,timed_endpoints,29696
 srp_part,wire_length_um,159860
 srp_top,bench_agg_latency_cycles,5
 srp_top,bench_agg_latency_spread_cycles,0
-srp_top,bench_sense_bits_per_cycle,63.5
+srp_top,bench_sense_bits_per_cycle,63.54
 srp_top,bench_skip_codewords_closed,32
 srp_top,bench_skip_fill_drops,0
 srp_top,bench_skip_workload_passes,68
 srp_top,bench_skips_taken,4
 srp_top,bench_stall_passes_saved,72
-srp_top,cell_area_um2,6137.96
+srp_top,cell_area_um2,6223.24
 srp_top,core_area_um2,115173
 srp_top,die_area_um2,119000
 srp_top,excepted_endpoints,528
 srp_top,exceptions,18
-srp_top,hold_slack_ns,0.008923
+srp_top,hold_slack_ns,0.009801
 srp_top,max_delays_ns,11.111
 srp_top,period_ns,1.111
-srp_top,power_mw,225.706
-srp_top,setup_slack_ns,0.054571
-srp_top,synth_cells,31645
-srp_top,timed_endpoints,48672
-srp_top,wire_length_um,916240
+srp_top,power_mw,225.74
+srp_top,setup_slack_ns,0.053962
+srp_top,synth_cells,31617
+srp_top,timed_endpoints,48700
+srp_top,wire_length_um,913190
 srp_top_eco,bench_agg_latency_cycles,5
 srp_top_eco,bench_agg_latency_spread_cycles,0
 srp_top_eco,bench_sense_bits_per_cycle,63.5
