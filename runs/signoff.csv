@@ -33,14 +33,14 @@ srp_top,core_area_um2,115173
 srp_top,die_area_um2,119000
 srp_top,excepted_endpoints,528
 srp_top,exceptions,18
-srp_top,hold_slack_ns,0.009801
+srp_top,hold_slack_ns,0.003996
 srp_top,max_delays_ns,11.111
 srp_top,period_ns,1.111
 srp_top,power_mw,225.74
-srp_top,setup_slack_ns,0.053962
+srp_top,setup_slack_ns,0.046707
 srp_top,synth_cells,31617
 srp_top,timed_endpoints,48700
-srp_top,wire_length_um,913190
+srp_top,wire_length_um,911991
 srp_top_eco,bench_agg_latency_cycles,5
 srp_top_eco,bench_agg_latency_spread_cycles,0
 srp_top_eco,bench_sense_bits_per_cycle,63.5
