@@ -146,6 +146,10 @@ its port registers at SS. Its hand-off views give the ``clk`` reference at 487.9
 against 488.5 ps, and ``ring_clk``'s at 341.7 ps against 270.9 ps, 70.8 ps later than in
 release 1.0 (``make handoff-check`` on the clean run clean-14).
 
+Release 1.6 builds the tree as release 1.5 does, on its own layout. Its hand-off views give the
+``clk`` reference at 489.6 ps at SS against 488.5 ps, and ``ring_clk``'s at 285.6 ps, 14.7 ps later
+than in release 1.0 (``make handoff-check`` on the clean run clean-15).
+
 Resets
 ------
 

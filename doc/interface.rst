@@ -797,7 +797,8 @@ The chain lengths below are flip-flops per chain. Those of release 1.0 were
 counted by the scan flush of the clean run clean-1, those of release 1.1 by the
 flush of the ECO layout in the clean run clean-2, and those of releases 1.2 and
 1.5 by the flush of their own layouts (runs/runs.csv). Releases 1.3 and 1.4
-keep the chains of release 1.2. From release 1.2 the spare flip-flops (19 a
+keep the chains of release 1.2. The flush of release 1.6's own layouts counted
+the chains of release 1.5 again. From release 1.2 the spare flip-flops (19 a
 partition, 41 at the top) are chain members like any other, and the scan
 lockup latches at hops onto a later clock leaf are not counted, since they
 hold no state of their own between shifts.
