@@ -1,4 +1,4 @@
-Releases 1.0 to 1.4
+Releases 1.0 to 1.5
 ===================
 
 Each release of the block rebuilds from its own commit, and each was decided by a clean run of
@@ -13,8 +13,8 @@ Rebuilding an earlier release
 
 Each release rebuilds from its own commit: ``git checkout 2a12fbb`` (tag ``v1.0``), ``git
 checkout d9d33d5`` (tag ``v1.1``), ``git checkout 8784773`` (tag ``v1.2``), ``git checkout
-622a446`` (tag ``v1.3``) or ``git checkout 07c90b8`` (tag ``v1.4``) in a clone, then ``make
-signoff``. The commits stand in main's history,
+622a446`` (tag ``v1.3``), ``git checkout 07c90b8`` (tag ``v1.4``) or ``git checkout eb8425a`` (tag
+``v1.5``) in a clone, then ``make signoff``. The commits stand in main's history,
 and the tags are only where they were made.
 
 Release 1.0 builds and signs off both levels. Release 1.1 builds release 1.0 the same way, then
@@ -28,7 +28,8 @@ partition (``make handoff-1-2`` the 1.2 top's views). Release 1.4 builds from 07
 way, with its base-layer ECO. From release 1.5 main's rtl/, model/ and tb/ hold change 2, so
 neither release 1.3 nor 1.4 builds from main, and their patches, ECO flow, configuration and own
 checks (eco/, flow/srp_top_eco/, signoff/srp_top_eco.toml, scripts/checks_eco.mk) stay in the
-tree outside the build and CI.
+tree outside the build and CI. Release 1.5 builds from eb8425a as release 1.2 does from its
+commit. Release 1.6 changes the ring nodes, so release 1.5 no longer builds from main.
 
 Release 1.0
 -----------
@@ -434,3 +435,65 @@ These items were left open in release 1.4:
   passes on the result (runs/eco_release_1_4.rst).
 - ``ring_clk``'s reference is 35 ps later than in 1.0 (doc/integration.rst, Clocks).
 
+Release 1.5
+-----------
+
+Commit eb8425a (tag ``v1.5``). Release 1.5 holds change 2 in rtl/, model/ and tb/, a class FIFO
+of 14 entries, ring nodes that take no frame while their core is in reset, and the partitions'
+``scan_en`` on a branch of its own at the top, and builds both levels from the sources
+(runs/release_1_5.rst). The clean run clean-14 gave SIGNOFF PASS on ``srp_part`` (28 checks) and
+``srp_top`` (29), ``signoff run --release`` passed on both, and its views passed ``make
+handoff-check`` (``clk`` reference 487.9 ps against 488.5; runs/clean_signoff_1_5.rst). Its
+figures against the targets, from clean-14 (they stood in the README until release 1.6):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target (specification)
+     - Limit
+     - Release 1.5 (clean-14)
+   * - Sign-off
+     - SIGNOFF PASS
+     - SIGNOFF PASS on ``srp_part`` (28 checks) and ``srp_top`` (29 checks); ``signoff run --release`` passed on both
+   * - Setup at SS, hold at SS and FF, top
+     - >= 0
+     - setup +54.6 ps (func), hold +8.9 ps at FF
+   * - Setup and hold, flat across both levels, both modes
+     - >= 0
+     - setup +50.9 ps at SS, hold +25.4 ps at SS and +9.2 ps at FF (own check)
+   * - Partition port budgets, all four placements
+     - one set, met on both sides
+     - met in all four placements and both modes, ``scan_en`` in mode shift included (own check)
+   * - Clock skew and insertion, flat (own check)
+     - 111 ps and 556 ps on ``clk``
+     - skew 67.4 ps, insertion 517.4 ps at SS; 46.8 and 285.9 ps at FF
+   * - Static IR drop
+     - 0.8% partition, 2.2% top
+     - 0.24% partition; 1.41% top (sign-off), 0.87% in the own probe
+   * - SLVT share
+     - <= 32% of cells
+     - 0.71% of the flat assembly (own check)
+   * - Outline
+     - 16,500 um2 partition, 119,000 um2 top
+     - unchanged from 1.0
+   * - Sense throughput per partition (testbench)
+     - >= 60.8 bits a cycle
+     - 63.5; the skip workload closes all 32 codewords with 4 skips
+   * - Aggressor latency (testbench)
+     - constant, <= 6 cycles
+     - 5 cycles, spread 0
+   * - Hold buffers at the top
+     - a small share, each group with its cause
+     - 702 (own check), 54 of them on scan hops
+
+These items were left open in release 1.5:
+
+- Ring nodes: a frame taken in the ring cycles before a node's ring side saw its core reset
+  waited in the crossing, and a ring reset before that core reset ended dropped it. Release 1.6
+  mends it (runs/release_1_6.rst).
+- Hold-buffer goals by group of release 1.2: the partition's register-to-macro (497 against a
+  bound of 434) and register-to-register groups (96 against 89), and the top's partition outputs
+  (42 against 0), missed (runs/clean_signoff_1_5.rst, Own checks).
+- The top's power goal was set after its first sign-off run (runs/release_1_5.rst).
+- 2 scan hops at the top went onto a later leaf without a lockup (worst +10.7 ps), within the
+  order check's bound of ten a chain.

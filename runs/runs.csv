@@ -130,3 +130,9 @@ r15-t3,srp_top,3ede101,routed,55.8,0,9.4,,,,,,release_1_5.rst
 r15-t4,srp_top,2a246fc,signoff,54.6,0,8.9,,0,6138.0,41064,,release_1_5.rst
 clean-14,srp_part,eb8425a,signoff,28.4,0,10.6,,0,3281.5,17395,,clean_signoff_1_5.rst
 clean-14,srp_top,eb8425a,signoff,54.6,0,8.9,,0,6138.0,41064,,clean_signoff_1_5.rst
+r16-p1,srp_part,4df1cb6,signoff,21.3,0,10.7,,0,3307.0,17620,,release_1_6.rst
+r16-t1,srp_top,4df1cb6,routed,69.7,0,8.8,,,,,,release_1_6.rst
+r16-t2,srp_top,e734f76,signoff,54.0,0,9.8,,0,6223.2,,,release_1_6.rst
+r16-t3,srp_top,b4f9747,signoff,46.7,0,4.0,,,,,,release_1_6.rst
+clean-15,srp_part,888dcaa,signoff,21.3,0,10.7,,0,3307.0,17620,,clean_signoff_1_6.rst
+clean-15,srp_top,888dcaa,signoff,46.7,0,4.0,,0,6192.4,,,clean_signoff_1_6.rst

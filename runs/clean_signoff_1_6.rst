@@ -1,0 +1,122 @@
+Clean run clean-15: release 1.6
+===============================
+
+Commit 888dcaa was cloned into an empty folder and ``make signoff SIGNOFF_PAIR_JOBS=7`` was run
+there with an empty home folder, from 12:19 to 13:49 UTC (90.4 minutes, beside a sign-off run of
+the top's slack in the working tree for its first 15 minutes and the release runs below for its
+last 25). It built both levels from rtl/, ran the sign-off command on each and then the own
+checks. The final DEFs of both levels are the same as those of the working runs r16-p1 and r16-t3
+(md5 8092c90a... and fab3f960...), so the layout repeats.
+
+Sign-off
+--------
+
+::
+
+    SIGNOFF PASS srp_part: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS srp_top: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+
+The record check passed 23 of 23 items at each level against runs/signoff.csv. The goals passed:
+in the partition power 40.38 mW (at most 40.4) and cell area 3,307.0 um2 (at most 3,328.5), at
+the top power 225.69 mW (at most 225.85) and cell area 6,192.4 um2 (at most 6,221.2), sense
+throughput 63.54 bits a cycle and an aggressor latency of 5 cycles with a spread of 0. The
+top's mutant check caught 29 of 30 mutants over all modules and 20 of 20 in control logic, with
+mutant 15 the one survivor. The partition's caught 30 of 30 and 19 of 20, with mutant 106 the
+survivor (tb/README.rst, Mutants). Coverage reached 100% of lines and branches at both levels.
+Static drop at sign-off was 0.29% in the partition and 1.42% (VSS) at the top.
+
+The lock check had no locked set beside the clone to compare and says so (N/A). It passes in the
+working tree. ``signoff run --release`` on the same build gave SIGNOFF PASS on ``srp_part`` (28
+checks), started once the partition's sign-off had passed; the top's is in the README.
+
+Own checks
+----------
+
+``make signoff`` ends failing on the own checks, for the hold-buffer goals by group alone. Every
+other own check passed on the final layouts:
+
+- scan flush through all 20 chains at the top and the 4 of the partition, with the lengths of
+  release 1.5, the four-state reset run, the pin-level checks on every test and their planted
+  faults, SLVT 0.92% of the flat assembly, the top's floorplan and the scan order by leaf (14
+  hops at the top onto a later leaf without a lockup, worst +11.3 ps, and in the partition worst
+  +8.2 ps, each chain within the bound of ten);
+- flat timing: setup +35.7 ps at SS, hold +24.9 ps at SS and +8.8 ps at FF, in both modes, and
+  flat setup within release 1.0's less 10 ps (+26.4);
+- budgets met in all four placements and both modes, ``scan_en``'s top side in mode shift +295,
+  +213, +156 and +65 ps;
+- ``clk`` skew 92.0 ps and insertion 521.0 ps at SS, 72.1 and 302.9 ps at FF, and every pair
+  across a partition's pins within 56 ps;
+- the drop probe 0.85% (VSS, fed at points), the proof on the term ``u``, the spare cells, the
+  decision goals (119.9 ps or more), and each planted case of these checks.
+
+The hold-buffer goals of release 1.2 (1.0's count and a tenth a group) miss on four groups: in
+the partition input port to register (536 against 379) and register to register (331 against
+89), at the top input port to scan port (10 against 0) and partition output to top register
+(160 against 0). The partition's register-to-macro group, which missed in 1.5, passes (272
+against 434). In all the partition has 1,407 hold buffers and the top 894. The partition's later
+``clk`` tree accounts for most of the rise (runs/release_1_6.rst, Layout).
+
+Hand-off
+--------
+
+``make handoff`` and ``make handoff-check`` on the same build passed:
+
+::
+
+    handoff-check: srp_top clk reference, mode func: 489.6 against 488.5 ps (+1.1, limit 5)
+    handoff-check: srp_top ring_clk reference, mode func: 285.6 against 270.9 ps (+14.7, not held)
+    handoff-check: every view of both levels loads, with the ports of release 1.0
+
+Before and after
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 1.5 (clean-14)
+     - 1.6 (clean-15)
+   * - partition cell area, power at the workload
+     - 3,281.5 um2, 40.32 mW
+     - 3,307.0 um2, 40.38 mW
+   * - partition ``clk`` tree: buffers, latency at the tree
+     - 426, 304.1 to 316.8 ps
+     - 476, 314.5 to 325.4 ps
+   * - top cell area (without partitions), power at the workload (with them)
+     - 6,138.0 um2, 225.706 mW
+     - 6,192.4 um2, 225.695 mW
+   * - setup, hold at sign-off: partition
+     - +28.4 ps, +10.6 ps
+     - +21.3 ps, +10.7 ps
+   * - setup, hold at sign-off: top
+     - +54.6 ps, +8.9 ps
+     - +46.7 ps, +4.0 ps
+   * - flat setup at SS, hold at SS and FF
+     - +50.9 ps, +25.4 ps, +9.2 ps
+     - +35.7 ps, +24.9 ps, +8.8 ps
+   * - ``clk`` skew and insertion at SS, flat
+     - 67.4 ps, 517.4 ps
+     - 92.0 ps, 521.0 ps
+   * - ``clk`` and ``ring_clk`` references at SS
+     - 487.9 ps, 341.7 ps
+     - 489.6 ps, 285.6 ps
+   * - hold buffers: partition, top
+     - 1,145, 702
+     - 1,407, 894
+   * - ``scan_en``'s top side in mode shift, worst placement
+     - +173 ps
+     - +65 ps
+   * - SLVT share, flat
+     - 0.71%
+     - 0.92%
+
+Not run or weak
+---------------
+
+- DRC runs on about a fifth of each die's windows, which the sign-off command draws.
+- The hold-buffer goals of release 1.2 miss on four groups (above).
+- The partition's power at the workload is 0.02 mW under its goal, and its bench's new power-up
+  took it from 40.401 to 40.381 mW on the same layout (runs/release_1_6.rst).
+- The top's record rows of power and the bench come from r16-t2, the others from r16-t3
+  (runs/release_1_6.rst).
+- The power goal of the top was set after the first 1.5 sign-off run (runs/release_1_5.rst).
