@@ -26,8 +26,9 @@ survivor (tb/README.rst, Mutants). Coverage reached 100% of lines and branches a
 Static drop at sign-off was 0.29% in the partition and 1.42% (VSS) at the top.
 
 The lock check had no locked set beside the clone to compare and says so (N/A). It passes in the
-working tree. ``signoff run --release`` on the same build gave SIGNOFF PASS on ``srp_part`` (28
-checks), started once the partition's sign-off had passed; the top's is in the README.
+working tree. ``signoff run --release`` on the same build, into
+build/signoff_release_early, gave SIGNOFF PASS on both levels (``srp_part`` 28 checks, started
+once the partition's sign-off had passed, and ``srp_top`` 29, started once the top's had).
 
 Own checks
 ----------
