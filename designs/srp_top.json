@@ -65,7 +65,7 @@
       "+test=registers +core_period_ns=3.7",
       "+test=decisions,ring_write_sweep",
       "+test=table",
-      "+test=ring_release,commit_search,ring_write_bound",
+      "+test=ring_release,commit_search,ring_write_bound,ring_read_bound",
       "+test=stall",
       "+test=stall_workload",
       "+test=skip",

@@ -12,7 +12,7 @@ BOUND_WORK ?= $(PROJECT_ROOT)/build/tb_bound
 BENCH_CASES ?= $(PROJECT_ROOT)/build/tb_cases
 BENCH_RUNS = workload core_reset ring_reset backpressure registers decisions neighbor table ring_release \
   commit_search stall stall_workload skip skip_workload nbr_stall ring_core_reset ring_write_sweep ring_write_slow \
-  ring_write_bound
+  ring_write_bound ring_read_bound
 BENCH_ARGS_backpressure = +seed=2
 BENCH_ARGS_registers = +core_period_ns=3.7
 

@@ -31,6 +31,10 @@ module srp_tb;
   // writes of the slow core clock run
   localparam int SLOW_WRITES = 30;
 
+  // core cycles that the read bound run waits before each round and each read-back, so that no
+  // access of an earlier frame is left in the crossing
+  localparam int READ_BOUND_SETTLE_CYCLES = 8;
+
   // Range of a race's delay after the skip's frame leaves the host, and the rounds swept on either
   // side of the boundary that a search finds in it.
   localparam int SKIP_RACE_CYCLES = 96;
@@ -96,8 +100,8 @@ module srp_tb;
 
   initial begin
     void'($value$plusargs("period_ns=%f", clk_period_ns));
-    // A run may take the core clock slower than rated, at any ratio to the ring's, so that the
-    // crossings are seen to hold when an access lands in another ring cycle.
+    // A run may take the core clock slower than rated, so that the crossings are seen to hold
+    // when an access lands in another ring cycle.
     void'($value$plusargs("core_period_ns=%f", clk_period_ns));
     #0.3;
     forever begin
@@ -1187,6 +1191,7 @@ module srp_tb;
   int ring_frames_in_row = 0;
   int ring_next_node = 0;
   int ring_resets = 0;
+  int ring_stray_answers = 0;
   int ring_refused [RING_NODES];
   bit ring_hold [RING_NODES];
   int unsigned ring_post_cycle [int];
@@ -1243,6 +1248,7 @@ module srp_tb;
   function automatic void ring_answer(input int node, input int address, input logic [15:0] data);
     if (node >= RING_NODES || !ring_awaiting[node] || ring_await_op[node].address != address) begin
       report_error($sformatf("answer from node %0d address %03h that no read asked for", node, address));
+      ring_stray_answers++;
       return;
     end
     ring_awaiting[node] = 1'b0;
@@ -3919,7 +3925,8 @@ module srp_tb;
 
   // Writes with the core clock at 150 to 250 ns and no core reset, each met by a ring reset of 2
   // to 6 ring cycles within three ring cycles of its return. After the reset a node may return
-  // frames untaken until its write has been made, and the host sends them again.
+  // frames untaken until its write has been made, and the host sends them again. The clock is
+  // below the bound of Integration, Clocks, so the run drops no read before its writes.
   task automatic test_ring_write_slow();
     int taken_count [RING_NODES];
     int lost_count [RING_NODES];
@@ -4000,6 +4007,292 @@ module srp_tb;
     check_all_registers();
   endtask
 
+  // until the host has sent a frame posted for the node, with the ring cycle of its command word
+  task automatic wait_sent(input int node, output int unsigned sent);
+    do begin
+      @(posedge ring_clk);
+      #0.1;
+    end while (ring_inflight[node].size() == 0);
+    sent = ring_cycle;
+  endtask
+
+  // Ring cycles from a read's command word to its return and to its answer, the latest of three
+  // reads that start one ring cycle apart, so that each phase of a slow core clock is seen.
+  task automatic measure_read(input int node, input int address, output int returned, output int answered);
+    logic [15:0] expected;
+    logic [15:0] value;
+    int unsigned sent;
+    int tag;
+    void'(expected_register(node, address, expected));
+    returned = 0;
+    answered = 0;
+    for (int k = 0; k < 3; k++) begin
+      bit back;
+      int refused;
+      wait_cycles(READ_BOUND_SETTLE_CYCLES);
+      wait_ring_cycles(k + 1);
+      #0.2;
+      refused = ring_refused[node];
+      tag = ring_post(node, 1'b0, address, 16'h0000);
+      wait_sent(node, sent);
+      back = 1'b0;
+      while (!ring_result.exists(tag) && ring_cycle - sent < 3000) begin
+        @(posedge ring_clk);
+        #0.1;
+        if (ring_awaiting[node] && !back) begin
+          back = 1'b1;
+          if (ring_cycle - sent > returned) begin
+            returned = ring_cycle - sent;
+          end
+        end
+      end
+      if (ring_cycle - sent > answered) begin
+        answered = ring_cycle - sent;
+      end
+      ring_wait(tag, value);
+      if (value !== expected) begin
+        report_error($sformatf("node %0d register %03h reads %04h, expected %04h", node, address, value, expected));
+      end
+      if (ring_refused[node] != refused) begin
+        report_error($sformatf("node %0d returned a read untaken with its crossing idle", node));
+      end
+    end
+  endtask
+
+  // One round of the read bound run. The read of the first word is sent, and the ring is reset for
+  // length ring cycles from the edge fall ring cycles after its command word left. The host then
+  // holds, at once, a read of the second word and a write of the third, in either order, and the
+  // dropped read behind them. A read that was answered before the reset is sent again all the same.
+  task automatic read_bound_round(input int node, input int align, input int fall, input int length,
+                                  input bit write_first, input int round, output int wrong, output bit lost,
+                                  output bit dropped, output string wrong_text, output string lost_text);
+    int addresses [3];
+    logic [15:0] expected [3];
+    int tags [3];
+    logic [15:0] written;
+    logic [15:0] value;
+    int unsigned sent;
+    int refused;
+    int stray;
+    string reset_text;
+    ring_op_t dropped_op;
+
+    // the dropped word, the word read after the reset and the word written
+    if (node == 0) begin
+      addresses = '{REG_NBR_THRESHOLD, REG_STOP_THRESHOLD, REG_PASS_LIMIT};
+    end else begin
+      addresses = '{REG_TABLE + 13, REG_TABLE + 6, REG_TABLE + 10};
+    end
+    for (int i = 0; i < 3; i++) begin
+      void'(expected_register(node, addresses[i], expected[i]));
+    end
+    if (node == 0) begin
+      written = (expected[2] ^ 16'(1 + round % 31)) & 16'h001F;
+    end else begin
+      written = 16'h4192 ^ 16'(round % 4096);
+      if (written == expected[2]) begin
+        written ^= 16'h0800;
+      end
+    end
+    reset_text = $sformatf("a ring reset of %0d ring cycles %0d ring cycles after the read of %03h, %s first, %s",
+                           length, fall, addresses[0], write_first ? "write" : "read",
+                           $sformatf("clk at %0.1f ns", clk_period_ns));
+    stray = ring_stray_answers;
+    wrong = 0;
+    wrong_text = "";
+    lost_text = "";
+
+    // the read, and the ring reset after its return
+    wait_cycles(READ_BOUND_SETTLE_CYCLES);
+    wait_ring_cycles(align);
+    #0.2;
+    refused = ring_refused[node];
+    tags[0] = ring_post(node, 1'b0, addresses[0], 16'h0000);
+    wait_sent(node, sent);
+    repeat (fall) @(posedge ring_clk);
+    #1.2;
+    dropped = !ring_result.exists(tags[0]);
+    if (ring_refused[node] != refused || dropped && !ring_awaiting[node]) begin
+      report_error($sformatf("node %0d: the read of %03h did not return taken before the ring reset", node,
+                             addresses[0]));
+    end
+    ring_rst_n = 1'b0;
+    ring_resets++;
+    wait_ring_cycles(length);
+
+    // the frames after the quiet time
+    if (dropped) begin
+      dropped_op = ring_pending[node].pop_front();
+      if (dropped_op.tag != tags[0] || ring_pending[node].size() != 0) begin
+        report_error($sformatf("node %0d: the host did not hold the dropped read alone", node));
+      end
+    end else begin
+      ring_wait(tags[0], value);
+      if (value !== expected[0]) begin
+        wrong++;
+        wrong_text = $sformatf("node %0d register %03h answers %04h, expected %04h, before %s", node, addresses[0],
+                               value, expected[0], reset_text);
+      end
+    end
+    if (write_first) begin
+      tags[2] = ring_post(node, 1'b1, addresses[2], written);
+      tags[1] = ring_post(node, 1'b0, addresses[1], 16'h0000);
+    end else begin
+      tags[1] = ring_post(node, 1'b0, addresses[1], 16'h0000);
+      tags[2] = ring_post(node, 1'b1, addresses[2], written);
+    end
+    if (dropped) begin
+      ring_pending[node].push_back(dropped_op);
+    end else begin
+      tags[0] = ring_post(node, 1'b0, addresses[0], 16'h0000);
+    end
+    #3.3;
+    ring_rst_n = 1'b1;
+
+    // every answer carries its own word
+    for (int i = 0; i < 2; i++) begin
+      ring_wait(tags[i], value);
+      if (value !== expected[i]) begin
+        wrong++;
+        if (wrong_text == "") begin
+          wrong_text = $sformatf("node %0d register %03h answers %04h, expected %04h, after %s", node, addresses[i],
+                                 value, expected[i], reset_text);
+        end
+      end
+    end
+    ring_wait(tags[2], value);
+    wrong += ring_stray_answers - stray;
+
+    // the write, which returned taken, reads back once the crossing has settled
+    wait_cycles(READ_BOUND_SETTLE_CYCLES);
+    ring_read(node, addresses[2], value);
+    lost = value !== written;
+    if (lost) begin
+      lost_text = $sformatf("node %0d register %03h reads %04h%s after a write of %04h that returned taken, after %s",
+                            node, addresses[2], value, value === expected[2] ? ", its old value," : "", written,
+                            reset_text);
+    end
+    if (node == 0) begin
+      pass_limit = value;
+    end else begin
+      shadow_table[node-1][addresses[2]] = value;
+    end
+
+    // a round that went wrong leaves the next one its words as they were
+    if (wrong != 0 || lost) begin
+      ring_write(node, addresses[0], expected[0]);
+      ring_write(node, addresses[1], expected[1]);
+    end
+  endtask
+
+  // The case of a read dropped by a ring reset, at the lowest core clock that Integration, Clocks
+  // allows where the ring may be reset, a third of the ring's frequency. The ring reset's fall is
+  // swept over every ring cycle from the read's return to its answer, two of every three rounds
+  // with the shortest reset. +bound_period_ns takes another core clock period.
+  task automatic test_ring_read_bound();
+    logic [15:0] old_stop;
+    logic [15:0] old_nbr;
+    logic [15:0] old_limit;
+    int rounds [RING_NODES];
+    int dropped_count [RING_NODES];
+    int wrong_count [RING_NODES];
+    int lost_count [RING_NODES];
+    int untaken_count [RING_NODES];
+    int returned_at [RING_NODES];
+    int answered_at [RING_NODES];
+    int rounds_total;
+    int dropped_total;
+    int wrong_total;
+    int lost_total;
+    int untaken_total;
+    int round;
+    real period;
+    real bound;
+    period = clk_period_ns;
+    bound = 30.0;
+    void'($value$plusargs("bound_period_ns=%f", bound));
+    old_stop = stop_threshold;
+    old_nbr = nbr_threshold;
+    old_limit = pass_limit;
+    clk_period_ns = bound;
+    wait_cycles(2);
+
+    round = 0;
+    for (int position = 0; position < RING_NODES; position++) begin
+      int node;
+      int refused;
+      node = RING_ORDER[position];
+      rounds[node] = 0;
+      dropped_count[node] = 0;
+      wrong_count[node] = 0;
+      lost_count[node] = 0;
+      refused = ring_refused[node];
+
+      // known words, and the read's timing at this clock
+      ring_write(node, node == 0 ? REG_NBR_THRESHOLD : REG_TABLE + 13, 16'hDE15 + 16'(node));
+      ring_write(node, node == 0 ? REG_STOP_THRESHOLD : REG_TABLE + 6, 16'hA0B2 + 16'(node));
+      measure_read(node, node == 0 ? REG_NBR_THRESHOLD : REG_TABLE + 13, returned_at[node], answered_at[node]);
+
+      for (int fall = returned_at[node]; fall <= answered_at[node] - 2; fall++) begin
+        for (int k = 0; k < 3; k++) begin
+          int wrong;
+          bit lost;
+          bit dropped;
+          string wrong_text;
+          string lost_text;
+          read_bound_round(node, (fall + k) % 3, fall, k < 2 ? 2 : 3 + fall % 4,
+                           k == 1 || (k == 2 && fall % 2 == 1), round, wrong, lost, dropped, wrong_text, lost_text);
+          round++;
+          rounds[node]++;
+          dropped_count[node] += dropped;
+          if (wrong != 0 && wrong_count[node] == 0) begin
+            report_error(wrong_text);
+          end
+          if (lost && lost_count[node] == 0) begin
+            report_error(lost_text);
+          end
+          wrong_count[node] += wrong;
+          lost_count[node] += lost;
+        end
+      end
+      untaken_count[node] = ring_refused[node] - refused;
+    end
+
+    rounds_total = 0;
+    dropped_total = 0;
+    wrong_total = 0;
+    lost_total = 0;
+    untaken_total = 0;
+    for (int position = 0; position < RING_NODES; position++) begin
+      int node;
+      node = RING_ORDER[position];
+      $display("%s node %0d: read back in %0d and answered in %0d ring cycles, %0d rounds, %s", test_name, node,
+               returned_at[node], answered_at[node], rounds[node],
+               $sformatf("%0d with the read dropped, %0d wrong answers, %0d lost writes, %0d frames returned untaken",
+                         dropped_count[node], wrong_count[node], lost_count[node], untaken_count[node]));
+      rounds_total += rounds[node];
+      dropped_total += dropped_count[node];
+      wrong_total += wrong_count[node];
+      lost_total += lost_count[node];
+      untaken_total += untaken_count[node];
+    end
+    $display("%s: %0d rounds with clk at %0.3f ns, %0d with the read dropped, %0d wrong answers, %0d lost writes, %s",
+             test_name, rounds_total, clk_period_ns, dropped_total, wrong_total, lost_total,
+             $sformatf("%0d frames returned untaken", untaken_total));
+    if (wrong_total != 0 || lost_total != 0) begin
+      report_error($sformatf("%0d wrong answers and %0d lost writes in %0d rounds", wrong_total, lost_total,
+                             rounds_total));
+    end
+    if (dropped_total == 0) begin
+      report_error($sformatf("no ring reset of %0d rounds dropped a read", rounds_total));
+    end
+
+    clk_period_ns = period;
+    wait_cycles(2);
+    write_thresholds(old_stop, old_nbr, old_limit);
+    check_all_registers();
+  endtask
+
   // A run may name several tests, comma separated. Each after the first starts from a core reset
   // and the configuration, with the stimulus settings back at their defaults, so that a design
   // description with a limit on its runs can hold every test.
@@ -4057,6 +4350,7 @@ module srp_tb;
       "ring_write_sweep": test_ring_write_sweep();
       "ring_write_slow": test_ring_write_slow();
       "ring_write_bound": test_ring_write_bound();
+      "ring_read_bound": test_ring_read_bound();
       default: report_error($sformatf("unknown test %s", name));
     endcase
   endtask
