@@ -88,10 +88,9 @@ Both clocks have 33 ps of setup and 8 ps of hold uncertainty. The block holds
 no PLL, divider or clock multiplexer, only clock gates inside. It treats
 ``ring_clk`` as asynchronous to ``clk``, so the chip may take it from any
 source, including a division of the core clock. Either clock may run slower
-than its rated frequency. Where the ring may be reset during a core reset,
-``clk`` must run at no less than a third of ``ring_clk``'s frequency, so that
-a write taken just before the core reset is made before the ring reset meets it
-(Interface, Resets). Otherwise the clocks may run at any ratio. Note that ``ring_in`` and
+than its rated frequency. Where the ring may be reset, ``clk`` must run at no
+less than a third of ``ring_clk``'s frequency (Interface, Ring reset and
+Resets). Otherwise the clocks may run at any ratio. Note that ``ring_in`` and
 ``ring_out`` are timed to ``ring_clk`` at the block's pin, so the ring host must
 run on that clock, or on its phase at the boundary.
 

@@ -606,12 +606,19 @@ are handled as above. A ring reset drops frames and answers in flight. It
 leaves every register and the core running.
 
 A write that a node has taken stays in its crossing through a ring reset until
-the core has made it, however slow the core clock, and until then the node
-returns frames untaken. A read that a node has taken is dropped with its
-answer, and the host sends it again. A write taken in the ring cycle before the
-reset reaches the node is made too, although its frame may have been cut off
-and is then sent again, so a write can be performed twice. Writes are
-idempotent, so that does no harm.
+the core has made it, and until then the node returns frames untaken. A read
+that a node has taken is dropped with its answer, and the host sends it again.
+A write taken in the ring cycle before the reset reaches the node is made too,
+although its frame may have been cut off and is then sent again, so a write can
+be performed twice. Writes are idempotent, so that does no harm.
+
+The core side may still make a dropped read after the ring reset, and its
+acknowledge must reach the node before the node takes its next frame, or that
+frame ends with the dropped read's acknowledge and answer. With the 16 idle
+ring cycles above, that holds only while ``clk`` runs at no less than a third
+of ``ring_clk``'s frequency, so the ring may be reset only at such clocks
+(Integration, Clocks). At a slower core clock a read may answer another
+word's data, and a write that returned taken may never be made.
 
 Registers
 ---------

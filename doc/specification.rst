@@ -285,7 +285,9 @@ Two rules keep frames from acting out of order or twice with the wrong data:
 
 A write that a node has taken stays in its crossing through a ring reset until
 the core has made it, and the core side makes it during a core reset too, so
-every write that returns taken is performed (Interface, Ring reset and Resets).
+every write that returns taken is performed. This holds where the ring is reset
+only with ``clk`` at no less than a third of ``ring_clk``'s frequency
+(Interface, Ring reset and Resets).
 Only both resets together clear a crossing, as at power-up. A write taken just
 as the ring reset arrives may be made although its frame was cut off and is
 sent again, so a write can be performed twice. Writes are idempotent, so that

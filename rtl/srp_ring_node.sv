@@ -6,7 +6,7 @@
 // fields go to the core domain by a four-phase handshake (srp_ring_access). A read answer is held
 // until the stage register and ring_in both carry idle words, and then replaces those two words.
 // A taken write is kept through a ring reset until the core side has acknowledged it, so every
-// write that returns taken is performed.
+// write that returns taken is performed, where clk runs at a third of ring_clk's frequency or more.
 module srp_ring_node #(
   parameter bit SKIP_ADDRESS = 1'b0
 ) (
@@ -148,7 +148,9 @@ module srp_ring_node #(
 
   // Ring side of the handshake
   // A ring reset clears a read's request, whose answer it drops anyway, but not a write's: that
-  // stays until its acknowledge is seen, however slow the core clock. A write taken in the cycle
+  // stays until its acknowledge is seen. The core side may still make the dropped read, and with
+  // clk below a third of ring_clk's frequency its acknowledge can arrive after the next take and
+  // end that frame, so the ring is reset only at faster core clocks. A write taken in the cycle
   // before the ring reset reaches the node is kept too; its frame may be cut off and sent again,
   // and writes are idempotent.
   always_ff @(posedge ring_clk) begin
