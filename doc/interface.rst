@@ -615,8 +615,8 @@ be performed twice. Writes are idempotent, so that does no harm.
 The core side may still make a dropped read after the ring reset, and its
 acknowledge must reach the node before the node takes its next frame, or that
 frame ends with the dropped read's acknowledge and answer. With the 16 idle
-ring cycles above, that holds only while ``clk`` runs at no less than a third
-of ``ring_clk``'s frequency, so the ring may be reset only at such clocks
+ring cycles above, it does so while ``clk`` runs at no less than a third of
+``ring_clk``'s frequency, and the ring may be reset only at such clocks
 (Integration, Clocks). At a slower core clock a read may answer another
 word's data, and a write that returned taken may never be made.
 
