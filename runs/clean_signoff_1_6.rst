@@ -121,3 +121,25 @@ Not run or weak
 - The top's record rows of power and the bench come from r16-t2, the others from r16-t3
   (runs/release_1_6.rst).
 - The power goal of the top was set after the first 1.5 sign-off run (runs/release_1_5.rst).
+
+Clean run clean-16: the clock bound for every ring reset
+--------------------------------------------------------
+
+Commit 4a9582e states the clock bound for every ring reset and adds ``ring_read_bound`` to the
+bench (runs/release_1_6.rst, Read dropped by a ring reset). Its RTL differs from 888dcaa in
+comments alone. It was cloned into an empty folder and ``make signoff SIGNOFF_PAIR_JOBS=7`` was
+run there with an empty home folder, from 15:20 to 16:48 UTC (88 minutes, beside .ci/run for its
+first 25). The final DEFs are those of clean-15 (md5 8092c90a... and fab3f960...), so the
+layouts of release 1.6 stand unchanged.
+
+::
+
+    SIGNOFF PASS srp_part: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS srp_top: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+
+Every figure above repeats: record 23 of 23 at each level, the goals, bench 16 of 16 with the new
+test in its run, mutants 29 of 30 and 20 of 20 at the top (survivor 15) and 30 of 30 and 19 of
+20 in the partition (survivor 106), and coverage. The own checks pass except the same four
+hold-buffer groups, and the pin-level checks ran ``ring_read_bound`` too. ``make handoff-check`` gave the same references (``clk`` 489.6
+against 488.5 ps). ``signoff run --release`` on the same build gave SIGNOFF PASS on
+``srp_part`` (28 checks) and ``srp_top`` (29).

@@ -24,8 +24,8 @@ register survives both resets and nothing else gives it a known first value. Rel
 and settles the first value with both resets together (4df1cb6):
 
 - A ring reset clears a read's request, whose answer it drops anyway, but not a write's. That
-  stays until its acknowledge is seen, however slow the core clock, and the node returns frames
-  untaken until then.
+  stays until its acknowledge is seen, and the node returns frames untaken until then. (A read
+  that the ring reset drops limits the core clock all the same, as the last section shows.)
 - The core side makes a pending access during a core reset too. Its write reaches the
   configuration registers and tables, which the core reset keeps, and a write to a register that
   the core reset clears has no effect.
@@ -151,3 +151,77 @@ The sign-off record rows (runs/signoff.csv) come from the partition's whole run 
 ``--record`` on r16-t2 (888dcaa), whose size, routing and slack rows a run of size, routing,
 parasitics, slack and electrical with ``--record`` on r16-t3 then renewed. The top's power row
 (225.74 mW) is r16-t2's.
+
+Read dropped by a ring reset
+----------------------------
+
+After the release, a read dropped by a ring reset was found to end the node's next frame when
+``clk`` runs far slower than ``ring_clk``. The ring reset clears a read's ``request``, but the
+core side may already hold it in its synchronizer and make the access after the reset, up to
+three core cycles later. With a slow core clock the node has by then taken its next frame, and
+the late ``acknowledge_seen`` ends that frame's request and, for a read, sets its answer with the
+dropped read's data. A read of another word then answers the dropped word, and a write that
+returned taken is never made. Release 1.6 had stated its clock bound only for a ring reset
+during a core reset, and allowed any ratio otherwise.
+
+The ring's rated clocks (``clk`` 1.111 ns, ``ring_clk`` 10 ns) are far from this case, so the
+design is unchanged and the documents state one bound instead: the ring may be reset only with
+``clk`` at no less than a third of ``ring_clk``'s frequency (Interface, Ring reset; Integration,
+Clocks). The RTL's comments changed to match. The clean run clean-16 of 4a9582e built the same
+DEFs as clean-15 and signed off both levels again (runs/clean_signoff_1_6.rst).
+
+The new test ``ring_read_bound`` joins the run of ``ring_release``, ``commit_search`` and
+``ring_write_bound``. At node 0 and each partition it sends a read, resets the ring for 2 to 6
+ring cycles at every ring cycle from the read's return to its answer, and after the 16 idle ring
+cycles sends a read of a second word and a write of a third, in either order, then the dropped
+read again. At the bound it prints, in Verilator (sign-off bench, both levels) and in the
+simulator with the pin-level checks::
+
+    ring_read_bound: 225 rounds with clk at 30.000 ns, 220 with the read dropped, 0 wrong answers, 0 lost writes, 230 frames returned untaken
+
+With ``+bound_period_ns`` the same test was run outside the bound (simulator, report only):
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``clk``
+     - Result
+     - Rounds
+     - Wrong answers
+     - Lost writes
+   * - 30 ns
+     - pass
+     - 225
+     - 0
+     - 0
+   * - 45 ns
+     - pass
+     - 306
+     - 0
+     - 0
+   * - 90 ns
+     - fail
+     - 543
+     - 23
+     - 17
+   * - 150 ns
+     - fail
+     - 825
+     - 126
+     - 246
+   * - 250 ns
+     - fail
+     - 1,425
+     - 202
+     - 210
+
+At 150 ns every node fails, for example::
+
+    BENCH ERROR [ring_read_bound] node 4 register 006 answers de19, expected a0b6, after a ring reset of 5 ring cycles 14 ring cycles after the read of 00d, read first, clk at 150.0 ns
+
+At the bound the case is reached only in part. The reset can fall only after the read's command
+has returned, and at nodes 0 and 1 the core side has made the read by then, so only the answer is
+dropped. A throwaway probe in the node (not kept) saw 27 acknowledges of dropped reads arrive
+after the reset at nodes 2 to 4, each at least 17 ring cycles before the next frame was taken.
+Earlier probes of the same kind lost the first write at 75 ns and none at 45 or 60 ns.
+``ring_write_slow`` runs below the bound and passes, since it drops no read before its writes.

@@ -136,3 +136,5 @@ r16-t2,srp_top,e734f76,signoff,54.0,0,9.8,,0,6223.2,,,release_1_6.rst
 r16-t3,srp_top,b4f9747,signoff,46.7,0,4.0,,,,,,release_1_6.rst
 clean-15,srp_part,888dcaa,signoff,21.3,0,10.7,,0,3307.0,17620,,clean_signoff_1_6.rst
 clean-15,srp_top,888dcaa,signoff,46.7,0,4.0,,0,6192.4,,,clean_signoff_1_6.rst
+clean-16,srp_part,4a9582e,signoff,21.3,0,10.7,,0,3307.0,17620,,clean_signoff_1_6.rst
+clean-16,srp_top,4a9582e,signoff,46.7,0,4.0,,0,6192.4,,,clean_signoff_1_6.rst
