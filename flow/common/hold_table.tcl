@@ -72,6 +72,16 @@ proc side_class {name kind pin side} {
   return [expr {$::top ? "top register" : "register"}]
 }
 
+# kind of a path's start or end, in parentheses after its name or, where the name is long, on
+# the next line alone; never read across into the next line's own kind
+proc point_kind {rest next} {
+  set text [expr {[string first "(" $rest] >= 0 ? $rest : $next}]
+  if {![regexp {^\s*\(([^()]*)\)} $text -> kind]} {
+    error "hold table: no kind in '$rest' or '$next'"
+  }
+  return $kind
+}
+
 # start, end and the clock arrivals of the worst hold path through a pin
 proc hold_path {pin} {
   with_output_to_variable text {
@@ -90,9 +100,9 @@ proc hold_path {pin} {
     set line [lindex $lines $index]
     set next [lindex $lines [expr {$index + 1}]]
     if {[regexp {^Startpoint: (\S+)(.*)} $line -> start rest]} {
-      regexp {\((.*)\)} "$rest $next" -> start_kind
+      set start_kind [point_kind $rest $next]
     } elseif {[regexp {^Endpoint: (\S+)(.*)} $line -> end rest]} {
-      regexp {\((.*)\)} "$rest $next" -> end_kind
+      set end_kind [point_kind $rest $next]
     } elseif {[regexp {^\s*-?[0-9.]+\s+(-?[0-9.]+) [\^v] (\S+)/(CLK|clk) } $line -> time name]} {
       if {$data_pin eq ""} {
         set launch $time
