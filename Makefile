@@ -48,7 +48,7 @@ ci-checks: srp_part-ci
 	$(MAKE) bench-bound prove-stall-nbr-used
 	$(MAKE) srp_part-cts
 	$(MAKE) srp_part-equivalence-cts check-scan-order-srp_part CHECK_STAGE=4_cts
-	$(MAKE) check-cases-scan-order check-cases-goals
+	$(MAKE) check-cases-scan-order check-cases-goals check-cases-verdict
 
 ci: ci-function ci-layout ci-checks
 
@@ -63,18 +63,59 @@ FINAL_CHECKS = CHECK_STAGE=6_final
 # Each level's verdict is kept, and the run goes on to the next level and the own checks; the
 # target fails at the end if any of them failed. The partition's sign-off runs beside the top's
 # layout, each at a fixed thread count, and each layout step runs with -j1 inside, as it does
-# alone.
+# alone. The hold-buffer goals' listed misses (runs/hold_goal_misses.txt) are printed at the
+# end with their figures; they do not fail the target while they stay within their rows.
 SIGNOFF_STATUS = build/signoff_status
 SIGNOFF_PAIR_JOBS ?= 7
 signoff:
-	rm -rf $(SIGNOFF_STATUS) && mkdir -p $(SIGNOFF_STATUS)
+	rm -rf $(SIGNOFF_STATUS) $(GOALS_WORK)/hold_goals_*.log && mkdir -p $(SIGNOFF_STATUS)
 	$(MAKE) -j1 srp_part-views
 	$(MAKE) -j2 signoff-srp_part signoff-layout-top
 	$(MAKE) -j1 signoff-srp_top
 	$(MAKE) -j1 signoff-own-checks
+	@$(MAKE) --no-print-directory -j1 signoff-verdict
+
+# the verdict of a `make signoff` run from its status folder and the hold goals' logs
+.PHONY: signoff-verdict check-cases-verdict
+signoff-verdict:
+	@cat $(GOALS_WORK)/hold_goals_*.log 2> /dev/null | grep '^MISS' | \
+	  sed 's/^MISS hold goals: /signoff: listed miss of a hold goal: /' || true
 	@if ls $(SIGNOFF_STATUS)/*.failed > /dev/null 2>&1; then \
 	  echo "signoff: failed: $$(cd $(SIGNOFF_STATUS) && ls *.failed | sed 's/.failed//' | tr '\n' ' ')"; exit 1; fi
-	@echo "signoff: both levels and the own checks passed"
+	@for level in srp_part srp_top; do test -s $(GOALS_WORK)/hold_goals_$$level.log || \
+	  { echo "signoff: failed: no hold goals log of $$level"; exit 1; }; done
+	@misses=$$(cat $(GOALS_WORK)/hold_goals_*.log | grep -c '^MISS'); \
+	  if [ "$$misses" -gt 0 ]; then \
+	    echo "signoff: both levels and the own checks passed; $$misses hold-buffer groups miss their goals, as listed above"; \
+	  else echo "signoff: both levels and the own checks passed"; fi
+
+# The verdict must pass on listed misses alone, with their count, and fail without the hold
+# goals' logs or with a failed step. The logs are the hold check's on a planted top table with
+# two misses, both listed (tests/cases/goals_hold_missed.sed and goals_misses.txt).
+VERDICT_CASES = build/goals/verdict_cases
+verdict_case = $(MAKE) --no-print-directory signoff-verdict SIGNOFF_STATUS=$(VERDICT_CASES)/$(1) \
+  GOALS_WORK=$(VERDICT_CASES)/$(1) > $(VERDICT_CASES)/$(1).log 2>&1
+check-cases-verdict:
+	@rm -rf $(VERDICT_CASES) && mkdir -p $(VERDICT_CASES)/listed $(VERDICT_CASES)/no_logs $(VERDICT_CASES)/failed
+	@sed -f tests/cases/goals_hold_missed.sed runs/reference_1_0/hold_srp_top.txt > $(VERDICT_CASES)/hold_missed.txt
+	@for level in srp_part srp_top; do \
+	  python3 scripts/release_goals.py hold-check --report $(VERDICT_CASES)/hold_missed.txt \
+	    --reference runs/reference_1_0/hold_srp_top.txt --level srp_top --misses tests/cases/goals_misses.txt \
+	    > $(VERDICT_CASES)/listed/hold_goals_$$level.log || exit 1; \
+	  cp $(VERDICT_CASES)/listed/hold_goals_$$level.log $(VERDICT_CASES)/failed/; done
+	@touch $(VERDICT_CASES)/failed/srp_top.failed
+	@$(call verdict_case,listed) || { cat $(VERDICT_CASES)/listed.log; echo "verdict listed: failed on listed misses"; exit 1; }
+	@grep -q '4 hold-buffer groups miss their goals' $(VERDICT_CASES)/listed.log || \
+	  { cat $(VERDICT_CASES)/listed.log; echo "verdict listed: the misses were not counted"; exit 1; }
+	@echo "verdict listed: passed as it should, with 4 listed misses"
+	@! $(call verdict_case,no_logs)
+	@grep -q '^signoff: failed: no hold goals log of srp_part' $(VERDICT_CASES)/no_logs.log || \
+	  { cat $(VERDICT_CASES)/no_logs.log; echo "verdict no_logs: missed the missing logs"; exit 1; }
+	@echo "verdict no_logs: failed as it should"
+	@! $(call verdict_case,failed)
+	@grep -q '^signoff: failed: srp_top' $(VERDICT_CASES)/failed.log || \
+	  { cat $(VERDICT_CASES)/failed.log; echo "verdict failed: missed the failed step"; exit 1; }
+	@echo "verdict failed: failed as it should"
 
 .PHONY: signoff-srp_part signoff-srp_top signoff-layout-top signoff-own-checks
 signoff-srp_part signoff-srp_top: signoff-%:

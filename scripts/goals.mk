@@ -42,9 +42,16 @@ hold-table-srp_part hold-table-srp_top: hold-table-%:
 	@cat $(call hold_report,$*)
 
 # Each hold group's goal: the scan hops at most a fifth of release 1.0's, and every other group
-# at most a tenth over its 1.0 count
+# at most a tenth over its 1.0 count. A group that misses fails unless HOLD_MISSES lists it, and
+# then prints MISS while it keeps no more than its listed buffers. The log keeps the MISS lines
+# for the end of `make signoff`.
+HOLD_MISSES ?= $(PROJECT_ROOT)/runs/hold_goal_misses.txt
 check-hold-goals-srp_part check-hold-goals-srp_top: check-hold-goals-%:
-	$(GOALS) hold-check --report $(HOLD_REPORT_$*) --reference $(REFERENCE_1_0)/hold_$*.txt
+	@mkdir -p $(GOALS_WORK) && rm -f $(GOALS_WORK)/hold_goals_$*.log
+	@$(GOALS) hold-check --report $(HOLD_REPORT_$*) --reference $(REFERENCE_1_0)/hold_$*.txt \
+	  --level $* --misses $(HOLD_MISSES) > $(GOALS_WORK)/hold_goals_$*.log.part; \
+	  status=$$?; cat $(GOALS_WORK)/hold_goals_$*.log.part; \
+	  mv $(GOALS_WORK)/hold_goals_$*.log.part $(GOALS_WORK)/hold_goals_$*.log; exit $$status
 
 # decision outputs and flat setup
 # The decision outputs' setup slack at SS comes from a flat session on the flat inputs, and flat
@@ -119,6 +126,7 @@ reference-1.0-decisions: reference-1.0-inputs
 # The goal checks must fail on each bad input, and pass on 1.0's own figures where the goal
 # allows them. The inputs are planted copies of the reference files (tests/cases/goals_*.sed).
 GOALS_CASES = $(GOALS_WORK)/cases
+GOALS_MISSES = $(PROJECT_ROOT)/tests/cases/goals_misses.txt
 goals_case = sed -f $(PROJECT_ROOT)/tests/cases/goals_$(1).sed $(2) > $(GOALS_CASES)/$(1).txt
 goals_expect = grep -q $(1) $(GOALS_CASES)/$(2).log || { echo "$(2): missed $(1)"; exit 1; }; echo "$(2): failed as it should"
 
@@ -144,6 +152,35 @@ check-cases-goals:
 	@! $(GOALS) hold-check --report $(GOALS_CASES)/none.rpt --reference $(REFERENCE_1_0)/hold_srp_part.txt \
 	  > $(GOALS_CASES)/hold_missing.log
 	@$(call goals_expect,'^FAIL hold goals: .*none.rpt is missing',hold_missing)
+	@$(GOALS) hold-check --report $(GOALS_CASES)/hold_missed.txt --reference $(REFERENCE_1_0)/hold_srp_top.txt \
+	  --level srp_top --misses $(GOALS_MISSES) > $(GOALS_CASES)/hold_listed.log || \
+	  { cat $(GOALS_CASES)/hold_listed.log; echo "hold_listed: misses within their rows failed"; exit 1; }
+	@grep -q '^MISS hold goals: srp_top: top register -> top register: 199 buffers, more than 198' $(GOALS_CASES)/hold_listed.log && \
+	  grep -q '^hold goals: 2 missed as listed' $(GOALS_CASES)/hold_listed.log || \
+	  { cat $(GOALS_CASES)/hold_listed.log; echo "hold_listed: the listed misses were not printed"; exit 1; }
+	@echo "hold_listed: passed as it should, with its misses printed"
+	@$(call goals_case,misses_one,$(GOALS_MISSES))
+	@! $(GOALS) hold-check --report $(GOALS_CASES)/hold_missed.txt --reference $(REFERENCE_1_0)/hold_srp_top.txt \
+	  --level srp_top --misses $(GOALS_CASES)/misses_one.txt > $(GOALS_CASES)/hold_unlisted.log
+	@$(call goals_expect,'^FAIL hold goals: top register -> register scan input: 201 buffers. more than 200',hold_unlisted)
+	@$(call goals_case,hold_over,$(REFERENCE_1_0)/hold_srp_top.txt)
+	@! $(GOALS) hold-check --report $(GOALS_CASES)/hold_over.txt --reference $(REFERENCE_1_0)/hold_srp_top.txt \
+	  --level srp_top --misses $(GOALS_MISSES) > $(GOALS_CASES)/hold_over.log
+	@$(call goals_expect,'^FAIL hold goals: top register -> top register: 201 buffers.* more than the 199 listed',hold_over)
+	@! $(GOALS) hold-check --report $(GOALS_CASES)/hold_met.txt --reference $(REFERENCE_1_0)/hold_srp_top.txt \
+	  --level srp_top --misses $(GOALS_MISSES) > $(GOALS_CASES)/hold_listed_met.log
+	@$(call goals_expect,'^FAIL hold goals: top register -> top register: listed as a miss. but its 180 buffers meet',hold_listed_met)
+	@$(call goals_case,misses_eased,$(GOALS_MISSES))
+	@! $(GOALS) hold-check --report $(GOALS_CASES)/hold_missed.txt --reference $(REFERENCE_1_0)/hold_srp_top.txt \
+	  --level srp_top --misses $(GOALS_CASES)/misses_eased.txt > $(GOALS_CASES)/hold_eased.log
+	@$(call goals_expect,'^FAIL hold goals: top register -> top register: listed with a bound of 250. the goal is 198',hold_eased)
+	@$(call goals_case,misses_damaged,$(GOALS_MISSES))
+	@! $(GOALS) hold-check --report $(GOALS_CASES)/hold_missed.txt --reference $(REFERENCE_1_0)/hold_srp_top.txt \
+	  --level srp_top --misses $(GOALS_CASES)/misses_damaged.txt > $(GOALS_CASES)/hold_list_damaged.log
+	@$(call goals_expect,'^FAIL hold goals: .*unparsed row .srp_tp',hold_list_damaged)
+	@! $(GOALS) hold-check --report $(GOALS_CASES)/hold_missed.txt --reference $(REFERENCE_1_0)/hold_srp_top.txt \
+	  --level srp_top --misses $(GOALS_CASES)/none.txt > $(GOALS_CASES)/hold_list_missing.log
+	@$(call goals_expect,'^FAIL hold goals: .*none.txt is missing',hold_list_missing)
 	@$(GOALS) decision-check --report $(REFERENCE_1_0)/decision_slack_srp_top.txt \
 	  --flat-report $(REFERENCE_1_0)/decision_slack_srp_top.txt --reference $(REFERENCE_1_0)/decision_slack_srp_top.txt \
 	  > $(GOALS_CASES)/decision_1_0.log || { cat $(GOALS_CASES)/decision_1_0.log; echo "decision_1_0: 1.0's own figures failed"; exit 1; }

@@ -1,7 +1,9 @@
 #!/usr/bin/env python3
 """Goals of a release against the reference files of release 1.0: hold buffers by group, the
 decision outputs' setup slack and flat setup. A `*-reference` command writes the reference file
-from a 1.0 report, and a `*-check` command holds a report of the new layout to it."""
+from a 1.0 report, and a `*-check` command holds a report of the new layout to it. A hold group
+that misses its goal fails the check unless the list of misses names it, with the goal's bound
+and the most buffers that the group may keep; the bound itself is never taken from the list."""
 import argparse
 import os
 import re
@@ -12,6 +14,7 @@ SCAN_HOP_STARTS = ("top register", "register")
 SCAN_HOP_END = "register scan input"
 DECISION_MARGIN_PS = 20.0
 FLAT_SETUP_MARGIN_PS = 10.0
+LEVELS = ("srp_part", "srp_top")
 
 
 class Unreadable(Exception):
@@ -78,34 +81,80 @@ def hold_reference(options):
     return 0
 
 
+def hold_bound(group, before):
+    """The goal of a group with `before` buffers in release 1.0: its bound and the rule's name."""
+    if scan_hops(group):
+        return before // 5, "a fifth of 1.0's"
+    return before * 11 // 10, "1.0's and a tenth"
+
+
+def read_misses(path, level):
+    """{group: (bound, most buffers, run)} of one level's listed misses. A row reads
+    `level  start -> end  bound  most  run  cause`."""
+    misses = {}
+    for line in lines_of(path):
+        if not line.strip() or line.startswith("#"):
+            continue
+        row = re.match(r"^(\S+)\s+(\S.*? -> \S.*?)\s+(\d+)\s+(\d+)\s+(\S+)\s+(\S.*)$", line)
+        if not row or row.group(1) not in LEVELS:
+            raise Unreadable(f"{path}: unparsed row '{line}'")
+        if row.group(1) != level:
+            continue
+        group = row.group(2)
+        if group in misses:
+            raise Unreadable(f"{path}: {level} '{group}' listed twice")
+        misses[group] = (int(row.group(3)), int(row.group(4)), row.group(5))
+    return misses
+
+
 def hold_check(options):
     try:
         old_stage, old_total, old = read_hold(options.reference)
         stage, total, new = read_hold(options.report)
+        misses = read_misses(options.misses, options.level) if options.misses else {}
     except Unreadable as problem:
         print(f"FAIL hold goals: {problem}")
         return 1
     failures = []
+    listed = []
     print(f"Hold buffers at {stage} against release 1.0 at {old_stage}: {total} against {old_total}")
     print(f"{'start -> end':44s} {'1.0':>6s} {'bound':>6s} {'now':>6s}")
     for group in sorted(set(old) | set(new)):
         before = old.get(group, 0)
         now = new.get(group, 0)
-        if scan_hops(group):
-            bound = before // 5
-            rule = "a fifth of 1.0's"
-        else:
-            bound = before * 11 // 10
-            rule = "1.0's and a tenth"
+        bound, rule = hold_bound(group, before)
         verdict = "ok" if now <= bound else "FAIL"
-        print(f"{group:44s} {before:6d} {bound:6d} {now:6d}  {verdict} ({rule})")
-        if now > bound:
+        if group in misses:
+            miss_bound, most, run = misses[group]
+            verdict = "FAIL"
+            if miss_bound != bound:
+                failures.append(f"{group}: listed with a bound of {miss_bound}, the goal is {bound} ({rule}, of {before})")
+            elif now <= bound:
+                failures.append(f"{group}: listed as a miss, but its {now} buffers meet the bound of {bound}")
+            elif now > most:
+                failures.append(f"{group}: {now} buffers, more than {bound} ({rule}, of {before}) "
+                                f"and more than the {most} listed ({run})")
+            else:
+                verdict = f"MISS, listed at {most} ({run})"
+                listed.append(f"{options.level}: {group}: {now} buffers, more than {bound} ({rule}, of {before}); "
+                              f"listed at {most} ({run})")
+        elif now > bound:
             failures.append(f"{group}: {now} buffers, more than {bound} ({rule}, of {before})")
+        print(f"{group:44s} {before:6d} {bound:6d} {now:6d}  {verdict}" + ("" if verdict.startswith("MISS") else f" ({rule})"))
+    for group in sorted(set(misses) - set(old) - set(new)):
+        failures.append(f"{group}: listed as a miss, but no such group")
     if not any(scan_hops(group) for group in old):
         failures.append("the reference has no scan hop group")
+    for miss in listed:
+        print(f"MISS hold goals: {miss}")
     for failure in failures:
         print(f"FAIL hold goals: {failure}")
-    print(f"hold goals: {'passed' if not failures else f'{len(failures)} failed'}")
+    if failures:
+        print(f"hold goals: {len(failures)} failed")
+    elif listed:
+        print(f"hold goals: {len(listed)} missed as listed, every other group met")
+    else:
+        print("hold goals: passed")
     return 1 if failures else 0
 
 
@@ -203,6 +252,8 @@ def main():
     sub = commands.add_parser("hold-check")
     sub.add_argument("--report", required=True, help="hold table of a stage")
     sub.add_argument("--reference", required=True)
+    sub.add_argument("--level", choices=LEVELS, help="the level whose listed misses apply")
+    sub.add_argument("--misses", help="the list of misses; without it every miss fails")
     sub = commands.add_parser("decision-reference")
     sub.add_argument("--report", required=True, help="decision slack report of the 1.0 layout")
     sub.add_argument("--flat-report", required=True, help="flat timing report of the 1.0 layout, func at SS")
@@ -213,6 +264,8 @@ def main():
     sub.add_argument("--flat-report", required=True, help="flat timing report, func at SS")
     sub.add_argument("--reference", required=True)
     options = parser.parse_args()
+    if options.command == "hold-check" and options.misses and not options.level:
+        parser.error("--misses needs --level")
     command = {"hold-reference": hold_reference, "hold-check": hold_check,
                "decision-reference": decision_reference, "decision-check": decision_check}[options.command]
     try:
