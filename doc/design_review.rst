@@ -427,17 +427,21 @@ runs/runs.csv.
      - ``make check-scan-order-srp_part`` and ``-srp_top`` (in CI on the
        partition's tree), ``make check-hold-goals-srp_part`` and
        ``-srp_top``, the sign-off goals on power.
-     - scan hops fell from 1,921 to 146 in the partition and from 1,004 to
-       35 at the top (clean-11), with 19 and 26 lockups, and all hold
-       buffers from 2,752 to 1,367 and from 2,078 to 833. The
-       partition's power is 40.12 mW and the top's 224.61 mW, under
-       their goals (the top's by 0.04 mW, less than placement alone moves
-       it: runs/release_1_2.rst). Other groups grew where the 1.0
-       scan-hop buffers had also mended functional paths (partition
-       registers 81 to 344, macro inputs 395 to 496) and where the LLR
-       skid registers are clocked after the partitions' earliest
-       registers (the top's partition outputs 0 to 120, bank inputs 120
-       to 136), so those goals stay open (runs/clean_signoff_1_2.rst).
+     - In release 1.6 (clean-17) scan hops take 264 hold buffers in the
+       partition against 1,921 in 1.0 and 50 at the top against 1,004,
+       and all hold buffers fell from 2,752 to 1,407 and from 2,078 to
+       894. The partition's power is 40.38 mW against its goal of
+       40.4 mW and the top's 225.69 mW against 225.85 mW. Four groups
+       miss their goals and are listed with their figures in
+       runs/hold_goal_misses.txt: partition input ports to registers
+       (536 against 379), where the partition's later ``clk`` tree of
+       1.6 delays the capture; partition registers to registers (331
+       against 89), where the 1.0 scan-hop buffers had also mended
+       functional paths; and at the top partition outputs to top
+       registers (160 against 0), where the LLR skid registers are
+       clocked after the partitions' earliest registers, and to the
+       ``scan_out`` ports (10 against 0). ``make signoff`` prints these
+       and fails if any grows or another group misses.
    * - V3
      - medium
      - With change 1 in rtl/ the hand-off check had no 1.0 views to compare

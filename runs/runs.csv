@@ -138,3 +138,5 @@ clean-15,srp_part,888dcaa,signoff,21.3,0,10.7,,0,3307.0,17620,,clean_signoff_1_6
 clean-15,srp_top,888dcaa,signoff,46.7,0,4.0,,0,6192.4,,,clean_signoff_1_6.rst
 clean-16,srp_part,4a9582e,signoff,21.3,0,10.7,,0,3307.0,17620,,clean_signoff_1_6.rst
 clean-16,srp_top,4a9582e,signoff,46.7,0,4.0,,0,6192.4,,,clean_signoff_1_6.rst
+clean-17,srp_part,5630494,signoff,21.3,0,10.7,,0,3307.0,17620,,clean_signoff_1_6.rst
+clean-17,srp_top,5630494,signoff,46.7,0,4.0,,0,6192.4,,,clean_signoff_1_6.rst
